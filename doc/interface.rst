@@ -1,0 +1,593 @@
+Gatun-RECT interface
+====================
+
+Gatun-RECT takes ground points from the map-matching correlator, finds the
+camera line and column at which each point was seen, and returns the camera's
+pixel there, resampled by cubic convolution, in the order in which the points
+arrived. This page gives what is seen at the ports and registers of the top
+(``gatun_rect``) and of the lane partition (``rect_lane``), with every number
+that a testbench needs. The reference model in ``model/`` follows it bit for
+bit.
+
+Conventions
+-----------
+
+Every field is two's complement where it is called signed. ``a >>> n`` is an
+arithmetic shift right, which rounds toward minus infinity. ``clamp(x, lo, hi)``
+limits ``x`` to the closed range. A line position is held in units of 1/64
+line, called ``t``, in 26 unsigned bits (20 integer bits, 6 fraction bits).
+Ground coordinates are in ground units (gu) of 1/64 m. Angles are in units of
+2^-22 rad. A "valid/ready" port moves one word in every cycle in which both
+are high at the rising edge of ``clk``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 115 MHz (8.695 ns); 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``cam_rst_n``
+     - in
+     - async
+     - capture reset, active low
+   * - ``gp_valid``, ``gp_ready``
+     - in, out
+     - ``clk``
+     - ground point stream handshake
+   * - ``gp_data[71:0]``
+     - in
+     - ``clk``
+     - ground point: ``[23:0]`` X (along track), ``[47:24]`` Y (cross track),
+       ``[71:48]`` Z (up), each signed, in gu
+   * - ``pix_valid``, ``pix_ready``
+     - out, in
+     - ``clk``
+     - pixel stream handshake
+   * - ``pix_data[31:0]``
+     - out
+     - ``clk``
+     - result word (see Result word)
+   * - ``pose_valid``, ``pose_ready``
+     - in, out
+     - ``clk``
+     - pose stream handshake
+   * - ``pose_data[63:0]``
+     - in
+     - ``clk``
+     - one table word of one pose sample (see Pose stream)
+   * - ``pose_index[7:0]``
+     - in
+     - ``clk``
+     - table slot, the sample number modulo 256
+   * - ``pose_table``
+     - in
+     - ``clk``
+     - 0 for the position table, 1 for the attitude table
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 20 MHz (50 ns)
+   * - ``ring_rst_n``
+     - in
+     - async
+     - register ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - ``ring_clk``
+     - register ring input, one byte per cycle
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - ``ring_clk``
+     - register ring output, one byte per cycle
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in every test mode: bypasses the reset synchronizers, selects ``clk``
+       for the capture domain and holds the PHY disabled
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, out
+     - ``clk``, ``ring_clk``
+     - scan chains (see Test)
+
+Pixels and ground points are on the south edge, pose, ring, clock, resets and
+test ports on the north edge.
+
+Ground point stream
+-------------------
+
+A point is accepted when ``gp_valid`` and ``gp_ready`` are both high. Points
+are numbered in the order of acceptance. Point ``j`` goes to lane ``j mod 4``;
+when that lane cannot take it, the dealer waits and never skips to another
+lane. ``gp_ready`` is low while fewer than one of the 64 result tags is free,
+while a camera-model write is waiting to be applied, and while ``rst_n`` or
+its synchronizer holds the core in reset.
+
+Pixel stream
+------------
+
+Every accepted point gives exactly one result word on ``pix_data``, in the
+order in which the points were accepted, whatever order the lanes finish in.
+``pix_valid`` stays high with the same word until ``pix_ready`` takes it.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - ``[7:0]``
+     - resampled pixel value; 0 when bit 8 is set
+   * - ``[8]``
+     - miss: no pixel, for the reason in bits 11 or from the window
+   * - ``[9]``
+     - not converged: four iterations ended without a step below 1/64 line
+   * - ``[10]``
+     - off swath: the projected column lies outside the image or the point is
+       not in front of the camera; the pixel repeats the edge column
+   * - ``[11]``
+     - stopped: a pose sample was missing at a camera stop, was already
+       overwritten, or the strip restarted before the point was fetched
+       (bit 8 is then set too)
+   * - ``[13:12]``
+     - number of iterations evaluated, minus one
+   * - ``[15:14]``
+     - 0
+   * - ``[31:16]``
+     - integer part of the final line, low 16 bits
+
+Pose stream
+-----------
+
+The camera's position and attitude are sampled once every eight lines. Sample
+``s`` belongs to lines ``8s`` to ``8s + 7``. Each sample has two 64-bit words,
+one for each table, sent in either order, with ``pose_index = s mod 256``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - Position table (``pose_table`` = 0)
+     - Attitude table (``pose_table`` = 1)
+   * - ``[20:0]``
+     - X, signed, gu
+     - roll, signed, 2^-22 rad
+   * - ``[41:21]``
+     - Y, signed, gu
+     - pitch, signed, 2^-22 rad
+   * - ``[62:42]``
+     - Z, signed, gu
+     - yaw, signed, 2^-22 rad
+   * - ``[63]``
+     - 0
+     - 0
+
+Samples come in order. The top counts the newest sample whose two words are
+both written (``N``, a 17-bit sample number). The next write must carry
+``pose_index = (N + 1) mod 256``; a word with any other index is accepted,
+dropped, and counted in the ``POSE_ERRORS`` register. Writing one table of
+sample ``N + 1`` again before the other arrives replaces the first word.
+
+At a strip restart (see Camera and line cache) ``N`` becomes ``SAMPLE0 - 1``,
+so the first sample of a strip is ``SAMPLE0`` and belongs to the strip's first
+line, ``8 * SAMPLE0``.
+
+``pose_ready`` is low
+
+- while no frame is active (before the first frame start, after a frame ends,
+  and while the camera is stopped), so that a new strip's samples are never
+  taken for the old one;
+- while the write would overwrite, in slot ``(N + 1) mod 256``, sample
+  ``N - 255`` and that sample or a later one is still needed: by a point in
+  any lane whose iteration reads it, or by the oldest line of the window;
+- during reset of the core and for two cycles after a strip restart.
+
+A point on line ``L`` reads samples ``L div 8`` and ``L div 8 + 1``, so the
+pose for lines ``8s`` onward must arrive before the points of line ``8s - 8``
+are computed. With the correlator asking for lines up to the newest written
+one, sample ``s`` must be accepted before the camera writes line ``8s - 8``:
+the pose stream must lead the camera by at least 8 lines (0.8 ms at 10 kHz).
+A later sample makes points wait for it, which costs throughput but changes no
+result.
+
+Camera and line cache
+---------------------
+
+The PHY sends pixel pairs on its forwarded clock ``cam_clk`` (25 MHz):
+``rx_data[7:0]`` is the even pixel and ``rx_data[15:8]`` the next odd one,
+while ``rx_line_valid`` is high; a line is 1,024 pairs (2,048 pixels).
+``rx_frame_valid`` is high for the whole frame. The capture registers these
+on the falling edge of ``cam_clk``, packs eight pixels into a 64-bit word
+(pixel ``8w + i`` of a line in bits ``[8i+7:8i]`` of word ``w``), marks the
+first word of each line and the first word of a frame, and passes the words
+through an asynchronous FIFO to the row writer.
+
+The row writer keeps the strip's line count. At a frame start it begins a new
+strip: the first line of the frame is line ``8 * SAMPLE0``, and each later
+line start adds one. After any reset, the writer drops words until the next
+frame start. A line with fewer than 256 words ends at the next line start; a
+word beyond the 256th of a line is dropped.
+
+The writer's position is its line ``W`` and the number ``V`` (0 to 256) of
+words written into it. Word ``w`` of line ``r`` is
+
+- present when ``W - 16 < r < W``, or ``r = W`` and ``w < V``, or
+  ``r = W - 16`` and ``w >= V``;
+- overwritten when ``r < W - 16``, or ``r = W - 16`` and ``w < V``;
+- not yet written otherwise.
+
+Lines before the strip's first line do not exist and are replaced by it (see
+Fetch). The camera is stopped while the PHY enable register is 0, while the
+capture domain is in reset, and from the end of a frame (``rx_frame_valid``
+falls) until the next frame start.
+
+Strip restart
+~~~~~~~~~~~~~
+
+When the writer takes a frame start word:
+
+- every held fetch request, and every point that has not yet been granted its
+  fetch, ends with bits 8 and 11 set;
+- every lane drops its pose samples (``N = SAMPLE0 - 1``) and sets its
+  initial guesses to the strip's first line;
+- all old lines become overwritten.
+
+Points accepted in the eight cycles around the restart may end either way.
+
+Fetch
+~~~~~
+
+A lane fetches the 4 x 4 neighborhood of line ``R`` and column ``C`` (the
+integer parts of its final line and column): lines ``R - 1`` to ``R + 2`` and
+columns ``C - 1`` to ``C + 2``, where a line before the strip's first line is
+replaced by the first line and a column outside 0 to 2,047 by the nearest
+edge column. The neighborhood covers two words of each of its four lines.
+
+- If any of the eight words is overwritten, the fetch ends as a miss (bit 8).
+- Else, if any is not yet written, the request is held until all are present
+  (then it is read) or the camera stops (then it ends as a miss).
+- Else it is read.
+
+A fetch that meets a write of the same line in the same cycle sees the line
+cache as left by every write granted before it. The arbiter grants one access
+per cycle. The row writer has priority, and the lanes share the rest
+round-robin. Without contention the fetch returns its window, registered
+inside the lane, 6 cycles after its request register is loaded; the bound
+is 8 cycles.
+
+Result computation
+------------------
+
+This is the arithmetic of one point in a lane. Every intermediate value has
+the width given, and the model follows it bit for bit.
+
+Initial guess
+~~~~~~~~~~~~~
+
+A lane takes points in its arrival order and gives point ``k`` to its
+iteration context ``k mod 4``, waiting until the context is free. The initial
+guess ``g`` of point ``k`` is the final line ``t`` (below) of point ``k - 4``
+of the same lane, the previous point of that context. After a core reset or a
+strip restart, it is ``512 * SAMPLE0`` (the strip's first line). So the result
+of every point is fixed by the points before it in its lane, and never by
+timing.
+
+Before the first pose read, a guess that lies before the oldest sample that
+the table still holds is raised to it: ``t_1 = max(g, 512 * (N - 255))``,
+where ``N`` is the lane's newest complete sample at that moment. In normal
+traffic this never acts; after a pause of more than 2,048 lines it does, and
+the point's low result bits then depend on when ``N`` was read.
+
+Iteration
+~~~~~~~~~
+
+For ``i = 1, 2, 3, 4``, at line ``t_i``:
+
+1. ``s = t_i >> 9`` and ``f = t_i & 511``. If ``s < N - 255``, the sample was
+   overwritten: the point ends with bits 8 and 11. If ``s + 1 > N``, the point
+   waits for the sample; if the camera stops or the strip restarts first, it
+   ends with bits 8 and 11.
+2. Interpolate each of the six table fields ``q`` (X, Y, Z, roll, pitch, yaw)
+   of samples ``s`` and ``s + 1``:
+   ``q = q_s + (((q_{s+1} - q_s) * f) >>> 9)``. The difference has 22 bits,
+   the product 31 bits, and the result fits 21 bits.
+3. ``dx = G_x - X``, ``dy = G_y - Y``, ``dz = G_z - Z`` (25 bits each).
+4. ``pp = (yaw * yaw) >>> 22``, ``tt = (pitch * pitch) >>> 22``;
+   ``a_x = 4194304 - ((pp + tt) >>> 1)``, ``a_y = yaw``, ``a_z = -pitch``.
+5. ``v = (a_x * dx + a_y * dy + a_z * dz) >>> 22``, the sum exact, then
+   saturated to 24 signed bits.
+6. ``step = v * RATE`` (``RATE`` is 16 unsigned bits).
+7. If ``-256 < step < 256``, the point has converged: ``t = t_i`` and the
+   iteration count is ``i``.
+8. Otherwise ``t_{i+1} = clamp(t_i + (step >>> 8), 0, 2^26 - 1)``. After the
+   fourth iteration the point has not converged: ``t = t_5``, the count is 4
+   and bit 9 is set.
+
+Projection
+~~~~~~~~~~
+
+With the fields interpolated at the last evaluated line ``t_i``, and ``pp``,
+``tt`` from step 4:
+
+- ``rr = (roll * roll) >>> 22``, ``pr = (pitch * roll) >>> 22``,
+  ``yr = (yaw * roll) >>> 22``, ``yp = (yaw * pitch) >>> 22``;
+- cross-track axis ``c = (pr - yaw, 4194304 - ((pp + rr) >>> 1), roll)``;
+- camera axis ``z = (pitch + yr, yp - roll, 4194304 - ((tt + rr) >>> 1))``;
+- ``num = (c_x * dx + c_y * dy + c_z * dz) >>> 22``, saturated to 26 signed
+  bits;
+- ``den = -(z_x * dx + z_y * dy + z_z * dz) >>> 22`` (the sum negated before
+  the shift), saturated to 26 signed bits.
+
+If ``den <= 0`` the point is off swath (bit 10) and ``col = 0``. Otherwise
+``p = num * FOCAL * 4`` (44 signed bits) and ``q = |p| div den``, with the
+sign of ``p``. If ``|q| >= 2^18``, the point is off swath with ``col = 0`` for
+``p < 0`` and ``col = 131071`` otherwise. Else ``col = CENTER * 4 + q``; a
+``col`` below 0 becomes 0 and one above 131,071 becomes 131,071, each with
+bit 10. ``col`` is in units of 1/64 pixel.
+
+Kernel
+~~~~~~
+
+``R = t >> 6``, ``fy = t & 63``, ``C = col >> 6``, ``fx = col & 63``. For a
+fraction ``f``, the cubic convolution weights (Keys, a = -1/2) scaled by
+2^19 are
+
+- ``W0 = -f^3 + 128 f^2 - 4096 f``
+- ``W1 = 3 f^3 - 320 f^2 + 524288``
+- ``W2 = -3 f^3 + 256 f^2 + 4096 f``
+- ``W3 = f^3 - 64 f^2``
+
+and the weights used are ``w_k = (W_k + 256) >>> 9`` for ``k = 0, 2, 3`` and
+``w_1 = 1024 - w_0 - w_2 - w_3`` (12 signed bits, sum 1024). With the window
+pixel ``p[r][c]`` at line ``R - 1 + r`` and column ``C - 1 + c``:
+
+- ``h[r] = sum over c of p[r][c] * wx[c]`` (20 signed bits)
+- ``v = sum over r of h[r] * wy[r]`` (33 signed bits)
+- pixel = ``clamp((v + 2^19) >>> 20, 0, 255)``
+
+A miss from the fetch gives pixel 0 with bit 8.
+
+Registers
+---------
+
+The register ring is a daisy chain of nodes on ``ring_clk``. A packet is
+three bytes on consecutive cycles with ``ring_in_valid`` high: a command byte
+(bit 7: 1 for a write; bits 6..0: the register address), then the data's high
+and low bytes. Each node delays the bytes by one ring cycle; ``ring_out``
+gives the packet four cycles after ``ring_in``, a read's data bytes replaced
+by the register's value and a write's passed on unchanged. Bytes with
+``ring_in_valid`` low are passed on and change nothing. An address that no
+register has is passed on unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``PHY_ENABLE``
+     - RW
+     - 0
+     - bit 0: PHY enable
+   * - 0x01
+     - ``PHY_TRIM``
+     - RW
+     - 0
+     - bits 7..0: PHY trim; the PHY takes a change only while disabled
+   * - 0x02
+     - ``RING_STATUS``
+     - R
+     - 0
+     - bit 0: core access busy; bit 1: core access lost (sticky, cleared by
+       this read); bit 2: core read data valid
+   * - 0x03
+     - ``CORE_RDATA``
+     - R
+     - 0
+     - value of the last completed read of a core register
+   * - 0x10
+     - ``RATE``
+     - RW core
+     - 25600
+     - 1/64 lines per gu, times 256 (1.5625 lines per gu)
+   * - 0x11
+     - ``FOCAL``
+     - RW core
+     - 32768
+     - focal length in 1/16 pixel (2,048 pixels)
+   * - 0x12
+     - ``CENTER``
+     - RW core
+     - 16384
+     - principal point column in 1/16 pixel (1,024)
+   * - 0x13
+     - ``SAMPLE0``
+     - RW core
+     - 0
+     - first pose sample of a strip; its first line is ``8 * SAMPLE0``
+   * - 0x14
+     - ``POSE_ERRORS``
+     - R core
+     - 0
+     - pose words dropped for a wrong index, saturating
+   * - 0x15
+     - ``LINE``
+     - R core
+     - 0
+     - the writer's line, low 16 bits
+   * - 0x16
+     - ``NEWEST_SAMPLE``
+     - R core
+     - 0xFFFF
+     - the newest complete pose sample, low 16 bits
+
+Core registers (0x10 and up) live in the core domain and are reached through
+a four-phase handshake from the ring domain. A write packet starts the
+handshake at once. The top then stops dealing points, lets the outstanding
+tags drain, applies the write when none is outstanding, acknowledges it, and
+deals again. A read packet starts the handshake and passes the packet on with
+its data bytes unchanged; the value lands in ``CORE_RDATA`` and sets bit 2 of
+``RING_STATUS``. A core packet that arrives while the handshake is busy is
+passed on unchanged, not applied, and sets bit 1. After a core reset the core
+registers hold their reset values, and a ring read then returns them.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer in the domain. A reset reaches another domain
+only as a synchronous clear, asserted and released through that domain's
+synchronizer, so no register of a running domain is cleared between its clock
+edges. In ``test_mode`` the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears the core: dealer, lanes, line cache control, reorder buffer,
+       core registers (to their reset values), pose counts. Clears both sides
+       of the capture FIFO, the packer and the row writer, and the core side
+       of the ring handshake. ``gp_ready``, ``pose_ready`` and ``pix_valid``
+       are low from the first cycle of the reset until the core is out of it.
+       The ring's own registers (``PHY_ENABLE``, ``PHY_TRIM``) keep their
+       values, and a ring access to a core register during the reset is
+       counted as lost.
+   * - ``cam_rst_n``
+     - Clears the capture, packer, both sides of the FIFO and the row writer.
+       This is a camera stop, and the next frame start is a strip restart.
+       Points and the pose tables are otherwise untouched.
+   * - ``ring_rst_n``
+     - Clears the ring nodes and the ring side of the handshake, and the core
+       side of the handshake through its synchronizer; a core access in
+       progress is dropped, never applied half-way. ``PHY_ENABLE`` clears at
+       once and ``PHY_TRIM`` two ring clocks later, so the PHY is disabled
+       before its trim changes.
+
+The first transfer after a reset ends is taken normally: a point, pose word or
+ring packet offered in the first cycle in which the port is ready again is
+accepted and processed as in any other cycle.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - two lanes fetch from one bank in one cycle
+     - one grant per cycle; the writer first, then the lanes round-robin
+       from the one after the last granted; the other waits
+   * - the writer and a fetch on one line
+     - the window rule at grant time decides; a read sees every write
+       granted before it
+   * - a pose write and a read of the same sample
+     - cannot meet: only sample ``N + 1`` is written, and only samples up to
+       ``N`` are read; ``pose_ready`` holds off a write into a sample still
+       read
+   * - a ring write to the camera model while points are in flight
+     - the dealer stops and the write is applied once no tag is outstanding
+   * - a ring write to ``PHY_TRIM`` while the PHY is enabled
+     - the register changes, and the PHY takes the new trim only when
+       disabled (its model flags an enabled change as an error)
+   * - results finishing in two lanes in one cycle
+     - order free: the reorder buffer releases them by tag
+
+Test
+----
+
+Both levels are full scan with ``sg13g2_sdfrbpq`` flops. ``scan_in[i]`` and
+``scan_out[i]`` join chain ``i``: chains 0 to 7 are the lanes' own (lane
+``n`` has chains ``2n`` and ``2n + 1``), chain 8 is the capture domain with
+the falling-edge capture flops at its head, chain 9 is the ring domain, and
+chains 10 and 11 are the rest of the top. In ``test_mode`` the capture domain
+is clocked by ``clk`` and the PHY enable pin is held at 0.
+
+Lane ports
+----------
+
+Every lane port is registered inside the lane next to its pin. Widths
+follow the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Function
+   * - ``pt_valid``, ``pt_ready``
+     - in, out
+     - point handshake; ``pt_ready`` is the two-entry queue's space
+   * - ``pt_data[71:0]``, ``pt_tag[5:0]``
+     - in
+     - ground point and its result tag
+   * - ``pose_valid``, ``pose_ready``
+     - in, out
+     - pose write; the top writes all four lanes in one cycle, when every
+       lane is ready. A lane is not ready while the write would overwrite a
+       sample that one of its points may still read
+   * - ``pose_data[63:0]``, ``pose_index[7:0]``, ``pose_table``
+     - in
+     - as at the top, index already checked
+   * - ``strip_restart``
+     - in
+     - one-cycle pulse at a strip restart
+   * - ``cam_stopped``
+     - in
+     - the camera is stopped
+   * - ``cfg_rate[15:0]``, ``cfg_focal[15:0]``, ``cfg_center[15:0]``, ``cfg_sample0[15:0]``
+     - in
+     - camera model, static while any point is in flight
+   * - ``fetch_req_valid``, ``fetch_req_ready``
+     - out, in
+     - fetch request; one outstanding per lane
+   * - ``fetch_req_line[19:0]``, ``fetch_req_col[10:0]``
+     - out
+     - ``R`` and ``C`` of the neighborhood
+   * - ``fetch_rsp_valid``, ``fetch_rsp_miss``
+     - in
+     - fetch return, one cycle, always taken
+   * - ``fetch_rsp_data[127:0]``
+     - in
+     - pixel ``p[r][c]`` in bits ``[8*(4r+c)+7 : 8*(4r+c)]``
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - result handshake
+   * - ``res_data[31:0]``, ``res_tag[5:0]``
+     - out
+     - result word and its tag
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - clock, reset, test
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - the lane's two scan chains

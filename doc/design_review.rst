@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in it, working concrete cases through it. Each row is a fault they could
+show, with the fix now in the plan or the interface document and the test or
+run that covers it. Rows DR-13 to DR-18 come from a second review of the
+plan. A cover named "bench run" is one of the top testbench's runs; the
+run list is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lane of 1,660 x 540 um holds 17,000 scan-flop cells only at 64 to
+       66% utilization after the clock tree and repair.
+     - serious
+     - Lane sized from placed area: about 1,850 x 600 um, strip about
+       6,100 x 1,280 um (4.8:1).
+     - floorplan check on the placed lane; outline at RTL freeze
+   * - DR-2
+     - A 161 um spine with 60 um SRAM pair channels cannot carry the bank
+       buses past SRAMs that block Metal1 to Metal4.
+     - serious
+     - Each facing pair is one row group and selects its four pixels in its
+       own 80 um channel (32 bits out); spine of at least 300 um.
+     - top global route without overflow, with its congestion map
+   * - DR-3
+     - ``rst_n`` alone resets one side of the capture FIFO; the other keeps
+       its pointer, so words are read twice or lost and frames shift.
+     - serious
+     - Either reset clears both FIFO sides, the packer and the row writer;
+       words carry line and frame start; the writer drops words until a
+       frame start.
+     - bench runs with ``rst_n`` alone and ``cam_rst_n`` alone in mid-line
+   * - DR-4
+     - Line 2,044 needs sample 256, read as an old sample 0; a sample not
+       yet sent is read from an old slot.
+     - serious
+     - Circular index with a full sample count; points wait for a later
+       sample; writes into samples still needed are held off.
+     - bench run across the table's wrap with late and early poses
+   * - DR-5
+     - A camera-model write lands between two iterations of a point; after
+       ``rst_n`` alone the ring reads a stale copy; a ring reset fakes a
+       handshake transfer.
+     - serious
+     - One core-domain copy, applied with no tag outstanding; handshake
+       reset from either side; core reset restores defaults.
+     - bench runs: model write under traffic, ``rst_n`` then ring read,
+       ``ring_rst_n`` in mid-traffic
+   * - DR-6
+     - A ring reset clears trim and enable together, so trim can change
+       while the PHY is still enabled; scan toggles them freely.
+     - serious
+     - Enable in its own register; trim clears two ring clocks later;
+       ``test_mode`` holds the PHY enable pin at 0; the PHY model flags a
+       trim change while enabled.
+     - bench run ``ring_rst_n`` with the PHY enabled; scan shift simulation
+   * - DR-7
+     - Falling-edge capture flops at the end of a chain take the last rising
+       flop's new bit in the same shift cycle.
+     - serious
+     - Falling-edge flops at the head of their chain.
+     - scan shift simulation through every chain
+   * - DR-8
+     - One miss flag cannot tell lines not yet written from lines
+       overwritten, so a lane either hangs or loses good points.
+     - serious
+     - Early requests are held until their lines are complete; late ones
+       get a final miss; a camera stop turns held requests into misses.
+     - bench run with points ahead of the writer, behind the window, and a
+       PHY disable while requests are held
+   * - DR-9
+     - ``pose_ready`` as an AND of lane outputs reaches the north pin late
+       and misses its 4.35 ns output budget.
+     - serious
+     - Every top port on a register beside its pins; skid buffers on the
+       valid/ready interfaces.
+     - top timing at placement and sign-off; flat timing
+   * - DR-10
+     - Column 0 needs word -1 and column 2,047 word 256; lines before the
+       frame never arrive.
+     - minor
+     - Clamp lines and columns to the image; flag projections off the
+       swath.
+     - bench run with points at both edges and off the swath
+   * - DR-11
+     - Keeping the whole line being written out of the window leaves 15
+       lines for 41% of each line time.
+     - minor
+     - The window check compares word addresses with the writer's.
+     - bench run fetching the oldest line ahead of and behind the writer
+   * - DR-12
+     - The top's VDDA straps take the whole 2% drop, leaving none for the
+       PHY.
+     - minor
+     - Top 0.5%, PHY 1.5%, stated in the PHY abstract's notes.
+     - own IR and current density check on VDDA
+   * - DR-13
+     - ``cam_rst_n`` alone clears core-domain writer flops between clock
+       edges while the arbiter and SRAM inputs keep running, so a half
+       cleared line number or an address change at the clock edge can give
+       a wrong pixel as good.
+     - serious
+     - A reset reaches another domain only as a synchronous clear, asserted
+       and released through that domain's two-flop synchronizer; the same
+       for ``ring_rst_n`` and ``rst_n`` across the ring handshake.
+     - bench runs with each reset alone in mid-traffic; crossing check
+   * - DR-14
+     - A capture reset restarts the line count while lanes keep old poses,
+       guesses and points, so old points fetch new-frame lines and new
+       points read stale samples.
+     - serious
+     - A frame start is a strip restart: points not yet granted their fetch
+       end as misses, lanes drop their pose samples and reset guesses; the
+       strip's first line is ``8 * SAMPLE0`` and its first sample
+       ``SAMPLE0``.
+     - bench run with a strip restart while points are in flight
+   * - DR-15
+     - After a pause longer than 2,048 lines a guess reads an overwritten
+       slot and converges exactly 2,048 lines early, then every later point
+       misses.
+     - serious
+     - Full-width line and sample numbers (20 and 17 bits); an outdated
+       guess is raised to the oldest held sample before the first read; a
+       later estimate in an overwritten sample ends as a miss.
+     - reference model; the bench cannot run 2,048 camera lines within its
+       time limit, so there is no bench run yet
+   * - DR-16
+     - A point waiting for a pose sample when the camera stops never
+       returns, so the reorder buffer and the dealer hang.
+     - serious
+     - The camera-stopped state goes to the lanes; a point waiting for a
+       sample then ends with miss and stopped.
+     - bench run with a camera stop while a point waits for its sample
+   * - DR-17
+     - A camera-model write waits forever under continuous traffic, because
+       some tag is always outstanding.
+     - serious
+     - A pending camera-model write stops the dealer; the write is applied
+       when the tags have drained, then dealing resumes.
+     - bench run with a model write under continuous traffic
+   * - DR-18
+     - The initial guess from whichever point finished last makes results
+       depend on stalls and on the phase of ``cam_clk``.
+     - serious
+     - Point ``k`` of a lane uses context ``k mod 4`` and takes its guess
+       from point ``k - 4`` of that lane; the first guess after a reset or
+       restart is the strip's first line.
+     - bench workload checks every result bit for bit against the model

@@ -1,0 +1,295 @@
+Gatun-RECT design plan
+======================
+
+Gatun-RECT is the descent-image rectifier of the lander navigation
+processor. The map-matching correlator sends it ground points, and for each
+one it finds the pushbroom camera line in which the point was seen, projects
+the point across track to a column, reads the 4 x 4 raw neighborhood around
+that place from a rolling line cache, and returns the pixel resampled by
+cubic convolution. Results leave in the order in which the points came. The
+block is built in IHP SG13G2 for 115 MHz and sits as a strip between the
+navigation CPU cluster (north) and the correlator (south).
+
+This plan is the specification's design part: levels, data flow, clocking,
+floorplan, and the sizes and margins that follow. What is seen at the ports,
+the arithmetic of a result and every ordering rule are in the Gatun-RECT
+interface document, which a testbench can be written from.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``gatun_rect``
+     - point dealer, pose broadcast, capture and FIFO, row writer, line cache
+       (eight 512x64 SRAMs), fetch arbiter and aligner, reorder buffer,
+       register ring, reset and clock control, the camera PHY black box
+   * - lane partition
+     - ``rect_lane``
+     - point queue, Newton engine, pose tables (two 256x64 SRAMs),
+       projection divider, fetch port, cubic-convolution kernel, result port;
+       four copies, ``u_lane0`` to ``u_lane3``, hardened once
+   * - PHY
+     - ``cam_phy``
+     - camera receiver from the analog team; we write its LEF, Liberty and
+       simulation model
+
+Data flow
+---------
+
+A point enters through the ``gp_*`` skid buffer. The dealer gives it the next
+of 64 result tags and hands it to lane ``j mod 4``, strictly in turn, so the
+lane that a point lands in is fixed by its position in the stream.
+
+In the lane the point waits in a two-entry queue for its iteration context.
+Each lane has four contexts, and point ``k`` of the lane always uses context
+``k mod 4``. The initial line guess is the final line of the point that used
+the context before, so a guess never depends on which point happened to
+finish first. Each iteration interpolates the pose between two samples of
+the lane's position and attitude tables, forms the along-track axis of the
+camera to second order in the attitude angles, takes the along-track
+distance of the point from the camera's sensor plane, and steps the line by
+that distance times the camera model's ``RATE`` (lines per ground unit). This
+is Newton's method with the slope taken from the camera model instead of the
+derivative of the interpolated pose, because the platform's along-track
+speed changes little within a strip and the slope then needs no divider.
+The iteration stops once the step is below 1/64 line, or after four.
+
+The converged point is projected across track. Its column is
+``CENTER + FOCAL * num / den``, where ``num`` and ``den`` are the point's
+coordinates along the cross-track and viewing axes, so each point needs one
+division. A radix-4 divider shared by the lane's contexts gives it in about
+ten cycles, well inside the 20 cycles that a lane has for each point.
+
+The lane then asks the top for the 4 x 4 window. The fetch arbiter grants one
+access per cycle, checks the window rule against the row writer's position,
+and reads all eight line-cache banks at once. Each pair of banks picks its
+row's four pixels, the aligner orders the rows, and the 128-bit window goes
+back to the lane, which applies the separable cubic kernel and sends the
+result with its tag. The reorder buffer releases results in tag order on
+``pix_*``.
+
+The camera side runs on the PHY's forwarded 25 MHz clock. Capture registers
+pixel pairs on its falling edge, packs eight pixels into a 64-bit word and
+passes words through a Gray-pointer FIFO into the core domain. The row
+writer counts lines and words and writes the rolling 16-line window.
+
+Throughput and the iteration mix
+--------------------------------
+
+The camera delivers 2,048 pixels per line at 10 kHz, 20.5 Mpx/s. The four
+lanes must take one point per five core cycles together (23 Mpx/s at
+115 MHz, 12% above the camera), so each lane has 20 cycles per point.
+
+Counting products per point from the arithmetic in the interface document:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Work
+     - Products
+     - When
+   * - pose interpolation (six fields)
+     - 6
+     - every iteration
+   * - squares of yaw and pitch
+     - 2
+     - every iteration
+   * - along-track distance (dot product)
+     - 3
+     - every iteration
+   * - step (distance times ``RATE``)
+     - 1
+     - every iteration
+   * - remaining angle products
+     - 4
+     - once
+   * - cross-track and viewing distances
+     - 6
+     - once
+   * - ``FOCAL`` times the cross-track distance
+     - 1
+     - once
+
+That is 12 products per iteration and 11 per point. At two iterations a
+point takes 35 products, against the 60 that three multipliers give in 20
+cycles. The kernel has its own small multipliers and the division its own
+divider, so neither takes a slot. The mix that the workload really needs is
+measured by the reference model (``model/mix.py``) and quoted in the run
+records; the design holds while the mean stays below four iterations,
+(60 - 11) / 12 = 4.1.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 16 28
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+     - Reset
+   * - ``clk``
+     - port ``clk``
+     - 8.695 ns
+     - 40 ns
+     - ``rst_n``
+   * - ``cam_clk``
+     - pin ``u_phy/rx_clk``; ``clk`` through the test clock mux when
+       ``test_mode`` is 1
+     - 40 ns
+     - uses ``clk``
+     - ``cam_rst_n``
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 50 ns
+     - 40 ns
+     - ``ring_rst_n``
+
+The three clocks are asynchronous to each other. Crossings are the capture
+FIFO's Gray pointers and words (capture to core), the four-phase handshake
+of the register ring (ring to core and back), ``PHY_ENABLE`` into the core,
+the camera-model registers (static while points are in flight, by the
+dealer's drain rule), and the resets. Each crossing has a two-flop
+synchronizer behind a wrapper, and its timing is bounded at one core period
+without hold checks.
+
+The capture registers sample on the falling edge of ``cam_clk``. The PHY's
+data changes 1.0 to 4.0 ns after the rising edge, so at the falling edge
+(20 ns) setup has 16 ns and hold 21 ns, whatever the insertion delay of the
+short capture tree.
+
+Each domain's own reset is asserted asynchronously and released through a
+two-flop synchronizer. A reset reaches another domain only as a synchronous
+clear through that domain's synchronizer, so a running domain never sees a
+register cleared between its edges. In ``test_mode`` the synchronizers are
+bypassed and scan controls every reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Memory
+     - Macro
+     - Organization
+   * - position and attitude tables
+     - 256x64, two per lane
+     - slot ``s mod 256`` holds sample ``s``; 256 samples of eight lines
+       cover 2,048 lines (0.2 s)
+   * - line cache
+     - 512x64, eight in the top
+     - 16 lines x 2,048 pixels; bank (line mod 4, word even/odd); address
+       ((line div 4) mod 4, word div 2)
+
+Any 4 x 4 window meets each line-mod-4 bank once and needs at most two
+neighbouring 8-pixel words of each line, one even and one odd, so one read
+of all eight banks serves it. The 512x64's clock-to-output is 6.4 to 6.6 ns
+at the slow corner, which leaves about 1.4 ns of the 8.695 ns period, so
+every SRAM output goes straight into a register beside the macro.
+
+Fetch round trip
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 1
+     - request wire from the lane's request register to the arbiter's input
+       register
+   * - 2
+     - grant, window check, bank address
+   * - 3
+     - SRAM read into the bank registers beside the macros
+   * - 4
+     - byte select in each pair's channel
+   * - 5
+     - row order in the aligner
+   * - 6
+     - return wire into the lane's window register
+
+Six cycles against the bound of eight; the two spare cycles are kept for the
+return bus to the far lanes if placement shows that one cycle of wire is not
+enough.
+
+Floorplan
+---------
+
+The strip is about 6,100 x 1,280 um (4.8:1). The final outline comes from
+the placed lane at 52% utilization once the RTL is frozen.
+
+::
+
+   north (CPU cluster): pose, ring, clk, test pins over the center
+   +------+------------------------+-----------------------+------------------------+
+   | PHY  | lane 0 (R0)            | SRAM pair | spine     | lane 2 (MY)            |
+   |      | SRAMs along north edge | SRAM pair | arbiter   | SRAMs along north edge |
+   |      +------------------------+ ......... | aligner   +------------------------+
+   |      | lane 1 (MX)            | SRAM pair | reorder   | lane 3 (R180)          |
+   |      | SRAMs along south edge | SRAM pair | dealer    | SRAMs along south edge |
+   +------+------------------------+-----------------------+------------------------+
+   south (correlator): gp and pix pins under the center
+
+- West column, about 415 um: the PHY (300 x 400 um) against the west edge,
+  centered on the channel between lanes 0 and 1, with its 15 um keep-out
+  as a placement blockage; capture, FIFO and row writer just east of it.
+  The row writer's bus runs in two register stages along the channel to the
+  spine.
+- Lanes of about 1,850 x 600 um, pins on the short edge facing the center;
+  lanes 1 and 3 are mirrored so that every lane's pins face the spine.
+  Channels between lanes 0 and 1, and between 2 and 3, are at most 40 um.
+- Center, about 1,910 um: two columns of four 512x64 SRAMs (784 x 191 um
+  each), as facing pairs with their pins toward an 80 um channel, and the
+  spine of at least 300 um between the columns with the arbiter, aligner,
+  dealer, reorder buffer and pose register. Lane buses cross the SRAM
+  columns on Metal5, which the SRAMs leave free.
+
+Lane area
+~~~~~~~~~
+
+At 17,000 cells with scan flops the lane places about 336,000 um2 at
+synthesis and about 390,000 um2 after the clock tree and repair (15 to 20%
+more). The two 256x64 SRAMs take 2 x 784 x 119 = 186,000 um2. At 52%
+utilization that is (390,000 + 186,000) / 0.52 = 1.11 mm2, or 1,850 x
+600 um. The SRAMs lie side by side along the outer long edge (1,569 um of
+the 1,850).
+
+Power
+-----
+
+Lanes route signals on Metal1 to Metal5 and use TopMetal1 only for their
+grid: Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and
+TopMetal1 straps that are the lane's supply pins. The top adds TopMetal2
+straps over the whole strip, fed at both ends. The PHY's VDDA and VSSA are
+on TopMetal2 over the PHY, fed from their own points on the west edge and
+never joined to VDD or VSS.
+
+The static drop limit of 3% per core rail is shared: 1% in the lane and 2%
+in the top, since the drops add. VDDA's 2% is shared 0.5% to the top's
+straps and 1.5% to the PHY, as its abstract's notes say.
+
+Test
+----
+
+Both levels are full scan with ``sg13g2_sdfrbpq`` flops, stitched by
+location after the first placement. Each lane has two chains; the top has
+the capture domain's chain (falling-edge capture flops at its head, so no
+falling flop follows a rising one in the same shift cycle), the ring
+domain's chain and two core chains. Shift runs at 25 MHz on ``clk``, and on
+``ring_clk`` for the ring domain. No chain ends on a synchronizer's first
+stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper with the test
+enable on ``scan_en``.

@@ -298,6 +298,10 @@ where ``N`` is the lane's newest complete sample at that moment. In normal
 traffic this never acts; after a pause of more than 2,048 lines it does, and
 the point's low result bits then depend on when ``N`` was read.
 
+``N`` and every comparison with it are signed. ``N`` is -1 before the first
+sample of a strip that starts at sample 0, and while ``N`` is below 255 no slot
+counts as overwritten and the raise does not act.
+
 Iteration
 ~~~~~~~~~
 
@@ -306,22 +310,36 @@ For ``i = 1, 2, 3, 4``, at line ``t_i``:
 1. ``s = t_i >> 9`` and ``f = t_i & 511``. If ``s < N - 255``, the sample was
    overwritten: the point ends with bits 8 and 11. If ``s + 1 > N``, the point
    waits for the sample; if the camera stops or the strip restarts first, it
-   ends with bits 8 and 11.
-2. Interpolate each of the six table fields ``q`` (X, Y, Z, roll, pitch, yaw)
-   of samples ``s`` and ``s + 1``:
-   ``q = q_s + (((q_{s+1} - q_s) * f) >>> 9)``. The difference has 22 bits,
-   the product 31 bits, and the result fits 21 bits.
-3. ``dx = G_x - X``, ``dy = G_y - Y``, ``dz = G_z - Z`` (25 bits each).
+   ends with bits 8 and 11. A point that ends in this step has the count
+   ``i`` and the final line ``t = t_i``, which is also the guess of the next
+   point of its context.
+2. Interpolate the attitude fields ``q`` (roll, pitch, yaw) of samples ``s``
+   and ``s + 1`` as ``q = q_s + (((q_{s+1} - q_s) * f) >>> 9)``. The
+   difference has 22 bits, the product 31 bits, and the result fits 21 bits.
+   The position fields (X, Y, Z) are interpolated exactly, in units of
+   1/512 gu, as ``512 * q_s + (q_{s+1} - q_s) * f`` (30 bits).
+3. ``dx = 512 * G_x - X``, ``dy = 512 * G_y - Y``, ``dz = 512 * G_z - Z``
+   (34 bits each, in 1/512 gu).
 4. ``pp = (yaw * yaw) >>> 22``, ``tt = (pitch * pitch) >>> 22``;
    ``a_x = 4194304 - ((pp + tt) >>> 1)``, ``a_y = yaw``, ``a_z = -pitch``.
 5. ``v = (a_x * dx + a_y * dy + a_z * dz) >>> 22``, the sum exact, then
-   saturated to 24 signed bits.
-6. ``step = v * RATE`` (``RATE`` is 16 unsigned bits).
-7. If ``-256 < step < 256``, the point has converged: ``t = t_i`` and the
-   iteration count is ``i``.
-8. Otherwise ``t_{i+1} = clamp(t_i + (step >>> 8), 0, 2^26 - 1)``. After the
-   fourth iteration the point has not converged: ``t = t_5``, the count is 4
-   and bit 9 is set.
+   saturated to 24 signed bits. This is the along-track distance in 1/512 gu.
+6. ``step = v * RATE`` (``RATE`` is 16 unsigned bits, the product 40 bits).
+   One unit of ``t`` (1/64 line) is 2^17 in ``step``.
+7. If ``-2^17 < step < 2^17``, the step is below 1/64 line and the point has
+   converged: ``t = t_i`` and the iteration count is ``i``.
+8. Otherwise ``t_{i+1} = clamp(t_i + (step >>> 17), 512 * SAMPLE0, 2^26 - 1)``.
+   After the fourth iteration the point has not converged: ``t = t_5``, the
+   count is 4 and bit 9 is set.
+
+We keep nine fraction bits of the position because one gu is 1.5625 lines at
+the reset ``RATE``. With whole gu in ``X`` and ``v``, the along-track distance
+moves in steps of one gu, and the iteration stops anywhere within 1.5 lines of
+the true line. On the testbench workload (see Iteration mix) that left the
+final line 0.46 lines off at the median and 1.37 lines at worst, against 0.04
+lines at worst with the fraction bits. The clamp's lower bound keeps the
+iteration inside the strip, because the samples before ``SAMPLE0`` were
+dropped at the restart.
 
 Projection
 ~~~~~~~~~~
@@ -333,17 +351,18 @@ With the fields interpolated at the last evaluated line ``t_i``, and ``pp``,
   ``yr = (yaw * roll) >>> 22``, ``yp = (yaw * pitch) >>> 22``;
 - cross-track axis ``c = (pr - yaw, 4194304 - ((pp + rr) >>> 1), roll)``;
 - camera axis ``z = (pitch + yr, yp - roll, 4194304 - ((tt + rr) >>> 1))``;
-- ``num = (c_x * dx + c_y * dy + c_z * dz) >>> 22``, saturated to 26 signed
-  bits;
-- ``den = -(z_x * dx + z_y * dy + z_z * dz) >>> 22`` (the sum negated before
-  the shift), saturated to 26 signed bits.
+- ``num = (c_x * dx + c_y * dy + c_z * dz) >>> 31``, saturated to 26 signed
+  bits (gu);
+- ``den = -(z_x * dx + z_y * dy + z_z * dz) >>> 31`` (the sum negated before
+  the shift), saturated to 26 signed bits (gu).
 
 If ``den <= 0`` the point is off swath (bit 10) and ``col = 0``. Otherwise
 ``p = num * FOCAL * 4`` (44 signed bits) and ``q = |p| div den``, with the
 sign of ``p``. If ``|q| >= 2^18``, the point is off swath with ``col = 0`` for
-``p < 0`` and ``col = 131071`` otherwise. Else ``col = CENTER * 4 + q``; a
-``col`` below 0 becomes 0 and one above 131,071 becomes 131,071, each with
-bit 10. ``col`` is in units of 1/64 pixel.
+``p < 0`` and ``col = 131008`` otherwise. Else ``col = CENTER * 4 + q``; a
+``col`` below 0 becomes 0 and one above 131,008 (column 2,047) becomes
+131,008, each with bit 10. ``col`` is in units of 1/64 pixel. An off-swath
+point has no column fraction, so its pixel is exactly that of the edge column.
 
 Kernel
 ~~~~~~
@@ -366,6 +385,60 @@ pixel ``p[r][c]`` at line ``R - 1 + r`` and column ``C - 1 + c``:
 - pixel = ``clamp((v + 2^19) >>> 20, 0, 255)``
 
 A miss from the fetch gives pixel 0 with bit 8.
+
+Iteration mix
+~~~~~~~~~~~~~
+
+Each iteration takes 12 products (six interpolations, two squares, three
+terms of ``v`` and the step) and each point 11 more for the projection
+(four angle products, six terms of ``num`` and ``den``, and ``FOCAL``). With
+``NEWTON_MULTS = 3`` a lane has 60 products in the 20 cycles that it may
+spend on a point on average, and 80 with 4.
+
+The reference model gives the mix below on the testbench workload. That is a
+patch of map points in map order, with rows at every gu of X and points 25 gu
+(about one pixel) apart in Y over gentle terrain, taking the points seen in
+lines 8 to 18 and columns 864 to 1,184 of a strip. The camera flies at 800 m,
+and the two descents differ in their attitude rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descent
+     - Pitch rate
+     - Points
+     - 2 iterations
+     - 3
+     - 4
+     - Not converged
+     - Mean
+     - Products
+   * - smooth
+     - 7.9 mrad/s
+     - 1,877
+     - 456
+     - 1,362
+     - 59
+     - 4
+     - 2.79
+     - 44.5
+   * - rough
+     - 31 mrad/s
+     - 1,485
+     - 0
+     - 0
+     - 1,485
+     - 576
+     - 4.00
+     - 59.0
+
+No point converges in one iteration, because its guess comes from the point
+16 places earlier in map order, about 0.2 lines away, and the first step
+leaves a residue of a few units of ``t``. The smooth descent uses 74% of the
+products of three multipliers. The rough one uses 98% of three (74% of
+four), and 39% of its points end not converged, because the step takes
+``RATE`` as the whole along-track rate while the pitch rate adds 0.16 gu per
+line at this altitude, a quarter of the motion.
 
 Registers
 ---------

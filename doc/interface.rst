@@ -113,11 +113,24 @@ Ground point stream
 -------------------
 
 A point is accepted when ``gp_valid`` and ``gp_ready`` are both high. Points
-are numbered in the order of acceptance. Point ``j`` goes to lane ``j mod 4``;
-when that lane cannot take it, the dealer waits and never skips to another
-lane. ``gp_ready`` is low while fewer than one of the 64 result tags is free,
-while a camera-model write is waiting to be applied, and while ``rst_n`` or
-its synchronizer holds the core in reset.
+are numbered in the order of acceptance from the end of the last core reset.
+Point ``j`` goes to lane ``j mod 4`` with result tag ``j mod 64``. When that
+lane cannot take it, the dealer waits and never skips to another lane.
+
+A point holds its tag from its acceptance until its result leaves the reorder
+buffer for the output register of ``pix_data``, which holds up to two results.
+The dealer sees the tag free again one cycle later. ``gp_ready`` is low while
+all 64 tags are held, while a camera-model write is waiting to be applied, and
+while ``rst_n`` or its synchronizer holds the core in reset. With
+``pix_ready`` held low the top therefore accepts exactly 66 points. When a
+camera-model write starts to wait, ``gp_ready`` can stay high for one more
+cycle, and a point accepted then is drained like the others before the write
+is applied.
+
+The dealer offers a point to its lane with ``pt_valid`` for one cycle and
+checks the lane's ``pt_ready``, registered at the spine, in the next. A point
+that was not taken is offered again. So ``pt_valid`` is never high in two
+cycles in a row, and a lane takes at most one point every two cycles.
 
 Pixel stream
 ------------
@@ -188,9 +201,18 @@ both written (``N``, a 17-bit sample number). The next write must carry
 dropped, and counted in the ``POSE_ERRORS`` register. Writing one table of
 sample ``N + 1`` again before the other arrives replaces the first word.
 
+Accepted words wait in the top and are checked one at a time, in the order of
+acceptance, against ``N`` as it stands when the word's turn comes. A good word
+is written into all four lanes in one cycle once every lane's ``pose_ready``
+was high in the cycle before. A lane that did not take it in that cycle is
+offered it again alone, one cycle in every two, until it does, and the next
+word waits for it. ``N`` counts a sample once all four lanes hold both of its
+words.
+
 At a strip restart (see Camera and line cache) ``N`` becomes ``SAMPLE0 - 1``,
 so the first sample of a strip is ``SAMPLE0`` and belongs to the strip's first
-line, ``8 * SAMPLE0``.
+line, ``8 * SAMPLE0``. Words that were accepted but not yet written are dropped
+at the restart and not counted.
 
 ``pose_ready`` is low
 
@@ -199,8 +221,14 @@ line, ``8 * SAMPLE0``.
   taken for the old one;
 - while the write would overwrite, in slot ``(N + 1) mod 256``, sample
   ``N - 255`` and that sample or a later one is still needed: by a point in
-  any lane whose iteration reads it, or by the oldest line of the window;
+  any lane whose iteration reads it, or by the oldest line of the window,
+  which holds while ``(oldest line) div 8 <= N - 255``, compared modulo
+  2^17;
 - during reset of the core and for two cycles after a strip restart.
+
+The top sees these conditions up to three cycles late, so a word can be
+accepted just after one of them has arisen. Such a word waits in the top and
+is written only when the lanes and the window allow it.
 
 A point on line ``L`` reads samples ``L div 8`` and ``L div 8 + 1``, so the
 pose for lines ``8s`` onward must arrive before the points of line ``8s - 8``
@@ -452,6 +480,13 @@ by the register's value and a write's passed on unchanged. Bytes with
 ``ring_in_valid`` low are passed on and change nothing. An address that no
 register has is passed on unchanged.
 
+A cycle with ``ring_in_valid`` low ends a packet, so the next valid byte is a
+command, and a packet cut short changes no register. The two data bytes of a
+read come from one value of the register, taken as the high byte passes its
+node. From ``ring_in`` on, the nodes hold ``PHY_ENABLE``, ``PHY_TRIM``,
+``RING_STATUS`` with ``CORE_RDATA``, and the core registers. Writes to
+read-only registers change nothing.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 10 12 50
@@ -528,6 +563,15 @@ its data bytes unchanged; the value lands in ``CORE_RDATA`` and sets bit 2 of
 passed on unchanged, not applied, and sets bit 1. After a core reset the core
 registers hold their reset values, and a ring read then returns them.
 
+A write to ``POSE_ERRORS``, ``LINE`` or ``NEWEST_SAMPLE`` starts no handshake
+and is not counted as lost. Bit 0 of ``RING_STATUS`` is set from the start of
+a core access until both sides of the handshake are idle again, a few ring
+cycles for a read, and bit 2 is cleared when the next core access starts. A
+core packet that arrives while the ring sees the core in reset, and an access
+that a core reset cuts short, also set bit 1. A read of ``RING_STATUS``
+clears bit 1 after taking its value, and a loss in the same cycle keeps it
+set.
+
 Resets
 ------
 
@@ -567,6 +611,10 @@ The first transfer after a reset ends is taken normally: a point, pose word or
 ring packet offered in the first cycle in which the port is ready again is
 accepted and processed as in any other cycle.
 
+Each reset must be held low for at least 150 ns, three ring clock cycles, so
+that the synchronizer of every domain it reaches sees it. The ring clock must
+run during a ring reset, because ``PHY_TRIM`` clears on its second edge.
+
 Order where requests meet
 -------------------------
 
@@ -588,6 +636,13 @@ Order where requests meet
        read
    * - a ring write to the camera model while points are in flight
      - the dealer stops and the write is applied once no tag is outstanding
+   * - a point at ``gp_*`` in the cycle a camera-model write starts to wait
+     - the point may still be accepted, and it is drained before the write
+       is applied
+   * - a strip restart while accepted pose words wait in the top
+     - the words are dropped and not counted in ``POSE_ERRORS``
+   * - a lost core access and a read of ``RING_STATUS`` in one cycle
+     - the read returns the old bit 1, and bit 1 stays set
    * - a ring write to ``PHY_TRIM`` while the PHY is enabled
      - the register changes, and the PHY takes the new trim only when
        disabled (its model flags an enabled change as an error)

@@ -1,0 +1,85 @@
+# Tool commands, their options and the recipes that call them
+
+SYNTH   := gatesyn
+PNR     := laypnr
+EQCHECK := eqcheck
+SIM     := poppy
+
+# Versions go into the stages' stamps, so that a new tool redoes its stages.
+TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(EQCHECK); do $$tool --version 2>&1 | head -1; done)
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+# Flops map to the plain reset flops that have scan twins. Latches, delay cells,
+# three-state drivers and the unused clock gate stay out.
+SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 \
+    sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# $(call synthesize,TOP,RTL,SDC,LIBS,LEFS,FOLDER): netlist FOLDER/TOP.v with its stages and reports
+define synthesize
+	@mkdir -p $(6)
+	@echo "synthesis of $(1) -> $(6)"
+	@start=$$(date +%s); \
+	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS='$(4)' SYNTH_LEFS='$(5)' SYNTH_RESULTS='$(6)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1 || { tail -20 $(6)/synth.log; exit 1; }; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(6)/synth.log
+	@grep -h 'FLOW-040' $(6)/synth.log
+endef
+
+# Layout
+# Every stage runs on a fixed number of threads, which keeps its results repeatable.
+PNR_FLAGS = -exit -no_splash -threads $(THREADS)
+
+# $(call layout_stage,SCRIPT,LOG): one stage script of the flow
+define layout_stage
+	@mkdir -p $(dir $(2))
+	@echo "$(1) -> $(2)"
+	@start=$$(date +%s); \
+	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(2)
+	@if grep -E '^\[(ERROR|WARNING) STA-0(366|367|368|369|471)\]' $(2); then \
+	    echo "$(2): a constraint matches nothing"; exit 1; fi
+	@grep -h -E '^(floorplan|scan|[0-9]_[a-z0-9_]*):' $(2) || true
+endef
+
+# Equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs in in/. The scan outputs leave both designs, and scan_en
+# is held low, so that the scan-stitched netlist is compared in functional mode.
+EQCHECK_WALL := 3600
+
+# $(call equivalence,TOP,RTL,LIBS,NETLIST,STAGES,FOLDER,REMOVED_PORTS,HELD): HELD as NAME=VALUE
+define equivalence
+	@rm -rf $(6) && mkdir -p $(6)/in
+	@echo "eqcheck of $(4) -> $(6)"
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(7)) \
+	    --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail $(6)/ref.log; exit 1; }
+	python3 tools/strip_ports.py --top $(1) $(addprefix --port ,$(7)) $(4) $(6)/in/net.v
+	cp -r $(5) $(6)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(call quoted_list,$(3))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(8)))}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(6)/job.yaml
+	@start=$$(date +%s); status=0; cd "$$(realpath $(6))"; \
+	$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	echo "runtime $$(( $$(date +%s) - start )) s, exit $$status" >> eqcheck.log; \
+	grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; exit $$status
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))

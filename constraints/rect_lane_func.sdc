@@ -1,0 +1,39 @@
+# rect_lane, functional mode
+
+set period 8.695
+
+# Core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.261 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test controls
+# Functional mode holds scan_en and test_mode low, as the top does outside test.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Neighbors
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# Every lane port is registered beside its pin, so half the period stays on each side.
+# rst_n comes from the top's core reset synchronizer and is released on an edge of clk,
+# so it takes a budget too and its recovery and removal are timed.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set half [expr {$period / 2.0}]
+set_input_delay {*}$outside -max $half $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $half [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Design rules
+set_max_fanout 8 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay

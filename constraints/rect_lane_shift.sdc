@@ -1,0 +1,44 @@
+# rect_lane, scan shift
+
+set period 40.0
+
+# Shift clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test controls
+# Shift holds scan_en and test_mode high, as the tester does for every shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Neighbors
+set inputs [delete_from_list [all_inputs] [get_ports {clk rst_n}]]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# The top's scan ports take 40% of the shift period, so half the period on each side
+# of a lane port leaves the top a tenth of it for wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set half [expr {$period / 2.0}]
+set_input_delay {*}$outside -max $half $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $half [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Asynchronous reset
+# In test mode the top's reset synchronizer is bypassed, so rst_n comes straight from the
+# tester and is asynchronous here. It keeps one core period and no hold check.
+set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Design rules
+set_max_fanout 8 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay

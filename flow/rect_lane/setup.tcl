@@ -1,0 +1,85 @@
+# rect_lane: settings by stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. lib flow.tcl]
+source [file join $flow_dir .. lib scan.tcl]
+
+set design rect_lane
+set results [flow::env RESULTS_DIR build/rect_lane]
+file mkdir $results
+
+# Views and constraints
+set platform [flow::env PLATFORM_DIR]
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set lefs [list \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/$sram_master.lef]
+set libs_slow [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_settings $platform/setRC.tcl
+set sdc constraints/rect_lane_func.sdc
+set supply_nets {VDD VSS}
+
+# Cells kept out of placement and repair
+# Clock gates come from the RTL alone and scan flops from the swap, and latches,
+# three-state drivers and the flops with an inverted output have no use here.
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdfrbp_* sg13g2_sdfbbp_*
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# Floorplan
+# The die's height is fixed by the strip. Its width follows from the utilization target
+# and the scan netlist's area, grown by what repair and the clock tree will add.
+set utilization [flow::env LANE_UTILIZATION 52]
+set area_growth 0.15
+set die_height 600.0
+set core_margin 3.0
+set site_name CoreSite
+set sram_gap 20.0
+set sram_halo 10.0
+set track_pitch {0.48 0.42}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Pins, all on the east edge, grouped from north to south in the order of the spine's
+# buses. The broadcast pose and camera-model buses come first, nearest the SRAMs.
+set pin_layers {Metal3 Metal4}
+set pin_corner_keepout 10.0
+set pin_groups {
+    pose    {pose_valid pose_ready pose_table pose_index* pose_data*}
+    config  {cfg_rate* cfg_focal* cfg_center* cfg_sample0*}
+    point   {pt_valid pt_ready pt_tag* pt_data*}
+    control {clk rst_n test_mode scan_en scan_in* scan_out* strip_restart cam_stopped}
+    result  {res_valid res_ready res_tag* res_data*}
+    request {fetch_req_valid fetch_req_ready fetch_req_line* fetch_req_col*}
+    return  {fetch_rsp_valid fetch_rsp_miss fetch_rsp_data*}
+}
+
+# Scan
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable scan_en
+set clock_gates {sg13g2_slgcp_1}
+set scan_chains 2
+set scan_band 30.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.2
+set strap_spacing 4.0
+set strap_pitch 60.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+
+# Placement
+# Signals route on Metal2 to Metal5. Metal1 holds the rails and the cells' pins, and
+# TopMetal1 only the grid.
+set signal_layers Metal2-Metal5
+set place_density 0.60
+
+# Repair holds edges to 0.75 ns at the slow corner. The kit's own limit of 2.5 ns leaves
+# the long nets across the lane unbuffered, and these cost about 2 ns of setup.
+set repair_max_slew 0.75

@@ -1,0 +1,156 @@
+# Gatun-RECT top: lanes, line cache SRAMs and the camera PHY
+
+set block [ord::get_db_block]
+set middle [expr {$die_height / 2.0}]
+
+proc on_grid {value} {
+    expr {round($value / 0.005) * 0.005}
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "macros: no instance of $master"
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Lanes
+# Lane n sits in column n div 2 (west, east) and row n mod 2 (north, south).
+# Lane 1 is mirrored top to bottom, lane 2 side to side and lane 3 both ways,
+# which turns every lane's pin edge toward the spine and its SRAMs outward.
+set lane_x [list $phy_column [expr {$die_width - $east_margin - $lane_width}]]
+set lane_y [list [expr {$middle + $lane_channel / 2.0}] [expr {$middle - $lane_channel / 2.0 - $lane_height}]]
+set lane_orient {R0 MX MY R180}
+foreach inst [instances_of rect_lane] {
+    if {![regexp {u_lane(\d)$} [$inst getName] -> lane]} {
+        error "macros: lane [$inst getName] has no number"
+    }
+    set x [on_grid [lindex $lane_x [expr {$lane / 2}]]]
+    set y [on_grid [lindex $lane_y [expr {$lane % 2}]]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $lane_orient $lane] -exact
+}
+
+# Line cache
+# Each row group's even and odd banks form a facing pair: the lower bank is
+# mirrored so that both pin edges face the pair's channel. Row groups 0 and 1
+# go in the west column, 2 and 3 in the east, north first.
+set pairs {}
+foreach inst [instances_of $line_cache_sram] {
+    dict lappend pairs [regsub {u_(even|odd)} [$inst getName] {}] $inst
+}
+set pair_height [expr {2 * $sram_height + $pair_channel}]
+set column_x [list \
+    [expr {$phy_column + $lane_width + $sram_gap}] \
+    [expr {$die_width - $east_margin - $lane_width - $sram_gap - $sram_width}]]
+set pair_y [list [expr {$die_height - $edge_margin - $pair_height}] $edge_margin]
+set group 0
+foreach key [lsort -dictionary [dict keys $pairs]] {
+    set banks [dict get $pairs $key]
+    if {[llength $banks] != 2} {
+        error "macros: row group $key has [llength $banks] banks"
+    }
+    set x [on_grid [lindex $column_x [expr {$group / 2}]]]
+    set y [on_grid [lindex $pair_y [expr {$group % 2}]]]
+    place_macro -macro_name [[lindex $banks 0] getName] -location [list $x $y] -orientation MX -exact
+    place_macro -macro_name [[lindex $banks 1] getName] -location [list $x [on_grid [expr {$y + $sram_height + $pair_channel}]]] -orientation R0 -exact
+    incr group
+}
+set spine_x [expr {[lindex $column_x 0] + $sram_width}]
+set spine_gap [expr {[lindex $column_x 1] - $spine_x}]
+puts [format "macros: spine %.2f um wide from x = %.2f, pair channels %.2f um" $spine_gap $spine_x $pair_channel]
+
+# Camera PHY
+# The PHY sits against the west edge, centered on the channel between lanes 0
+# and 1, with its keep-out as a hard placement blockage. Its origin goes on a
+# multiple of 3.36 um, which keeps its Metal3 pins on both the 0.42 and the
+# 0.48 um grid.
+set phy [lindex [instances_of cam_phy] 0]
+set phy_y [on_grid [expr {round(($middle - $phy_height / 2.0) / $phy_pin_grid) * $phy_pin_grid}]]
+place_macro -macro_name [$phy getName] -location [list 0 $phy_y] -orientation R0 -exact
+create_blockage -region [list 0 [expr {$phy_y - $phy_keepout}] \
+    [expr {$phy_width + $phy_keepout}] [expr {$phy_y + $phy_height + $phy_keepout}]]
+
+# West column and lane channel
+# Capture, packer, FIFO, the capture clears and the row writer's front end are
+# fenced into the west column beside the PHY, and the writer's second register
+# stage into the middle half of the channel between lanes 0 and 1, so that it
+# splits the way to the spine. The placer ignores softer guides. The fences
+# hold for global placement only, so that repair can put buffers inside them.
+# Synthesis names only registers and instances, so the logic that feeds
+# nothing but held cells joins them too, pass by pass back from their inputs.
+proc hold_in_region {name box patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set held {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set held $inst 1
+                break
+            }
+        }
+    }
+    if {![dict size $held]} {
+        error "macros: no cells for region $name"
+    }
+    set named [dict size $held]
+    set added 1
+    while {$added} {
+        set added 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $held $inst] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+                continue
+            }
+            set loads 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$iterm getNet] getBTerms]]} {
+                    incr outside
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                        if {![dict exists $held [$load getInst]]} {
+                            incr outside
+                        }
+                    }
+                }
+            }
+            if {$loads && !$outside} {
+                dict set held $inst 1
+                incr added
+            }
+        }
+    }
+    foreach inst [dict keys $held] {
+        $group addInst $inst
+    }
+    puts "macros: [dict size $held] cells held in $name, $named of them by name"
+}
+hold_in_region west_column [list 0 0 $phy_column $die_height] $west_column_cells
+set channel_box [list \
+    [expr {$phy_column + $lane_width / 4.0}] [expr {[lindex $lane_y 1] + $lane_height}] \
+    [expr {$phy_column + 3.0 * $lane_width / 4.0}] [lindex $lane_y 0]]
+hold_in_region writer_channel $channel_box $channel_cells
+
+# Rows
+# Rows stop two sites short of every macro's sides and one row short of its
+# top and bottom, where the grid's rails would have no strap to reach.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+cut_rows -halo_width_x 0.96 -halo_width_y 3.78

@@ -1,0 +1,132 @@
+# Gatun-RECT top: power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+flow::load 2_floorplan
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set middle [expr {$die_height / 2.0}]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        cam_phy { set phy $inst }
+        rect_lane { set lane_height [ord::dbu_to_microns [[$inst getMaster] getHeight]] }
+    }
+}
+set phy_width [ord::dbu_to_microns [[$phy getMaster] getWidth]]
+
+# Supply nets
+# The SRAMs' array supply joins VDD. The PHY's analog supply stays on nets of
+# its own, never joined to VDD or VSS.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VDDA -inst_pattern [$phy getName] -pin_pattern {^VDDA$} -power
+add_global_connection -net VSSA -inst_pattern [$phy getName] -pin_pattern {^VSSA$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Camera PHY supplies
+# The PHY's supply pins are TopMetal2 bands. Each band is covered by a strap of
+# its own net from the west edge: VDDA and VSSA end with the PHY, and VDD and
+# VSS run on past the keep-out over two TopMetal1 pitches, where the core grid
+# joins them.
+if {[$phy getOrient] ne "R0"} {
+    error "pdn: the PHY straps assume an unturned PHY"
+}
+set top2 [[ord::get_db_tech] findLayer TopMetal2]
+lassign [$phy getLocation] phy_x0 phy_y0
+set core_join_x [expr {round(($phy_width + $phy_keepout + 2 * $top1_pitch) * $dbu)}]
+foreach iterm [$phy getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+        continue
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $top2} {
+                continue
+            }
+            set east [expr {$phy_x0 + [$box xMax]}]
+            if {[$net getName] in {VDD VSS}} {
+                set east $core_join_x
+            }
+            odb::dbSBox_create $wire $top2 0 [expr {$phy_y0 + [$box yMin]}] $east [expr {$phy_y0 + [$box yMax]}] STRIPE
+        }
+    }
+}
+
+# Core grid
+# Rails on Metal1, TopMetal1 straps over the cells and TopMetal2 straps over
+# the whole strip, fed at both ends.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset [expr {$top1_pitch / 4}] -nets {VDD VSS}
+# The TopMetal2 pitch is fitted so that straps run along the middle of the
+# edge margins and of the lane channel, where the short TopMetal1 straps of the
+# margin rows can reach them.
+set margin_middle [expr {round(($middle - $lane_channel / 2.0 - $lane_height) / 2.0 / 0.005) * 0.005}]
+set strap_count [expr {round(2 * ($middle - $margin_middle) / $top2_pitch)}]
+set strap_pitch [expr {round(2 * ($middle - $margin_middle) / $strap_count / 0.01) * 0.01}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $strap_pitch -offset [expr {$margin_middle - $top2_width / 2.0}] -nets {VDD VSS} -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Line cache SRAMs
+# Metal5 straps cross the SRAMs' Metal4 supply pins and meet the core grid's
+# TopMetal1 straps above them.
+define_pdn_grid -name line_cache -macro -cells $line_cache_sram -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid line_cache -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}] -nets {VDD VSS}
+add_pdn_connect -grid line_cache -layers {Metal4 Metal5}
+add_pdn_connect -grid line_cache -layers {Metal5 TopMetal1}
+
+# Lanes
+# Each lane's supply pins are its TopMetal1 straps, joined from TopMetal2.
+define_pdn_grid -name lanes -macro -cells rect_lane -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Supply pins
+# Every TopMetal2 strap that reaches a die edge gets a pin there, so that VDD
+# and VSS are fed at both ends and VDDA and VSSA at the west edge. The pins
+# that the grid generator leaves on rails and strap ends go first.
+set die [$block getDieArea]
+set pin_length [expr {round($supply_pin_length * $dbu)}]
+foreach name {VDD VSS VDDA VSSA} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+    }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    $bterm setSpecial
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne $top2 || [$box isVia]} {
+                continue
+            }
+            foreach edge [list [$die xMin] [$die xMax]] {
+                if {[$box xMin] == $edge || [$box xMax] == $edge} {
+                    set x0 [expr {$edge == [$die xMin] ? $edge : $edge - $pin_length}]
+                    set pin [odb::dbBPin_create $bterm]
+                    odb::dbBox_create $pin $top2 $x0 [$box yMin] [expr {$x0 + $pin_length}] [$box yMax]
+                    $pin setPlacementStatus FIRM
+                }
+            }
+        }
+    }
+    puts "pdn: $name has [llength [$bterm getBPins]] pins at the strap ends"
+}
+
+# Checks and results
+flow::require_supplies pdn
+flow::save 2_pdn

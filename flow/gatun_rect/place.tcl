@@ -1,0 +1,44 @@
+# Gatun-RECT top: placement, scan stitching and repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+flow::load 2_pdn
+
+# Scan enable is left free in the flow so that the shift paths and the enable's
+# buffer tree are built and repaired with the rest; the sign-off modes hold it.
+unset_case_analysis [get_ports scan_en]
+
+# First placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+top_scan::stitch [dict values $scan_twins] $scan_band $scan_group_gap
+
+# Placement with the chains
+global_placement -timing_driven -incremental -density $place_density
+
+# Fences off
+# Repair buffers join no fence, so the fences go before repair, and the fenced
+# cells stay where global placement put them.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Checks and results
+global_connect
+flow::require_constrained place
+flow::require_supplies place
+lassign [flow::report_timing place] setup_wns setup_tns
+if {$setup_wns < $setup_target} {
+    puts [format "place: setup WNS %.3f ns misses the target of %.2f ns" $setup_wns $setup_target]
+}
+flow::save 3_place

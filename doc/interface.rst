@@ -250,11 +250,21 @@ on the falling edge of ``cam_clk``, packs eight pixels into a 64-bit word
 first word of each line and the first word of a frame, and passes the words
 through an asynchronous FIFO to the row writer.
 
+A pair is taken while ``rx_line_valid`` and ``rx_frame_valid`` are both high.
+A line starts with the first pair taken after ``rx_line_valid`` was low, and a
+partial word left from the line before is dropped. A frame starts with the
+first word after ``rx_frame_valid`` rises. The capture must have seen
+``rx_frame_valid`` low first, so a frame that is already running when the
+capture path leaves a reset is not taken. The fall of ``rx_frame_valid``
+passes through the FIFO behind the last word of the frame.
+
 The row writer keeps the strip's line count. At a frame start it begins a new
 strip: the first line of the frame is line ``8 * SAMPLE0``, and each later
 line start adds one. After any reset, the writer drops words until the next
 frame start. A line with fewer than 256 words ends at the next line start; a
-word beyond the 256th of a line is dropped.
+word beyond the 256th of a line is dropped. While the PHY enable register is
+0 the writer drops every word, and a frame cut by a PHY disable is not
+resumed when the PHY is enabled again.
 
 The writer's position is its line ``W`` and the number ``V`` (0 to 256) of
 words written into it. Word ``w`` of line ``r`` is
@@ -264,10 +274,19 @@ words written into it. Word ``w`` of line ``r`` is
 - overwritten when ``r < W - 16``, or ``r = W - 16`` and ``w < V``;
 - not yet written otherwise.
 
+For example, with ``W = 57`` and ``V = 30`` word 100 of line 41 is still
+present, while word 10 of line 41 and every word of line 40 are overwritten.
+Lines count modulo 2^20: a line ``r`` is ahead of ``W`` when
+``(r - W) mod 2^20`` is below 2^19, and behind it otherwise.
+
 Lines before the strip's first line do not exist and are replaced by it (see
-Fetch). The camera is stopped while the PHY enable register is 0, while the
-capture domain is in reset, and from the end of a frame (``rx_frame_valid``
-falls) until the next frame start.
+Fetch). The camera is stopped while the PHY enable register is 0, from a
+reset of either domain until the next frame start, and from the end of a
+frame (``rx_frame_valid`` falls) until the next frame start. The stop at the
+end of a frame takes effect behind the frame's last word, so a request that
+waits for a word of the last line is read once that word is written.
+``cam_stopped`` is high, and ``frame_active`` low, while the camera is
+stopped.
 
 Strip restart
 ~~~~~~~~~~~~~
@@ -278,9 +297,15 @@ When the writer takes a frame start word:
   fetch, ends with bits 8 and 11 set;
 - every lane drops its pose samples (``N = SAMPLE0 - 1``) and sets its
   initial guesses to the strip's first line;
-- all old lines become overwritten.
+- all old lines are gone: a line before the new first line is replaced by
+  it, and a later one counts as not yet written in the new strip.
 
 Points accepted in the eight cycles around the restart may end either way.
+``strip_restart`` is high for one cycle, the cycle after the frame start word
+is written. A fetch request that the arbiter accepts in that cycle or in the
+seven cycles after it also ends as a miss, because it may have been issued
+for the old strip, so a lane must not ask for a line of the new strip in that
+time.
 
 Fetch
 ~~~~~
@@ -289,9 +314,11 @@ A lane fetches the 4 x 4 neighborhood of line ``R`` and column ``C`` (the
 integer parts of its final line and column): lines ``R - 1`` to ``R + 2`` and
 columns ``C - 1`` to ``C + 2``, where a line before the strip's first line is
 replaced by the first line and a column outside 0 to 2,047 by the nearest
-edge column. The neighborhood covers two words of each of its four lines.
+edge column. The neighborhood covers one or two words of each of its four
+lines (one where its four columns lie in one word, as for ``C = 1`` or
+``C = 2047``).
 
-- If any of the eight words is overwritten, the fetch ends as a miss (bit 8).
+- If any of these words is overwritten, the fetch ends as a miss (bit 8).
 - Else, if any is not yet written, the request is held until all are present
   (then it is read) or the camera stops (then it ends as a miss).
 - Else it is read.
@@ -301,7 +328,15 @@ cache as left by every write granted before it. The arbiter grants one access
 per cycle. The row writer has priority, and the lanes share the rest
 round-robin. Without contention the fetch returns its window, registered
 inside the lane, 6 cycles after its request register is loaded; the bound
-is 8 cycles.
+is 8 cycles. A miss takes a grant like a read and returns as many cycles
+after it.
+
+The arbiter holds one request per lane. ``fetch_req_ready`` is high while the
+lane has no request in the arbiter, and low while the core is in reset.
+``fetch_rsp_valid`` is high for one cycle for each request, in one lane at a
+time, and ``fetch_rsp_data`` holds the window only in that cycle and only
+when ``fetch_rsp_miss`` is low. From a core reset until the next frame start
+the line cache has no lines, and every fetch ends as a miss.
 
 Result computation
 ------------------
@@ -591,15 +626,19 @@ edges. In ``test_mode`` the synchronizers are bypassed.
      - Clears the core: dealer, lanes, line cache control, reorder buffer,
        core registers (to their reset values), pose counts. Clears both sides
        of the capture FIFO, the packer and the row writer, and the core side
-       of the ring handshake. ``gp_ready``, ``pose_ready`` and ``pix_valid``
-       are low from the first cycle of the reset until the core is out of it.
+       of the ring handshake. The line cache then has no lines until the next
+       frame start, and the rest of a frame in progress is dropped.
+       ``gp_ready``, ``pose_ready`` and ``pix_valid`` are low from the first
+       cycle of the reset until the core is out of it.
        The ring's own registers (``PHY_ENABLE``, ``PHY_TRIM``) keep their
        values, and a ring access to a core register during the reset is
        counted as lost.
    * - ``cam_rst_n``
      - Clears the capture, packer, both sides of the FIFO and the row writer.
        This is a camera stop, and the next frame start is a strip restart.
-       Points and the pose tables are otherwise untouched.
+       The line cache keeps its lines and the writer its position (``W``,
+       ``V``), so words already present can still be fetched. Points and the
+       pose tables are otherwise untouched.
    * - ``ring_rst_n``
      - Clears the ring nodes and the ring side of the handshake, and the core
        side of the handshake through its synchronizer; a core access in
@@ -614,6 +653,13 @@ accepted and processed as in any other cycle.
 Each reset must be held low for at least 150 ns, three ring clock cycles, so
 that the synchronizer of every domain it reaches sees it. The ring clock must
 run during a ring reset, because ``PHY_TRIM`` clears on its second edge.
+
+A reset of either domain holds both sides of the capture FIFO in clear until
+the core side has seen the capture side acknowledge the clear, a few
+``cam_clk`` cycles after the later reset ends. Words in the FIFO at the reset
+are dropped, and no word is read twice. The acknowledge needs ``cam_clk``, so
+after a core reset with the PHY clock stopped the camera stays stopped until
+the clock runs again.
 
 Order where requests meet
 -------------------------
@@ -630,6 +676,14 @@ Order where requests meet
    * - the writer and a fetch on one line
      - the window rule at grant time decides; a read sees every write
        granted before it
+   * - a fetch and a strip restart
+     - a request held at the restart, or accepted in the eight cycles from
+       its pulse, ends as a miss
+   * - a request waiting for a word, and the end of the frame
+     - the end follows the frame's last word, so the request is read if its
+       words came, and ends as a miss otherwise
+   * - a request waiting for a word, and a PHY disable or a capture reset
+     - the request ends as a miss, and words not yet written are dropped
    * - a pose write and a read of the same sample
      - cannot meet: only sample ``N + 1`` is written, and only samples up to
        ``N`` are read; ``pose_ready`` holds off a write into a sample still

@@ -1,12 +1,15 @@
 // Eight-word asynchronous FIFO from the capture domain to the core domain.
 // The pointers cross in Gray code. The read side pops whenever a word is
 // there and delivers it in its own register. Each side is cleared through
-// its hold input and never runs while it is held.
+// its hold input and never runs while it is held. While read_cleared is high
+// the write side counts the read pointer as zero, so it can take words before
+// the core side has finished its clear.
 
 module cam_fifo (
   input  logic        cam_clk,
   input  logic        cam_rst_n,
   input  logic        cam_hold,
+  input  logic        read_cleared,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_hold,
@@ -27,6 +30,7 @@ module cam_fifo (
   logic [3:0]  write_gray_meta;
   logic [3:0]  write_gray_core;
 
+  logic [3:0] read_gray_used;
   logic       full;
   logic       write;
   logic [3:0] write_count_next;
@@ -37,8 +41,8 @@ module cam_fifo (
 
   // A reset moves its own domain's pointer to zero at once, while the other
   // domain may still sample it. The pointers therefore pass three stages and
-  // the clear requests in capture_clear only two, so the other side is held
-  // before it can see the jump.
+  // the clear flags in capture_clear only two, so the other side stops using
+  // the pointer before it can see the jump.
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_sync
     sync_2ff #(.RESET_VALUE(1'b0)) u_sync_read (
       .clk   (cam_clk),
@@ -56,7 +60,9 @@ module cam_fifo (
   end
 
   // Write side
-  assign full  = write_gray == {~read_gray_cam[3:2], read_gray_cam[1:0]};
+  assign read_gray_used = read_cleared ? 4'd0 : read_gray_cam;
+
+  assign full  = write_gray == {~read_gray_used[3:2], read_gray_used[1:0]};
   assign write = push & ~full & ~cam_hold;
 
   assign write_count_next = write_count + 4'd1;

@@ -1,9 +1,10 @@
 // Packs four captured pairs into one line cache word and marks line and
 // frame starts. A pair is taken while both valids are high, and a line start
-// drops the partial word left from the line before. A frame start is only
-// recognized after frame_valid has been seen low, so a frame that is already
-// running when the capture path leaves its clear is not taken. The fall of
-// frame_valid is sent as a frame end word behind the last word of the frame.
+// drops the partial word left from the line before. Edges come from the
+// capture registers' own history, which runs through every reset and clear,
+// so a frame that is already running when the capture path leaves its clear
+// is not taken. The fall of frame_valid is sent as a frame end word behind
+// the last word of the frame.
 
 module cam_packer (
   input  logic        cam_clk,
@@ -12,6 +13,8 @@ module cam_packer (
   input  logic [15:0] pair_data,
   input  logic        line_valid,
   input  logic        frame_valid,
+  input  logic        line_valid_before,
+  input  logic        frame_valid_before,
   output logic        push,
   output logic [65:0] push_word
 );
@@ -21,14 +24,13 @@ module cam_packer (
   localparam logic [1:0] KIND_FRAME_END   = 2'b10;
   localparam logic [1:0] KIND_FRAME_START = 2'b11;
 
-  logic        frame_valid_last;
-  logic        take_last;
   logic        line_pending;
   logic        frame_pending;
   logic [1:0]  pair_count;
   logic [47:0] word_low;
 
   logic       take;
+  logic       take_last;
   logic       line_begin;
   logic       frame_rise;
   logic       frame_fall;
@@ -40,9 +42,10 @@ module cam_packer (
 
   // Edges of the valids
   assign take       = line_valid & frame_valid;
+  assign take_last  = line_valid_before & frame_valid_before;
   assign line_begin = take & ~take_last;
-  assign frame_rise = frame_valid & ~frame_valid_last;
-  assign frame_fall = ~frame_valid & frame_valid_last;
+  assign frame_rise = frame_valid & ~frame_valid_before;
+  assign frame_fall = ~frame_valid & frame_valid_before;
 
   assign slot      = line_begin ? 2'd0 : pair_count;
   assign word_done = take & (slot == 2'd3);
@@ -64,17 +67,6 @@ module cam_packer (
 
   assign push      = ~cam_hold & (word_done | frame_fall);
   assign push_word = {kind, pair_data, word_low};
-
-  // Edge history, kept through the clear so that no edge is invented after it
-  always_ff @(posedge cam_clk or negedge cam_rst_n) begin
-    if (!cam_rst_n) begin
-      frame_valid_last <= 1'b1;
-      take_last        <= 1'b1;
-    end else begin
-      frame_valid_last <= frame_valid;
-      take_last        <= take;
-    end
-  end
 
   // Pair slots and marks
   always_ff @(posedge cam_clk or negedge cam_rst_n) begin

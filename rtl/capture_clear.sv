@@ -1,10 +1,9 @@
-// Either reset holds both sides of the capture FIFO, the packer and the row
-// writer in clear, each side through its own synchronizer. The core side
-// leads: it raises core_flag at its own reset, or when it sees the capture
-// side's request after a capture reset, and drops it only after it has seen
-// the capture side's beat change three times. The capture side stays in
-// clear while it sees core_flag and toggles its beat in every such cycle, so
-// both FIFO pointers are at zero before either side moves one again.
+// A capture reset raises cam_request, and the core side holds the FIFO's read
+// side and the row writer in clear until it sees the request drop after its
+// own answer (core_ack). The capture side runs from the first cycle after its
+// reset and meanwhile counts the read pointer as zero. A core reset raises
+// core_flag, which holds the capture side's write side in clear until the
+// capture side acknowledges that its write pointer is back at zero.
 
 module capture_clear (
   input  logic clk,
@@ -12,18 +11,19 @@ module capture_clear (
   input  logic cam_clk,
   input  logic cam_rst_n,
   output logic cam_hold,
+  output logic read_cleared,
   output logic core_hold,
   output logic cam_request
 );
 
-  logic       core_flag;
-  logic       core_flag_seen;
-  logic       cam_beat;
-  logic       request_seen;
-  logic       beat_seen;
-  logic       beat_last;
-  logic [1:0] beat_count;
-  logic       beat_changed;
+  logic core_flag;
+  logic core_ack;
+  logic core_flag_seen;
+  logic core_ack_seen;
+  logic hold_last;
+  logic cam_ack;
+  logic request_seen;
+  logic ack_seen;
 
   // Capture side
   sync_2ff #(.RESET_VALUE(1'b0)) u_sync_core_flag (
@@ -33,17 +33,33 @@ module capture_clear (
     .q     (core_flag_seen)
   );
 
+  sync_2ff #(.RESET_VALUE(1'b0)) u_sync_core_ack (
+    .clk   (cam_clk),
+    .rst_n (cam_rst_n),
+    .d     (core_ack),
+    .q     (core_ack_seen)
+  );
+
+  // The acknowledge rises one cycle after the write pointer was cleared, so
+  // the core never takes it ahead of the pointer's jump.
   always_ff @(posedge cam_clk or negedge cam_rst_n) begin
     if (!cam_rst_n) begin
       cam_request <= 1'b1;
-      cam_beat    <= 1'b0;
+      hold_last   <= 1'b0;
+      cam_ack     <= 1'b0;
     end else begin
-      cam_request <= cam_request & ~core_flag_seen;
-      cam_beat    <= cam_beat ^ core_flag_seen;
+      cam_request <= cam_request & ~core_ack_seen;
+      hold_last   <= core_flag_seen;
+      cam_ack     <= core_flag_seen & hold_last;
     end
   end
 
-  assign cam_hold = cam_request | core_flag_seen;
+  assign cam_hold = core_flag_seen;
+
+  // Until the core has answered and dropped its answer, its read pointer may
+  // still be the one from before the reset or in mid-jump, so the write side
+  // counts it as zero. While cam_hold is high the write side takes nothing.
+  assign read_cleared = cam_request | core_ack_seen;
 
   // Core side
   sync_2ff #(.RESET_VALUE(1'b0)) u_sync_request (
@@ -53,34 +69,20 @@ module capture_clear (
     .q     (request_seen)
   );
 
-  sync_2ff #(.RESET_VALUE(1'b0)) u_sync_beat (
+  sync_2ff #(.RESET_VALUE(1'b0)) u_sync_ack (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (cam_beat),
-    .q     (beat_seen)
+    .d     (cam_ack),
+    .q     (ack_seen)
   );
 
-  assign beat_changed = beat_seen ^ beat_last;
-
-  // Up to two changes seen after a reset can be stale (the reset value of
-  // the synchronizer and a toggle still in flight), so the third one is the
-  // first that proves the capture side has seen core_flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_flag  <= 1'b1;
-      beat_last  <= 1'b0;
-      beat_count <= 2'd0;
+      core_flag <= 1'b1;
+      core_ack  <= 1'b0;
     end else begin
-      beat_last <= beat_seen;
-      if (!core_flag) begin
-        core_flag  <= request_seen;
-        beat_count <= 2'd0;
-      end else begin
-        core_flag <= ~((beat_count == 2'd3) & ~request_seen);
-        if (beat_changed && beat_count != 2'd3) begin
-          beat_count <= beat_count + 2'd1;
-        end
-      end
+      core_flag <= core_flag & ~ack_seen;
+      core_ack  <= request_seen;
     end
   end
 

@@ -27,12 +27,15 @@ module image_store (
 );
 
   logic         cam_hold;
+  logic         read_cleared;
   logic         core_hold;
   logic         cam_request;
 
   logic [15:0]  pair_data;
   logic         line_valid;
   logic         frame_valid;
+  logic         line_valid_before;
+  logic         frame_valid_before;
   logic         push;
   logic [65:0]  push_word;
   logic         word_valid;
@@ -63,50 +66,56 @@ module image_store (
 
   // Clears across the two domains
   capture_clear u_clear (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .cam_clk     (cam_clk),
-    .cam_rst_n   (cam_rst_n),
-    .cam_hold    (cam_hold),
-    .core_hold   (core_hold),
-    .cam_request (cam_request)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cam_clk      (cam_clk),
+    .cam_rst_n    (cam_rst_n),
+    .cam_hold     (cam_hold),
+    .read_cleared (read_cleared),
+    .core_hold    (core_hold),
+    .cam_request  (cam_request)
   );
 
   // Capture domain
   cam_capture u_capture (
-    .cam_clk        (cam_clk),
-    .cam_rst_n      (cam_rst_n),
-    .rx_data        (rx_data),
-    .rx_line_valid  (rx_line_valid),
-    .rx_frame_valid (rx_frame_valid),
-    .pair_data      (pair_data),
-    .line_valid     (line_valid),
-    .frame_valid    (frame_valid)
+    .cam_clk            (cam_clk),
+    .cam_rst_n          (cam_rst_n),
+    .rx_data            (rx_data),
+    .rx_line_valid      (rx_line_valid),
+    .rx_frame_valid     (rx_frame_valid),
+    .pair_data          (pair_data),
+    .line_valid         (line_valid),
+    .frame_valid        (frame_valid),
+    .line_valid_before  (line_valid_before),
+    .frame_valid_before (frame_valid_before)
   );
 
   cam_packer u_packer (
-    .cam_clk     (cam_clk),
-    .cam_rst_n   (cam_rst_n),
-    .cam_hold    (cam_hold),
-    .pair_data   (pair_data),
-    .line_valid  (line_valid),
-    .frame_valid (frame_valid),
-    .push        (push),
-    .push_word   (push_word)
+    .cam_clk            (cam_clk),
+    .cam_rst_n          (cam_rst_n),
+    .cam_hold           (cam_hold),
+    .pair_data          (pair_data),
+    .line_valid         (line_valid),
+    .frame_valid        (frame_valid),
+    .line_valid_before  (line_valid_before),
+    .frame_valid_before (frame_valid_before),
+    .push               (push),
+    .push_word          (push_word)
   );
 
   cam_fifo u_fifo (
-    .cam_clk    (cam_clk),
-    .cam_rst_n  (cam_rst_n),
-    .cam_hold   (cam_hold),
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_hold  (core_hold),
-    .scan_en    (scan_en),
-    .push       (push),
-    .push_word  (push_word),
-    .word_valid (word_valid),
-    .word       (word)
+    .cam_clk      (cam_clk),
+    .cam_rst_n    (cam_rst_n),
+    .cam_hold     (cam_hold),
+    .read_cleared (read_cleared),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .core_hold    (core_hold),
+    .scan_en      (scan_en),
+    .push         (push),
+    .push_word    (push_word),
+    .word_valid   (word_valid),
+    .word         (word)
   );
 
   // Core domain

@@ -41,7 +41,7 @@ module gatun_rect (
   logic              phy_rx_frame_valid;
   logic              phy_enable;
   logic              phy_enable_pin;
-  logic [7:0]        phy_trim;
+  logic [7:0]        phy_trim_pin;
   logic              phy_enabled;
   logic [2:0]        ring_status;
   logic [15:0]       core_rdata;
@@ -127,7 +127,7 @@ module gatun_rect (
     .rx_line_valid  (phy_rx_line_valid),
     .rx_frame_valid (phy_rx_frame_valid),
     .enable         (phy_enable_pin),
-    .trim           (phy_trim)
+    .trim           (phy_trim_pin)
   );
 
   sync_2ff u_phy_enabled_sync (
@@ -148,7 +148,7 @@ module gatun_rect (
     .ring_out_data  (ring_out_data),
     .phy_enable     (phy_enable),
     .phy_enable_pin (phy_enable_pin),
-    .phy_trim       (phy_trim),
+    .phy_trim_pin   (phy_trim_pin),
     .ring_status    (ring_status),
     .core_rdata     (core_rdata),
     .status_read    (status_read),

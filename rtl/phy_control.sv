@@ -10,12 +10,15 @@ module phy_control (
   input  logic [7:0] trim_data,
   output logic       phy_enable,
   output logic       phy_enable_pin,
-  output logic [7:0] phy_trim
+  output logic [7:0] phy_trim,
+  output logic [7:0] phy_trim_pin
 );
 
-  logic trim_hold_n;
-  logic trim_delay_rst_n;
-  logic trim_rst_n;
+  logic       trim_hold_n;
+  logic       trim_delay_rst_n;
+  logic       trim_rst_n;
+  logic [7:0] trim_next;
+  logic       enable_stays_low;
 
   // Enable clears at once with the ring reset.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,6 +51,21 @@ module phy_control (
       phy_trim <= '0;
     end else if (trim_write) begin
       phy_trim <= trim_data;
+    end
+  end
+
+  // Trim pin
+  // The pin follows the register only across an edge at which the enable pin
+  // is 0 before and after, so a trim written while enabled waits for the
+  // disable and never moves in the same step as enable.
+  assign trim_next        = trim_write ? trim_data : phy_trim;
+  assign enable_stays_low = test_mode | ~(phy_enable | (enable_write & enable_data));
+
+  always_ff @(posedge clk or negedge trim_rst_n) begin
+    if (!trim_rst_n) begin
+      phy_trim_pin <= '0;
+    end else if (enable_stays_low) begin
+      phy_trim_pin <= trim_next;
     end
   end
 

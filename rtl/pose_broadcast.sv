@@ -37,6 +37,15 @@ module pose_broadcast (
   logic [16:0] oldest_seen;
   logic [16:0] window_margin;
   logic        window_block;
+  logic        take;
+  logic        finish;
+  logic [1:0]  queued;
+  logic [2:0]  queued_tables;
+  logic [1:0]  port_ahead;
+  logic [1:0]  port_ahead_taken;
+  logic [16:0] port_margin;
+  logic [16:0] port_margin_taken;
+  logic        port_block;
   logic        allow;
   logic        word_valid;
   logic        word_ready;
@@ -96,9 +105,41 @@ module pose_broadcast (
     end
   end
 
+  // Port rule
+  // Up to three accepted words wait ahead of the port, so the next word taken
+  // can be for sample N + 2 or N + 3. We apply the window rule to the highest
+  // sample that it can fill, and count a word taken in this cycle as waiting,
+  // because the ready register loads at the same edge.
+  assign take   = pose_valid & pose_ready;
+  assign finish = pose_error | complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else if (restart) begin
+      queued <= '0;
+    end else begin
+      queued <= queued + 2'(take) - 2'(finish);
+    end
+  end
+
+  assign queued_tables     = {1'b0, queued} + 3'(|tables);
+  assign port_ahead        = queued_tables[2:1];
+  assign port_ahead_taken  = 2'((queued_tables + 3'd1) >> 1);
+  assign port_margin       = window_margin - 17'(port_ahead);
+  assign port_margin_taken = window_margin - 17'(port_ahead_taken);
+
+  always_comb begin
+    if (take) begin
+      port_block = port_margin_taken[16] | (port_margin_taken == 17'd0);
+    end else begin
+      port_block = port_margin[16] | (port_margin == 17'd0);
+    end
+  end
+
   // Port
   assign allow = frame_seen & ~stopped_seen & ~restart & ~restart_hold
-               & ~window_block & (&lane_ready);
+               & ~port_block & (&lane_ready);
 
   skid_buffer #(.WIDTH(73)) u_pose_skid (
     .clk       (clk),

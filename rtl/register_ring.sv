@@ -10,7 +10,7 @@ module register_ring (
   output logic [7:0]  ring_out_data,
   output logic        phy_enable,
   output logic        phy_enable_pin,
-  output logic [7:0]  phy_trim,
+  output logic [7:0]  phy_trim_pin,
   input  logic [2:0]  ring_status,
   input  logic [15:0] core_rdata,
   output logic        status_read,
@@ -20,6 +20,7 @@ module register_ring (
   output logic [15:0] core_wdata
 );
 
+  logic [7:0]  phy_trim;
   logic        enable_valid;
   logic [7:0]  enable_data;
   logic        enable_access;
@@ -84,7 +85,8 @@ module register_ring (
     .trim_data      (trim_wdata[7:0]),
     .phy_enable     (phy_enable),
     .phy_enable_pin (phy_enable_pin),
-    .phy_trim       (phy_trim)
+    .phy_trim       (phy_trim),
+    .phy_trim_pin   (phy_trim_pin)
   );
 
   // RING_STATUS and CORE_RDATA

@@ -220,11 +220,22 @@ at the restart and not counted.
   and while the camera is stopped), so that a new strip's samples are never
   taken for the old one;
 - while the write would overwrite, in slot ``(N + 1) mod 256``, sample
-  ``N - 255`` and that sample or a later one is still needed: by a point in
-  any lane whose iteration reads it, or by the oldest line of the window,
-  which holds while ``(oldest line) div 8 <= N - 255``, compared modulo
-  2^17;
+  ``N - 255`` and a point in any lane whose iteration reads that sample or a
+  later one still needs it;
+- while the word at the port could overwrite a sample that the oldest line of
+  the window still needs, which holds while ``(oldest line) div 8 <= S - 256``,
+  compared modulo 2^17. ``S`` is the highest sample that the word can fill,
+  ``N + 1 + (k + h) div 2``, where ``k`` counts the words accepted and not
+  yet written or dropped, and ``h`` is 1 while one table of sample ``N + 1``
+  is written, so ``S = N + 1`` when no word waits;
 - during reset of the core and for two cycles after a strip restart.
+
+For example, in a strip with ``SAMPLE0 = 250``, a word that follows both
+words of sample 505 fills sample 506 and would overwrite sample 250, which
+lines 2,000 to 2,007 read. It is held at the port until the oldest line of
+the window is 2,008 (line 2,023 fully written, or the first word of line
+2,024 written), even while ``N`` is still 504 and the words of sample 505 wait
+in the top.
 
 The top sees these conditions up to three cycles late, so a word can be
 accepted just after one of them has arisen. Such a word waits in the top and
@@ -253,10 +264,12 @@ through an asynchronous FIFO to the row writer.
 A pair is taken while ``rx_line_valid`` and ``rx_frame_valid`` are both high.
 A line starts with the first pair taken after ``rx_line_valid`` was low, and a
 partial word left from the line before is dropped. A frame starts with the
-first word after ``rx_frame_valid`` rises. The capture must have seen
-``rx_frame_valid`` low first, so a frame that is already running when the
-capture path leaves a reset is not taken. The fall of ``rx_frame_valid``
-passes through the FIFO behind the last word of the frame.
+first word after ``rx_frame_valid`` rises. The capture registers sample
+both valids in every cycle, also while the capture path is in reset or held in
+clear, and a frame start needs ``rx_frame_valid`` low in the cycle before. So
+a frame that rises in the first cycle after the capture path leaves a reset is
+taken, and one that was already running then is not (see Resets). The fall of
+``rx_frame_valid`` passes through the FIFO behind the last word of the frame.
 
 The row writer keeps the strip's line count. At a frame start it begins a new
 strip: the first line of the frame is line ``8 * SAMPLE0``, and each later
@@ -364,6 +377,13 @@ the point's low result bits then depend on when ``N`` was read.
 ``N`` and every comparison with it are signed. ``N`` is -1 before the first
 sample of a strip that starts at sample 0, and while ``N`` is below 255 no slot
 counts as overwritten and the raise does not act.
+
+A slot holds sample ``N - 255`` whole only until the first word of sample
+``N + 1`` is written into it. While one word of sample ``N + 1`` is written
+and the other is not, a lane therefore takes ``N - 254`` as the oldest sample,
+both in the raise and in step 1 of an iteration that reads the tables. This
+can only act after a pause, where the result already depends on when ``N``
+was read.
 
 Iteration
 ~~~~~~~~~
@@ -503,6 +523,31 @@ four), and 39% of its points end not converged, because the step takes
 ``RATE`` as the whole along-track rate while the pitch rate adds 0.16 gu per
 line at this altitude, a quarter of the motion.
 
+The multipliers of a lane serve its four contexts in turn, so a context has
+one slot of all of them in every four cycles. An iteration takes seven slots
+of its context (six with ``NEWTON_MULTS = 4``), two of them to read samples
+``s`` and ``s + 1``, and two fewer when ``s`` is the same as in the iteration
+before. The projection takes three more slots (two with ``NEWTON_MULTS =
+4``), during which the next point of the context already reads its samples.
+On the two descents above, a lane alone took the cycles per point below, with
+fetches returning after 6 cycles and the result port always ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descent
+     - ``NEWTON_MULTS = 3``
+     - ``NEWTON_MULTS = 4``
+   * - smooth
+     - 17.3
+     - 13.5
+   * - rough
+     - 23.4
+     - 18.4
+
+So three multipliers keep up with the smooth descent but not with the rough
+one, which needs one point in 20 cycles from each lane.
+
 Registers
 ---------
 
@@ -588,6 +633,16 @@ read-only registers change nothing.
      - 0xFFFF
      - the newest complete pose sample, low 16 bits
 
+The PHY's trim pins are a register of their own, which follows ``PHY_TRIM``
+at every ``ring_clk`` edge across which the PHY's enable pin stays 0. A trim
+written while the PHY is disabled reaches the pins at the write's own edge.
+One written while it is enabled waits, and reaches the pins at the first edge
+after ``PHY_ENABLE`` is cleared, one ring clock after the enable pin falls. A
+write that sets ``PHY_ENABLE`` leaves the pins as they were at its edge. A
+ring read of ``PHY_TRIM`` returns the register, not the pins. In
+``test_mode`` the enable pin is 0, so the trim pins follow the register at
+every edge.
+
 Core registers (0x10 and up) live in the core domain and are reached through
 a four-phase handshake from the ring domain. A write packet starts the
 handshake at once. The top then stops dealing points, lets the outstanding
@@ -654,12 +709,24 @@ Each reset must be held low for at least 150 ns, three ring clock cycles, so
 that the synchronizer of every domain it reaches sees it. The ring clock must
 run during a ring reset, because ``PHY_TRIM`` clears on its second edge.
 
-A reset of either domain holds both sides of the capture FIFO in clear until
-the core side has seen the capture side acknowledge the clear, a few
-``cam_clk`` cycles after the later reset ends. Words in the FIFO at the reset
-are dropped, and no word is read twice. The acknowledge needs ``cam_clk``, so
-after a core reset with the PHY clock stopped the camera stays stopped until
-the clock runs again.
+The capture path leaves a ``cam_rst_n`` reset at the second rising edge of
+``cam_clk`` after ``cam_rst_n`` rises (the third when it rises close to an
+edge). A frame whose ``rx_frame_valid`` rises after that edge is taken and
+starts a new strip, while one that rose before it is not. The core side sees
+the capture reset through its own synchronizer and holds the FIFO's read side
+and the row writer in clear until the capture side has seen that clear. Words
+captured in the meantime wait in the FIFO, which holds eight, and are then
+delivered in order.
+
+After ``rst_n`` the capture side's write pointer and packer are held in clear
+from when its synchronizer sees the core's clear until it sees that clear end.
+The core ends its clear once the capture side has acknowledged it, so the
+capture path runs again a few ``cam_clk`` cycles after the core leaves its
+reset. The acknowledge needs ``cam_clk``, so after a core reset with the PHY
+clock stopped the camera stays stopped until the clock runs again.
+
+Words in the FIFO at a reset of either domain are dropped, and no word is read
+twice.
 
 Order where requests meet
 -------------------------
@@ -773,3 +840,63 @@ follow the top's.
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - the lane's two scan chains
+
+``scan_out`` is 0 in the RTL, and the chains are joined in the layout.
+
+Point queue
+~~~~~~~~~~~
+
+A point moves when ``pt_valid`` and ``pt_ready`` are both high. The lane
+keeps up to two points in its queue and takes them into its contexts in
+order. A point that finds both entries taken waits in the pin registers, so
+``pt_ready``, which is set a cycle ahead, stays high while an entry is free
+and falls only when both are taken and a point may be waiting.
+
+Pose writes
+~~~~~~~~~~~
+
+A pose word moves when ``pose_valid`` and ``pose_ready`` are both high, and
+is written into its table in the next cycle, where it takes the table's port
+ahead of any read. The lane counts its own ``N`` from the words it takes: -1
+after a core reset, ``SAMPLE0 - 1`` at a strip restart, one more when both
+words of sample ``N + 1`` are in, and never more than 131,071. A word taken
+in the same cycle as ``strip_restart`` is written but not counted.
+
+``pose_ready`` is low while a point of the lane is about to read, or is
+reading, sample ``N - 255`` or ``N - 254``. The second of these is held as
+well because a word may already be on its way when ``pose_ready`` falls. A
+point that only checks its samples, because it stays on the samples it has
+read, holds nothing.
+
+Fetch
+~~~~~
+
+A lane has at most one fetch out. It raises ``fetch_req_valid`` for a point
+only when its result queue has room for that point's result, and holds it,
+with ``fetch_req_line`` and ``fetch_req_col``, until ``fetch_req_ready`` is
+high. The lane reads the window from its response register during the four
+cycles after it arrives, so a response must come at least four cycles after
+the request register is loaded. The arbiter's six meet this.
+
+Strip restart and camera stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane acts on ``strip_restart`` in the next cycle. It then ends every point
+that has not been granted its fetch: the points in its queue, in its contexts
+and in its divider, and a point whose request is still waiting, whose
+``fetch_req_valid`` falls without a transfer. A point whose request moves in
+that cycle or before keeps its fetch, and if the window comes back as a miss
+the point ends with bits 8 and 11, because the arbiter turns the requests that
+it holds at a restart into misses. A point that ends at a strip restart has
+bits 8 and 11 set and pixel 0, and its other bits are not specified. A point
+that arrives in the cycle of ``strip_restart`` may end either way.
+
+A point that waits for a sample checks it again in each slot of its context,
+and ends with bits 8 and 11 at the first check after ``cam_stopped`` rises.
+
+Results
+~~~~~~~
+
+Results leave in any order, one in each cycle in which ``res_valid`` and
+``res_ready`` are both high. Since the lane keeps room for the result of every
+fetch it requests, a low ``res_ready`` only holds back the next fetches.

@@ -56,12 +56,13 @@ reason = "the top's own flops are swapped for scan flops after the floorplan and
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.req", "u_bridge.ack", "u_ring.u_phy_control.phy_enable",
-        "u_image_store.u_clear.cam_request", "u_image_store.u_clear.cam_beat", "u_image_store.u_clear.core_flag"]
+        "u_image_store.u_clear.cam_request", "u_image_store.u_clear.cam_ack", "u_image_store.u_clear.core_ack", "u_image_store.u_clear.core_flag"]
 reason = "single-bit request, acknowledge, enable and clear flags, each into a two-flop synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_image_store.u_fifo.write_gray", "u_image_store.u_fifo.read_gray"]
+stages = 3
 reason = "the capture FIFO's pointers cross in Gray code, so one bit changes per step"
 
 [[crossing]]

@@ -79,7 +79,8 @@
       "+test=edges",
       "+test=restart",
       "+test=reorder",
-      "+test=ring"
+      "+test=ring",
+      "+test=far_strip"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Case files for the top-level testbench, computed with the reference model."""
 
+import math
 import random
 import sys
-from dataclasses import replace
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,6 +24,21 @@ FRAME_STEP = 37
 STOP_MASK = 0x0000C9FF
 STOP_VALUE = 0x00000900
 FULL_MASK = 0xFFFFFFFF
+
+
+@dataclass(frozen=True)
+class Ramp:
+    """A pose term that changes at a steady rate, for a trajectory's sway or swing."""
+
+    level: float
+    slope: float
+    middle: float
+
+    def value(self, line):
+        return self.level + self.slope * (line - self.middle)
+
+    def rate(self, line):
+        return self.slope
 
 
 def image(frame, seed):
@@ -624,8 +640,64 @@ def ring():
     return case
 
 
+def far_strip():
+    # SAMPLE0 = 8190 starts the strip at line 65,520, so its lines cross
+    # 65,536 (bit 22 of t) and its pose slots wrap from 255 to 0. Columns stay
+    # within about 120 pixels of CENTER, because the yaw rate moves a point
+    # along track in proportion to its cross-track distance.
+    camera = model.Camera(center=2048, sample0=8190)
+    case = Case("far_strip", camera, line_pairs=128, line_gap=8, frame_lines=44, seed=47, trim=0x3C)
+    first = camera.first_line
+    last_index = case.phy[2] - 1
+    middle = first + 20
+
+    # Far from the origin, roll and yaw through zero, pitch large
+    descent = scene.Trajectory(
+        start=(-200000.0, 300000.0), altitude=48200.0,
+        sway=(scene.Wave(20.0, 3000.0, 0.3), scene.Wave(30.0, 2600.0, 1.1), scene.Wave(25.0, 3400.0, 2.0)),
+        swing=(Ramp(0.0, -1.5e-3, middle), Ramp(-12e-3, 1.5e-6, middle), Ramp(0.0, 4e-5, middle)))
+    last_sample = camera.sample0 + 6
+    table = descent.table(camera.sample0, last_sample)
+    case.poses = pose_entries(table, range(camera.sample0, last_sample + 1), swap=True)
+    lanes = Lanes(camera)
+    pixel = image(0, 47)
+
+    def height(x, y):
+        return -3000.0 + 150.0 * math.sin(x / 700.0) * math.cos(y / 1900.0)
+
+    rows = []
+    unconverged = 0
+    for k in range(160):
+        line = first + 1.1 + 0.23 * k
+        col = 6.3 + (37.7 * k) % 240
+        x, y, _ = scene.ground_point_for(line, col, 0.0, descent, camera)
+        ground = scene.ground_point_for(line, col, height(x, y), descent, camera)
+        word, solution = lanes.solve(ground, table, last_sample, camera, pixel)
+        expect_normal(word, f"far strip point {k}")
+        rows.append(solution["t"] >> 6)
+        unconverged += solution["not_converged"]
+        case.add_point(ground, word, release_after(solution, first, last_index), solution=solution)
+
+    # Each context of each lane fetches lines on both sides of 65,536
+    for context in range(16):
+        seen = rows[context::16]
+        if not min(seen) < 1 << 16 <= max(seen):
+            raise AssertionError(f"far strip: context {context // 4} of lane {context % 4} "
+                                 f"fetches only lines {min(seen)} to {max(seen)}")
+    attitudes = [model.word_fields(table[sample][1]) for sample in table]
+    for field, name in ((0, "roll"), (2, "yaw")):
+        values = [angles[field] for angles in attitudes]
+        if not min(values) < 0 < max(values):
+            raise AssertionError(f"far strip: {name} keeps one sign")
+    if not 0 < unconverged < len(rows):
+        raise AssertionError(f"far strip: {unconverged} of {len(rows)} points not converged")
+    print(f"far strip: {unconverged} of {len(rows)} points not converged")
+    case.marks = [(first + last_index) & 0xFFFF, last_sample & 0xFFFF]
+    return case
+
+
 RUNS = [workload, core_reset, capture_reset, ring_reset, camera_model, pose_table,
-        window, edges, restart, reorder, ring]
+        window, edges, restart, reorder, ring, far_strip]
 
 
 def main():

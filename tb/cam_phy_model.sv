@@ -23,6 +23,7 @@ module cam_phy (
   logic frame_next;
   logic enable_last = 1'bx;
   logic [7:0] trim_last = 8'hxx;
+  bit enable_seen_low = 1'b0;
 
   // Forwarded clock, 25 MHz
   initial begin
@@ -98,6 +99,7 @@ module cam_phy (
       countdown = enable_wait;
     end else begin
       enabled = 1'b1;
+      enabled_cycles++;
       case (phase)
         IDLE: begin
           if (countdown > 0)
@@ -151,10 +153,13 @@ module cam_phy (
 
   // Trim may change only while the PHY is disabled. A change in the same
   // time step as the fall of enable is flagged too, because the two would
-  // race at the pins.
+  // race at the pins. The check starts once enable has been seen low: before
+  // that the pins hold whatever the registers powered up with.
   always @(enable or trim) begin
+    if (enable === 1'b0)
+      enable_seen_low = 1'b1;
     if (trim !== trim_last) begin
-      if (enable === 1'b1 || enable_last === 1'b1 || enable_fall_ns == $realtime) begin
+      if (enable_seen_low && (enable === 1'b1 || enable_last === 1'b1 || enable_fall_ns == $realtime)) begin
         error_count++;
         $error("cam_phy: trim changed from %h to %h while enabled at %0.1f ns", trim_last, trim, $realtime);
       end

@@ -32,6 +32,7 @@ package cam_phy_pkg;
   longint cycle = 0;
   event rx_edge;
   bit enabled = 0;
+  longint enabled_cycles = 0;
   bit frame_active = 0;
   int frames_started = 0;
   int frame_number = -1;

@@ -683,10 +683,20 @@ module gatun_rect_tb;
   // The resets fall after time zero so that every asynchronous clear sees an edge
   task automatic start_up();
     #1.0;
+    hold_resets();
+    #200.0;
+    release_resets();
+  endtask
+
+  task automatic hold_resets();
     ring_rst_n = 1'b0;
     rst_n = 1'b0;
     cam_rst_n = 1'b0;
-    #200.0;
+    ring_settled = 1 << 30;
+    reset_release_cycle = -1;
+  endtask
+
+  task automatic release_resets();
     @(posedge ring_clk);
     #11.0;
     ring_rst_n = 1'b1;
@@ -787,6 +797,7 @@ module gatun_rect_tb;
     longint first_accept;
     longint last_result;
     real per_pixel;
+    real steady;
     watchdog_ns = 2.0e6;
     configure();
     enable_phy();
@@ -804,8 +815,16 @@ module gatun_rect_tb;
     $display("FIGURE cycles %0d", last_result - first_accept);
     $display("FIGURE workload_from_ns %0.0f", real'(first_accept) * period_ns);
     $display("FIGURE workload_to_ns %0.0f", real'(last_result) * period_ns);
+
+    // Between the reorder buffer's fill and drain
+    steady = real'(result_cycle[point_total - 65] - result_cycle[64]) / real'(point_total - 129);
+    $display("workload: %0.2f cycles per pixel from result 64 to result %0d, %0.2f per point in each lane",
+             steady, point_total - 65, 4.0 * steady);
+
+    // Three multipliers keep up with the smooth descent, so every lane takes
+    // a point in 20 cycles at most, and the top a pixel in 5
     if (per_pixel > 5.0)
-      $display("note: %0.2f cycles per pixel is above the goal of 5.0", per_pixel);
+      fail($sformatf("workload: %0.2f cycles per pixel, more than the 5.0 at which the lanes keep up", per_pixel));
   endtask
 
   // rst_n alone in mid-line, then the next frame
@@ -1242,12 +1261,42 @@ module gatun_rect_tb;
       fail("reorder: no point took four iterations");
   endtask
 
+  // Test mode. test_mode is static, so it changes only while every reset is held.
+  task automatic run_test_mode();
+    real rise_before;
+    longint enabled_before;
+    rise_before = cam_phy_pkg::enable_rise_ns;
+    enabled_before = cam_phy_pkg::enabled_cycles;
+    hold_resets();
+    #200.0;
+    test_mode = 1'b1;
+    release_resets();
+
+    // Enable pin held low, trim pins following PHY_TRIM
+    ring_write(PHY_TRIM, 16'h0033);
+    ring_write(PHY_ENABLE, 16'h0001);
+    check_ring(PHY_ENABLE, 16'h0001, "test mode");
+    ring_write(PHY_TRIM, 16'h00cc);
+    if (cam_phy_pkg::trim_now !== 8'hcc)
+      fail($sformatf("test mode: PHY trim pin %h after a write with PHY_ENABLE set, expected cc", cam_phy_pkg::trim_now));
+    ring_cycles(4);
+    if (cam_phy_pkg::enabled_cycles != enabled_before || cam_phy_pkg::enable_rise_ns != rise_before)
+      fail($sformatf("test mode: PHY enable pin high for %0d PHY cycles with PHY_ENABLE set",
+                     cam_phy_pkg::enabled_cycles - enabled_before));
+
+    hold_resets();
+    #200.0;
+    test_mode = 1'b0;
+    release_resets();
+  endtask
+
   // Register ring
   task automatic run_ring();
     logic [15:0] status;
     logic [15:0] value;
     int packet;
     watchdog_ns = 1.5e6;
+    run_test_mode();
 
     // Reset values
     check_ring(PHY_ENABLE, 16'h0000, "ring");
@@ -1331,6 +1380,21 @@ module gatun_rect_tb;
     check_ring(CORE_RDATA, 16'(marks[5]), "ring");
   endtask
 
+  // Strip across line 65,536 on a rough descent
+  task automatic run_far_strip();
+    watchdog_ns = 1.5e6;
+    configure();
+    enable_phy();
+    wait_frames(1, "far strip");
+    pose_limit = pose_total;
+    point_limit = point_total;
+    wait_answered(point_total, 20000, "far strip");
+    wait_frame_end("far strip");
+    cycles(50);
+    check_core(LINE, 16'(marks[0]), "far strip");
+    check_core(NEWEST_SAMPLE, 16'(marks[1]), "far strip");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case_dir = {"tests/cases/", test_name, "/"};
@@ -1350,6 +1414,7 @@ module gatun_rect_tb;
         "restart": run_restart();
         "reorder": run_reorder();
         "ring": run_ring();
+        "far_strip": run_far_strip();
         default: fail({"no run named ", test_name});
       endcase
     end

@@ -31,14 +31,15 @@ endef
 
 # Layout
 # Every stage runs on a fixed number of threads, which keeps its results repeatable.
-PNR_FLAGS = -exit -no_splash -threads $(THREADS)
+PNR_FLAGS = -exit -no_splash -threads $(LAYOUT_THREADS)
 
-# $(call layout_stage,SCRIPT,LOG): one stage script of the flow
+# $(call layout_stage,SCRIPT,LOG,SETTINGS): one stage script of the flow, with SETTINGS
+# as NAME=VALUE words in its environment
 define layout_stage
 	@mkdir -p $(dir $(2))
 	@echo "$(1) -> $(2)"
 	@start=$$(date +%s); \
-	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+	$(3) $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
 	echo "runtime $$(( $$(date +%s) - start )) s" >> $(2)
 	@if grep -E '^\[(ERROR|WARNING) STA-0(366|367|368|369|471)\]' $(2); then \
 	    echo "$(2): a constraint matches nothing"; exit 1; fi

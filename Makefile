@@ -6,15 +6,18 @@ SHELL := /bin/bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
+# Front-end tools run on THREADS, the layout on LAYOUT_THREADS. Both counts are
+# fixed, so that a stage gives the same database on every run.
 THREADS ?= 4
+LAYOUT_THREADS ?= 8
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-export THREADS PLATFORM_DIR
+export THREADS LAYOUT_THREADS PLATFORM_DIR
 
 include tools/tools.mk
 
 .PHONY: all ci help FORCE
-all: rect_lane-place
+all: rect_lane-final rect_lane-views
 
 # Content stamps
 # A stage depends on a stamp that holds the hashes of its inputs and settings. The stamp
@@ -27,10 +30,21 @@ define stamp
 endef
 
 # Kit views
-STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CORNER_slow := slow_1p08V_125C
+CORNER_typ := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_slow).lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STDCELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 POSE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+LINE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+sram_lib = $(PLATFORM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
 
 # rect_lane
 LANE := $(BUILD)/rect_lane
@@ -39,22 +53,37 @@ LANE_RTL ?= $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_DESIGN)),\
     rtl/rect_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x64.sv rtl/clock_gate.sv)
 LANE_SDC := constraints/rect_lane_func.sdc
-LANE_LIBS := $(STDCELL_LIB_SLOW) $(PLATFORM_DIR)/lib/$(POSE_SRAM)_slow_1p08V_125C.lib
+LANE_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(POSE_SRAM),slow)
+LANE_CORNER_LIBS := $(foreach corner,slow typ fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(corner)).lib \
+    $(call sram_lib,$(POSE_SRAM),$(corner)))
 LANE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(POSE_SRAM).lef
-LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/rect_lane/setup.tcl $(LANE_SDC) $(LANE_LIBS) $(LANE_LEFS)
+LANE_GDS := $(STDCELL_GDS) $(PLATFORM_DIR)/gds/$(POSE_SRAM).gds
+LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/rect_lane/setup.tcl $(LANE_SDC) $(LANE_CORNER_LIBS) $(LANE_LEFS)
 LANE_UTILIZATION ?= 52
-export LANE_UTILIZATION
+LANE_HEIGHT ?= 760
+# Views for the top come from the routed lane. LANE_VIEW_STAGE=3_place gives early
+# ones from the placed lane, so that the top can start before the lane is routed.
+LANE_VIEW_STAGE ?= 6_final
+export LANE_UTILIZATION LANE_HEIGHT LANE_VIEW_STAGE
 $(LANE)/%: export RESULTS_DIR = $(LANE)
 
-.PHONY: rect_lane-synth rect_lane-floorplan rect_lane-pdn rect_lane-place
-.PHONY: rect_lane-equiv rect_lane-check rect_lane-early rect_lane-ci rect_lane-clean
+.PHONY: rect_lane-synth rect_lane-floorplan rect_lane-pdn rect_lane-place rect_lane-cts rect_lane-route
+.PHONY: rect_lane-final rect_lane-gds rect_lane-picture rect_lane-views
+.PHONY: rect_lane-equiv rect_lane-check rect_lane-early rect_lane-signoff rect_lane-ci rect_lane-clean
 rect_lane-synth: $(LANE)/1_synth.v
 rect_lane-floorplan: $(LANE)/2_floorplan.odb
 rect_lane-pdn: $(LANE)/2_pdn.odb
 rect_lane-place: $(LANE)/3_place.odb
+rect_lane-cts: $(LANE)/4_cts.odb
+rect_lane-route: $(LANE)/5_route.odb
+rect_lane-final: $(LANE)/6_final.odb $(LANE)/rect_lane.gds $(LANE)/rect_lane.png
+rect_lane-gds: $(LANE)/rect_lane.gds
+rect_lane-picture: $(LANE)/rect_lane.png
+rect_lane-views: $(LANE)/rect_lane.lef $(LANE)/rect_lane_slow.lib $(LANE)/rect_lane_typ.lib $(LANE)/rect_lane_fast.lib
 rect_lane-equiv: $(LANE)/equiv.pass
 rect_lane-ci: rect_lane-place rect_lane-check rect_lane-equiv rect_lane-early
 
+# Synthesis
 $(LANE)/stamps/synth: FORCE
 	$(call stamp,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(LANE_LIBS) $(LANE_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE))
 
@@ -62,8 +91,9 @@ $(LANE)/1_synth.v: $(LANE)/stamps/synth
 	$(call synthesize,rect_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_LIBS),$(LANE_LEFS),$(LANE)/synth)
 	cp $(LANE)/synth/rect_lane.v $@
 
+# Floorplan, power grid and placement
 $(LANE)/stamps/floorplan: $(LANE)/1_synth.v FORCE
-	$(call stamp,$< $(LANE_FLOW) flow/rect_lane/floorplan.tcl,$(TOOL_VERSIONS) $(LANE_UTILIZATION))
+	$(call stamp,$< $(LANE_FLOW) flow/rect_lane/floorplan.tcl,$(TOOL_VERSIONS) $(LANE_UTILIZATION) $(LANE_HEIGHT))
 
 $(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
 	$(call layout_stage,flow/rect_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
@@ -82,6 +112,51 @@ $(LANE)/3_place.odb: $(LANE)/stamps/place
 
 $(LANE)/3_place.def $(LANE)/3_place.v: $(LANE)/3_place.odb
 
+# Clock tree, routing and the final database
+$(LANE)/stamps/cts: $(LANE)/3_place.odb FORCE
+	$(call stamp,$< $(LANE_FLOW) flow/rect_lane/clock.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/4_cts.odb: $(LANE)/stamps/cts
+	$(call layout_stage,flow/rect_lane/clock.tcl,$(LANE)/logs/4_cts.log)
+
+$(LANE)/stamps/route: $(LANE)/4_cts.odb FORCE
+	$(call stamp,$< $(LANE_FLOW) flow/rect_lane/route.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/5_route.odb: $(LANE)/stamps/route
+	$(call layout_stage,flow/rect_lane/route.tcl,$(LANE)/logs/5_route.log)
+
+$(LANE)/stamps/finish: $(LANE)/5_route.odb FORCE
+	$(call stamp,$< $(LANE_FLOW) $(RC_RULES) flow/rect_lane/finish.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/6_final.odb: $(LANE)/stamps/finish
+	$(call layout_stage,flow/rect_lane/finish.tcl,$(LANE)/logs/6_final.log)
+
+$(LANE)/6_final.def $(LANE)/6_final.v: $(LANE)/6_final.odb
+
+# GDS and picture
+$(LANE)/rect_lane.gds: $(LANE)/6_final.def scripts/merge_gds.py $(LANE_LEFS) $(LANE_GDS) $(LAYER_MAP)
+	python3 scripts/merge_gds.py --def $< --top rect_lane --map $(LAYER_MAP) \
+	    $(addprefix --lef ,$(LANE_LEFS)) $(addprefix --gds ,$(LANE_GDS)) -o $@ > $(LANE)/logs/gds.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/gds.log; exit 1; }
+	@tail -1 $(LANE)/logs/gds.log
+
+$(LANE)/rect_lane.png: $(LANE)/rect_lane.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	    > $(LANE)/logs/picture.log 2>&1 || { tail -20 $(LANE)/logs/picture.log; exit 1; }
+
+# Views for the top
+# Each corner's timing model is written in a session of its own with only that corner
+# loaded, because with several loaded every model takes the slow clock-to-output.
+$(LANE)/stamps/views: $(LANE)/$(LANE_VIEW_STAGE).odb FORCE
+	$(call stamp,$< $(LANE_FLOW) $(RC_RULES) flow/rect_lane/views.tcl,$(TOOL_VERSIONS) $(LANE_VIEW_STAGE))
+
+$(LANE)/rect_lane_%.lib: $(LANE)/stamps/views
+	$(call layout_stage,flow/rect_lane/views.tcl,$(LANE)/logs/views_$*.log,VIEW=$*)
+
+$(LANE)/rect_lane.lef: $(LANE)/stamps/views
+	$(call layout_stage,flow/rect_lane/views.tcl,$(LANE)/logs/views_lef.log,VIEW=lef)
+
+# Checks
 $(LANE)/stamps/equiv: $(LANE)/3_place.v $(LANE)/1_synth.v FORCE
 	$(call stamp,$(LANE)/3_place.v $(LANE)/1_synth.v $(LANE_RTL) $(LANE_LIBS),$(TOOL_VERSIONS))
 
@@ -95,14 +170,98 @@ rect_lane-check: $(LANE)/3_place.def
 rect_lane-early: $(LANE)/3_place.def
 	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
 
+rect_lane-signoff: rect_lane-final
+	signoff run signoff/rect_lane.toml --out $(BUILD)/signoff/rect_lane
+
 rect_lane-clean:
 	rm -rf $(LANE) $(BUILD)/signoff_early/rect_lane
 
-ci: rect_lane-ci
+# gatun_rect
+# The top is synthesized with the lane and the PHY as black boxes, whose timing
+# comes from their views.
+TOP := $(BUILD)/gatun_rect
+TOP_DESIGN := designs/gatun_rect.json
+TOP_RTL := $(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+TOP_SDC := constraints/gatun_rect_func.sdc
+TOP_NETLIST := $(TOP)/1_synth.v
+LANE_VIEWS := $(LANE)
+TOP_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(LINE_SRAM),slow) $(LANE_VIEWS)/rect_lane_slow.lib views/cam_phy_slow.lib
+TOP_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(LINE_SRAM).lef $(LANE_VIEWS)/rect_lane.lef views/cam_phy.lef
+TOP_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/gatun_rect/setup.tcl $(TOP_SDC) $(TOP_LIBS) $(TOP_LEFS)
+$(TOP)/%: export RESULTS_DIR = $(TOP)
+$(TOP)/%: export LANE_VIEWS := $(LANE_VIEWS)
+$(TOP)/%: export TOP_NETLIST := $(TOP_NETLIST)
+
+.PHONY: gatun_rect-synth gatun_rect-floorplan gatun_rect-pdn gatun_rect-place
+.PHONY: gatun_rect-check gatun_rect-early gatun_rect-clean
+gatun_rect-synth: $(TOP)/1_synth.v
+gatun_rect-floorplan: $(TOP)/2_floorplan.odb
+gatun_rect-pdn: $(TOP)/2_pdn.odb
+gatun_rect-place: $(TOP)/3_place.odb
+
+$(TOP)/stamps/synth: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	$(call synthesize,gatun_rect,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP)/synth)
+	cp $(TOP)/synth/gatun_rect.v $@
+
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/gatun_rect/floorplan.tcl flow/gatun_rect/macros.tcl flow/gatun_rect/pins.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call layout_stage,flow/gatun_rect/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/gatun_rect/pdn.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
+	$(call layout_stage,flow/gatun_rect/pdn.tcl,$(TOP)/logs/2_pdn.log)
+
+$(TOP)/stamps/place: $(TOP)/2_pdn.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/gatun_rect/place.tcl flow/gatun_rect/scan.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	$(call layout_stage,flow/gatun_rect/place.tcl,$(TOP)/logs/3_place.log)
+
+$(TOP)/3_place.def: $(TOP)/3_place.odb
+
+gatun_rect-check: $(TOP)/3_place.def
+	python3 scripts/check_top_floorplan.py --def $< --settings flow/gatun_rect/setup.tcl \
+	    --config signoff/gatun_rect.toml --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
+
+gatun_rect-early: $(TOP)/1_synth.v
+	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect
+
+gatun_rect-clean:
+	rm -rf $(TOP) $(BUILD)/signoff_early/gatun_rect
+
+# The top's clock tree, routing and views
+-include flow/gatun_rect/stages.mk
+
+# Continuous integration
+# The model tests, the PHY views, the front-end sign-off checks of both levels, the lane
+# through placement with its checks, and the top's synthesis with its early check.
+.PHONY: ci-model ci-phy ci-signoff
+ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+ci-phy:
+	python3 scripts/phy_views.py --check
+
+ci-signoff:
+	signoff run signoff/rect_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/rect_lane
+	signoff run signoff/gatun_rect.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/gatun_rect
 
 help:
-	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-pdn LEVEL-place LEVEL-equiv LEVEL-check LEVEL-early LEVEL-ci"
-	@echo "levels: rect_lane"
-	@echo "THREADS=$(THREADS) BUILD=$(BUILD) LANE_UTILIZATION=$(LANE_UTILIZATION)"
+	@echo "levels: rect_lane gatun_rect"
+	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv check early signoff ci clean"
+	@echo "gatun_rect: synth floorplan pdn place check early clean"
+	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
+	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"
+	@echo "LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_HEIGHT=$(LANE_HEIGHT) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)"
 
 FORCE:

@@ -37,6 +37,13 @@ set_false_path -hold -from [get_ports rst_n]
 # Design rules
 set_max_fanout 8 [current_design]
 
+# Pose SRAM outputs
+# The SRAM views give the read data pins a load limit of 6.4e-14 in a library counted
+# in pF, which no wire meets. They are held to 0.064 pF, the end of the views' own
+# load tables.
+set pose_tables [get_cells -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist" *]
+set_max_capacitance 0.064 [get_pins -of_objects $pose_tables -filter "direction == output"]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -4,10 +4,28 @@ design = "designs/rect_lane.json"
 
 [files]
 synth = "build/rect_lane/1_synth.v"
-def = "build/rect_lane/3_place.def"
+def = "build/rect_lane/6_final.def"
+gds = "build/rect_lane/rect_lane.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The lane is tested where it stands, in the top's bench, which holds the line cache
+# and the camera PHY's model.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "cam_phy"
+lef = "views/cam_phy.lef"
+lib = { slow = "views/cam_phy_slow.lib", typical = "views/cam_phy_typ.lib", fast = "views/cam_phy_fast.lib" }
+model = ["tb/cam_phy_pkg.sv", "tb/cam_phy_model.sv"]
+
+# The SRAM views give the read data outputs a load limit of 6.4e-14 in a library
+# counted in pF. The SDC holds them to 0.064 pF, the end of the views' own load tables.
+[[timing.macro_pin]]
+name = ["u_pose_table.u_*_table.u_macro/A_DOUT*"]
+reason = "the kit's limit is written in farads in a library counted in picofarads"
 
 [[mode]]
 name = "func"
@@ -47,6 +65,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# Register names
+# The Newton engine keeps its per-context state in packed two-dimensional arrays and
+# reads the banks' outputs under names of its own, so its registers come out of
+# synthesis under their bit and bank names. The divider's queue is loaded from them,
+# and from unpaired start states the random runs see it differ. The equivalence
+# check proves the netlist equal to the RTL with registers free.
+[[retimed]]
+registers = ["u_newton.*", "u_divider.*"]
+reason = "synthesis names the Newton engine's two-dimensional state arrays and bank outputs by bit and bank, which the RTL check cannot pair by name, and the divider's queue takes its words from them"
+
 # Reset
 # In functional mode rst_n is released through the top's synchronizer and is timed as a
 # synchronous input. In test mode the top bypasses that synchronizer.
@@ -61,3 +89,9 @@ reason = "test_mode bypasses the top's reset synchronizer, so that scan controls
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset is synchronized in the top, so test mode needs no bypass here"
+
+# Decks
+# The lane is far over 10,000 cells, so the kit's extra rules, which run on one core,
+# are left to the release as the kit's own flow does.
+[decks]
+extra_rules = false

@@ -48,6 +48,19 @@ proc flow::load {stage} {
     flow::read_constraints
 }
 
+# Several corners in one session, for the repairs after the tree. Each corner's
+# libraries come from the level's libs dict.
+proc flow::load_corners {stage corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $::libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db [flow::result $stage.odb]
+    flow::read_constraints
+}
+
 proc flow::save {stage} {
     write_db [flow::result $stage.odb]
     write_def [flow::result $stage.def]
@@ -85,12 +98,22 @@ proc flow::cell_area {} {
     set area 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock]} {
+        if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
             set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         }
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     return [expr {double($area) / $dbu / $dbu}]
+}
+
+proc flow::cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            incr count
+        }
+    }
+    return $count
 }
 
 proc flow::macro_area {} {
@@ -135,4 +158,101 @@ proc flow::report_timing {stage} {
     report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     return [list $wns $tns]
+}
+
+# Timing at each corner of a session with several
+proc flow::report_corners {stage corners} {
+    set file [flow::report ${stage}_timing.rpt]
+    set summary [format "%s: utilization %.1f%%, cells %d" $stage [flow::utilization] [flow::cell_count]]
+    foreach corner $corners {
+        append summary [format ", %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+    puts $summary
+    set out [open $file w]
+    puts $out $summary
+    close $out
+    foreach corner $corners {
+        report_checks -path_delay max -scene $corner -group_path_count 3 -format end >> $file
+        report_checks -path_delay min -scene $corner -group_path_count 3 -format end >> $file
+        report_checks -path_delay max -scene $corner -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
+        report_checks -path_delay min -scene $corner -group_path_count 1 -digits 3 >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Clock arrival at a register's clock pin, midway between early and late
+proc flow::clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The registers beside the ports against the mean arrival over all flops, at each
+# corner. Macros and clock gates are left out of the mean, and the inputs in untimed
+# (clock, reset, test) are no data ports.
+proc flow::report_port_skew {stage corners limit skipped untimed} {
+    set flops {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $skipped} {
+            dict set flops [get_full_name [get_cells -of_objects $pin]] $pin
+        }
+    }
+    set data_ports [delete_from_list [get_ports -filter "direction == input"] [get_ports $untimed]]
+    set port_flops {}
+    foreach pin [concat [get_fanout -from $data_ports -endpoints_only] \
+                       [get_fanin -to [all_outputs] -startpoints_only]] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $flops $name]} {
+            dict set port_flops $name 1
+        }
+    }
+
+    set file [flow::report ${stage}_port_skew.rpt]
+    set out [open $file w]
+    set worst 0.0
+    foreach corner $corners {
+        set sum 0.0
+        set arrivals {}
+        dict for {name pin} $flops {
+            set time [flow::clock_arrival $pin $corner]
+            if {$time ne ""} {
+                dict set arrivals $name $time
+                set sum [expr {$sum + $time}]
+            }
+        }
+        set mean [expr {$sum / [dict size $arrivals]}]
+        set early {}
+        set late {}
+        foreach name [dict keys $port_flops] {
+            set offset [expr {[dict get $arrivals $name] - $mean}]
+            if {$early eq "" || $offset < [lindex $early 0]} { set early [list $offset $name] }
+            if {$late eq "" || $offset > [lindex $late 0]} { set late [list $offset $name] }
+        }
+        set line [format "%s: %s mean clock arrival %.3f ns over %d flops, %d port registers from %+.3f to %+.3f ns" \
+            $stage $corner $mean [dict size $arrivals] [dict size $port_flops] [lindex $early 0] [lindex $late 0]]
+        puts $line
+        puts $out $line
+        puts $out "  earliest [lindex $early 1]"
+        puts $out "  latest [lindex $late 1]"
+        set worst [expr {max($worst, abs([lindex $early 0]), abs([lindex $late 0]))}]
+    }
+    close $out
+    if {$worst > $limit} {
+        error [format "%s: a port register lies %.3f ns from the mean arrival, over the limit of %.3f ns" $stage $worst $limit]
+    }
+    return $worst
+}
+
+# The tree's latency and skew at each corner
+proc flow::report_clock {stage corners} {
+    set file [flow::report ${stage}_clock.rpt]
+    set out [open $file w]
+    close $out
+    foreach corner $corners {
+        report_clock_skew -scenes $corner >> $file
+        report_clock_skew -hold -scenes $corner >> $file
+    }
 }

@@ -15,10 +15,31 @@ set lefs [list \
     $platform/lef/sg13g2_tech.lef \
     $platform/lef/sg13g2_stdcell.lef \
     $platform/lef/$sram_master.lef]
-set libs_slow [list \
-    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# The SRAM views state their output load limit as 6.4e-14 in a library counted in pF,
+# which no driver meets and which stops repair. The flow reads run-time copies with
+# 0.064 pF, the end of the views' own load tables, as the SDC holds those pins.
+proc sram_view {platform master corner results} {
+    set view [file join $results views ${master}_$corner.lib]
+    file mkdir [file dirname $view]
+    set source [open $platform/lib/${master}_$corner.lib]
+    set text [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : "0.064"}} [read $source]]
+    close $source
+    set copy [open $view w]
+    puts -nonewline $copy $text
+    close $copy
+    return $view
+}
+set libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        [sram_view $platform $sram_master slow_1p08V_125C $results]] \
+    typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        [sram_view $platform $sram_master typ_1p20V_25C $results]] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        [sram_view $platform $sram_master fast_1p32V_m55C $results]]]
+set libs_slow [dict get $libs slow]
 set rc_settings $platform/setRC.tcl
+set rc_rules $platform/rcx_patterns.rules
 set sdc constraints/rect_lane_func.sdc
 set supply_nets {VDD VSS}
 
@@ -31,11 +52,12 @@ set dont_use {
 }
 
 # Floorplan
-# The die's height is fixed by the strip. Its width follows from the utilization target
-# and the scan netlist's area, grown by what repair and the clock tree will add.
+# The die's height is set for the strip's aspect ratio. Its width follows from the
+# utilization target and the scan netlist's area, grown by what repair and the clock
+# tree will add.
 set utilization [flow::env LANE_UTILIZATION 52]
 set area_growth 0.15
-set die_height 600.0
+set die_height [flow::env LANE_HEIGHT 760]
 set core_margin 3.0
 set site_name CoreSite
 set sram_gap 20.0
@@ -83,3 +105,29 @@ set place_density 0.60
 # Repair holds edges to 0.75 ns at the slow corner. The kit's own limit of 2.5 ns leaves
 # the long nets across the lane unbuffered, and these cost about 2 ns of setup.
 set repair_max_slew 0.75
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks. The
+# skew bound keeps the tree builder from spending skew on timing.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set repair_corners {slow fast}
+
+# The pose SRAMs ask up to 0.9 ns of hold on their inputs at the slow corner, and
+# extraction took about 25 ps off the placement estimate's hold slack, so hold repair
+# keeps 0.1 ns in hand.
+set hold_margin 0.1
+
+# Port registers stay within 2% of the period of the mean clock arrival. The clock,
+# reset and test inputs reach every register and are left out of that count.
+set port_skew_limit [expr {0.02 * 8.695}]
+set untimed_ports {clk rst_n scan_en test_mode}
+
+# Routing
+# Metal2 carries most pin access, so global routing leaves it a third of its tracks,
+# and the upper layers most of theirs.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Decap cells break the kit's rule M1.b, so the rows take plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -41,6 +41,7 @@ module gatun_rect_tb;
   logic        rst_n = 1'b1;
   logic        cam_rst_n = 1'b1;
   logic        ring_rst_n = 1'b1;
+  int          reset_cycles_seen = 0;
   logic        gp_valid = 1'b0;
   logic        gp_ready;
   logic [71:0] gp_data = '0;
@@ -325,7 +326,11 @@ module gatun_rect_tb;
     clk_cycle++;
 
     if (rst_n !== 1'b1) begin
-      if ((gp_ready !== 1'b0 || pose_ready !== 1'b0 || pix_valid !== 1'b0) && !reset_outputs_reported) begin
+      reset_cycles_seen++;
+      // The power-up reset is judged from its third edge: a netlist starts
+      // from random registers, and the reset may act only at the first edge.
+      if ((gp_ready !== 1'b0 || pose_ready !== 1'b0 || pix_valid !== 1'b0) && !reset_outputs_reported
+          && reset_cycles_seen > 2) begin
         fail($sformatf("during rst_n: gp_ready %b, pose_ready %b, pix_valid %b", gp_ready, pose_ready, pix_valid));
         reset_outputs_reported = 1;
       end

@@ -3,9 +3,14 @@
 
 import argparse
 import fnmatch
+import math
 import re
+import struct
 import sys
 import tomllib
+import zlib
+
+import numpy
 
 # Orientations as DEF names them
 ORIENTATION_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
@@ -20,6 +25,8 @@ LANE_CHANNEL_MAX = 40.0
 SPINE_MIN = 300.0
 PHY_CENTER_TOLERANCE = 3.36
 MAX_FANOUT = 8
+# Signal layers as the router's grid counts them: direction and track pitch in um
+ROUTING_LAYERS = {"Metal2": ("V", 0.48), "Metal3": ("H", 0.42), "Metal4": ("V", 0.48), "Metal5": ("H", 0.42)}
 
 
 def read_settings(path):
@@ -36,6 +43,7 @@ def read_settings(path):
 def read_lefs(paths):
     masters = {}
     name = None
+    obstruction = False
     for path in paths:
         for line in open(path):
             words = line.split()
@@ -43,13 +51,22 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": ""}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "blocked": {}}
             elif name and words[0] == "END" and words[1:2] == [name]:
                 name = None
+                obstruction = False
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = words[1]
+            elif name and words[0] == "OBS":
+                obstruction = True
+            elif name and obstruction and words[0] == "LAYER":
+                layer = words[1]
+            elif name and obstruction and words[0] == "RECT":
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                blocked = masters[name]["blocked"]
+                blocked[layer] = blocked.get(layer, 0.0) + (x1 - x0) * (y1 - y0)
     return masters
 
 
@@ -576,6 +593,136 @@ def check_chains(checker, design, settings):
                    + f"; lane chains 0 to 7 pass through; scan_en drives {len(loads)} pins")
 
 
+def read_congestion(path):
+    """Gcells over capacity in the router's congestion report, as (direction, capacity, usage, box in um)."""
+    pattern = re.compile(r"violation type: (\w+) congestion\n.*?\n\tcomment: capacity:(\d+) usage:(\d+)"
+                         r" congestion:\d+\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    found = []
+    for match in pattern.finditer(open(path).read()):
+        found.append((match.group(1)[0], int(match.group(2)), int(match.group(3)),
+                      tuple(float(match.group(index)) for index in range(4, 8))))
+    return found
+
+
+def read_segments(path):
+    """Wires of the global routes, in database units: (layer, x0, y0, x1, y1) between gcell centers."""
+    wires = []
+    for line in open(path):
+        words = line.split()
+        if len(words) == 6 and words[2] == words[5] and words[2] in ROUTING_LAYERS:
+            wires.append((words[2], int(words[0]), int(words[1]), int(words[3]), int(words[4])))
+    return wires
+
+
+def route_usage(design, masters, settings, wires):
+    """Wires through each gcell against its free tracks, along x and along y.
+
+    The gcell is read off the routes, whose ends lie on gcell centers. Tracks are taken off for the
+    router's layer adjustments, for macros that obstruct a layer over most of their area, and for
+    supply straps along a layer's direction.
+    """
+    die = design["die"]
+    lengths = {}
+    for _, x0, y0, x1, y1 in wires:
+        length = abs(x1 - x0) + abs(y1 - y0)
+        if length:
+            lengths[length] = lengths.get(length, 0) + 1
+    gcell = min(length for length, count in lengths.items() if count >= 0.01 * len(wires))
+    columns = math.ceil((die[2] - die[0]) / gcell)
+    rows = math.ceil((die[3] - die[1]) / gcell)
+    demand = {"H": numpy.zeros((rows, columns)), "V": numpy.zeros((rows, columns))}
+    for layer, x0, y0, x1, y1 in wires:
+        first_column, last_column = sorted(((x0 - die[0]) // gcell, (x1 - die[0]) // gcell))
+        first_row, last_row = sorted(((y0 - die[1]) // gcell, (y1 - die[1]) // gcell))
+        direction = "H" if y0 == y1 else "V"
+        demand[direction][first_row:last_row + 1, first_column:last_column + 1] += 1
+
+    adjustments = {"Metal2": float(settings["adjust_metal2"]), "Metal3": float(settings["adjust_metal3"]),
+                   "Metal4": float(settings["adjust_upper"]), "Metal5": float(settings["adjust_upper"])}
+    um_gcell = gcell / design["dbu"]
+    capacity = {"H": numpy.zeros((rows, columns)), "V": numpy.zeros((rows, columns))}
+    for layer, (direction, pitch) in ROUTING_LAYERS.items():
+        tracks = numpy.full((rows, columns), um_gcell / pitch)
+        for name, component in design["components"].items():
+            master = masters.get(component["master"], {})
+            width, height = master.get("size", (0, 0))
+            if master.get("class") != "BLOCK" or master["blocked"].get(layer, 0.0) < 0.5 * width * height:
+                continue
+            box = placed_box(component, masters, design["dbu"])
+            tracks[(box[1] - die[1]) // gcell:-(-(box[3] - die[1]) // gcell),
+                   (box[0] - die[0]) // gcell:-(-(box[2] - die[0]) // gcell)] = 0
+        for _, shape_layer, box in design["shapes"]:
+            along_x = box[2] - box[0] > box[3] - box[1]
+            if shape_layer != layer or along_x != (direction == "H"):
+                continue
+            width = (box[3] - box[1]) if along_x else (box[2] - box[0])
+            cut = (width / design["dbu"] + pitch) / pitch
+            tracks[(box[1] - die[1]) // gcell:-(-(box[3] - die[1]) // gcell),
+                   (box[0] - die[0]) // gcell:-(-(box[2] - die[0]) // gcell)] -= cut
+        capacity[direction] += numpy.clip(tracks, 0, None) * (1.0 - adjustments[layer])
+    return gcell, demand, capacity
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].astype(numpy.uint8).tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as file:
+        file.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                   + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def draw_congestion(path, design, masters, gcell, demand, capacity, over):
+    """Each gcell coloured by its fuller direction: blue when empty, through green and yellow to red
+    when full; magenta where the router counts it over capacity. Macros are outlined in white."""
+    with numpy.errstate(divide="ignore", invalid="ignore"):
+        share = numpy.fmax(*(numpy.where(capacity[d] > 0, demand[d] / capacity[d], numpy.where(demand[d] > 0, 1.0, 0.0))
+                             for d in ("H", "V")))
+    share = numpy.clip(numpy.nan_to_num(share), 0.0, 1.0)
+    stops = numpy.array([[20, 20, 90], [0, 150, 255], [0, 200, 80], [250, 230, 0], [255, 120, 0], [220, 0, 0]])
+    position = share * (len(stops) - 1)
+    low = numpy.floor(position).astype(int).clip(0, len(stops) - 2)
+    fraction = (position - low)[..., None]
+    image = stops[low] * (1 - fraction) + stops[low + 1] * fraction
+    die = design["die"]
+    for _, _, _, box in over:
+        column = int((box[0] * design["dbu"] - die[0]) // gcell)
+        row = int((box[1] * design["dbu"] - die[1]) // gcell)
+        if 0 <= row < image.shape[0] and 0 <= column < image.shape[1]:
+            image[row, column] = (255, 0, 255)
+    scale = 2
+    image = numpy.repeat(numpy.repeat(image, scale, axis=0), scale, axis=1)
+    for name, component in design["components"].items():
+        if masters.get(component["master"], {}).get("class") != "BLOCK":
+            continue
+        box = placed_box(component, masters, design["dbu"])
+        x0, x1 = ((value - die[0]) * scale // gcell for value in (box[0], box[2]))
+        y0, y1 = ((value - die[1]) * scale // gcell for value in (box[1], box[3]))
+        x1, y1 = min(x1, image.shape[1] - 1), min(y1, image.shape[0] - 1)
+        image[y0:y1 + 1, [x0, x1]] = 255
+        image[[y0, y1], x0:x1 + 1] = 255
+    write_png(path, image[::-1])
+
+
+def check_route(checker, design, masters, settings, report, segments, picture):
+    """DR-2: the global route leaves no gcell over capacity."""
+    over = read_congestion(report)
+    gcell, demand, capacity = route_usage(design, masters, settings, read_segments(segments))
+    draw_congestion(picture, design, masters, gcell, demand, capacity, over)
+    with numpy.errstate(divide="ignore", invalid="ignore"):
+        shares = {d: numpy.where(capacity[d] > 0, demand[d] / capacity[d], 0.0) for d in ("H", "V")}
+    full = {d: int((shares[d] > 0.9).sum()) for d in ("H", "V")}
+    problems = [f"{direction} gcell at ({box[0]:.1f}, {box[1]:.1f}) um carries {usage} wires on {capacity_left} tracks"
+                for direction, capacity_left, usage, box in sorted(over, key=lambda item: item[1] - item[2])]
+    checker.result("route", problems,
+                   f"{len(over)} gcells over capacity by the router; gcell {gcell / design['dbu']:.1f} um, "
+                   f"{full['H']} along x and {full['V']} along y over 90% of their free tracks by the map; "
+                   f"map in {picture}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the top")
@@ -583,6 +730,9 @@ def main():
     parser.add_argument("--config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--limits", required=True, help="the top's locked limits")
     parser.add_argument("--lef", action="append", required=True, help="a LEF of the views, repeated")
+    parser.add_argument("--congestion", help="the router's congestion report of a global route of this DEF")
+    parser.add_argument("--segments", help="the global routes as the router writes them")
+    parser.add_argument("--map", help="PNG file for the congestion map")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -602,6 +752,8 @@ def main():
     check_supplies(checker, design, config)
     check_layers(checker, settings, limits)
     check_chains(checker, design, settings)
+    if arguments.congestion:
+        check_route(checker, design, masters, settings, arguments.congestion, arguments.segments, arguments.map)
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 

@@ -24,7 +24,9 @@ set center_width [expr {2 * $sram_width + $spine_width + 2 * $sram_gap}]
 set die_width [expr {$phy_column + 2 * $lane_width + $center_width + $east_margin}]
 set die_height [expr {2 * $edge_margin + 2 * $lane_height + $lane_channel}]
 
-# Whole sites across and whole rows up, so that the core fills the die.
+# Whole sites across and whole rows up. The core stays a row inside the north
+# and south edges, so that the rails and the grid's vias there end inside the
+# die, and meets the west edge, where the PHY stands.
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} {
         set site [$lib findSite CoreSite]
@@ -34,9 +36,10 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set inset [expr {ceil($core_inset / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $inset $die_width [expr {$die_height - $inset}]]
 puts [format "floorplan: die %.2f x %.2f um, center %.2f um, lanes %.2f x %.2f um" \
     $die_width $die_height $center_width $lane_width $lane_height]
 

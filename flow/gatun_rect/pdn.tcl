@@ -73,7 +73,11 @@ set margin_middle [expr {round(($middle - $lane_channel / 2.0 - $lane_height) / 
 set strap_count [expr {round(2 * ($middle - $margin_middle) / $top2_pitch)}]
 set strap_pitch [expr {round(2 * ($middle - $margin_middle) / $strap_count / 0.01) * 0.01}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $strap_pitch -offset [expr {$margin_middle - $top2_width / 2.0}] -nets {VDD VSS} -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A via stack from a rail to a TopMetal1 strap, as wide as the strap, closes
+# 6 um of every signal layer at each rail and left the gcells beside a strap
+# in the pair channels 2 vertical tracks. Two cuts across carry a rail's
+# current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Line cache SRAMs

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 set top gatun_rect
 set results [flow::env RESULTS_DIR build/gatun_rect]
 file mkdir $results
-set_thread_count [flow::env THREADS 4]
 
 # Views
 set platform [flow::env PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2]
@@ -20,26 +19,95 @@ set lefs [list \
     $lane_views/rect_lane.lef \
     $phy_views/cam_phy.lef]
 
-# The SRAM view states its output load limit as 6.4e-14 in a library counted in
-# pF, which no driver meets and which stops repair. The flow reads a run-time
-# copy with 0.064 pF, the end of the view's own load tables.
-set sram_view $results/views/${line_cache_sram}_slow_1p08V_125C.lib
-file mkdir [file dirname $sram_view]
-set source [open $platform/lib/${line_cache_sram}_slow_1p08V_125C.lib]
-set copy [open $sram_view w]
-puts -nonewline $copy [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : "0.064"}} [read $source]]
-close $source
-close $copy
-
-set libs_slow [list \
-    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $sram_view \
-    $lane_views/rect_lane_slow.lib \
-    $phy_views/cam_phy_slow.lib]
+# The SRAM views state their output load limit as 6.4e-14 in libraries counted
+# in pF, which no driver meets and which stops repair. The flow reads run-time
+# copies with 0.064 pF, the end of the views' own load tables.
+file mkdir $results/views
+set libs {}
+foreach {corner cells sram} {
+    slow slow_1p08V_125C slow_1p08V_125C
+    typ typ_1p20V_25C typ_1p20V_25C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+    set sram_view $results/views/${line_cache_sram}_$sram.lib
+    set source [open $platform/lib/${line_cache_sram}_$sram.lib]
+    set copy [open $sram_view w]
+    puts -nonewline $copy [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : "0.064"}} [read $source]]
+    close $source
+    close $copy
+    dict set libs $corner [list \
+        $platform/lib/sg13g2_stdcell_$cells.lib \
+        $sram_view \
+        $lane_views/rect_lane_$corner.lib \
+        $phy_views/cam_phy_$corner.lib]
+}
+set libs_slow [dict get $libs slow]
+set rc_rules $platform/rcx_patterns.rules
 set netlist [flow::env TOP_NETLIST $results/1_synth.v]
 set sdc [flow::env TOP_SDC constraints/gatun_rect_func.sdc]
 set rc_settings $platform/setRC.tcl
 set supply_nets {VDD VSS VDDA VSSA}
+
+# From the clock tree on, every stage times setup and hold at both corners.
+# The SDC counts port budgets from the tree's mean arrival once
+# clock_tree_built is set.
+namespace eval top {}
+proc top::load {stage {tree_built 1}} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [dict get $::libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db [flow::result $stage.odb]
+    set ::clock_tree_built $tree_built
+    flow::read_constraints
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Gcells over capacity, as listed in the router's congestion report
+proc top::overflow {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Setup at slow, hold at both corners, and where the clocks arrive
+proc top::report_stage {stage} {
+    set setup_wns [worst_slack -max -scene slow]
+    set setup_tns [total_negative_slack -max -scene slow]
+    set hold_fast [worst_slack -min -scene fast]
+    set hold_slow [worst_slack -min -scene slow]
+    set summary [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns fast, %.3f ns slow, utilization %.1f%%, cells %d" \
+        $stage $setup_wns $setup_tns $hold_fast $hold_slow [flow::utilization] [llength [get_cells *]]]
+    puts $summary
+
+    set file [flow::report ${stage}_timing.rpt]
+    set out [open $file w]
+    puts $out $summary
+    foreach clock {clk cam_clk ring_clk} {
+        foreach corner {slow fast} {
+            puts $out [format "%s: %s registers at %.3f ns on average, %s corner" $stage $clock [mean_clock_arrival $clock $corner] $corner]
+        }
+    }
+    close $out
+    foreach pin [get_pins -quiet {u_lane*/clk */A_CLK}] {
+        report_arrival -scene slow $pin >> $file
+    }
+    report_clock_skew -scenes slow >> $file
+    report_clock_skew -hold -scenes fast >> $file
+    report_checks -path_delay max -scene slow -group_path_count 3 -format end >> $file
+    report_checks -path_delay min -scene fast -group_path_count 3 -format end >> $file
+    report_checks -path_delay min -scene slow -group_path_count 3 -format end >> $file
+    report_checks -path_delay max -scene slow -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
+    report_checks -path_delay min -scene fast -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    return [list $setup_wns $setup_tns $hold_fast $hold_slow]
+}
 
 # Cells kept out of placement and repair
 # The clock gates are instantiated by the RTL only, and the scan flops come
@@ -47,15 +115,24 @@ set supply_nets {VDD VSS VDDA VSSA}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_sdfbbp_*}
 
 # Floorplan
+set core_inset 2.0
 set lane_channel 40.0
 set edge_margin 20.0
 set east_margin 20.0
 set phy_column 415.0
 set phy_keepout 15.0
 set phy_pin_grid 3.36
-set sram_gap 20.0
-set pair_channel 80.0
-set spine_width 300.0
+# Wires between the lanes' pins behind the SRAM pairs and the rest of the
+# center can only climb past the pairs in the corridors between the lanes and
+# the SRAM columns, or in the spine, since the SRAMs close Metal2 to Metal4.
+# At 20 um the corridors overflowed by twice their tracks, and 140 um leaves
+# the global route clean. The pair channels carry the SRAM pins, the bank
+# registers and the lane pins that face them, and need 120 um.
+set sram_gap 140.0
+set pair_channel 120.0
+# The pair channels open into the spine, which needs 340 um so that their
+# wires can spread at its edges.
+set spine_width 340.0
 set signal_layers Metal2-Metal5
 set west_column_cells {
     u_cam_clk_mux.* u_capture_reset.* u_image_store.u_capture.* u_image_store.u_packer.*
@@ -70,8 +147,11 @@ set top1_width 6.0
 set top1_pitch 75.6
 set top2_width 10.0
 set top2_pitch 80.0
+set rail_via_columns 2
+# Metal5 is the only signal layer over the SRAMs, so their straps on it stand
+# 60 um apart, which still crosses every supply pin of the macro three times.
 set sram_strap_width 2.0
-set sram_strap_pitch 20.0
+set sram_strap_pitch 60.0
 set supply_pin_length 10.0
 
 # Scan
@@ -83,3 +163,19 @@ set scan_group_gap 300.0
 # Placement
 set place_density 0.62
 set setup_target -0.43
+
+# Clock tree
+set cts_max_skew 0.15
+set cts_ndr half
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing
+# Most of the center is corridors and channels without cells, so the global
+# route keeps only a third of Metal2 and Metal3 for pin access.
+set adjust_metal2 0.3
+set adjust_metal3 0.3
+set adjust_upper 0.1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,89 @@
+# gatun_rect: clock tree, routing, final database, GDS, views and checks
+
+# From the clock tree on, the stages also read the fast corner's views, and the
+# hand-off views the typical ones.
+TOP_CORNER_LIBS := $(foreach corner,typ fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(corner)).lib \
+    $(call sram_lib,$(LINE_SRAM),$(corner)) $(LANE_VIEWS)/rect_lane_$(corner).lib views/cam_phy_$(corner).lib)
+TOP_STAGE_FLOW := $(TOP_FLOW) $(TOP_CORNER_LIBS)
+TOP_GDS := $(STDCELL_GDS) $(PLATFORM_DIR)/gds/$(LINE_SRAM).gds $(LANE_VIEWS)/rect_lane.gds
+TOP_CHECK := python3 scripts/check_top_floorplan.py --settings flow/gatun_rect/setup.tcl \
+    --config signoff/gatun_rect.toml --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
+
+.PHONY: gatun_rect-cts gatun_rect-route gatun_rect-finish gatun_rect-gds gatun_rect-picture gatun_rect-views
+.PHONY: gatun_rect-route-check gatun_rect-ir gatun_rect-flat gatun_rect-signoff
+gatun_rect-cts: $(TOP)/4_cts.odb
+gatun_rect-route: $(TOP)/5_2_route.odb
+gatun_rect-finish: $(TOP)/6_final.odb $(TOP)/gatun_rect.gds $(TOP)/gatun_rect.png
+gatun_rect-gds: $(TOP)/gatun_rect.gds
+gatun_rect-picture: $(TOP)/gatun_rect.png
+gatun_rect-views: $(TOP)/gatun_rect.lef $(TOP)/gatun_rect_slow.lib $(TOP)/gatun_rect_typ.lib $(TOP)/gatun_rect_fast.lib
+
+# Clock tree
+$(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
+	$(call stamp,$< $(TOP_STAGE_FLOW) flow/gatun_rect/clock.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call layout_stage,flow/gatun_rect/clock.tcl,$(TOP)/logs/4_cts.log)
+
+# Global and detailed routing
+$(TOP)/stamps/route: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_STAGE_FLOW) flow/gatun_rect/route.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(call layout_stage,flow/gatun_rect/route.tcl,$(TOP)/logs/5_route.log)
+
+$(TOP)/5_1_grt.def $(TOP)/5_1_grt.segments: $(TOP)/5_2_route.odb
+
+# Final database, netlist and parasitics
+$(TOP)/stamps/finish: $(TOP)/5_2_route.odb FORCE
+	$(call stamp,$< $(TOP_STAGE_FLOW) $(RC_RULES) flow/gatun_rect/finish.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/6_final.odb: $(TOP)/stamps/finish
+	$(call layout_stage,flow/gatun_rect/finish.tcl,$(TOP)/logs/6_final.log)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# GDS and picture
+# The lane's GDS goes in, and the PHY stays a black box with no layout.
+$(TOP)/gatun_rect.gds: $(TOP)/6_final.def scripts/merge_gds.py $(TOP_LEFS) $(TOP_GDS) $(LAYER_MAP)
+	python3 scripts/merge_gds.py --def $< --top gatun_rect --map $(LAYER_MAP) --black-box cam_phy \
+	    $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_GDS)) -o $@ > $(TOP)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/gds.log
+
+$(TOP)/gatun_rect.png: $(TOP)/gatun_rect.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	    > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+$(TOP)/stamps/views: $(TOP)/6_final.odb FORCE
+	$(call stamp,$< $(TOP_STAGE_FLOW) $(RC_RULES) flow/gatun_rect/views.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/gatun_rect_%.lib: $(TOP)/stamps/views
+	$(call layout_stage,flow/gatun_rect/views.tcl,$(TOP)/logs/views_$*.log,VIEW=$*)
+
+$(TOP)/gatun_rect.lef: $(TOP)/stamps/views
+	$(call layout_stage,flow/gatun_rect/views.tcl,$(TOP)/logs/views_lef.log,VIEW=lef)
+
+# Checks of our own
+# The global route against its capacity, with the congestion map (DR-2); the
+# analog supply straps; flat timing of both levels on extracted parasitics.
+gatun_rect-route-check: $(TOP)/5_1_grt.def $(TOP)/5_1_grt.segments
+	$(TOP_CHECK) --def $< --congestion $(TOP)/reports/congestion.rpt --segments $(TOP)/5_1_grt.segments \
+	    --map $(TOP)/congestion.png
+
+gatun_rect-ir: $(TOP)/6_final.def
+	python3 scripts/ir_vdda.py --def $< --tech-lef $(TECH_LEF) --phy-lef views/cam_phy.lef
+
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+gatun_rect-flat: $(addprefix $(TOP)/flat/,$(addsuffix .rpt,$(FLAT_RUNS)))
+
+$(TOP)/flat/%.rpt: $(TOP)/6_final.spef $(LANE)/6_final.spef scripts/flat_timing.tcl FORCE
+	@mkdir -p $(@D)
+	$(call layout_stage,scripts/flat_timing.tcl,$(TOP)/flat/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) \
+	    FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@)
+
+# Sign-off of the top, once the lane's own has passed
+gatun_rect-signoff: gatun_rect-finish
+	signoff run signoff/gatun_rect.toml --out $(BUILD)/signoff/gatun_rect

@@ -1,0 +1,95 @@
+# Flat timing of the top with its four lanes on extracted parasitics, one mode and corner a session
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow]
+set top_run [setting FLAT_TOP build/signoff/gatun_rect]
+set lane_run [setting FLAT_LANE build/signoff/rect_lane]
+set report [setting FLAT_REPORT build/gatun_rect/flat/${mode}_$corner.rpt]
+set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2]
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set phy_corner [dict get {slow slow fast fast} $corner]
+file mkdir [file dirname $report]
+
+# Views
+# The lanes are read as their netlists, so only the cells, the SRAMs and the
+# PHY come as Liberty.
+read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_liberty $platform/lib/${sram}_$sram_corner.lib
+}
+read_liberty views/cam_phy_$phy_corner.lib
+
+# Both levels' final netlists and parasitics
+read_verilog $lane_run/layout/final.v
+read_verilog $top_run/layout/final.v
+link_design gatun_rect
+read_spef $top_run/parasitics/$corner_name.spef
+set lanes [lsort [get_full_name [get_cells -filter "ref_name == rect_lane" u_lane*]]]
+if {[llength $lanes] != 4} {
+    error "flat_timing: found lanes {$lanes}, not four"
+}
+foreach lane $lanes {
+    read_spef -path $lane $lane_run/parasitics/$corner_name.spef
+}
+
+# The top's constraints, with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/gatun_rect_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Every net must carry extracted parasitics, and every endpoint a constraint.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
+set missing 0
+foreach line [split $annotation \n] {
+    if {[regexp {unannotated.*?(\d+)} $line -> count]} {
+        set missing [expr {$missing + $count}]
+    }
+}
+
+# Slack: setup at the slow corner, hold at the fast one
+if {$corner eq "slow"} {
+    set check max
+    set kind setup
+} else {
+    set check min
+    set kind hold
+}
+set worst [worst_slack -$check]
+set total [total_negative_slack -$check]
+set crossing [get_pins -of_objects [get_cells $lanes] -filter "direction != inout"]
+set summary [format "flat %s %s: %s WNS %.3f ns, TNS %.3f ns, %d nets without parasitics" \
+    $mode $corner $kind $worst $total $missing]
+puts $summary
+
+set out [open $report w]
+puts $out $summary
+puts $out $annotation
+puts $out [string trim $unconstrained]
+close $out
+report_checks -path_delay $check -group_path_count 5 -format end >> $report
+report_checks -path_delay $check -through $crossing -group_path_count 5 -format end >> $report
+report_checks -path_delay $check -through $crossing -fields {slew cap} -digits 3 >> $report
+report_checks -path_delay $check -fields {slew cap} -digits 3 >> $report
+
+set problems {}
+if {$missing} {
+    lappend problems "$missing nets have no extracted parasitics"
+}
+if {[string trim $unconstrained] ne ""} {
+    lappend problems "endpoints are unconstrained"
+}
+if {$worst < 0} {
+    lappend problems [format "%s misses by %.3f ns" $kind [expr {-$worst}]]
+}
+if {[llength $problems]} {
+    error "flat_timing: [join $problems {; }]; see $report"
+}

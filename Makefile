@@ -131,7 +131,7 @@ $(LANE)/stamps/finish: $(LANE)/5_route.odb FORCE
 $(LANE)/6_final.odb: $(LANE)/stamps/finish
 	$(call layout_stage,flow/rect_lane/finish.tcl,$(LANE)/logs/6_final.log)
 
-$(LANE)/6_final.def $(LANE)/6_final.v: $(LANE)/6_final.odb
+$(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 
 # GDS and picture
 $(LANE)/rect_lane.gds: $(LANE)/6_final.def scripts/merge_gds.py $(LANE_LEFS) $(LANE_GDS) $(LAYER_MAP)
@@ -200,7 +200,8 @@ gatun_rect-floorplan: $(TOP)/2_floorplan.odb
 gatun_rect-pdn: $(TOP)/2_pdn.odb
 gatun_rect-place: $(TOP)/3_place.odb
 
-$(TOP)/stamps/synth: FORCE
+# The lane's views come from its own flow, which make runs first on a clean checkout.
+$(TOP)/stamps/synth: $(LANE_VIEWS)/rect_lane_slow.lib $(LANE_VIEWS)/rect_lane.lef FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
@@ -227,7 +228,10 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
-gatun_rect-check: $(TOP)/3_place.def
+$(TOP)/2_pdn.def: $(TOP)/2_pdn.odb
+
+gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
+	python3 scripts/power_sources.py --check --def $(TOP)/2_pdn.def --settings signoff/gatun_rect.toml
 	python3 scripts/check_top_floorplan.py --def $< --settings flow/gatun_rect/setup.tcl \
 	    --config signoff/gatun_rect.toml --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
 

@@ -19,7 +19,7 @@ gatun_rect-picture: $(TOP)/gatun_rect.png
 gatun_rect-views: $(TOP)/gatun_rect.lef $(TOP)/gatun_rect_slow.lib $(TOP)/gatun_rect_typ.lib $(TOP)/gatun_rect_fast.lib
 
 # Clock tree
-$(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(filter $(LANE_VIEWS)/%,$(TOP_CORNER_LIBS)) FORCE
 	$(call stamp,$< $(TOP_STAGE_FLOW) flow/gatun_rect/clock.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts

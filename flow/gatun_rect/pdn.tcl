@@ -65,7 +65,38 @@ foreach iterm [$phy getITerms] {
 # the whole strip, fed at both ends.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset [expr {$top1_pitch / 4}] -nets {VDD VSS}
+# A TopMetal1 strap across an SRAM's side took the vias of the SRAM's Metal5
+# straps and those of the rail stacks beside the SRAM in one place, and the
+# router found 22 cut spacing faults there. The straps' offset keeps them
+# furthest from every SRAM side.
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set sides {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $line_cache_sram} {
+        set box [$inst getBBox]
+        lappend sides [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+}
+set strap_step [expr {$top1_pitch / 2.0}]
+set top1_offset 0.0
+set top1_clearance -1.0
+for {set step 0} {$step < round($strap_step / 0.01)} {incr step} {
+    set offset [expr {$step * 0.01}]
+    set clearance $strap_step
+    foreach side $sides {
+        set apart [expr {fmod($side - $core_x0 - $offset + 1000.0 * $strap_step, $strap_step)}]
+        set clearance [expr {min($clearance, $apart, $strap_step - $apart)}]
+    }
+    if {$clearance > $top1_clearance} {
+        set top1_clearance $clearance
+        set top1_offset $offset
+    }
+}
+if {$top1_clearance < $top1_width} {
+    error "pdn: a TopMetal1 strap comes within [format %.2f $top1_clearance] um of an SRAM side"
+}
+puts [format "pdn: TopMetal1 straps at offset %.2f um, their middles %.2f um or more from every SRAM side" $top1_offset $top1_clearance]
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $top1_offset -nets {VDD VSS}
 # The TopMetal2 pitch is fitted so that straps run along the middle of the
 # edge margins and of the lane channel, where the short TopMetal1 straps of the
 # margin rows can reach them.

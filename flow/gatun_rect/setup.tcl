@@ -127,9 +127,12 @@ set phy_pin_grid 3.36
 # the SRAM columns, or in the spine, since the SRAMs close Metal2 to Metal4.
 # At 20 um the corridors overflowed by twice their tracks, and 140 um leaves
 # the global route clean. The pair channels carry the SRAM pins, the bank
-# registers and the lane pins that face them, and need 120 um.
+# registers, and the lane buses that cross the SRAM columns below Metal5. At
+# 120 um, and again at 140 um, the half of a channel nearer the spine's middle
+# carried 22 to 26 wires on 23 tracks in every gcell along it, while the
+# other half was at half use, and a gcell at the spine end overflowed; 160 um.
 set sram_gap 140.0
-set pair_channel 120.0
+set pair_channel 160.0
 # The pair channels open into the spine, which needs 340 um so that their
 # wires can spread at its edges.
 set spine_width 340.0
@@ -176,6 +179,9 @@ set hold_margin 0.1
 set adjust_metal2 0.3
 set adjust_metal3 0.3
 set adjust_upper 0.1
+# The router ended its rounds early with a track or two over capacity, and it
+# gives up no rounds once their count is given.
+set route_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -307,6 +307,7 @@ def check_keepouts(checker, design, masters, settings, boxes):
             zones[name] = box
     problems = []
     cells = 0
+    fills = 0
     cell_area = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -318,9 +319,12 @@ def check_keepouts(checker, design, masters, settings, boxes):
         if component["status"] is None:
             problems.append(f"{name} is not placed")
             continue
-        cells += 1
-        cell_area += master["size"][0] * master["size"][1]
         box = placed_box(component, masters, design["dbu"])
+        if "_fill_" in component["master"] or "_decap_" in component["master"]:
+            fills += 1
+        else:
+            cells += 1
+            cell_area += master["size"][0] * master["size"][1]
         for zone_name, zone in zones.items():
             if overlaps(box, zone):
                 problems.append(f"{name} lies in the keep-out of {zone_name}")
@@ -329,12 +333,14 @@ def check_keepouts(checker, design, masters, settings, boxes):
     for name, zone in zones.items():
         free -= um(zone[2] - zone[0], design) * um(zone[3] - zone[1], design)
     density = cell_area / free
-    if density > float(settings["place_density"]):
+    # The placer's density holds for a placement. Fill marks a routed design,
+    # whose tree and repairs have added cells since.
+    if not fills and density > float(settings["place_density"]):
         problems.append(f"cells fill {100 * density:.1f}% of the free core, over the placer's "
                         f"{100 * float(settings['place_density']):.0f}%")
     checker.result("keepouts", problems,
                    f"{cells} cells against the macros and the {settings['phy_keepout']} um keep-out of the PHY; "
-                   f"they fill {100 * density:.1f}% of the free core")
+                   f"they fill {100 * density:.1f}% of the free core" + (f", besides {fills} fill cells" if fills else ""))
 
 
 def check_fences(checker, design, settings, boxes):
@@ -474,7 +480,7 @@ def check_chains(checker, design, settings):
         """Pins that a net reaches through buffers and inverter pairs, as repair leaves them."""
         found = []
         for instance, pin in readers.get(net, []):
-            if "_buf_" in master(instance) and pin == "A" and depth < 8:
+            if ("_buf_" in master(instance) or "_dlygate" in master(instance)) and pin == "A" and depth < 8:
                 found.extend(through_buffers(pins[instance]["X"], depth + 1, inverted))
             elif "_inv_" in master(instance) and pin == "A" and depth < 8:
                 found.extend(through_buffers(pins[instance]["Y"], depth + 1, not inverted))

@@ -10,9 +10,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Cell contents down to Metal5 and the grid on TopMetal1, without the cells' own
-# diffusion and poly, which only darken the rows at this scale.
-hidden = {(1, 0), (5, 0), (6, 0), (14, 0), (16, 0), (25, 0), (31, 0), (63, 0)}
+# Wires on Metal2 to Metal5 and the grid on TopMetal1 and TopMetal2, without the
+# cells' own diffusion, poly, wells, Metal1 and outlines, which at this scale cover the
+# rows in one colour and hide the wiring.
+hidden = {(1, 0), (5, 0), (6, 0), (8, 0), (14, 0), (16, 0), (19, 0), (25, 0), (31, 0), (63, 0), (189, 4)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -2,6 +2,8 @@
 """Stream a routed DEF to GDS, with the kit's layouts of its cells and macros."""
 
 import argparse
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -32,7 +34,13 @@ def main():
     cells = read_cells(args.gds)
     config = db.LEFDEFReaderConfiguration()
     config.map_file = args.map
-    config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, and stands in a
+    # dummy for a macro that it can't find, so every path goes in whole and
+    # must exist.
+    for path in args.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"merge_gds: no LEF {path}")
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     config.macro_layouts = cells
@@ -57,6 +65,18 @@ def main():
 
     instances = sum(1 for _ in top.each_inst())
     box = top.bbox()
+    # Every placed cell lies inside the die: a macro turned about a wrong size
+    # lands outside it. The kit's SRAM layouts reach 0.225 um past their
+    # abstracts, so a micron is allowed.
+    text = open(args.def_file).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = [int(value) / units for value in
+           re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
+    outer = db.DBox(die[0] - 1.0, die[1] - 1.0, die[2] + 1.0, die[3] + 1.0)
+    outside = [layout.cell(inst.cell_index).name for inst in top.each_inst()
+               if not inst.dbbox().empty() and not inst.dbbox().inside(outer)]
+    if outside:
+        sys.exit(f"merge_gds: {len(outside)} cells lie outside the die, such as {' '.join(sorted(set(outside))[:5])}")
     # No dates in the file, so that the same DEF gives the same GDS.
     save = db.SaveLayoutOptions()
     save.gds2_write_timestamps = False

@@ -24,6 +24,7 @@ module cam_phy (
   logic enable_last = 1'bx;
   logic [7:0] trim_last = 8'hxx;
   bit enable_seen_low = 1'b0;
+  realtime enable_low_ns = 0.0;
 
   // Forwarded clock, 25 MHz
   initial begin
@@ -153,13 +154,18 @@ module cam_phy (
 
   // Trim may change only while the PHY is disabled. A change in the same
   // time step as the fall of enable is flagged too, because the two would
-  // race at the pins. The check starts once enable has been seen low: before
-  // that the pins hold whatever the registers powered up with.
+  // race at the pins. The check starts in the time step after the one in
+  // which enable is first seen low: before that the pins hold whatever the
+  // registers powered up with, and a power-up reset clears enable and trim
+  // in one step.
   always @(enable or trim) begin
-    if (enable === 1'b0)
+    if (enable === 1'b0 && !enable_seen_low) begin
       enable_seen_low = 1'b1;
+      enable_low_ns = $realtime;
+    end
     if (trim !== trim_last) begin
-      if (enable_seen_low && (enable === 1'b1 || enable_last === 1'b1 || enable_fall_ns == $realtime)) begin
+      if (enable_seen_low && enable_low_ns < $realtime
+          && (enable === 1'b1 || enable_last === 1'b1 || enable_fall_ns == $realtime)) begin
         error_count++;
         $error("cam_phy: trim changed from %h to %h while enabled at %0.1f ns", trim_last, trim, $realtime);
       end

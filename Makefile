@@ -257,8 +257,8 @@ ci-phy:
 	python3 scripts/phy_views.py --check
 
 ci-signoff:
-	signoff run signoff/rect_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/rect_lane
-	signoff run signoff/gatun_rect.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/gatun_rect
+	signoff run signoff/rect_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rect_lane
+	signoff run signoff/gatun_rect.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/gatun_rect
 
 help:
 	@echo "levels: rect_lane gatun_rect"

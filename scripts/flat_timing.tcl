@@ -80,6 +80,25 @@ report_checks -path_delay $check -through $crossing -group_path_count 5 -format 
 report_checks -path_delay $check -through $crossing -fields {slew cap} -digits 3 >> $report
 report_checks -path_delay $check -fields {slew cap} -digits 3 >> $report
 
+# Pose and point ports, which the broadcast and dealer carry to all four lanes
+foreach group {pose_* gp_*} {
+    set ports [get_ports -quiet $group -filter "direction == input"]
+    if {![llength $ports]} {
+        error "flat_timing: no input ports $group"
+    }
+    set paths [find_timing_paths -from $ports -path_delay $check -group_path_count 1]
+    if {![llength $paths]} {
+        error "flat_timing: no timed path from $group"
+    }
+    set port_slack [get_property [lindex $paths 0] slack]
+    set line [format "flat %s %s: %s WNS %.3f ns from %s" $mode $corner $kind $port_slack $group]
+    puts $line
+    set out [open $report a]
+    puts $out $line
+    close $out
+    report_checks -path_delay $check -from $ports -fields {slew cap} -digits 3 >> $report
+}
+
 set problems {}
 if {$missing} {
     lappend problems "$missing nets have no extracted parasitics"

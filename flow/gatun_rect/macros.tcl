@@ -146,11 +146,13 @@ set channel_box [list \
 hold_in_region writer_channel $channel_box $channel_cells
 
 # Rows
-# Rows stop two sites short of every macro's sides and one row short of its
-# top and bottom, where the grid's rails would have no strap to reach.
+# Rows stop ten sites short of every macro's sides and one row short of its
+# top and bottom, where the grid's rails would have no strap to reach. With two
+# sites, cells beside the SRAMs broke the kit's well spacing to the SRAMs'
+# buried layer and wells (NBL.c, NBL.d, NW.b1) along every side.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
 }
-cut_rows -halo_width_x 0.96 -halo_width_y 3.78
+cut_rows -halo_width_x 4.80 -halo_width_y 3.78

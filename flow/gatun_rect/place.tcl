@@ -27,7 +27,10 @@ foreach region [$block getRegions] {
 }
 
 # Repair
+# Every port gets its own buffer, so that the outside sees one known load and
+# driver at each pin.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement

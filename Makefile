@@ -46,6 +46,14 @@ POSE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 LINE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 sram_lib = $(PLATFORM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
 
+# Kit models for simulation
+PDK_ROOT ?= /opt/pdk
+CELL_MODEL := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
+SRAM_CORE_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+sram_model = $(PLATFORM_DIR)/verilog/$(1).v
+PHY_MODEL := tb/cam_phy_pkg.sv tb/cam_phy_model.sv
+CHECKS := $(BUILD)/checks
+
 # rect_lane
 LANE := $(BUILD)/rect_lane
 LANE_DESIGN := designs/rect_lane.json
@@ -69,7 +77,7 @@ $(LANE)/%: export RESULTS_DIR = $(LANE)
 
 .PHONY: rect_lane-synth rect_lane-floorplan rect_lane-pdn rect_lane-place rect_lane-cts rect_lane-route
 .PHONY: rect_lane-final rect_lane-gds rect_lane-picture rect_lane-views
-.PHONY: rect_lane-equiv rect_lane-check rect_lane-early rect_lane-signoff rect_lane-ci rect_lane-clean
+.PHONY: rect_lane-equiv rect_lane-check rect_lane-scan rect_lane-early rect_lane-signoff rect_lane-ci rect_lane-clean
 rect_lane-synth: $(LANE)/1_synth.v
 rect_lane-floorplan: $(LANE)/2_floorplan.odb
 rect_lane-pdn: $(LANE)/2_pdn.odb
@@ -167,6 +175,17 @@ $(LANE)/equiv.pass: $(LANE)/stamps/equiv
 rect_lane-check: $(LANE)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/rect_lane/setup.tcl $(addprefix --lef ,$(LANE_LEFS))
 
+# Scan shift through both chains of the routed lane, against the flops traced in its netlist
+LANE_SCAN_NETLIST ?= $(LANE)/6_final.v
+LANE_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(SRAM_CORE_MODEL)
+
+rect_lane-scan: $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)/scan/rect_lane
+	python3 scripts/scan_chains.py --top rect_lane --netlist $(LANE_SCAN_NETLIST) \
+	    $(addprefix --cells ,$(LANE_SIM_MODELS)) --out $(CHECKS)/scan/rect_lane/chains.txt
+	$(call simulate,scan_shift_tb,$(LANE_SIM_MODELS) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv,,\
+	    +chains=$(CHECKS)/scan/rect_lane/chains.txt,$(CHECKS)/scan/rect_lane/shift.log)
+
 rect_lane-early: $(LANE)/3_place.def
 	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
 
@@ -181,8 +200,9 @@ rect_lane-clean:
 # comes from their views.
 TOP := $(BUILD)/gatun_rect
 TOP_DESIGN := designs/gatun_rect.json
-TOP_RTL := $(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(shell python3 -c \
-    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+TOP_DESIGN_FILES := $(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_RTL := $(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(TOP_DESIGN_FILES))
 TOP_SDC := constraints/gatun_rect_func.sdc
 TOP_NETLIST := $(TOP)/1_synth.v
 LANE_VIEWS := $(LANE)
@@ -194,7 +214,7 @@ $(TOP)/%: export LANE_VIEWS := $(LANE_VIEWS)
 $(TOP)/%: export TOP_NETLIST := $(TOP_NETLIST)
 
 .PHONY: gatun_rect-synth gatun_rect-floorplan gatun_rect-pdn gatun_rect-place
-.PHONY: gatun_rect-check gatun_rect-early gatun_rect-clean
+.PHONY: gatun_rect-check gatun_rect-scan gatun_rect-xcheck gatun_rect-early gatun_rect-clean
 gatun_rect-synth: $(TOP)/1_synth.v
 gatun_rect-floorplan: $(TOP)/2_floorplan.odb
 gatun_rect-pdn: $(TOP)/2_pdn.odb
@@ -235,6 +255,25 @@ gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 	python3 scripts/check_top_floorplan.py --def $< --settings flow/gatun_rect/setup.tcl \
 	    --config signoff/gatun_rect.toml --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
 
+# Scan shift through every chain of the routed top, with the routed lane in each lane
+# instance, so that chains 0 to 7 are shifted through the lanes' own flops
+TOP_SCAN_NETLIST ?= $(TOP)/6_final.v
+TOP_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(call sram_model,$(LINE_SRAM)) $(SRAM_CORE_MODEL)
+
+gatun_rect-scan: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv $(PHY_MODEL)
+	@mkdir -p $(CHECKS)/scan/gatun_rect
+	python3 scripts/scan_chains.py --top gatun_rect --netlist $(TOP_SCAN_NETLIST) --netlist $(LANE_SCAN_NETLIST) \
+	    $(addprefix --cells ,$(TOP_SIM_MODELS)) --out $(CHECKS)/scan/gatun_rect/chains.txt
+	$(call simulate,scan_shift_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) \
+	    tb/scan_shift_tb.sv,SCAN_TOP,+chains=$(CHECKS)/scan/gatun_rect/chains.txt,$(CHECKS)/scan/gatun_rect/shift.log)
+
+# Control outputs of the top RTL known after each reset, from power-up in four states
+XCHECK_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+
+gatun_rect-xcheck: $(XCHECK_RTL) tb/reset_x_tb.sv $(PHY_MODEL)
+	$(call simulate,reset_x_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv,,,\
+	    $(CHECKS)/xcheck/reset_x.log)
+
 gatun_rect-early: $(TOP)/1_synth.v
 	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect
 
@@ -260,10 +299,24 @@ ci-signoff:
 	signoff run signoff/rect_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rect_lane
 	signoff run signoff/gatun_rect.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/gatun_rect
 
+# Whole sign-off
+# Both levels to GDS, the sign-off command on each, one at a time, then the
+# project's own checks, which read the sign-off runs' netlists and parasitics.
+SIGNOFF_JOBS ?= 12
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
+	signoff run signoff/rect_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rect_lane
+	signoff run signoff/gatun_rect.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gatun_rect
+	$(MAKE) own-checks
+
+own-checks:
+	python3 scripts/own_checks.py
+
 help:
 	@echo "levels: rect_lane gatun_rect"
-	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv check early signoff ci clean"
-	@echo "gatun_rect: synth floorplan pdn place check early clean"
+	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv check scan early signoff ci clean"
+	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
 	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"
 	@echo "LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_HEIGHT=$(LANE_HEIGHT) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)"

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Run the project's own checks as make targets and hold their results to signoff/pending."""
+
+import argparse
+import subprocess
+import sys
+import time
+
+# Check name, make target
+CHECKS = [
+    ("lane_floorplan", "rect_lane-check"),
+    ("top_floorplan", "gatun_rect-check"),
+    ("top_route", "gatun_rect-route-check"),
+    ("vdda", "gatun_rect-ir"),
+    ("flat_timing", "gatun_rect-flat"),
+    ("lane_scan", "rect_lane-scan"),
+    ("top_scan", "gatun_rect-scan"),
+    ("reset_x", "gatun_rect-xcheck"),
+]
+
+
+def pending_rows(path):
+    rows = {}
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--only", help="check names, with commas between them")
+    args = parser.parse_args()
+
+    rows = pending_rows(args.pending)
+    chosen = [check for check in CHECKS if not args.only or check[0] in args.only.split(",")]
+    if args.only and len(chosen) != len(args.only.split(",")):
+        sys.exit(f"own_checks: unknown check in {args.only}")
+
+    unlisted = []
+    stale = []
+    for name, target in chosen:
+        start = time.time()
+        result = subprocess.run([args.make, target], capture_output=True, text=True)
+        seconds = time.time() - start
+        key = f"own:{name}"
+        if result.returncode == 0:
+            print(f"PASS  {name:15s} make {target}, {seconds:.0f} s")
+            if key in rows:
+                stale.append(key)
+            continue
+        tail = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()][-4:]
+        state = "OPEN " if key in rows else "FAIL "
+        print(f"{state} {name:15s} make {target}, {seconds:.0f} s")
+        for line in tail:
+            print(f"        {line}")
+        if key in rows:
+            print(f"        pending: {rows[key]}")
+        else:
+            unlisted.append(name)
+
+    for key in stale:
+        print(f"FAIL  {key} passes but is still listed in {args.pending}")
+    if unlisted or stale:
+        print(f"OWN CHECKS FAIL: {', '.join(unlisted + stale)}")
+        sys.exit(1)
+    print("OWN CHECKS PASS" if not any(f"own:{name}" in rows for name, _ in chosen) else "OWN CHECKS OPEN")
+
+
+if __name__ == "__main__":
+    main()

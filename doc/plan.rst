@@ -253,7 +253,7 @@ the placed lane at 52% utilization once the RTL is frozen.
   lanes 1 and 3 are mirrored so that every lane's pins face the spine.
   Channels between lanes 0 and 1, and between 2 and 3, are at most 40 um.
 - Center, about 1,910 um: two columns of four 512x64 SRAMs (784 x 191 um
-  each), as facing pairs with their pins toward an 80 um channel, and the
+  each), as facing pairs with their pins toward a 160 um channel, and the
   spine of at least 300 um between the columns with the arbiter, aligner,
   dealer, reorder buffer and pose register. Lane buses cross the SRAM
   columns on Metal5, which the SRAMs leave free.
@@ -293,3 +293,18 @@ domain's chain and two core chains. Shift runs at 25 MHz on ``clk``, and on
 ``ring_clk`` for the ring domain. No chain ends on a synchronizer's first
 stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper with the test
 enable on ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 639fb8e, the last change under ``rtl/``. Both
+levels were routed and signed off from it, and the results that followed
+(run records R05 and R06) called for layout and testbench changes only. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit and in a run record.
+
+The lane is 2,154.24 x 760 um, the height of the strip. At placement it is
+49.0% used; 52% would need a core 2,023.68 um wide, a lane of 2,030.40 x
+760 um and a strip of 6,684.96 x 1,602.72 um (4.17:1), against 6,932.64 x
+1,602.72 um (4.33:1) today.
+

@@ -43,7 +43,7 @@ define layout_stage
 	echo "runtime $$(( $$(date +%s) - start )) s" >> $(2)
 	@if grep -E '^\[(ERROR|WARNING) STA-0(366|367|368|369|471)\]' $(2); then \
 	    echo "$(2): a constraint matches nothing"; exit 1; fi
-	@grep -h -E '^(floorplan|scan|[0-9]_[a-z0-9_]*):' $(2) || true
+	@grep -h -E '^(floorplan|scan|flat|[0-9]_[a-z0-9_]*):' $(2) || true
 endef
 
 # Equivalence
@@ -78,6 +78,28 @@ define equivalence
 	$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	echo "runtime $$(( $$(date +%s) - start )) s, exit $$status" >> eqcheck.log; \
 	grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; exit $$status
+endef
+
+# Simulation
+# Every run is four-state and starts from X. The kit's cell and SRAM models run in
+# their functional form without specify blocks, since the netlists carry no delays.
+SIM_FLAGS = --seed 1 --threads $(THREADS) --build-threads $(THREADS) -nospecify -DFUNCTIONAL
+SIM_WALL := 600
+
+# $(call simulate,BENCH,FILES,DEFINES,PLUSARGS,LOG[,CLOSING]): bench module BENCH on FILES.
+# The run fails on an error or a failed assertion, on an error line in its log (an
+# error in a final block leaves the exit code at 0), and also when it ends without
+# the closing line CLOSING, a pattern that defaults to the bench's 'N passed, 0
+# failed', as after a crash or a time-out.
+define simulate
+	@mkdir -p $(dir $(5))
+	@echo "simulation of $(1) -> $(5)"
+	@start=$$(date +%s); status=0; \
+	timeout $(SIM_WALL) $(SIM) sim $(SIM_FLAGS) $(addprefix -D,$(3)) --top $(1) $(2) $(4) > $(5) 2>&1 || status=$$?; \
+	grep -q -E '$(if $(6),$(6),^[0-9]+ passed, 0 failed$$)' $(5) || [ $$status -ne 0 ] || status=1; \
+	! grep -q -E '^(%?Error|ERROR)[: ]' $(5) || [ $$status -ne 0 ] || status=1; \
+	echo "runtime $$(( $$(date +%s) - start )) s, exit $$status" >> $(5); \
+	grep -v ': warning: ' $(5) | tail -40; exit $$status
 endef
 
 empty :=

@@ -179,12 +179,13 @@ rect_lane-check: $(LANE)/3_place.def
 LANE_SCAN_NETLIST ?= $(LANE)/6_final.v
 LANE_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(SRAM_CORE_MODEL)
 
+LANE_SCAN := $(CHECKS)/scan/rect_lane
+
 rect_lane-scan: $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
-	@mkdir -p $(CHECKS)/scan/rect_lane
+	@mkdir -p $(LANE_SCAN)
 	python3 scripts/scan_chains.py --top rect_lane --netlist $(LANE_SCAN_NETLIST) \
-	    $(addprefix --cells ,$(LANE_SIM_MODELS)) --out $(CHECKS)/scan/rect_lane/chains.txt
-	$(call simulate,scan_shift_tb,$(LANE_SIM_MODELS) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv,,\
-	    +chains=$(CHECKS)/scan/rect_lane/chains.txt,$(CHECKS)/scan/rect_lane/shift.log)
+	    $(addprefix --cells ,$(LANE_SIM_MODELS)) --out $(LANE_SCAN)/chains.txt
+	$(call simulate,scan_shift_tb,$(LANE_SIM_MODELS) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv,,+chains=$(LANE_SCAN)/chains.txt,$(LANE_SCAN)/shift.log)
 
 rect_lane-early: $(LANE)/3_place.def
 	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
@@ -214,7 +215,7 @@ $(TOP)/%: export LANE_VIEWS := $(LANE_VIEWS)
 $(TOP)/%: export TOP_NETLIST := $(TOP_NETLIST)
 
 .PHONY: gatun_rect-synth gatun_rect-floorplan gatun_rect-pdn gatun_rect-place
-.PHONY: gatun_rect-check gatun_rect-scan gatun_rect-xcheck gatun_rect-early gatun_rect-clean
+.PHONY: gatun_rect-check gatun_rect-scan gatun_rect-xcheck gatun_rect-roundtrip gatun_rect-early gatun_rect-clean
 gatun_rect-synth: $(TOP)/1_synth.v
 gatun_rect-floorplan: $(TOP)/2_floorplan.odb
 gatun_rect-pdn: $(TOP)/2_pdn.odb
@@ -260,19 +261,29 @@ gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 TOP_SCAN_NETLIST ?= $(TOP)/6_final.v
 TOP_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(call sram_model,$(LINE_SRAM)) $(SRAM_CORE_MODEL)
 
+TOP_SCAN := $(CHECKS)/scan/gatun_rect
+TOP_SCAN_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) tb/scan_shift_tb.sv
+
 gatun_rect-scan: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv $(PHY_MODEL)
-	@mkdir -p $(CHECKS)/scan/gatun_rect
+	@mkdir -p $(TOP_SCAN)
 	python3 scripts/scan_chains.py --top gatun_rect --netlist $(TOP_SCAN_NETLIST) --netlist $(LANE_SCAN_NETLIST) \
-	    $(addprefix --cells ,$(TOP_SIM_MODELS)) --out $(CHECKS)/scan/gatun_rect/chains.txt
-	$(call simulate,scan_shift_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) \
-	    tb/scan_shift_tb.sv,SCAN_TOP,+chains=$(CHECKS)/scan/gatun_rect/chains.txt,$(CHECKS)/scan/gatun_rect/shift.log)
+	    $(addprefix --cells ,$(TOP_SIM_MODELS)) --out $(TOP_SCAN)/chains.txt
+	$(call simulate,scan_shift_tb,$(TOP_SCAN_FILES),SCAN_TOP,+chains=$(TOP_SCAN)/chains.txt,$(TOP_SCAN)/shift.log)
 
 # Control outputs of the top RTL known after each reset, from power-up in four states
 XCHECK_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+XCHECK_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv
 
 gatun_rect-xcheck: $(XCHECK_RTL) tb/reset_x_tb.sv $(PHY_MODEL)
-	$(call simulate,reset_x_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv,,,\
-	    $(CHECKS)/xcheck/reset_x.log)
+	$(call simulate,reset_x_tb,$(XCHECK_FILES),,,$(CHECKS)/xcheck/reset_x.log)
+
+# Fetch round trip at each lane, on the top RTL under the sustained workload
+ROUNDTRIP_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+ROUNDTRIP_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_monitor.sv
+
+gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_monitor.sv $(PHY_MODEL)
+	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=8.695,$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
+	@grep -h '^FIGURE fetch_round_trip' $(CHECKS)/roundtrip/workload.log
 
 gatun_rect-early: $(TOP)/1_synth.v
 	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect
@@ -298,6 +309,23 @@ ci-phy:
 ci-signoff:
 	signoff run signoff/rect_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rect_lane
 	signoff run signoff/gatun_rect.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/gatun_rect
+
+# Hand-off views
+# What chip integration takes for each level, gathered in one folder.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rect_lane $(HANDOFF)/gatun_rect $(HANDOFF)/cam_phy
+	cp $(LANE)/rect_lane.gds $(LANE)/rect_lane.lef $(LANE)/rect_lane_{slow,typ,fast}.lib $(HANDOFF)/rect_lane/
+	cp $(LANE)/6_final.v $(HANDOFF)/rect_lane/rect_lane.v
+	cp $(LANE)/6_final.spef $(HANDOFF)/rect_lane/rect_lane.spef
+	cp $(LANE)/6_final.sdc $(HANDOFF)/rect_lane/rect_lane.sdc
+	cp $(TOP)/gatun_rect.gds $(TOP)/gatun_rect.lef $(TOP)/gatun_rect_{slow,typ,fast}.lib $(HANDOFF)/gatun_rect/
+	cp $(TOP)/6_final.v $(HANDOFF)/gatun_rect/gatun_rect.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/gatun_rect/gatun_rect.spef
+	cp $(TOP)/6_final.sdc $(HANDOFF)/gatun_rect/gatun_rect.sdc
+	cp views/cam_phy.lef views/cam_phy_{slow,typ,fast}.lib $(HANDOFF)/cam_phy/
+	@ls $(HANDOFF)/*
 
 # Whole sign-off
 # Both levels to GDS, the sign-off command on each, one at a time, then the

@@ -32,7 +32,11 @@ read_verilog $lane_run/layout/final.v
 read_verilog $top_run/layout/final.v
 link_design gatun_rect
 read_spef $top_run/parasitics/$corner_name.spef
-set lanes [lsort [get_full_name [get_cells -filter "ref_name == rect_lane" u_lane*]]]
+set lanes {}
+foreach cell [get_cells -filter "ref_name == rect_lane" u_lane*] {
+    lappend lanes [get_full_name $cell]
+}
+set lanes [lsort $lanes]
 if {[llength $lanes] != 4} {
     error "flat_timing: found lanes {$lanes}, not four"
 }
@@ -48,12 +52,34 @@ set_propagated_clock [all_clocks]
 # Every net must carry extracted parasitics, and every endpoint a constraint.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
-set missing 0
+set missing -1
 foreach line [split $annotation \n] {
-    if {[regexp {unannotated.*?(\d+)} $line -> count]} {
-        set missing [expr {$missing + $count}]
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set missing $count
     }
 }
+if {$missing < 0} {
+    error "flat_timing: no count of unannotated drivers in the annotation report"
+}
+
+# A driver whose net has no load, such as an SRAM's unused output bit, has no
+# wire to extract.
+set unloaded 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "flat_timing: unannotated driver $name is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unloaded
+    }
+}
+set missing [expr {$missing - $unloaded}]
 
 # Slack: setup at the slow corner, hold at the fast one
 if {$corner eq "slow"} {
@@ -66,8 +92,8 @@ if {$corner eq "slow"} {
 set worst [worst_slack -$check]
 set total [total_negative_slack -$check]
 set crossing [get_pins -of_objects [get_cells $lanes] -filter "direction != inout"]
-set summary [format "flat %s %s: %s WNS %.3f ns, TNS %.3f ns, %d nets without parasitics" \
-    $mode $corner $kind $worst $total $missing]
+set summary [format "flat %s %s: %s WNS %.3f ns, TNS %.3f ns, %d loaded drivers without parasitics, %d without loads" \
+    $mode $corner $kind $worst $total $missing $unloaded]
 puts $summary
 
 set out [open $report w]
@@ -101,7 +127,7 @@ foreach group {pose_* gp_*} {
 
 set problems {}
 if {$missing} {
-    lappend problems "$missing nets have no extracted parasitics"
+    lappend problems "$missing drivers have no extracted parasitics"
 }
 if {[string trim $unconstrained] ne ""} {
     lappend problems "endpoints are unconstrained"

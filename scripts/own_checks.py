@@ -16,6 +16,7 @@ CHECKS = [
     ("lane_scan", "rect_lane-scan"),
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),
+    ("fetch_round_trip", "gatun_rect-roundtrip"),
 ]
 
 

@@ -285,7 +285,7 @@ gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_m
 	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=8.695,$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
 	@grep -h '^FIGURE fetch_round_trip' $(CHECKS)/roundtrip/workload.log
 
-gatun_rect-early: $(TOP)/1_synth.v
+gatun_rect-early: $(TOP)/1_synth.v rect_lane-views
 	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect
 
 gatun_rect-clean:

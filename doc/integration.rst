@@ -83,3 +83,27 @@ Test
 Twelve scan chains, ``scan_in[11:0]`` to ``scan_out[11:0]``, shift at
 25 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` clocks the
 capture domain from ``clk`` and holds the PHY disabled.
+
+Chain 8 begins with the capture domain's falling-edge flops. Its scan input
+must change while ``clk`` is low: a change just after the rising edge, which
+the shift mode's input delay allows, is taken by the head flop half a cycle
+early, and the chain then shifts in one cycle fewer than its 629 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 7 (two in each lane)
+     - ``clk``
+     - 2,554
+   * - 8 (capture domain, falling-edge flops first)
+     - ``clk`` through the test clock mux
+     - 629
+   * - 9 (ring domain)
+     - ``ring_clk``
+     - 172
+   * - 10, 11 (core)
+     - ``clk``
+     - 2,226 and 2,227

@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is a run that decided something, with the stage it reached. Slack
+is at the slow corner for setup and the fast corner for hold, in ns, from the
+flow's own reports unless the row says sign-off. Overflow counts gcells over
+the router's adjusted capacity at the final global route. DRC counts the
+router's markers, or the sign-off check's faults where it ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 13 9 7 9 8 8 25
+
+   * - Record
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - 596400a
+     - lane synthesis
+     - +0.03 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 30,784 cells (plan 17,000)
+   * - R02
+     - e643e6f
+     - lane placement
+     - +0.810
+     - 0
+     - -
+     - -
+     - -
+     - 49.2% of 2,778 x 600 um
+   * - R02 (rebuilt)
+     - b7f114e
+     - lane final
+     - +0.960
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 50.4% of 2,154.24 x 760 um
+   * - R05 (before)
+     - b7f114e
+     - top global route
+     - +0.113
+     - 0
+     - +0.091
+     - 1
+     - not routed
+     - 6,932.64 x 1,602.72 um, 76.0%
+   * - R05, run e
+     - 263723c
+     - top detailed route
+     - +0.303
+     - 0
+     - +0.011
+     - 2
+     - 22
+     - 76.2%
+   * - R05, run f
+     - 263723c
+     - top final, GDS
+     - +0.393
+     - 0
+     - +0.086
+     - 1
+     - 0 router, 928 sign-off
+     - 76.2%
+   * - R06, lane
+     - e06dc3d
+     - lane sign-off
+     - +0.912 (sign-off)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1.637 mm2 die
+   * - R06, top
+     - c385c3d
+     - top sign-off
+     - +0.088 (sign-off)
+     - 0
+     - +0.081
+     - 2
+     - 0
+     - 11.111 mm2 die, 76.1%
+
+The records:
+
+- R01, first synthesis: cell counts at full size and the choice of
+  ``NEWTON_MULTS``.
+- R02, lane placement: timing-driven placement and the repair slew target.
+- R03, model precision: the reference model's word widths.
+- R04, first bench: the first testbench runs on the RTL and the faults they
+  found.
+- R05, routing the top: pair channels, the power grid at the SRAM sides and
+  the GDS merge.
+- R06, sign-off: both levels' whole sign-off runs and the project's own
+  checks.
+
+The sign-off command's figures for each level are in ``signoff.csv``, and
+short excerpts of its reports in ``signoff_rect_lane.txt`` and
+``signoff_gatun_rect.txt``.

@@ -12,35 +12,45 @@ the register ring; four copies of the hardened lane `rect_lane` (two 256x64
 SRAMs each) do the iteration, projection and kernel. The camera PHY is a black
 box whose views we wrote.
 
-![Lane after routing](runs/rect_lane_layout.png)
+![Top after routing](runs/gatun_rect_layout.png)
 
-The lane's routed layout (commit e643e6f's flow, rebuilt unchanged at 73dc144).
+The routed top with its four lanes, eight line-cache SRAMs in two columns of
+facing pairs, and the PHY (a black box) at the west edge; layout of commit
+c385c3d. The lane alone is in `runs/rect_lane_layout.png`, and the top's
+global-route congestion map in `runs/gatun_rect_congestion.png`.
 
 ## Status
 
-Figures from the flow logs at commit b7f114e (lane rebuilt from a clean build folder;
-top through global route). Earlier figures name their record in `runs/`.
+Both levels are routed, have a GDS, and pass the sign-off command whole
+(SIGNOFF PASS) in both modes at the slow and fast corners. The RTL is frozen
+at 639fb8e. Figures come from the runs named in the table, whose records
+are in `runs/`; sign-off figures are from the runs recorded in
+`runs/signoff.csv`.
 
-| Target | Limit or goal | Measured | Run | State |
+| Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Bench, 12 runs at the top | all pass | all pass on RTL | r04 | closed |
-| Cycles per pixel (workload) | <= 5.0 | 4.41 | r04 | closed |
-| Lane cells at synthesis | about 17,000 | 30,582 (NEWTON_MULTS = 3) | b7f114e, r01 | open: 1.8 times the plan, not padded or cut |
-| Lane placed setup, slow | WNS >= -0.43 ns | +0.810 ns | b7f114e 3_place | closed |
-| Lane routed setup / hold | >= 0 | +0.960 ns slow / +0.074 ns fast | b7f114e 6_final | closed |
-| Lane utilization, routed | 52% | 50.4% on 2,154.24 x 760 um | b7f114e 6_final | closed |
-| Lane router violations | 0 | 0, 0 antenna | b7f114e 5_route | closed |
-| Lane sign-off, whole | SIGNOFF PASS | all checks but gatesim and record passed in the earlier session's run; not rerun on this machine | (earlier session) | open |
-| Lane gate-level simulation | pass | fails: the PHY model's trim check fires during reset from a random start | (earlier session) | open (bench arming) |
-| Top placed setup, slow | WNS >= -0.43 ns | +0.055 ns after the clock tree | b7f114e 4_cts | closed |
-| Top global route overflow (DR-2) | none | 1 gcell edge, 115% at (2548.8, 907.2) um | b7f114e 5_1_grt | open |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not reached | - | open |
-| Own scripts (scan shift, four-state, flat timing, fetch round trip, IR VDDA) | run, each seen to fail once | flat timing and IR VDDA written, not run; others not written | - | open |
-| Coverage in CI | 90% lines and branches | 98.2% / 96.7% (not yet in CI) | r04 | open |
-| RTL freeze | declared | not declared | - | open |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e06dc3d, R06 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | c385c3d, R06 | closed |
+| Bench, 12 runs at the top | all pass | all pass, RTL and lane netlists | R06 | closed |
+| Cycles per pixel (workload) | <= 5.0 | 4.41 | R06 | closed |
+| Coverage, in CI | 90% lines and branches | 98.2% lines, 96.7% branches | c385c3d, R06 | closed |
+| Lane setup / hold, sign-off | >= 0 | +0.912 / +0.083 ns | e06dc3d, R06 | closed |
+| Top setup / hold, sign-off | >= 0 | +0.088 / +0.081 ns | c385c3d, R06 | closed, thin |
+| Flat timing, both levels | >= 0 | func +0.086 / +0.074 ns, shift +0.975 / +0.075 ns | c385c3d, R06 | closed |
+| `pose_*`, `gp_*` paths, flat (DR-9) | >= 0 | setup +1.828 / +1.437 ns, hold +0.074 / +0.077 ns | c385c3d, R06 | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane | R06 | closed |
+| Scan shift, every chain | one shift per flop | 2 lane chains, 14 top chains | R06 | closed |
+| Control outputs after reset | never unknown | known after all 5 resets | R06 | closed |
+| VDDA drop, top share (DR-12) | <= 0.5% | 0.07%, 0.2 mA/um against 16 | R06 | closed |
+| Top global route (DR-2) | no overflow | 2 gcells one track over the adjusted capacity; detailed route clean | c385c3d, R05 | open, in `signoff/pending` |
+| Lane cells at synthesis | about 17,000 | 30,580 (`NEWTON_MULTS` = 3) | R01, R06 | open: 1.8 times the plan, not padded or cut |
+| Lane utilization at placement | 52% | 49.0% on 2,154.24 x 760 um | e06dc3d, lane 3_place | open: 52% needs 2,030.40 x 760 um |
+| Surviving mutants | none | lane 21, 96; top 25, 29, 31, 32, 103, 104, 108, 113 | R06 | open |
+| DR-15 (pause over 2,048 lines) | bench run | reference model only | - | open |
+| RTL freeze | declared | frozen at 639fb8e (plan, RTL freeze) | - | closed |
 
-`signoff/pending` is not written yet; the open rows above stand in for it.
-
+`signoff/pending` lists what is open for the sign-off command and the
+project's own checks (`make own-checks`).
 
 ## Documents
 
@@ -63,14 +73,17 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's own tests, regenerates the PHY views and
 compares them with the committed ones, runs the sign-off command's function
-checks (lock, design, bench and mutants) at both levels, takes the lane
-through synthesis, floorplan, power grid and placement, checks the placed lane
-against the floorplan and scan targets, proves the placed netlist equal to the
-RTL, synthesizes the top, and runs the early sign-off at both levels.
+checks (lock, design, bench, coverage and mutants) at both levels, takes the
+lane through the whole flow to its views and checks the placed lane against
+the floorplan and scan targets, proves the placed netlist equal to the RTL,
+synthesizes the top, and runs the early sign-off at both levels.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the
-whole sign-off and the project's own scripts. Other targets are listed by
-`make help`; build products go under `build/`.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+whole sign-off on the lane and then on the top, and then the project's own
+checks (`make own-checks`), which are held to `signoff/pending`.
+`make handoff` gathers the GDS, LEF, Liberty for three corners, netlist,
+SPEF and SDC of both levels and the PHY views into `build/handoff`. Other
+targets are listed by `make help`; build products go under `build/`.
 
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), the synthesis, place-and-route,

@@ -116,6 +116,22 @@ falling edge of the camera clock, shifts in one cycle fewer if ``scan_in``
 changes just after the rising edge of ``clk``, which the shift mode's input
 delay allows. Test patterns must change ``scan_in[8]`` while ``clk`` is low.
 
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of 6b08688 (after CI had built only the
+lane) took 21 minutes: both levels to GDS, the lane's and then the top's
+whole sign-off, and the own checks. The top's final database came out as at
+c385c3d (setup +0.230 ns, hold +0.062 ns in the flow's report, 215,055
+instances)::
+
+    SIGNOFF PASS rect_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS gatun_rect: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    OWN CHECKS OPEN
+
+The lock check is not applicable in a clone that stands alone, since the
+locked limits it compares against are kept outside the repository.
+
 Not checked
 -----------
 

@@ -31,6 +31,8 @@ are in `runs/`; sign-off figures are from the runs recorded in
 |---|---|---|---|---|
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e06dc3d, R06 | closed |
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | c385c3d, R06 | closed |
+| `make signoff` from a clean checkout | runs | 21 min, both SIGNOFF PASS, own checks open on DR-2 | 6b08688, R06 | closed |
+| CI (`make ci`) from a clean checkout | passes | passes in 9.5 min | 6b08688 | closed |
 | Bench, 12 runs at the top | all pass | all pass, RTL and lane netlists | R06 | closed |
 | Cycles per pixel (workload) | <= 5.0 | 4.41 | R06 | closed |
 | Coverage, in CI | 90% lines and branches | 98.2% lines, 96.7% branches | c385c3d, R06 | closed |

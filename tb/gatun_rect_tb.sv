@@ -133,6 +133,11 @@ module gatun_rect_tb;
   bit defer_checks = 0;
   int boundary = -1;
 
+  // Points that a run adds to its case, offered ahead of the case's own
+  localparam int DIRECTED_FIRST = 3072;
+  int directed_next = DIRECTED_FIRST;
+  int directed_queue [$];
+
   // Poses
   int pose_next = 0;
   int pose_limit = 0;
@@ -379,6 +384,8 @@ module gatun_rect_tb;
     end
 
     // Next point
+    if (offered < 0 && directed_queue.size() > 0)
+      offered = directed_queue.pop_front();
     if (offered < 0 && point_next < point_limit && point_next < point_total && point_released(point_next)) begin
       offered = point_next;
       point_next++;
@@ -758,6 +765,27 @@ module gatun_rect_tb;
     core_settled = clk_cycle + 4;
   endtask
 
+  // Directed points
+  task automatic deal_directed(logic [71:0] data, logic [31:0] word);
+    points[directed_next] = {20'hfffff, data};
+    expect_word[directed_next] = word;
+    directed_queue.push_back(directed_next);
+    directed_next++;
+  endtask
+
+  task automatic wait_directed(int budget, string what);
+    int count;
+    count = 0;
+    for (int k = DIRECTED_FIRST; k < directed_next; k++)
+      while (!answered[k] && !flushed[k]) begin
+        @(negedge clk);
+        if (++count > budget) begin
+          fail($sformatf("%s: directed point %0d not answered", what, k));
+          return;
+        end
+      end
+  endtask
+
   // Closing
   task automatic finish_run();
     int unanswered;
@@ -830,6 +858,12 @@ module gatun_rect_tb;
     // a point in 20 cycles at most, and the top a pixel in 5
     if (per_pixel > 5.0)
       fail($sformatf("workload: %0.2f cycles per pixel, more than the 5.0 at which the lanes keep up", per_pixel));
+
+    // A lane alone takes 17.3 cycles per point on this descent. Dealing is
+    // strictly in turn, so the steady rate is that of the slowest lane, and
+    // we allow it 2% for four lanes sharing the fetch arbiter.
+    if (4.0 * steady > 17.3 * 1.02)
+      fail($sformatf("workload: %0.2f cycles per point in the slowest lane, more than 17.3 and 2%%", 4.0 * steady));
   endtask
 
   // rst_n alone in mid-line, then the next frame
@@ -1107,8 +1141,18 @@ module gatun_rect_tb;
                      held, pose_accept_line[held], marks[3], marks[4]));
     wait_answered(marks[0], 20000, "pose table");
     wait_frame_end("pose table");
+
+    // The second frame waits for the directed points below
+    cam_phy_pkg::start_cycle = cam_phy_pkg::cycle + 200;
     cycles(50);
     check_core(NEWEST_SAMPLE, 16'(marks[6]), "pose table");
+
+    // With the table wrapped, a point far behind the camera steps back to the
+    // strip's first line, whose sample is overwritten, and ends stopped there
+    // in its second iteration. One such point goes to each lane.
+    for (int k = 0; k < 4; k++)
+      deal_directed({24'd0, 24'd0, -24'sd8000000}, {16'(8 * int'(cfg[3])), 16'h1900});
+    wait_directed(2000, "pose table");
 
     wait_frames(2, "pose table");
     pose_limit = pose_total;
@@ -1195,8 +1239,11 @@ module gatun_rect_tb;
 
     // Points dealt while the camera is between frames, all before the next
     // frame valid. The writer takes the frame start no earlier than the
-    // fourth pair of the first line.
-    cam_phy_pkg::frame_gap = 12;
+    // fourth pair of the first line. The gap lets the burst's fetches get
+    // under way before the restart. With the present lanes, at 39 PHY cycles
+    // requests of lanes 0 to 2 move in the very cycle in which the lanes act
+    // on it, and those points must end with bits 8 and 11 like the others.
+    cam_phy_pkg::frame_gap = 39;
     cam_phy_pkg::first_gap = 4;
     wait_frame_end("restart");
     point_limit = burst_end;
@@ -1389,9 +1436,20 @@ module gatun_rect_tb;
   task automatic run_far_strip();
     watchdog_ns = 1.5e6;
     configure();
+
+    // Points dealt while the camera is stopped and the table empty end
+    // stopped at their first check, at the strip's first line. After three
+    // in each lane, the strip's first point in every lane is alone in its
+    // context 3 until it is answered, so its projection can use only its
+    // own iteration's terms.
+    for (int k = 0; k < 12; k++)
+      deal_directed(points[k][71:0], {16'(8 * int'(cfg[3])), 16'h0900});
+    wait_directed(2000, "far strip");
     enable_phy();
     wait_frames(1, "far strip");
     pose_limit = pose_total;
+    point_limit = 4;
+    wait_answered(4, 20000, "far strip");
     point_limit = point_total;
     wait_answered(point_total, 20000, "far strip");
     wait_frame_end("far strip");

@@ -116,6 +116,57 @@ falling edge of the camera clock, shifts in one cycle fewer if ``scan_in``
 changes just after the rising edge of ``clk``, which the shift mode's input
 delay allows. Test patterns must change ``scan_in[8]`` while ``clk`` is low.
 
+Mutants
+-------
+
+Both sign-off runs passed their mutant check with survivors: lane mutants 21
+and 96, and top mutants 25, 29, 31, 32 and four control mutants. New bench
+checks, written from the interface document, killed six of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check added
+     - Mutant killed, as the bench saw it
+   * - an estimate in an overwritten sample ends stopped (``pose_table``)
+     - top control mutant in ``lane_newton`` (``overwritten`` stuck at 0):
+       ``got 07d03300, expected 07d01900``
+   * - the slowest lane's steady rate within 2% of 17.3 cycles per point
+       (``workload``)
+     - lane 21 (18.45) and a top control mutant in ``lane_newton`` (18.22)
+   * - points before the first frame end stopped, and the strip's first
+       point in each lane runs alone in context 3 (``far_strip``)
+     - top control mutant in ``lane_newton`` (``back_context``):
+       ``got fff13434, expected fff13087``
+   * - a strip restart in the cycle of a fetch request (``restart``)
+     - top control mutant in ``lane_fetch``: a miss without the stop flag
+
+The restart case was placed by a gap of 39 PHY cycles before the second
+frame, chosen by trying gaps from 0 to 80 against today's lane timing; if
+that timing moves, the run still passes but may no longer reach the case.
+
+Five mutants survive and stay listed. We argue that none of them can change
+a port:
+
+- top 25 (the point queue moves its waiting point a cycle later): a miter
+  of the original and the mutant queue from reset, proved equal in every
+  cycle by temporal induction in a scratch run; the proof is not part of
+  the repository.
+- top 29 (``pair_miss`` not reset): it is read only together with
+  ``pair_valid``, which is reset and loaded on the same edges.
+- top 31 (``frame_valid_before`` not reset): the capture flops reload it at
+  the falling edge after the reset lifts, before the packer's first rising
+  edge; a scratch simulation of 200,000 resets at random phases found no
+  difference at the FIFO.
+- top 32 (the test clock input of the capture clock mux stuck at 0): it
+  serves only test mode, in which the PHY is held disabled.
+- lane 96 (``!res_valid`` stuck at 0 in the result load): ``res_ready``
+  from the reorder buffer is low only in reset and the cycle after, when the
+  lane's result queue is empty.
+
+The bench took 26 s at the top and 43 s for the lane's set-up in those runs
+on a loaded machine (22 and 23 s when run alone), against a budget of 40 s.
+
 From a clean checkout
 ---------------------
 

@@ -47,7 +47,7 @@ are in `runs/`; sign-off figures are from the runs recorded in
 | Top global route (DR-2) | no overflow | 2 gcells one track over the adjusted capacity; detailed route clean | c385c3d, R05 | open, in `signoff/pending` |
 | Lane cells at synthesis | about 17,000 | 30,580 (`NEWTON_MULTS` = 3) | R01, R06 | open: 1.8 times the plan, not padded or cut |
 | Lane utilization at placement | 52% | 49.0% on 2,154.24 x 760 um | e06dc3d, lane 3_place | open: 52% needs 2,030.40 x 760 um |
-| Surviving mutants | none | lane 21, 96; top 25, 29, 31, 32, 103, 104, 108, 113 | R06 | open |
+| Surviving mutants | none | lane 96; top 25, 29, 31, 32, each argued unobservable at the ports (25 by an induction proof outside the repository) | R06 | open |
 | DR-15 (pause over 2,048 lines) | bench run | reference model only | - | open |
 | RTL freeze | declared | frozen at 639fb8e (plan, RTL freeze) | - | closed |
 

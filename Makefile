@@ -215,7 +215,8 @@ $(TOP)/%: export LANE_VIEWS := $(LANE_VIEWS)
 $(TOP)/%: export TOP_NETLIST := $(TOP_NETLIST)
 
 .PHONY: gatun_rect-synth gatun_rect-floorplan gatun_rect-pdn gatun_rect-place
-.PHONY: gatun_rect-check gatun_rect-scan gatun_rect-xcheck gatun_rect-roundtrip gatun_rect-early gatun_rect-clean
+.PHONY: gatun_rect-check gatun_rect-scan gatun_rect-xcheck gatun_rect-roundtrip gatun_rect-long-pause
+.PHONY: gatun_rect-early gatun_rect-clean
 gatun_rect-synth: $(TOP)/1_synth.v
 gatun_rect-floorplan: $(TOP)/2_floorplan.odb
 gatun_rect-pdn: $(TOP)/2_pdn.odb
@@ -284,6 +285,16 @@ ROUNDTRIP_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(ROUNDTRIP_RTL) tb/gatun_rect
 gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_monitor.sv $(PHY_MODEL)
 	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=8.695,$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
 	@grep -h '^FIGURE fetch_round_trip' $(CHECKS)/roundtrip/workload.log
+
+# Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
+# camera sends the whole pause, about 90 ms, which is why this is not a bench run.
+LONG_PAUSE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+LONG_PAUSE_CASE := $(wildcard tests/cases/long_pause/*.mem)
+LONG_PAUSE_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(LONG_PAUSE_RTL) tb/long_pause_tb.sv
+LONG_PAUSE_LOG ?= $(CHECKS)/long_pause/long_pause.log
+
+gatun_rect-long-pause: $(LONG_PAUSE_RTL) tb/long_pause_tb.sv $(PHY_MODEL) $(LONG_PAUSE_CASE)
+	$(call simulate,long_pause_tb,$(LONG_PAUSE_FILES),,,$(LONG_PAUSE_LOG))
 
 gatun_rect-early: $(TOP)/1_synth.v rect_lane-views
 	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect

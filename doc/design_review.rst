@@ -131,8 +131,9 @@ run list is in the README.
      - Full-width line and sample numbers (20 and 17 bits); an outdated
        guess is raised to the oldest held sample before the first read; a
        later estimate in an overwritten sample ends as a miss.
-     - reference model; the bench cannot run 2,048 camera lines within its
-       time limit, so there is no bench run yet
+     - reference model; ``make gatun_rect-long-pause``, a bench of its own
+       with a pause of 2,083 lines, since the sign-off bench's runs cannot
+       take 2,048 camera lines
    * - DR-16
      - A point waiting for a pose sample when the camera stops never
        returns, so the reorder buffer and the dealer hang.

@@ -116,6 +116,26 @@ falling edge of the camera clock, shifts in one cycle fewer if ``scan_in``
 changes just after the rising edge of ``clk``, which the shift mode's input
 delay allows. Test patterns must change ``scan_in[8]`` while ``clk`` is low.
 
+Long pause (DR-15)
+------------------
+
+A bench of its own runs the case of review finding DR-15: 32 points at
+lines 998 to 1,006, then a pause in which the camera runs on for 2,083 lines
+and the pose stream to sample 388, then 48 points at lines 3,088 to 3,093.
+Every first guess after the pause lies in an overwritten sample. All 80
+results matched the reference model bit for bit in 142 s::
+
+    long pause: newest sample 388 at writer line 3089, 2083 lines after the last point's line 1006
+    long pause: lane 0 answered 12 points after the pause, 0 of them missed
+    86 passed, 0 failed
+
+With the raise of an outdated guess taken out of a copy of the Newton
+engine, every point after the pause missed at its old line, in all four
+lanes::
+
+    point 32 (lane 0): got 03ea0900 (line 1002, count 1, stop 1, off 0, nc 0, miss 1, pixel 0), expected 0c10323a (line 3088, ...)
+    34 passed, 52 failed
+
 Mutants
 -------
 

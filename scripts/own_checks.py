@@ -17,6 +17,7 @@ CHECKS = [
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),
     ("fetch_round_trip", "gatun_rect-roundtrip"),
+    ("long_pause", "gatun_rect-long-pause"),
 ]
 
 

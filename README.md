@@ -48,7 +48,7 @@ are in `runs/`; sign-off figures are from the runs recorded in
 | Lane cells at synthesis | about 17,000 | 30,580 (`NEWTON_MULTS` = 3) | R01, R06 | open: 1.8 times the plan, not padded or cut |
 | Lane utilization at placement | 52% | 49.0% on 2,154.24 x 760 um | e06dc3d, lane 3_place | open: 52% needs 2,030.40 x 760 um |
 | Surviving mutants | none | lane 96; top 25, 29, 31, 32, each argued unobservable at the ports (25 by an induction proof outside the repository) | R06 | open |
-| DR-15 (pause over 2,048 lines) | bench run | reference model only | - | open |
+| DR-15 (pause over 2,048 lines) | directed test | 48 points after a 2,083-line pause, all exact, no lane missing | R06, `make gatun_rect-long-pause` | closed |
 | RTL freeze | declared | frozen at 639fb8e (plan, RTL freeze) | - | closed |
 
 `signoff/pending` lists what is open for the sign-off command and the

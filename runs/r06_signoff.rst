@@ -184,6 +184,11 @@ a port:
   from the reorder buffer is low only in reset and the cycle after, when the
   lane's result queue is empty.
 
+With these checks in the bench, both levels were signed off whole again at
+e36042d, this time with the record check comparing every figure with
+``runs/signoff.csv``: SIGNOFF PASS for the lane with 29 checks and for the
+top with 31. The excerpts in ``runs/`` are from these runs.
+
 The bench took 26 s at the top and 43 s for the lane's set-up in those runs
 on a loaded machine (22 and 23 s when run alone), against a budget of 40 s.
 

@@ -29,8 +29,8 @@ are in `runs/`; sign-off figures are from the runs recorded in
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e06dc3d, R06 | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | c385c3d, R06 | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record | e36042d, R06 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the record (layout of c385c3d) | e36042d, R06 | closed |
 | `make signoff` from a clean checkout | runs | 21 min, both SIGNOFF PASS, own checks open on DR-2 | 6b08688, R06 | closed |
 | CI (`make ci`) from a clean checkout | passes | passes in 9.5 min | 6b08688 | closed |
 | Bench, 12 runs at the top | all pass | all pass, RTL and lane netlists | R06 | closed |

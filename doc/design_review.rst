@@ -29,8 +29,12 @@ run list is in the README.
        buses past SRAMs that block Metal1 to Metal4.
      - serious
      - Each facing pair is one row group and selects its four pixels in its
-       own 80 um channel (32 bits out); spine of at least 300 um.
+       own 80 um channel (32 bits out); spine of at least 300 um. As built,
+       the pair channels are 160 um and the spine 340 um (run record R05),
+       and the router holds no Metal5 tracks back, since no pin lies on
+       Metal5 (run record R07).
      - top global route without overflow, with its congestion map
+       (``make gatun_rect-route-check``, run record R07)
    * - DR-3
      - ``rst_n`` alone resets one side of the capture FIFO; the other keeps
        its pointer, so words are read twice or lost and frames shift.

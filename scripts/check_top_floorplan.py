@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import math
+import os
 import re
 import struct
 import sys
@@ -610,6 +611,20 @@ def read_congestion(path):
     return found
 
 
+def read_route_total(path):
+    """Gcells over capacity in the router's last congestion table of a route log, by its Total row.
+
+    The router writes its congestion report only when some gcell is over capacity, so the log's own
+    table is what says that none is. A log without that table fails.
+    """
+    pattern = re.compile(r"GRT-0096\] Final congestion report:\n(?:.*\n){1,12}?Total +\d+ +\d+ +[\d.]+% +"
+                         r"(\d+) +/ +(\d+) +/ +(\d+)")
+    matches = list(pattern.finditer(open(path).read()))
+    if not matches:
+        raise SystemExit(f"check_top_floorplan: no final congestion table with a Total row in {path}")
+    return int(matches[-1].group(3))
+
+
 def read_segments(path):
     """Wires of the global routes, in database units: (layer, x0, y0, x1, y1) between gcell centers."""
     wires = []
@@ -643,8 +658,7 @@ def route_usage(design, masters, settings, wires):
         direction = "H" if y0 == y1 else "V"
         demand[direction][first_row:last_row + 1, first_column:last_column + 1] += 1
 
-    adjustments = {"Metal2": float(settings["adjust_metal2"]), "Metal3": float(settings["adjust_metal3"]),
-                   "Metal4": float(settings["adjust_upper"]), "Metal5": float(settings["adjust_upper"])}
+    adjustments = {layer: float(settings[f"adjust_{layer.lower()}"]) for layer in ROUTING_LAYERS}
     um_gcell = gcell / design["dbu"]
     capacity = {"H": numpy.zeros((rows, columns)), "V": numpy.zeros((rows, columns))}
     for layer, (direction, pitch) in ROUTING_LAYERS.items():
@@ -713,9 +727,15 @@ def draw_congestion(path, design, masters, gcell, demand, capacity, over):
     write_png(path, image[::-1])
 
 
-def check_route(checker, design, masters, settings, report, segments, picture):
+def check_route(checker, design, masters, settings, report, route_log, segments, picture):
     """DR-2: the global route leaves no gcell over capacity."""
-    over = read_congestion(report)
+    total = read_route_total(route_log)
+    if os.path.exists(report):
+        over = read_congestion(report)
+    elif total == 0:
+        over = []
+    else:
+        raise SystemExit(f"check_top_floorplan: {route_log} counts {total} gcells over capacity and {report} is missing")
     gcell, demand, capacity = route_usage(design, masters, settings, read_segments(segments))
     draw_congestion(picture, design, masters, gcell, demand, capacity, over)
     with numpy.errstate(divide="ignore", invalid="ignore"):
@@ -723,8 +743,11 @@ def check_route(checker, design, masters, settings, report, segments, picture):
     full = {d: int((shares[d] > 0.9).sum()) for d in ("H", "V")}
     problems = [f"{direction} gcell at ({box[0]:.1f}, {box[1]:.1f}) um carries {usage} wires on {capacity_left} tracks"
                 for direction, capacity_left, usage, box in sorted(over, key=lambda item: item[1] - item[2])]
+    if (total == 0) != (not over):
+        problems.append(f"the router's final table counts {total} overflows, its report lists {len(over)} gcells")
     checker.result("route", problems,
-                   f"{len(over)} gcells over capacity by the router; gcell {gcell / design['dbu']:.1f} um, "
+                   f"{len(over)} gcells over capacity by the router's report, {total} overflows in its final table; "
+                   f"gcell {gcell / design['dbu']:.1f} um, "
                    f"{full['H']} along x and {full['V']} along y over 90% of their free tracks by the map; "
                    f"map in {picture}")
 
@@ -737,6 +760,7 @@ def main():
     parser.add_argument("--limits", required=True, help="the top's locked limits")
     parser.add_argument("--lef", action="append", required=True, help="a LEF of the views, repeated")
     parser.add_argument("--congestion", help="the router's congestion report of a global route of this DEF")
+    parser.add_argument("--route-log", help="the log of the route stage, with the router's final congestion table")
     parser.add_argument("--segments", help="the global routes as the router writes them")
     parser.add_argument("--map", help="PNG file for the congestion map")
     arguments = parser.parse_args()
@@ -759,7 +783,10 @@ def main():
     check_layers(checker, settings, limits)
     check_chains(checker, design, settings)
     if arguments.congestion:
-        check_route(checker, design, masters, settings, arguments.congestion, arguments.segments, arguments.map)
+        if not arguments.route_log or not arguments.segments:
+            raise SystemExit("check_top_floorplan: --congestion needs --route-log and --segments")
+        check_route(checker, design, masters, settings, arguments.congestion, arguments.route_log, arguments.segments,
+                    arguments.map)
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 

@@ -49,7 +49,8 @@ check_placement -verbose
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 $adjust_metal2
 set_global_routing_layer_adjustment Metal3 $adjust_metal3
-set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
+set_global_routing_layer_adjustment Metal4 $adjust_metal4
+set_global_routing_layer_adjustment Metal5 $adjust_metal5
 set congestion_file [flow::report congestion.rpt]
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -congestion_iterations $route_iterations -allow_congestion -verbose

@@ -175,10 +175,15 @@ set hold_margin 0.1
 
 # Routing
 # Most of the center is corridors and channels without cells, so the global
-# route keeps only a third of Metal2 and Metal3 for pin access.
+# route keeps only a third of Metal2 and Metal3 for pin access. No pin of a
+# cell, SRAM, lane, PHY or port lies on Metal5, so none of it is held back:
+# with a tenth held there, the spine ends of the pair channels stayed one
+# track over the router's count in one to three gcells, while the router
+# found free tracks on each (run record R07).
 set adjust_metal2 0.3
 set adjust_metal3 0.3
-set adjust_upper 0.1
+set adjust_metal4 0.1
+set adjust_metal5 0.0
 # The router ended its rounds early with a track or two over capacity, and it
 # gives up no rounds once their count is given.
 set route_iterations 100

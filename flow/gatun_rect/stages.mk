@@ -70,8 +70,8 @@ $(TOP)/gatun_rect.lef: $(TOP)/stamps/views
 # The global route against its capacity, with the congestion map (DR-2); the
 # analog supply straps; flat timing of both levels on extracted parasitics.
 gatun_rect-route-check: $(TOP)/5_1_grt.def $(TOP)/5_1_grt.segments
-	$(TOP_CHECK) --def $< --congestion $(TOP)/reports/congestion.rpt --segments $(TOP)/5_1_grt.segments \
-	    --map $(TOP)/congestion.png
+	$(TOP_CHECK) --def $< --congestion $(TOP)/reports/congestion.rpt --route-log $(TOP)/logs/5_route.log \
+	    --segments $(TOP)/5_1_grt.segments --map $(TOP)/congestion.png
 
 gatun_rect-ir: $(TOP)/6_final.def
 	python3 scripts/ir_vdda.py --def $< --tech-lef $(TECH_LEF) --phy-lef views/cam_phy.lef

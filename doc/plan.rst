@@ -229,8 +229,11 @@ enough.
 Floorplan
 ---------
 
-The strip is about 6,100 x 1,280 um (4.8:1). The final outline comes from
-the placed lane at 52% utilization once the RTL is frozen.
+The strip was planned at about 6,100 x 1,280 um (4.8:1), with lanes of
+1,850 x 600 um; the text and sketch below are that plan, and the layout as
+built follows it with the sizes in "As built" at the end of this section.
+The final outline comes from the placed lane at 52% utilization once the RTL
+is frozen.
 
 ::
 
@@ -257,6 +260,34 @@ the placed lane at 52% utilization once the RTL is frozen.
   spine of at least 300 um between the columns with the arbiter, aligner,
   dealer, reorder buffer and pose register. Lane buses cross the SRAM
   columns on Metal5, which the SRAMs leave free.
+
+As built
+~~~~~~~~
+
+The lane came out at 30,580 cells rather than 17,000 (run record R01), and
+the floorplan grew with it; the arrangement is the plan's. Sizes are those
+of the placed top (``make gatun_rect-check`` prints the outline, spine and
+fences):
+
+- Strip 6,932.64 x 1,602.72 um (4.33:1), with a 20 um margin at the north,
+  south and east edges.
+- Lanes 2,154.24 x 760 um, two high on each side with a 40 um channel
+  between them; the west lanes start at 415 um, after the PHY column, and
+  the east lanes end 20 um from the east edge.
+- Center 2,188.96 um wide: a 140 um corridor beside each lane pair, two
+  SRAM columns 784.48 um wide, and a spine of 340.20 um between them. Each
+  column holds two facing pairs of 784.48 x 191.34 um SRAMs with a 160 um
+  channel between the two SRAMs of a pair, one pair at the south edge and
+  one at the north, and the column's middle (477 um) free for cells.
+- The row writer's far registers are fenced in the channel between the
+  west lanes, and the capture, FIFO and writer's near registers in the west
+  column.
+
+One thing differs from the plan's text: the lane buses cross the SRAM
+columns in the pair channels and the column's middle, below Metal5, because
+their repeaters can stand only where there are rows (run record R05). The
+pair channels were widened from 80 um to 160 um for the same reason
+(run record R05, DR-2).
 
 Lane area
 ~~~~~~~~~

@@ -152,6 +152,19 @@ $(LANE)/rect_lane.png: $(LANE)/rect_lane.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
 	    > $(LANE)/logs/picture.log 2>&1 || { tail -20 $(LANE)/logs/picture.log; exit 1; }
 
+# Antennas with the stricter deck: the kit's antenna deck with no credit for a
+# diode that only a higher metal joins. The sign-off command does not run it.
+.PHONY: rect_lane-antenna antenna-bad-input
+rect_lane-antenna: $(LANE)/rect_lane.gds scripts/antenna_strict.py
+	python3 scripts/antenna_strict.py --gds $< --top rect_lane --out $(LANE)/antenna
+
+# The check must fail on an inverter whose input carries a large plate.
+antenna-bad-input: scripts/antenna_strict.py tests/antenna/antenna_bad.py
+	mkdir -p $(CHECKS)/antenna_bad
+	klayout -b -r tests/antenna/antenna_bad.py -rd cells=$(STDCELL_GDS) -rd out=$(CHECKS)/antenna_bad/antenna_bad.gds
+	code=0; python3 scripts/antenna_strict.py --gds $(CHECKS)/antenna_bad/antenna_bad.gds --top antenna_bad \
+	    --out $(CHECKS)/antenna_bad || code=$$?; test $$code -eq 1
+
 # Views for the top
 # Each corner's timing model is written in a session of its own with only that corner
 # loaded, because with several loaded every model takes the slow clock-to-output.

@@ -18,6 +18,9 @@ CHECKS = [
     ("reset_x", "gatun_rect-xcheck"),
     ("fetch_round_trip", "gatun_rect-roundtrip"),
     ("long_pause", "gatun_rect-long-pause"),
+    ("antenna_bad_input", "antenna-bad-input"),
+    ("lane_antenna", "rect_lane-antenna"),
+    ("top_antenna", "gatun_rect-antenna"),
 ]
 
 

@@ -73,6 +73,10 @@ gatun_rect-route-check: $(TOP)/5_1_grt.def $(TOP)/5_1_grt.segments
 	$(TOP_CHECK) --def $< --congestion $(TOP)/reports/congestion.rpt --route-log $(TOP)/logs/5_route.log \
 	    --segments $(TOP)/5_1_grt.segments --map $(TOP)/congestion.png
 
+.PHONY: gatun_rect-antenna
+gatun_rect-antenna: $(TOP)/gatun_rect.gds scripts/antenna_strict.py
+	python3 scripts/antenna_strict.py --gds $< --top gatun_rect --out $(TOP)/antenna
+
 gatun_rect-ir: $(TOP)/6_final.def
 	python3 scripts/ir_vdda.py --def $< --tech-lef $(TECH_LEF) --phy-lef views/cam_phy.lef
 

@@ -92,6 +92,15 @@ router's markers, or the sign-off check's faults where it ran.
      - 2
      - 0
      - 11.111 mm2 die, 76.1%
+   * - R07, run c
+     - 9efcd90
+     - top sign-off
+     - +0.051 (sign-off)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 11.111 mm2 die, 76.1%
 
 The records:
 
@@ -105,6 +114,9 @@ The records:
   the GDS merge.
 - R06, sign-off: both levels' whole sign-off runs and the project's own
   checks.
+- R07, the top's global route without overflow (DR-2): Metal5 no longer
+  held back by the router, the route check reading the router's final
+  table, and the sign-off of that layout.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

@@ -57,6 +57,12 @@ Runs
      - 1 in the report, at (3823.2, 367.2) um with 20 wires on 22 tracks;
        0 in the router's final table
      - no
+   * - e
+     - run c with the lanes' four ``rst_n`` pins on a net of their own, driven
+       by a copy of the core reset's bypass mux, before placement
+     - 1, at (2584.8, 777.6) um, 24 wires on 23 tracks, where the lane
+       channel meets the west corridor
+     - no
 
 The router holds back a share of each layer's tracks, for pin access, from
 its count of capacity. No pin of a cell, SRAM, lane, the PHY or a port lies
@@ -136,12 +142,62 @@ passed on this layout (``make own-checks``): flat timing func +0.135 /
 +0.067 ns, shift +1.206 / +0.067 ns, ``pose_*`` +1.914 / +0.073 ns,
 ``gp_*`` +1.450 / +0.086 ns, VDDA drop 0.070%, and the route check above.
 
+Run e took the lanes' reset pins off that tree: a copy of the bypass mux,
+with the original's inputs, drives the four ``rst_n`` pins alone, so that
+repair buffers them as a branch of four. The reset paths to the lanes then
+left the list of worst paths (the flow's worst setup path became an SRAM
+address at +0.501 ns), but the global route came out one gcell over
+capacity at the corner of the lane channel and the west corridor, and the
+run was not kept, since DR-2 binds and sign-off is met without it. The
+change is in no committed script; run e placed this ahead of the first
+global placement in the top's placement script::
+
+    set block [ord::get_db_block]
+    set lane_resets {}
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+        lappend lane_resets [$block findITerm $lane/rst_n]
+    }
+    set shared [[lindex $lane_resets 0] getNet]
+    set driver {}
+    foreach iterm [$shared getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend driver $iterm
+        }
+    }
+    if {[llength $driver] != 1 || [$shared getBTermCount] != 0} {
+        error "place: the lanes' reset net [$shared getName] has no single driving cell"
+    }
+    set original [[lindex $driver 0] getInst]
+    set copy [odb::dbInst_create $block [$original getMaster] lane_reset_driver]
+    set branch [odb::dbNet_create $block lane_reset]
+    foreach iterm [$original getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set twin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $twin connect $branch
+        } else {
+            $twin connect $net
+        }
+    }
+    foreach iterm $lane_resets {
+        if {[$iterm getNet] ne $shared} {
+            error "place: [$iterm getName] is not on the lanes' reset net"
+        }
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    puts "place: lane resets driven by a copy of [$original getName] ([[$original getMaster] getName])"
+
 Not done
 --------
 
-The reset's buffer chain was not rebuilt. A register stage for each lane's
-reset near the lane would shorten the path, but it is an RTL change after
-freeze; the path meets sign-off, and it stays listed as a weakness in the
+The reset's buffer chain stays in the signed-off layout. The fix of run e,
+or a register stage for each lane's reset near the lane (an RTL change
+after freeze), would shorten the path; both wait for a floorplan with more
+routing margin at the channel ends. It stays listed as a weakness in the
 README.
 
 Antennas with a stricter deck

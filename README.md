@@ -60,8 +60,11 @@ project's own checks (`make own-checks`); it is empty.
 - The top's setup slack at sign-off, +0.051 ns, is on the path from the
   core reset synchronizer to `u_lane3/rst_n`, through a chain of 28 buffers
   that repair strung through the reset's buffer tree. The flow reads it
-  0.25 ns better than sign-off. A register stage for each lane's reset
-  would shorten it; that is an RTL change after freeze, not made (R07).
+  0.25 ns better than sign-off. Driving the lanes' reset pins from a copy
+  of the bypass mux took the path off the chain, but its global route
+  came out one gcell over capacity, so it was not kept (R07, run e); a
+  register stage for each lane's reset is an RTL change after freeze, not
+  made.
 - DR-2 is met with little to spare: a run that only added a setup margin
   to repair brought back one gcell over capacity at a pair channel's spine
   end (R07, run d).

@@ -200,6 +200,22 @@ after freeze), would shorten the path; both wait for a floorplan with more
 routing margin at the channel ends. It stays listed as a weakness in the
 README.
 
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of a711be9 took 53 minutes on 15 cores,
+of which the two antenna checks took 28. The top came out as run c (0 gcells
+over capacity; setup +0.302 ns, hold +0.062 ns in the flow's report,
+215,031 instances)::
+
+    SIGNOFF PASS rect_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS gatun_rect: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  top_route       make gatun_rect-route-check, 7 s
+    PASS  top_antenna     make gatun_rect-antenna, 1167 s
+    OWN CHECKS PASS
+
+As in R06, the lock check is not applicable in a clone that stands alone.
+
 Antennas with a stricter deck
 -----------------------------
 

@@ -31,8 +31,8 @@ are in `runs/`; sign-off figures are from the runs recorded in
 |---|---|---|---|---|
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record | e36042d, R06 | closed |
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the record | 9efcd90, R07 | closed |
-| `make signoff` from a clean checkout | runs | 21 min, both SIGNOFF PASS, own checks open on DR-2 | 6b08688, R06 | closed |
-| CI (`make ci`) from a clean checkout | passes | passes in 9.5 min | 6b08688 | closed |
+| `make signoff` from a clean checkout | runs | 53 min, both SIGNOFF PASS, OWN CHECKS PASS | a711be9, R07 | closed |
+| CI (`make ci`) from a clean checkout | passes | passes in 10.0 min | 3d55827 | closed |
 | Bench, 12 runs at the top | all pass | all pass, RTL and lane netlists | R06 | closed |
 | Cycles per pixel (workload) | <= 5.0 | 4.41 | R06 | closed |
 | Coverage, in CI | 90% lines and branches | 98.2% lines, 96.7% branches | c385c3d, R06 | closed |

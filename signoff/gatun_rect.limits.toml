@@ -88,3 +88,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 5.0
+
+# Outline of the strip that lanes at 52% utilization give, from the frozen RTL:
+# 6,684.96 x 1,602.72 um (4.17:1)
+[[goal]]
+figure = "die_area_um2"
+max = 10714200

@@ -30,3 +30,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline of the lane at 52% utilization, from the placed lane of the frozen RTL:
+# 2,030.40 x 760 um
+[[goal]]
+figure = "die_area_um2"
+max = 1543200

@@ -292,12 +292,23 @@ pair channels were widened from 80 um to 160 um for the same reason
 Lane area
 ~~~~~~~~~
 
-At 17,000 cells with scan flops the lane places about 336,000 um2 at
-synthesis and about 390,000 um2 after the clock tree and repair (15 to 20%
-more). The two 256x64 SRAMs take 2 x 784 x 119 = 186,000 um2. At 52%
-utilization that is (390,000 + 186,000) / 0.52 = 1.11 mm2, or 1,850 x
-600 um. The SRAMs lie side by side along the outer long edge (1,569 um of
-the 1,850).
+The planned size is 30,580 cells at ``NEWTON_MULTS`` = 3, against the first
+estimate of 17,000. The difference is in the datapath width (run record
+R01): positions keep nine fraction bits, so the three shared multipliers
+are 24 x 34 bits (about 10,500 cells), and the four iteration contexts with
+their pipeline hold about 9,700 cells of registers and selection. Nothing
+was padded or cut to reach either figure.
+
+The outline is sized from the frozen netlist. After the scan swap the
+lane's cells take 568,334 um2 at the floorplan, and placement's repair
+added 6.47% on the placed lane of the frozen RTL (605,135 um2, run record
+R06). The two 256x64 SRAMs take 2 x 784.48 x 118.78 = 186,361 um2. At 52%
+utilization that is (605,135 + 186,361) / 0.52 = 1,522,100 um2 of core,
+which at the strip's 752.22 um of rows is 2,023.68 um wide (rounded up to
+the site), so the lane is 2,030.40 x 760 um with its 3.36 um margins, or
+1.543 mm2. The first estimate, 17,000 cells, gave about 390,000 um2 of
+placed cells and a lane of 1,850 x 600 um (1.11 mm2). The SRAMs lie side by
+side along the outer long edge (1,589 um of the 2,030).
 
 Power
 -----

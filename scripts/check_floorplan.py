@@ -8,9 +8,9 @@ import re
 import sys
 import tomllib
 
-# The placed design comes before the clock tree and its repair, which add about 15% of
-# the cell area, so utilization may lie this far below the target but never above it.
-UTILIZATION_BELOW = 10.0
+# The outline is sized from the netlist and the growth that placement's repair was seen
+# to add, so the placed design lies within a narrow band around the target.
+UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 0.5
 
 

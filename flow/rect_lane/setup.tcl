@@ -53,10 +53,11 @@ set dont_use {
 
 # Floorplan
 # The die's height is set for the strip's aspect ratio. Its width follows from the
-# utilization target and the scan netlist's area, grown by what repair and the clock
-# tree will add.
+# utilization target and the scan netlist's area, grown by what placement's repair
+# adds. The growth is measured: the placed lane of the frozen RTL held 605,135 um2 of
+# cells against 568,334 um2 in the scan netlist at the floorplan (R06), 6.47% more.
 set utilization [flow::env LANE_UTILIZATION 52]
-set area_growth 0.15
+set area_growth 0.0647
 set die_height [flow::env LANE_HEIGHT 760]
 set core_margin 3.0
 set site_name CoreSite

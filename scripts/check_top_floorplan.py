@@ -481,9 +481,9 @@ def check_chains(checker, design, settings):
         """Pins that a net reaches through buffers and inverter pairs, as repair leaves them."""
         found = []
         for instance, pin in readers.get(net, []):
-            if ("_buf_" in master(instance) or "_dlygate" in master(instance)) and pin == "A" and depth < 8:
+            if ("_buf_" in master(instance) or "_dlygate" in master(instance)) and pin == "A" and depth < 32:
                 found.extend(through_buffers(pins[instance]["X"], depth + 1, inverted))
-            elif "_inv_" in master(instance) and pin == "A" and depth < 8:
+            elif "_inv_" in master(instance) and pin == "A" and depth < 32:
                 found.extend(through_buffers(pins[instance]["Y"], depth + 1, not inverted))
             elif not inverted:
                 found.append((instance, pin))
@@ -625,6 +625,14 @@ def read_route_total(path):
     return int(matches[-1].group(3))
 
 
+def read_route_tightest(path):
+    """The router's tightest area in its last global route of a route log, as it words it."""
+    found = re.findall(r"GRT-9011\] Tightest area (.*)$", open(path).read(), re.M)
+    if not found:
+        raise SystemExit(f"check_top_floorplan: no tightest area of the global route in {path}")
+    return found[-1].split(";")[0]
+
+
 def read_segments(path):
     """Wires of the global routes, in database units: (layer, x0, y0, x1, y1) between gcell centers."""
     wires = []
@@ -741,6 +749,7 @@ def check_route(checker, design, masters, settings, report, route_log, segments,
     with numpy.errstate(divide="ignore", invalid="ignore"):
         shares = {d: numpy.where(capacity[d] > 0, demand[d] / capacity[d], 0.0) for d in ("H", "V")}
     full = {d: int((shares[d] > 0.9).sum()) for d in ("H", "V")}
+    tightest = read_route_tightest(route_log)
     problems = [f"{direction} gcell at ({box[0]:.1f}, {box[1]:.1f}) um carries {usage} wires on {capacity_left} tracks"
                 for direction, capacity_left, usage, box in sorted(over, key=lambda item: item[1] - item[2])]
     if (total == 0) != (not over):
@@ -748,7 +757,8 @@ def check_route(checker, design, masters, settings, report, route_log, segments,
     checker.result("route", problems,
                    f"{len(over)} gcells over capacity by the router's report, {total} overflows in its final table; "
                    f"gcell {gcell / design['dbu']:.1f} um, "
-                   f"{full['H']} along x and {full['V']} along y over 90% of their free tracks by the map; "
+                   f"{full['H']} along x and {full['V']} along y over 90% of their free tracks by the map, "
+                   f"the router's tightest area {tightest}; "
                    f"map in {picture}")
 
 

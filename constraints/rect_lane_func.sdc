@@ -19,8 +19,8 @@ set_load 0.020 [all_outputs]
 
 # Port budgets
 # Every lane port is registered beside its pin, so half the period stays on each side.
-# rst_n comes from the top's core reset synchronizer and is released on an edge of clk,
-# so it takes a budget too and its recovery and removal are timed.
+# rst_n comes from the lane's reset stage in the top, a register that releases it on an
+# edge of clk, so it takes a budget too and its recovery and removal are timed.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set half [expr {$period / 2.0}]

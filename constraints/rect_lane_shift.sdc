@@ -29,8 +29,8 @@ set_output_delay {*}$outside -max $half [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # Asynchronous reset
-# In test mode the top's reset synchronizer is bypassed, so rst_n comes straight from the
-# tester and is asynchronous here. It keeps one core period and no hold check.
+# In test mode the top's reset synchronizer and the lane's reset stage are bypassed, so
+# rst_n comes straight from the tester and is asynchronous here. It keeps one core period and no hold check.
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

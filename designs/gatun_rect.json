@@ -17,6 +17,7 @@
     "rtl/sync_2ff.sv",
     "rtl/sram_512x64.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/clock_mux.sv",
     "rtl/cam_capture.sv",
     "rtl/cam_packer.sv",

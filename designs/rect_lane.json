@@ -34,6 +34,7 @@
     "files": [
       "rtl/sram_512x64.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
       "rtl/clock_mux.sv",
       "rtl/cam_capture.sv",
       "rtl/cam_packer.sv",

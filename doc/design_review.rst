@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work by reviewers who had no
 part in it, working concrete cases through it. Each row is a fault they could
 show, with the fix now in the plan or the interface document and the test or
 run that covers it. Rows DR-13 to DR-18 come from a second review of the
-plan. A cover named "bench run" is one of the top testbench's runs; the
+plan, and DR-19 to DR-21 from a review of the lanes' reset stages (run record
+R08) before they were built. A cover named "bench run" is one of the top testbench's runs; the
 run list is in the README.
 
 .. list-table::
@@ -160,3 +161,28 @@ run list is in the README.
        from point ``k - 4`` of that lane; the first guess after a reset or
        restart is the strip's first line.
      - bench workload checks every result bit for bit against the model
+   * - DR-19
+     - The lanes now leave a core reset one cycle after the top's core logic,
+       and the interface document did not say so, nor that the top drives no
+       ``strip_restart``, ``cam_stopped`` change or fetch return into a lane
+       in reset, which the lane cannot refuse since these have no ready.
+     - minor
+     - Both stated in the interface document (Resets, and the lane's
+       ports); the lane's constraint and sign-off comments name the stage.
+     - the assertions of DR-21
+   * - DR-20
+     - The integration notes give the top's core chains without the four
+       new stage flops, and the scan shift run, which reads the traced
+       chains, would not notice.
+     - minor
+     - Chain lengths taken again from the new layout's trace.
+     - ``make gatun_rect-scan`` on the new layout
+   * - DR-21
+     - No bench run sees the stage: a stage that releases the lanes before
+       the core (its register loaded with 1) passes every run.
+     - minor
+     - Assertions in the top: no lane leaves reset while the core is in it,
+       each lane's reset follows the core's by one cycle, and no point, pose
+       word, restart or fetch return reaches a lane in reset.
+     - every bench run; with the register loaded with 1, all 12 runs fail
+       on the assertion

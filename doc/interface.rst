@@ -705,6 +705,15 @@ The first transfer after a reset ends is taken normally: a point, pose word or
 ring packet offered in the first cycle in which the port is ready again is
 accepted and processed as in any other cycle.
 
+The lanes leave a core reset one ``clk`` cycle after the rest of the core.
+Each lane's ``rst_n`` comes from a register of its own beside the lane,
+which the port ``rst_n`` clears at once and which takes the core
+synchronizer's output one cycle later. Counted in rising edges of ``clk``
+after ``rst_n`` rises, the core's registers take their first new value at
+the third edge and the lanes' at the fourth. Nothing changes at the top's
+ports. A point accepted in the first cycle in which ``gp_ready`` is high
+again reaches its lane after the lane has left reset.
+
 Each reset must be held low for at least 150 ns, three ring clock cycles, so
 that the synchronizer of every domain it reaches sees it. The ring clock must
 run during a ring reset, because ``PHY_TRIM`` clears on its second edge.
@@ -842,6 +851,11 @@ follow the top's.
      - the lane's two scan chains
 
 ``scan_out`` is 0 in the RTL, and the chains are joined in the layout.
+
+``rst_n`` is released on a rising edge of ``clk``, one cycle after the top's
+core logic leaves reset. While it is low the top offers the lane no point
+and no pose word, and drives no ``strip_restart`` and no fetch return, so
+the lane never has to refuse a transfer without a ready.
 
 Point queue
 ~~~~~~~~~~~

@@ -106,6 +106,22 @@ module gatun_rect (
     .rst_n     (core_rst_n)
   );
 
+  // Lane resets
+  // Each lane's reset leaves the core synchronizer through a register of its
+  // own beside the lane's pins, so the long wire to the lane is timed as a
+  // path between registers and not through the lane's reset tree.
+  logic [3:0] lane_rst_n;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    reset_stage u_stage (
+      .clk       (clk),
+      .arst_n    (rst_n),
+      .test_mode (test_mode),
+      .release_n (core_rst_n),
+      .rst_n     (lane_rst_n[lane])
+    );
+  end
+
   reset_sync u_capture_reset (
     .clk       (cam_clk),
     .arst_n    (cam_rst_n),
@@ -282,7 +298,7 @@ module gatun_rect (
   // Lanes
   rect_lane u_lane0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[1:0]),
@@ -317,7 +333,7 @@ module gatun_rect (
 
   rect_lane u_lane1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:2]),
@@ -352,7 +368,7 @@ module gatun_rect (
 
   rect_lane u_lane2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[5:4]),
@@ -387,7 +403,7 @@ module gatun_rect (
 
   rect_lane u_lane3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:6]),
@@ -422,5 +438,17 @@ module gatun_rect (
 
   // The top's own chains are stitched in the layout.
   assign scan_out[11:8] = 4'd0;
+
+  // Checks
+  // The lanes leave a core reset one cycle after the rest of the core, and
+  // nothing is handed to a lane while it is held.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reset_check
+    lane_reset_with_core : assert property (@(posedge clk) disable iff (test_mode)
+      !core_rst_n |-> !lane_rst_n[lane]);
+    lane_reset_follows_core : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      lane_rst_n[lane] == $past(core_rst_n));
+    lane_idle_in_reset : assert property (@(posedge clk) disable iff (test_mode)
+      !lane_rst_n[lane] |-> !(pt_valid[lane] || lane_pose_valid[lane] || lane_strip_restart || fetch_rsp_valid[lane]));
+  end
 
 endmodule

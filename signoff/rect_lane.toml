@@ -76,19 +76,20 @@ registers = ["u_newton.*", "u_divider.*"]
 reason = "synthesis names the Newton engine's two-dimensional state arrays and bank outputs by bit and bank, which the RTL check cannot pair by name, and the divider's queue takes its words from them"
 
 # Reset
-# In functional mode rst_n is released through the top's synchronizer and is timed as a
-# synchronous input. In test mode the top bypasses that synchronizer.
+# In functional mode rst_n is released by the lane's reset stage in the top, a register
+# after the core synchronizer, and is timed as a synchronous input. In test mode the top
+# bypasses both.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the top's reset synchronizer, so that scan controls the reset"
+reason = "test_mode bypasses the top's reset synchronizer and the lane's reset stage, so that scan controls the reset"
 
-# The lane has no synchronizer or test multiplexer of its own.
+# The lane has no synchronizer, reset stage or test multiplexer of its own.
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the lane's reset is synchronized in the top, so test mode needs no bypass here"
+reason = "the lane's reset is released by a register stage in the top, which holds the test-mode bypass, so the lane needs none"
 
 # Decks
 # The lane is far over 10,000 cells, so the kit's extra rules, which run on one core,

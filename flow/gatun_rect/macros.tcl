@@ -145,6 +145,49 @@ set channel_box [list \
     [expr {$phy_column + 3.0 * $lane_width / 4.0}] [lindex $lane_y 0]]
 hold_in_region writer_channel $channel_box $channel_cells
 
+# Lane reset stages
+# Each lane's rst_n is driven by its reset stage's test multiplexer, fed by the
+# stage's register. Both are fenced in a small box in the corridor beside the
+# lane's pin, so the long wire runs from the core synchronizer to the register.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+foreach lane {0 1 2 3} {
+    set pin [$block findITerm u_lane$lane/rst_n]
+    set mux [driver_of [$pin getNet]]
+    set stage {}
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driver_of [$iterm getNet]] ne "NULL"} {
+            lappend stage [driver_of [$iterm getNet]]
+        }
+    }
+    if {[llength $stage] != 1 || ![string match "*u_stage.held_n*" [[lindex $stage 0] getName]]} {
+        error "macros: u_lane$lane/rst_n is not driven through its reset stage"
+    }
+
+    set box [$pin getBBox]
+    set y [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $reset_stage_box / 2.0}]
+    if {$lane < 2} {
+        set x [expr {[ord::dbu_to_microns [$box xMax]] + $reset_stage_gap}]
+    } else {
+        set x [expr {[ord::dbu_to_microns [$box xMin]] - $reset_stage_gap - $reset_stage_box}]
+    }
+    set region [odb::dbRegion_create $block lane${lane}_reset]
+    odb::dbBox_create $region {*}[lmap value [list $x $y [expr {$x + $reset_stage_box}] [expr {$y + $reset_stage_box}]] {
+        ord::microns_to_dbu $value
+    }]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region lane${lane}_reset]
+    $group addInst $mux
+    $group addInst [lindex $stage 0]
+    puts [format "macros: lane %d reset stage held at (%.1f, %.1f) um" $lane $x $y]
+}
+
 # Rows
 # Rows stop ten sites short of every macro's sides and one row short of its
 # top and bottom, where the grid's rails would have no strap to reach. With two

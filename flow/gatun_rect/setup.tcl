@@ -143,6 +143,10 @@ set west_column_cells {
     u_image_store.u_writer.in_frame* u_image_store.u_writer.word_count* u_image_store.u_writer.u_near_gate.*
 }
 set channel_cells {u_image_store.u_writer.far_* u_image_store.u_writer.u_far_gate.*}
+# Each lane's reset stage stands in a box this wide, this far out from the
+# lane's rst_n pin, past the rows' keep-out at the lane's side.
+set reset_stage_box 20.0
+set reset_stage_gap 10.0
 
 # Power grid
 set rail_width 0.44

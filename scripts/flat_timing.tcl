@@ -96,6 +96,14 @@ set summary [format "flat %s %s: %s WNS %.3f ns, TNS %.3f ns, %d loaded drivers 
     $mode $corner $kind $worst $total $missing $unloaded]
 puts $summary
 
+# Summary lines, in the log and in the report
+proc note {line} {
+    puts $line
+    set out [open $::report a]
+    puts $out $line
+    close $out
+}
+
 set out [open $report w]
 puts $out $summary
 puts $out $annotation
@@ -106,23 +114,152 @@ report_checks -path_delay $check -through $crossing -group_path_count 5 -format 
 report_checks -path_delay $check -through $crossing -fields {slew cap} -digits 3 >> $report
 report_checks -path_delay $check -fields {slew cap} -digits 3 >> $report
 
-# Pose and point ports, which the broadcast and dealer carry to all four lanes
-foreach group {pose_* gp_*} {
-    set ports [get_ports -quiet $group -filter "direction == input"]
+# Worst path across the lane boundary
+set path [lindex [find_timing_paths -through $crossing -path_delay $check -group_path_count 1 -sort_by_slack] 0]
+note [format "flat %s %s: %s WNS %.3f ns across the lane boundary, %s to %s" $mode $corner $kind \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+# Worst path to or from each group of top ports
+# Clocks and resets are left out, since a reset is bounded by one core period
+# and not by its interface's budget.
+set clock_ports [get_ports -quiet {clk ring_clk rst_n cam_rst_n ring_rst_n}]
+foreach group {gp_* pix_* pose_* ring_*} {
+    set ports [get_ports -quiet $group]
     if {![llength $ports]} {
-        error "flat_timing: no input ports $group"
+        error "flat_timing: no ports $group"
     }
-    set paths [find_timing_paths -from $ports -path_delay $check -group_path_count 1]
+    foreach {direction option} {input -from output -to} {
+        set chosen {}
+        foreach port [get_ports -quiet $group -filter "direction == $direction"] {
+            if {[lsearch -exact $clock_ports $port] < 0} {
+                lappend chosen $port
+            }
+        }
+        if {![llength $chosen]} {
+            continue
+        }
+        set paths [find_timing_paths $option $chosen -path_delay $check -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            error "flat_timing: no timed path $option $group ($direction)"
+        }
+        set path [lindex $paths 0]
+        note [format "flat %s %s: %s WNS %.3f ns %s %s, %s" $mode $corner $kind [get_property $path slack] \
+            [string trimleft $option -] $group [get_full_name [get_property $path endpoint]]]
+        report_checks -path_delay $check $option $chosen -fields {slew cap} -digits 3 >> $report
+    }
+}
+
+# Lane port budgets
+# Each lane port is split where it crosses, at the lane's pin, and each side is
+# held to its share of the period from the mean clock arrival at the lane's
+# registers, as the lane's own constraints count it. The net that crosses
+# counts to the top. Both modes give each side half the period.
+set period [get_property [get_clocks clk] period]
+set lane_share 0.5
+
+# A pin that no path reaches, such as one held by case analysis, reads infinite.
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+proc mean_clock_arrival_at {lane} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match $lane/* [get_full_name $cell]] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![finite $early] || ![finite $late]} {
+            continue
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {!$count} {
+        error "flat_timing: no clocked register in $lane"
+    }
+    return [expr {$total / $count}]
+}
+
+set lane_clock {}
+foreach lane $lanes {
+    dict set lane_clock $lane [mean_clock_arrival_at $lane]
+}
+
+# {count {lane_slack pin} {top_slack pin}} over the pins of a group
+proc side_slacks {pattern direction} {
+    global lanes lane_clock check period lane_share
+    set worst_lane ""
+    set worst_top ""
+    set count 0
+    foreach lane $lanes {
+        set clock [dict get $lane_clock $lane]
+        foreach pin [get_pins -quiet $lane/$pattern -filter "direction == $direction"] {
+            set arrival [get_property $pin arrival_$check]
+            set slack [get_property $pin slack_$check]
+            if {![finite $arrival] || ![finite $slack]} {
+                continue
+            }
+            incr count
+            if {$check eq "max"} {
+                set border [expr {$clock + $lane_share * $period}]
+                set used [expr {$border - $arrival}]
+            } else {
+                set used [expr {$arrival - $clock}]
+            }
+            if {$direction eq "input"} {
+                set top $used
+                set side [expr {$slack - $top}]
+            } else {
+                set side $used
+                set top [expr {$slack - $side}]
+            }
+            set name [get_full_name $pin]
+            if {$worst_lane eq "" || $side < [lindex $worst_lane 0]} {
+                set worst_lane [list $side $name]
+            }
+            if {$worst_top eq "" || $top < [lindex $worst_top 0]} {
+                set worst_top [list $top $name]
+            }
+        }
+    }
+    return [list $count $worst_lane $worst_top]
+}
+
+foreach group {pt_* pose_* cfg_* fetch_req_* fetch_rsp_* res_* rst_n strip_restart cam_stopped scan_* test_mode} {
+    if {![llength [get_pins -quiet [lindex $lanes 0]/$group]]} {
+        error "flat_timing: no lane pins $group"
+    }
+    foreach direction {input output} {
+        if {![llength [get_pins -quiet [lindex $lanes 0]/$group -filter "direction == $direction"]]} {
+            continue
+        }
+        lassign [side_slacks $group $direction] count worst_lane worst_top
+        if {!$count} {
+            note [format "flat %s %s: %s lane %s %s, no timed path" $mode $corner $kind $group $direction]
+            continue
+        }
+        note [format "flat %s %s: %s lane %s %s, lane side %.3f ns, top side %.3f ns over %d pins (%s; %s)" \
+            $mode $corner $kind $group $direction [lindex $worst_lane 0] [lindex $worst_top 0] $count \
+            [lindex $worst_lane 1] [lindex $worst_top 1]]
+    }
+}
+
+# Fetch return bus into each lane, the widest bus across the center
+foreach lane $lanes {
+    set pins [get_pins $lane/fetch_rsp_*]
+    set paths [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
-        error "flat_timing: no timed path from $group"
+        error "flat_timing: no timed path through $lane/fetch_rsp_*"
     }
-    set port_slack [get_property [lindex $paths 0] slack]
-    set line [format "flat %s %s: %s WNS %.3f ns from %s" $mode $corner $kind $port_slack $group]
-    puts $line
-    set out [open $report a]
-    puts $out $line
-    close $out
-    report_checks -path_delay $check -from $ports -fields {slew cap} -digits 3 >> $report
+    set path [lindex $paths 0]
+    note [format "flat %s %s: %s WNS %.3f ns on the fetch return bus to %s, %s to %s" $mode $corner $kind \
+        [get_property $path slack] $lane [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay $check -through $pins -fields {slew cap} -digits 3 >> $report
 }
 
 set problems {}

@@ -15,3 +15,23 @@ write_sdc [flow::result 6_final.sdc]
 extract_parasitics -ext_model_file $rc_rules -for_timing
 write_spef [flow::result 6_final.spef]
 top::report_stage 6_final
+
+# Parasitics by corner
+# The kit's extraction rules hold one nominal model, so the slow and fast files
+# scale its capacitance by 1.12 and 0.88, the factors that sign-off applies.
+set nominal [open [flow::result 6_final.spef]]
+set text [read $nominal]
+close $nominal
+if {[string first "*C_UNIT 1 PF\n" $text] < 0} {
+    error "finish: no *C_UNIT 1 PF line in [flow::result 6_final.spef]"
+}
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    set spef [open [flow::result 6_final_$corner.spef] w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF\n" "*C_UNIT $scale PF\n"] $text]
+    close $spef
+}
+
+# Constraints of the shift mode, with the tree's port budgets resolved. This comes
+# last, because the new mode replaces the functional one.
+read_sdc -mode shift constraints/gatun_rect_shift.sdc
+write_sdc -mode shift [flow::result 6_final_shift.sdc]

@@ -19,3 +19,23 @@ flow::report_corners 6_final $repair_corners
 flow::report_clock 6_final $repair_corners
 flow::report_port_skew 6_final $repair_corners $port_skew_limit \
     [list $sram_master {*}$clock_gates] $untimed_ports
+
+# Parasitics by corner
+# The kit's extraction rules hold one nominal model, so the slow and fast files
+# scale its capacitance by 1.12 and 0.88, the factors that sign-off applies.
+set nominal [open [flow::result 6_final.spef]]
+set text [read $nominal]
+close $nominal
+if {[string first "*C_UNIT 1 PF\n" $text] < 0} {
+    error "finish: no *C_UNIT 1 PF line in [flow::result 6_final.spef]"
+}
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    set spef [open [flow::result 6_final_$corner.spef] w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF\n" "*C_UNIT $scale PF\n"] $text]
+    close $spef
+}
+
+# Constraints of the shift mode, with the tree's port budgets resolved. This comes
+# last, because the new mode replaces the functional one.
+read_sdc -mode shift constraints/rect_lane_shift.sdc
+write_sdc -mode shift [flow::result 6_final_shift.sdc]

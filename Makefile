@@ -140,6 +140,7 @@ $(LANE)/6_final.odb: $(LANE)/stamps/finish
 	$(call layout_stage,flow/rect_lane/finish.tcl,$(LANE)/logs/6_final.log)
 
 $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
+$(LANE)/6_final_slow.spef $(LANE)/6_final_typ.spef $(LANE)/6_final_fast.spef $(LANE)/6_final_shift.sdc: $(LANE)/6_final.odb
 
 # GDS and picture
 $(LANE)/rect_lane.gds: $(LANE)/6_final.def scripts/merge_gds.py $(LANE_LEFS) $(LANE_GDS) $(LAYER_MAP)
@@ -335,21 +336,36 @@ ci-signoff:
 	signoff run signoff/gatun_rect.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/gatun_rect
 
 # Hand-off views
-# What chip integration takes for each level, gathered in one folder.
+# What chip integration takes for each level, with the PHY views and the lane's
+# port budgets, gathered in one folder with a manifest of the commit and each
+# file's source stage.
 HANDOFF := $(BUILD)/handoff
+CORNERS := slow typ fast
+$(TOP)/6_final_slow.spef $(TOP)/6_final_typ.spef $(TOP)/6_final_fast.spef $(TOP)/6_final_shift.sdc: $(TOP)/6_final.odb
+
+# $(call level_files,LEVEL,FOLDER): DEST SOURCE STAGE triples of one hardened level
+level_files = \
+    --file $(1)/$(1).gds $(2)/$(1).gds gds \
+    --file $(1)/$(1).lef $(2)/$(1).lef views \
+    $(foreach corner,$(CORNERS),--file $(1)/$(1)_$(corner).lib $(2)/$(1)_$(corner).lib views) \
+    --file $(1)/$(1).v $(2)/6_final.v 6_final \
+    $(foreach corner,$(CORNERS),--file $(1)/$(1)_$(corner).spef $(2)/6_final_$(corner).spef 6_final) \
+    --file $(1)/$(1)_func.sdc $(2)/6_final.sdc 6_final \
+    --file $(1)/$(1)_shift.sdc $(2)/6_final_shift.sdc 6_final
+
+PHY_FILES := \
+    --file cam_phy/cam_phy.lef views/cam_phy.lef phy_views \
+    $(foreach corner,$(CORNERS),--file cam_phy/cam_phy_$(corner).lib views/cam_phy_$(corner).lib phy_views) \
+    --file cam_phy/cam_phy_pkg.sv tb/cam_phy_pkg.sv phy_model \
+    --file cam_phy/cam_phy_model.sv tb/cam_phy_model.sv phy_model \
+    --file cam_phy/README.rst views/README.rst phy_views
+
 .PHONY: handoff
-handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rect_lane $(HANDOFF)/gatun_rect $(HANDOFF)/cam_phy
-	cp $(LANE)/rect_lane.gds $(LANE)/rect_lane.lef $(LANE)/rect_lane_{slow,typ,fast}.lib $(HANDOFF)/rect_lane/
-	cp $(LANE)/6_final.v $(HANDOFF)/rect_lane/rect_lane.v
-	cp $(LANE)/6_final.spef $(HANDOFF)/rect_lane/rect_lane.spef
-	cp $(LANE)/6_final.sdc $(HANDOFF)/rect_lane/rect_lane.sdc
-	cp $(TOP)/gatun_rect.gds $(TOP)/gatun_rect.lef $(TOP)/gatun_rect_{slow,typ,fast}.lib $(HANDOFF)/gatun_rect/
-	cp $(TOP)/6_final.v $(HANDOFF)/gatun_rect/gatun_rect.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/gatun_rect/gatun_rect.spef
-	cp $(TOP)/6_final.sdc $(HANDOFF)/gatun_rect/gatun_rect.sdc
-	cp views/cam_phy.lef views/cam_phy_{slow,typ,fast}.lib $(HANDOFF)/cam_phy/
-	@ls $(HANDOFF)/*
+handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views \
+    $(foreach level,$(LANE) $(TOP),$(foreach corner,$(CORNERS),$(level)/6_final_$(corner).spef) $(level)/6_final_shift.sdc)
+	python3 scripts/handoff.py --out $(HANDOFF) --budgets signoff/rect_lane.toml \
+	    $(call level_files,rect_lane,$(LANE)) $(call level_files,gatun_rect,$(TOP)) $(PHY_FILES)
+	@cat $(HANDOFF)/MANIFEST
 
 # Whole sign-off
 # Both levels to GDS, the sign-off command on each, one at a time, then the

@@ -53,6 +53,7 @@ FIGURES = {
     "buses": {"rx_data": 16, "trim": 8},
 
     "clock_pin": "rx_clk",
+    "clock_mhz": 25.0,
     "clock_to_out_ns": {"early": 1.0, "late": 4.0},
     "max_load_pf": 0.3,
     "drive_cell": ("sg13g2_buf_4", "X"),
@@ -456,6 +457,49 @@ def write_liberty(corner):
     return "\n".join(lines)
 
 
+# Simulation model and black box
+# Neither is written from the table, so the check holds their ports, and the
+# model's clock and output window, to it.
+
+def sv_ports(text):
+    ports = {}
+    for direction, msb, name in re.findall(r"\b(input|output)\s+logic\s*(?:\[(\d+):0\])?\s*(\w+)", text):
+        ports[name] = (direction, int(msb) + 1 if msb else 1)
+    return ports
+
+
+def table_ports():
+    ports = {}
+    for name in FIGURES["outputs"] + FIGURES["inputs"]:
+        direction = "output" if name in FIGURES["outputs"] else "input"
+        ports[name] = (direction, FIGURES["buses"].get(name, 1))
+    return ports
+
+
+def model_problems(model, black_box):
+    problems = []
+    for path in (model, black_box):
+        ports = sv_ports(path.read_text())
+        if ports != table_ports():
+            problems.append(f"{path}: ports {sorted(ports.items())} differ from the table's {sorted(table_ports().items())}")
+
+    text = model.read_text()
+    clock = re.search(rf"forever #([\d.]+) {FIGURES['clock_pin']} = ~{FIGURES['clock_pin']};", text)
+    window = re.search(r"settle = ([\d.]+) \+ ([\d.]+) \* \(\(\w+ >> \d+\) % (\d+)\)", text)
+    if not clock or not window:
+        problems.append(f"{model}: the clock toggle or the output window could not be read")
+        return problems
+    half_period = 1000.0 / FIGURES["clock_mhz"] / 2
+    if abs(float(clock.group(1)) - half_period) > 1e-9:
+        problems.append(f"{model}: {FIGURES['clock_pin']} toggles every {clock.group(1)} ns, not {half_period} ns")
+    early = float(window.group(1))
+    late = early + float(window.group(2)) * (int(window.group(3)) - 1)
+    wanted = FIGURES["clock_to_out_ns"]
+    if abs(early - wanted["early"]) > 1e-9 or abs(late - wanted["late"]) > 1e-9:
+        problems.append(f"{model}: outputs settle {early:.2f} to {late:.2f} ns, not {wanted['early']} to {wanted['late']} ns")
+    return problems
+
+
 # Views
 
 def views():
@@ -468,7 +512,10 @@ def views():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "views", help="folder for the views")
-    parser.add_argument("--check", action="store_true", help="compare the views in --out with fresh ones")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the views in --out with fresh ones, and the model and black box with the table")
+    parser.add_argument("--model", type=Path, default=ROOT / "tb" / "cam_phy_model.sv")
+    parser.add_argument("--black-box", type=Path, default=ROOT / "rtl" / "cam_phy.sv")
     arguments = parser.parse_args()
 
     texts = views()
@@ -491,7 +538,13 @@ def main():
         difference = difflib.unified_diff(written.splitlines(), text.splitlines(), str(path), "fresh", lineterm="", n=1)
         for line in list(difference)[:20]:
             print(f"  {line}")
-    return 1 if stale else 0
+
+    problems = model_problems(arguments.model, arguments.black_box)
+    for problem in problems:
+        print(f"differ {problem}")
+    if not problems:
+        print(f"same   {arguments.model} and {arguments.black_box}: ports, clock and output window")
+    return 1 if stale or problems else 0
 
 
 if __name__ == "__main__":

@@ -386,6 +386,7 @@ help:
 	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv check scan early signoff ci clean"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
 	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
+	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"
 	@echo "LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_HEIGHT=$(LANE_HEIGHT) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)"
 

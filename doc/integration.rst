@@ -381,13 +381,13 @@ In functional mode the top overruns its half on the broadcast and control
 inputs (``pose_*``, ``cfg_*``, ``rst_n``, ``cam_stopped``, ``scan_*``) and,
 by 0.153 ns, on the fetch request. Most of these nets reach all four lanes
 from one place, through the reset tree or from the top's ports, and take up
-to 5.7 ns of the period. The
-lane's side uses at most 2.9 ns on the same ports, so every flat path still
-closes, the worst at +0.135 ns (the core reset into ``u_lane3``). Note that
-a changed lane or top must therefore be timed flat again: meeting the lane's
-own budgets alone does not show that the top side fits. In shift the top's
-side of the scan ports includes the top ports' own 40% input and output
-delay, which leaves it 2.080 ns and 0.774 ns of its 20 ns.
+to 5.7 ns of the period. The lane's side uses at most 2.9 ns on the same
+ports, so every flat path still closes, the worst at +0.135 ns (the core
+reset into ``u_lane3``). Note that a changed lane or top must therefore be
+timed flat again: meeting the lane's own budgets alone does not show that
+the top side fits. In shift the top's side of the scan ports includes the
+top ports' own 40% input and output delay, which leaves it 2.080 ns and
+0.774 ns of its 20 ns.
 
 Camera PHY
 ----------
@@ -436,10 +436,11 @@ confirm the following before the chip is taped out.
 The simulation model (``tb/cam_phy_model.sv``) sends lines and frames of a
 synthetic image on an exact 25 MHz clock, drives its outputs unknown
 between 1.0 ns and their settling time (up to 4.0 ns), waits 16 clocks
-after ``enable`` rises before it starts a frame, and flags a ``trim`` change while enabled. It
-leaves out the supplies and their currents, power-up, any effect of
-``trim``, clock jitter and duty-cycle error, and every analog behavior. The
-line and blanking lengths are the testbench's, not the camera's.
+after ``enable`` rises before it starts a frame, and flags a ``trim``
+change while enabled. It leaves out the supplies and their currents, power-
+up, any effect of ``trim``, clock jitter and duty-cycle error, and every
+analog behavior. The line and blanking lengths are the testbench's, not the
+camera's.
 
 Hand-off
 --------
@@ -447,9 +448,9 @@ Hand-off
 ``make handoff`` builds what is missing or out of date and gathers the
 hand-off set into ``build/handoff``. From a fresh checkout it runs both
 levels from synthesis to GDS first, and after ``make signoff`` it only
-gathers. The file ``MANIFEST`` names the commit (and
-whether the checkout held uncommitted changes), and for each file its
-checksum, the stage that made it and its source.
+gathers. The file ``MANIFEST`` names the commit (and whether the checkout
+held uncommitted changes), and for each file its checksum, the stage that
+made it and its source.
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,7 @@ define layout_stage
 	echo "runtime $$(( $$(date +%s) - start )) s" >> $(2)
 	@if grep -E '^\[(ERROR|WARNING) STA-0(366|367|368|369|471)\]' $(2); then \
 	    echo "$(2): a constraint matches nothing"; exit 1; fi
-	@grep -h -E '^(floorplan|scan|flat|[0-9]_[a-z0-9_]*):' $(2) || true
+	@grep -h -E '^(floorplan|scan|flat [a-z]+ [a-z]+|[0-9]_[a-z0-9_]*):' $(2) || true
 endef
 
 # Equivalence

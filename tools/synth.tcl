@@ -26,7 +26,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_rtl -top $top {*}[setting SYNTH_RTL]
+# SYNTH_ARRAYS bits names a bit of an unpacked array by its place in the whole array, as
+# the RTL check reads it (u_newton.line[103] for line[0][25]), so that the lane's
+# per-context arrays pair by name.
+read_rtl -arrays [setting SYNTH_ARRAYS] -top $top {*}[setting SYNTH_RTL]
 link_design
 
 # Instantiated clock gates stay, also one whose enable is constant.

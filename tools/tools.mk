@@ -11,6 +11,15 @@ TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(EQCHECK); do $$tool --vers
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+# Array bits are named by level. The lane's Newton engine and divider keep per-context
+# state in unpacked arrays, whose bits the RTL check counts over the whole array with
+# element 0 highest. The top keeps names by element, with which its check pairs every
+# register, so that its signed-off netlist stays as it is.
+SYNTH_ARRAYS_rect_lane := bits
+SYNTH_ARRAYS_gatun_rect := words
+# the reference's name for the same style
+REF_NAMES_bits := slang
+REF_NAMES_words := verilog
 # Flops map to the plain reset flops that have scan twins. Latches, delay cells,
 # three-state drivers and the unused clock gate stay out.
 SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 \
@@ -23,7 +32,7 @@ define synthesize
 	@start=$$(date +%s); \
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS='$(4)' SYNTH_LEFS='$(5)' SYNTH_RESULTS='$(6)' SYNTH_THREADS='$(THREADS)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_ARRAYS='$(SYNTH_ARRAYS_$(1))' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1 || { tail -20 $(6)/synth.log; exit 1; }; \
 	echo "runtime $$(( $$(date +%s) - start )) s" >> $(6)/synth.log
 	@grep -h 'FLOW-040' $(6)/synth.log
@@ -56,7 +65,7 @@ EQCHECK_WALL := 3600
 define equivalence
 	@rm -rf $(6) && mkdir -p $(6)/in
 	@echo "eqcheck of $(4) -> $(6)"
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(7)) \
+	$(SYNTH) ref --top $(1) --names $(REF_NAMES_$(SYNTH_ARRAYS_$(1))) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(7)) \
 	    --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail $(6)/ref.log; exit 1; }
 	python3 tools/strip_ports.py --top $(1) $(addprefix --port ,$(7)) $(4) $(6)/in/net.v
 	cp -r $(5) $(6)/in/stages

@@ -339,14 +339,17 @@ enable on ``scan_en``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 639fb8e, the last change under ``rtl/``. Both
-levels were routed and signed off from it, and the results that followed
-(run records R05 and R06) called for layout and testbench changes only. A
-later RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit and in a run record.
+The RTL was frozen at commit 639fb8e. Both levels were routed and signed
+off from it, and the results that followed (run records R05 and R06) called
+for layout and testbench changes only. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit and
+in a run record. One such change followed: the lanes' reset stages in the
+top (commit 1a08053), whose reason is the top's worst setup path in R07 and
+which was reviewed before it was built (DR-19 to DR-21, run record R08). The
+lane's RTL did not change.
 
-The lane is 2,154.24 x 760 um, the height of the strip. At placement it is
-49.0% used; 52% would need a core 2,023.68 um wide, a lane of 2,030.40 x
-760 um and a strip of 6,684.96 x 1,602.72 um (4.17:1), against 6,932.64 x
-1,602.72 um (4.33:1) today.
+The freeze fixed the outline from the placed lane of 639fb8e, which was
+49.0% used on 2,154.24 x 760 um. At 52% the lane is 2,030.40 x 760 um (see
+Lane area) and the strip 6,684.96 x 1,602.72 um (4.17:1), which the limits
+now hold as goals.
 

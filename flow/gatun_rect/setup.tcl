@@ -178,14 +178,16 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # Routing
-# Most of the center is corridors and channels without cells, so the global
-# route keeps only a third of Metal2 and Metal3 for pin access. No pin of a
-# cell, SRAM, lane, PHY or port lies on Metal5, so none of it is held back:
-# with a tenth held there, the spine ends of the pair channels stayed one
-# track over the router's count in one to three gcells, while the router
-# found free tracks on each (run record R07).
-set adjust_metal2 0.3
-set adjust_metal3 0.3
+# The global route holds a share of each layer's tracks back for pin access.
+# The kit's own flow holds 5%. We held 30% of Metal2 and Metal3 from the first
+# top route on. At the strip of RTL freeze the spine ends of the pair channels
+# and the lane corners stayed one track over that count in one to three
+# gcells, with free tracks on each by the router's own word, and every
+# detailed route so far finished without a marker. A fifth leaves the global
+# route with no gcell over (run record R08). No pin of a cell, SRAM, lane, PHY
+# or port lies on Metal5, so none of it is held back (run record R07).
+set adjust_metal2 0.2
+set adjust_metal3 0.2
 set adjust_metal4 0.1
 set adjust_metal5 0.0
 # The router ended its rounds early with a track or two over capacity, and it

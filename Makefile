@@ -77,7 +77,7 @@ $(LANE)/%: export RESULTS_DIR = $(LANE)
 
 .PHONY: rect_lane-synth rect_lane-floorplan rect_lane-pdn rect_lane-place rect_lane-cts rect_lane-route
 .PHONY: rect_lane-final rect_lane-gds rect_lane-picture rect_lane-views
-.PHONY: rect_lane-equiv rect_lane-check rect_lane-scan rect_lane-early rect_lane-signoff rect_lane-ci rect_lane-clean
+.PHONY: rect_lane-equiv rect_lane-equiv-final rect_lane-check rect_lane-scan rect_lane-early rect_lane-signoff rect_lane-ci rect_lane-clean
 rect_lane-synth: $(LANE)/1_synth.v
 rect_lane-floorplan: $(LANE)/2_floorplan.odb
 rect_lane-pdn: $(LANE)/2_pdn.odb
@@ -89,11 +89,12 @@ rect_lane-gds: $(LANE)/rect_lane.gds
 rect_lane-picture: $(LANE)/rect_lane.png
 rect_lane-views: $(LANE)/rect_lane.lef $(LANE)/rect_lane_slow.lib $(LANE)/rect_lane_typ.lib $(LANE)/rect_lane_fast.lib
 rect_lane-equiv: $(LANE)/equiv.pass
+rect_lane-equiv-final: $(LANE)/equiv_final.pass
 rect_lane-ci: rect_lane-place rect_lane-check rect_lane-equiv rect_lane-early
 
 # Synthesis
 $(LANE)/stamps/synth: FORCE
-	$(call stamp,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(LANE_LIBS) $(LANE_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE))
+	$(call stamp,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(LANE_LIBS) $(LANE_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_ARRAYS_rect_lane))
 
 $(LANE)/1_synth.v: $(LANE)/stamps/synth
 	$(call synthesize,rect_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_LIBS),$(LANE_LEFS),$(LANE)/synth)
@@ -185,6 +186,15 @@ $(LANE)/equiv.pass: $(LANE)/stamps/equiv
 	$(call equivalence,rect_lane,$(LANE_RTL),$(LANE_LIBS),$(LANE)/3_place.v,$(LANE)/synth/stages,$(LANE)/equiv,scan_out,scan_en=0)
 	touch $@
 
+# The sign-off's RTL check leaves the points behind the wide products to random runs.
+# The same proof on the final netlist, which that check reads, covers them.
+$(LANE)/stamps/equiv_final: $(LANE)/6_final.v $(LANE)/1_synth.v FORCE
+	$(call stamp,$(LANE)/6_final.v $(LANE)/1_synth.v $(LANE_RTL) $(LANE_LIBS),$(TOOL_VERSIONS))
+
+$(LANE)/equiv_final.pass: $(LANE)/stamps/equiv_final
+	$(call equivalence,rect_lane,$(LANE_RTL),$(LANE_LIBS),$(LANE)/6_final.v,$(LANE)/synth/stages,$(LANE)/equiv_final,scan_out,scan_en=0)
+	touch $@
+
 rect_lane-check: $(LANE)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/rect_lane/setup.tcl $(addprefix --lef ,$(LANE_LEFS))
 
@@ -237,7 +247,7 @@ gatun_rect-place: $(TOP)/3_place.odb
 
 # The lane's views come from its own flow, which make runs first on a clean checkout.
 $(TOP)/stamps/synth: $(LANE_VIEWS)/rect_lane_slow.lib $(LANE_VIEWS)/rect_lane.lef FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_ARRAYS_gatun_rect))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	$(call synthesize,gatun_rect,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP)/synth)
@@ -367,7 +377,7 @@ own-checks:
 
 help:
 	@echo "levels: rect_lane gatun_rect"
-	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv check scan early signoff ci clean"
+	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
 	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"

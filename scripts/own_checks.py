@@ -13,6 +13,7 @@ CHECKS = [
     ("top_route", "gatun_rect-route-check"),
     ("vdda", "gatun_rect-ir"),
     ("flat_timing", "gatun_rect-flat"),
+    ("lane_equivalence", "rect_lane-equiv-final"),
     ("lane_scan", "rect_lane-scan"),
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),

@@ -65,16 +65,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
 
-# Register names
-# The Newton engine keeps its per-context state in packed two-dimensional arrays and
-# reads the banks' outputs under names of its own, so its registers come out of
-# synthesis under their bit and bank names. The divider's queue is loaded from them,
-# and from unpaired start states the random runs see it differ. The equivalence
-# check proves the netlist equal to the RTL with registers free.
-[[retimed]]
-registers = ["u_newton.*", "u_divider.*"]
-reason = "synthesis names the Newton engine's two-dimensional state arrays and bank outputs by bit and bank, which the RTL check cannot pair by name, and the divider's queue takes its words from them"
-
 # Reset
 # In functional mode rst_n is released through the top's synchronizer and is timed as a
 # synchronous input. In test mode the top bypasses that synchronizer.

@@ -117,6 +117,10 @@ The records:
 - R07, the top's global route without overflow (DR-2): Metal5 no longer
   held back by the router, the route check reading the router's final
   table, and the sign-off of that layout.
+- R09, the lane's register names: synthesis now names array bits as the
+  RTL check reads them, so no lane register is listed as retimed. The
+  record also gives the proof of the final netlist and the lane's timing
+  exceptions.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

@@ -393,7 +393,7 @@ own-checks:
 
 help:
 	@echo "levels: rect_lane gatun_rect"
-	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv check scan early signoff ci clean"
+	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
 	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
 	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"

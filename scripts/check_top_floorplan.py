@@ -368,8 +368,27 @@ def check_fences(checker, design, settings, boxes):
                                 "is outside the channel between lanes 0 and 1")
     if not counts["west column"] or not counts["channel"]:
         problems.append(f"fenced cells found: {counts}")
+
+    # Each lane's reset stage beside the lane's pin edge, which faces the spine
+    reach = round((float(settings["reset_stage_gap"]) + float(settings["reset_stage_box"]) + 10.0) * design["dbu"])
+    stages = {}
+    for name, component in design["components"].items():
+        match = re.match(r"g_lane_reset\\?\[(\d)\\?\]\.u_stage\.held_n", name)
+        if match:
+            stages[f"u_lane{match.group(1)}"] = component
+    for lane, box in sorted(lanes.items()):
+        stage = stages.get(lane)
+        if stage is None:
+            problems.append(f"{lane} has no reset stage")
+            continue
+        west_lane = box[0] < (die[0] + die[2]) / 2
+        distance = stage["x"] - box[2] if west_lane else box[0] - stage["x"]
+        if not (0 <= distance <= reach and box[1] <= stage["y"] <= box[3]):
+            problems.append(f"the reset stage of {lane} at ({um(stage['x'], design):.2f}, "
+                            f"{um(stage['y'], design):.2f}) um is not beside the lane's pin edge")
     checker.result("fences", problems,
-                   f"{counts['west column']} cells in the west column, {counts['channel']} in the lane channel")
+                   f"{counts['west column']} cells in the west column, {counts['channel']} in the lane channel, "
+                   f"{len(stages)} lane reset stages beside their lanes")
 
 
 def check_pins(checker, design, settings, boxes):

@@ -162,11 +162,15 @@ foreach lane {0 1 2 3} {
     set mux [driver_of [$pin getNet]]
     set stage {}
     foreach iterm [$mux getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driver_of [$iterm getNet]] ne "NULL"} {
-            lappend stage [driver_of [$iterm getNet]]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [string match "*u_stage.held_n*" [$driver getName]]} {
+            lappend stage $driver
         }
     }
-    if {[llength $stage] != 1 || ![string match "*u_stage.held_n*" [[lindex $stage 0] getName]]} {
+    if {[llength $stage] != 1} {
         error "macros: u_lane$lane/rst_n is not driven through its reset stage"
     }
 

@@ -153,9 +153,22 @@ foreach group {gp_* pix_* pose_* ring_*} {
 # Each lane port is split where it crosses, at the lane's pin, and each side is
 # held to its share of the period from the mean clock arrival at the lane's
 # registers, as the lane's own constraints count it. The net that crosses
-# counts to the top. Both modes give each side half the period.
+# counts to the top, whose share is half the period but for the groups below
+# in functional mode, as the lane's functional constraints set them.
 set period [get_property [get_clocks clk] period]
-set lane_share 0.5
+set top_shares {}
+if {$mode eq "func"} {
+    set top_shares {
+        {pose_* input} 0.65 {cfg_* input} 0.70 {scan_* input} 0.70 {scan_* output} 0.70
+        {strip_restart input} 0.60 {cam_stopped input} 0.60 {fetch_req_* output} 0.60
+    }
+}
+proc top_share {group direction} {
+    if {[dict exists $::top_shares [list $group $direction]]} {
+        return [dict get $::top_shares [list $group $direction]]
+    }
+    return 0.5
+}
 
 # A pin that no path reaches, such as one held by case analysis, reads infinite.
 proc finite {value} {
@@ -191,7 +204,11 @@ foreach lane $lanes {
 
 # {count {lane_slack pin} {top_slack pin}} over the pins of a group
 proc side_slacks {pattern direction} {
-    global lanes lane_clock check period lane_share
+    global lanes lane_clock check period
+    set share [top_share $pattern $direction]
+    if {$direction eq "output"} {
+        set share [expr {1.0 - $share}]
+    }
     set worst_lane ""
     set worst_top ""
     set count 0
@@ -205,7 +222,7 @@ proc side_slacks {pattern direction} {
             }
             incr count
             if {$check eq "max"} {
-                set border [expr {$clock + $lane_share * $period}]
+                set border [expr {$clock + $share * $period}]
                 set used [expr {$border - $arrival}]
             } else {
                 set used [expr {$arrival - $clock}]
@@ -229,6 +246,7 @@ proc side_slacks {pattern direction} {
     return [list $count $worst_lane $worst_top]
 }
 
+set over_budget {}
 foreach group {pt_* pose_* cfg_* fetch_req_* fetch_rsp_* res_* rst_n strip_restart cam_stopped scan_* test_mode} {
     if {![llength [get_pins -quiet [lindex $lanes 0]/$group]]} {
         error "flat_timing: no lane pins $group"
@@ -242,9 +260,12 @@ foreach group {pt_* pose_* cfg_* fetch_req_* fetch_rsp_* res_* rst_n strip_resta
             note [format "flat %s %s: %s lane %s %s, no timed path" $mode $corner $kind $group $direction]
             continue
         }
-        note [format "flat %s %s: %s lane %s %s, lane side %.3f ns, top side %.3f ns over %d pins (%s; %s)" \
-            $mode $corner $kind $group $direction [lindex $worst_lane 0] [lindex $worst_top 0] $count \
-            [lindex $worst_lane 1] [lindex $worst_top 1]]
+        note [format "flat %s %s: %s lane %s %s, top's share %.0f%%, lane side %.3f ns, top side %.3f ns over %d pins (%s; %s)" \
+            $mode $corner $kind $group $direction [expr {100.0 * [top_share $group $direction]}] \
+            [lindex $worst_lane 0] [lindex $worst_top 0] $count [lindex $worst_lane 1] [lindex $worst_top 1]]
+        if {$check eq "max" && [lindex $worst_top 0] < 0} {
+            lappend over_budget [format "%s %s %.3f ns" $group $direction [lindex $worst_top 0]]
+        }
     }
 }
 
@@ -271,6 +292,9 @@ if {[string trim $unconstrained] ne ""} {
 }
 if {$worst < 0} {
     lappend problems [format "%s misses by %.3f ns" $kind [expr {-$worst}]]
+}
+if {[llength $over_budget]} {
+    lappend problems "the top's side of lane ports is over its share: [join $over_budget {, }]"
 }
 if {[llength $problems]} {
     error "flat_timing: [join $problems {; }]; see $report"

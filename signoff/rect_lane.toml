@@ -37,12 +37,39 @@ sdc = ["constraints/rect_lane_shift.sdc"]
 
 # Port budgets
 # Every lane port is registered beside its pin, and so is every top port, so a lane port
-# splits the period evenly between the lane and the top's register and wire.
+# splits the period evenly between the lane and the top's register and wire, except where
+# the top's wires cross the strip to all four lanes or climb to the spine or the north
+# edge: there the top takes 60 to 70% (flat timing across both levels).
 [[timing.port]]
 name = ["pt_*", "pose_*", "cfg_*", "strip_restart", "cam_stopped", "fetch_*", "res_*", "rst_n", "scan_*", "test_mode"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["pose_valid", "pose_data*", "pose_index*", "pose_table"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["cfg_*", "scan_in*", "scan_en"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["strip_restart", "cam_stopped"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["fetch_req_valid", "fetch_req_line*", "fetch_req_col*"]
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 70.0]
 
 # In shift the top holds its scan ports to 40% of the period, which half the period at
 # the lane covers with room for the top's wire.

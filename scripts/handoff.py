@@ -28,7 +28,11 @@ def periods(limits):
 
 
 def write_budgets(config_path, path):
-    """One row per group of lane ports and mode, with each side's share of the period."""
+    """One row per group of lane ports and mode, with each side's share of the period.
+
+    A later row takes its ports out of the earlier ones, in that direction, as the lane's
+    constraints set them. A direction that a row leaves to the earlier ones stays empty.
+    """
     config = tomllib.loads(config_path.read_text())
     limits = tomllib.loads(Path(config["include"]).read_text())
     period = periods(limits)
@@ -39,18 +43,18 @@ def write_budgets(config_path, path):
         for mode in budget.get("modes", []):
             if mode not in period:
                 sys.exit(f"handoff: no clock period for mode {mode} in {config['include']}")
-            top_in = budget["input_pct"][1]
-            top_out = budget["output_pct"][1]
+            top_in = budget.get("input_pct", [None, None])[1]
+            top_out = budget.get("output_pct", [None, None])[1]
             rows.append({
                 "ports": " ".join(budget["name"]),
                 "mode": mode,
                 "period_ns": period[mode],
-                "input_top_pct": top_in,
-                "input_lane_pct": 100.0 - top_in,
-                "output_lane_pct": 100.0 - top_out,
-                "output_top_pct": top_out,
-                "input_top_ns": round(period[mode] * top_in / 100.0, 4),
-                "output_lane_ns": round(period[mode] * (100.0 - top_out) / 100.0, 4),
+                "input_top_pct": "" if top_in is None else top_in,
+                "input_lane_pct": "" if top_in is None else 100.0 - top_in,
+                "output_lane_pct": "" if top_out is None else 100.0 - top_out,
+                "output_top_pct": "" if top_out is None else top_out,
+                "input_top_ns": "" if top_in is None else round(period[mode] * top_in / 100.0, 4),
+                "output_lane_ns": "" if top_out is None else round(period[mode] * (100.0 - top_out) / 100.0, 4),
             })
     if not rows:
         sys.exit(f"handoff: no port budget in {config_path}")

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-top::load 5_2_route
+top::load 5_3_antenna
 
 # Results
 # They are written before extraction, which drops the router's patches from

@@ -34,8 +34,26 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 
 $(TOP)/5_1_grt.def $(TOP)/5_1_grt.segments: $(TOP)/5_2_route.odb
 
+# Antenna repair
+# OpenROAD's antenna check on the routed DEF lists the nets to repair, the repair
+# adds a diode at each of their gates, and the same check on the result must find
+# none.
+ANTENNA_CHECK = ANTENNA_LEFS='$(TOP_LEFS)' ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) ANTENNA_NETS=$(3) \
+    openroad -exit scripts/antenna_nets.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }; grep -h '^antenna_nets:' $(4)
+
+$(TOP)/5_2_antenna_nets.txt: $(TOP)/5_2_route.odb scripts/antenna_nets.tcl
+	@$(call ANTENNA_CHECK,$(TOP)/5_2_route.def,$(TOP)/reports/antenna_route.rpt,$@,$(TOP)/logs/5_2_antenna.log)
+
+$(TOP)/stamps/antenna: $(TOP)/5_2_route.odb $(TOP)/5_2_antenna_nets.txt FORCE
+	$(call stamp,$^ $(TOP_STAGE_FLOW) flow/gatun_rect/antenna_eco.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/5_3_antenna.odb: $(TOP)/stamps/antenna scripts/antenna_nets.tcl
+	$(call layout_stage,flow/gatun_rect/antenna_eco.tcl,$(TOP)/logs/5_3_antenna.log)
+	@$(call ANTENNA_CHECK,$(TOP)/5_3_antenna.def,$(TOP)/reports/antenna_eco.rpt,$(TOP)/5_3_antenna_nets.txt,$(TOP)/logs/5_3_antenna_check.log)
+	@if [ -s $(TOP)/5_3_antenna_nets.txt ]; then echo "antenna repair left nets over an antenna rule"; rm -f $@; exit 1; fi
+
 # Final database, netlist and parasitics
-$(TOP)/stamps/finish: $(TOP)/5_2_route.odb FORCE
+$(TOP)/stamps/finish: $(TOP)/5_3_antenna.odb FORCE
 	$(call stamp,$< $(TOP_STAGE_FLOW) $(RC_RULES) flow/gatun_rect/finish.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish

@@ -264,14 +264,14 @@ is frozen.
 As built
 ~~~~~~~~
 
-The lane came out at 30,580 cells rather than 17,000 (run record R01), and
-the floorplan grew with it; the arrangement is the plan's. Sizes are those
-of the placed top (``make gatun_rect-check`` prints the outline, spine and
-fences):
+The lane came out at 30,441 cells rather than 17,000 (run records R01 and
+R09), and the floorplan grew with it; the arrangement is the plan's. Sizes
+are those of the placed top (``make gatun_rect-check`` prints the outline,
+spine and fences), from the frozen outline of run record R08:
 
-- Strip 6,932.64 x 1,602.72 um (4.33:1), with a 20 um margin at the north,
+- Strip 6,676.32 x 1,602.72 um (4.17:1), with a 20 um margin at the north,
   south and east edges.
-- Lanes 2,154.24 x 760 um, two high on each side with a 40 um channel
+- Lanes 2,026.08 x 760 um, two high on each side with a 40 um channel
   between them; the west lanes start at 415 um, after the PHY column, and
   the east lanes end 20 um from the east edge.
 - Center 2,188.96 um wide: a 140 um corridor beside each lane pair, two
@@ -282,6 +282,8 @@ fences):
 - The row writer's far registers are fenced in the channel between the
   west lanes, and the capture, FIFO and writer's near registers in the west
   column.
+- Each lane's reset stage stands in a 20 um box 10 um out from the lane's
+  ``rst_n`` pin, in the corridor.
 
 One thing differs from the plan's text: the lane buses cross the SRAM
 columns in the pair channels and the column's middle, below Metal5, because
@@ -292,23 +294,25 @@ pair channels were widened from 80 um to 160 um for the same reason
 Lane area
 ~~~~~~~~~
 
-The planned size is 30,580 cells at ``NEWTON_MULTS`` = 3, against the first
-estimate of 17,000. The difference is in the datapath width (run record
-R01): positions keep nine fraction bits, so the three shared multipliers
-are 24 x 34 bits (about 10,500 cells), and the four iteration contexts with
-their pipeline hold about 9,700 cells of registers and selection. Nothing
-was padded or cut to reach either figure.
+The planned size is 30,441 cells at ``NEWTON_MULTS`` = 3 (30,580 before
+synthesis named the array bits as the RTL check reads them, run record
+R09), against the first estimate of 17,000. The difference is in the
+datapath width (run record R01): positions keep nine fraction bits, so the
+three shared multipliers are 24 x 34 bits (about 10,500 cells), and the four
+iteration contexts with their pipeline hold about 9,700 cells of registers
+and selection. Nothing was padded or cut to reach either figure.
 
-The outline is sized from the frozen netlist. After the scan swap the
-lane's cells take 568,334 um2 at the floorplan, and placement's repair
-added 6.47% on the placed lane of the frozen RTL (605,135 um2, run record
-R06). The two 256x64 SRAMs take 2 x 784.48 x 118.78 = 186,361 um2. At 52%
-utilization that is (605,135 + 186,361) / 0.52 = 1,522,100 um2 of core,
-which at the strip's 752.22 um of rows is 2,023.68 um wide (rounded up to
-the site), so the lane is 2,030.40 x 760 um with its 3.36 um margins, or
-1.543 mm2. The first estimate, 17,000 cells, gave about 390,000 um2 of
-placed cells and a lane of 1,850 x 600 um (1.11 mm2). The SRAMs lie side by
-side along the outer long edge (1,589 um of the 2,030).
+The outline is sized from the netlist. After the scan swap the lane's cells
+take 566,710 um2 at the floorplan, and placement's repair adds 6.47%, as it
+did on the placed lane of the frozen RTL (605,135 um2 against 568,334 um2,
+run record R06). The two 256x64 SRAMs take 2 x 784.48 x 118.78 = 186,361
+um2. At 52% utilization that is (603,376 + 186,361) / 0.52 = 1,518,700 um2
+of core, which at the strip's 752.22 um of rows is 2,019.36 um wide (rounded
+up to the site), so the lane is 2,026.08 x 760 um with its 3.36 um margins,
+or 1.540 mm2, and places at 52.0% (run record R08). The first estimate,
+17,000 cells, gave about 390,000 um2 of placed cells and a lane of 1,850 x
+600 um (1.11 mm2). The SRAMs lie side by side along the outer long edge
+(1,589 um of the 2,026).
 
 Power
 -----
@@ -349,7 +353,8 @@ which was reviewed before it was built (DR-19 to DR-21, run record R08). The
 lane's RTL did not change.
 
 The freeze fixed the outline from the placed lane of 639fb8e, which was
-49.0% used on 2,154.24 x 760 um. At 52% the lane is 2,030.40 x 760 um (see
-Lane area) and the strip 6,684.96 x 1,602.72 um (4.17:1), which the limits
-now hold as goals.
+49.0% used on 2,154.24 x 760 um. At 52% that netlist needed a lane of
+2,030.40 x 760 um and a strip of 6,684.96 x 1,602.72 um (4.17:1), which the
+limits now hold as goals. The lane as built is one step narrower (see Lane
+area).
 

@@ -45,7 +45,7 @@ $(TOP)/5_2_antenna_nets.txt: $(TOP)/5_2_route.odb scripts/antenna_nets.tcl
 	@$(call ANTENNA_CHECK,$(TOP)/5_2_route.def,$(TOP)/reports/antenna_route.rpt,$@,$(TOP)/logs/5_2_antenna.log)
 
 $(TOP)/stamps/antenna: $(TOP)/5_2_route.odb $(TOP)/5_2_antenna_nets.txt FORCE
-	$(call stamp,$^ $(TOP_STAGE_FLOW) flow/gatun_rect/antenna_eco.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP)/5_2_route.odb $(TOP)/5_2_antenna_nets.txt $(TOP_STAGE_FLOW) flow/gatun_rect/antenna_eco.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/5_3_antenna.odb: $(TOP)/stamps/antenna scripts/antenna_nets.tcl
 	$(call layout_stage,flow/gatun_rect/antenna_eco.tcl,$(TOP)/logs/5_3_antenna.log)

@@ -200,6 +200,20 @@ rect_lane-scan: $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 	    $(addprefix --cells ,$(LANE_SIM_MODELS)) --out $(LANE_SCAN)/chains.txt
 	$(call simulate,scan_shift_tb,$(LANE_SIM_MODELS) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv,,+chains=$(LANE_SCAN)/chains.txt,$(LANE_SCAN)/shift.log)
 
+# Top mutant 25 (the point queue moves its waiting point a cycle later), proved to
+# change none of the queue's outputs; the check must fail on a mutant that does.
+QUEUE_PROOF := $(CHECKS)/point_queue_proof
+QUEUE_PROOF_FILES := scripts/mutant_proof.py tb/point_queue_miter.sv rtl/lane_point_queue.sv
+.PHONY: rect_lane-queue-proof queue-proof-bad-input
+
+rect_lane-queue-proof: $(QUEUE_PROOF_FILES) tests/cases/point_queue_proof/survivor.json
+	python3 scripts/mutant_proof.py --spec tests/cases/point_queue_proof/survivor.json \
+	    --miter tb/point_queue_miter.sv --out $(QUEUE_PROOF)/survivor
+
+queue-proof-bad-input: $(QUEUE_PROOF_FILES) tests/cases/point_queue_proof/observable.json
+	code=0; python3 scripts/mutant_proof.py --spec tests/cases/point_queue_proof/observable.json \
+	    --miter tb/point_queue_miter.sv --out $(QUEUE_PROOF)/observable || code=$$?; test $$code -eq 1
+
 rect_lane-early: $(LANE)/3_place.def
 	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
 

@@ -14,6 +14,8 @@ CHECKS = [
     ("vdda", "gatun_rect-ir"),
     ("flat_timing", "gatun_rect-flat"),
     ("lane_scan", "rect_lane-scan"),
+    ("queue_proof", "rect_lane-queue-proof"),
+    ("queue_proof_bad", "queue-proof-bad-input"),
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),
     ("fetch_round_trip", "gatun_rect-roundtrip"),

@@ -313,6 +313,19 @@ gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_m
 	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=8.695,$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
 	@grep -h '^FIGURE fetch_round_trip' $(CHECKS)/roundtrip/workload.log
 
+# The restart case of the top testbench, with a monitor on the lane ports that fails
+# unless a fetch request moves in the cycle in which a lane acts on the restart.
+# RESTART_GAP other than the case's own 39 PHY cycles moves the restart.
+RESTART_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+RESTART_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv
+RESTART_GAP ?=
+RESTART_LOG ?= $(CHECKS)/restart_window/restart$(RESTART_GAP).log
+.PHONY: gatun_rect-restart-window
+
+gatun_rect-restart-window: $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv $(PHY_MODEL)
+	$(call simulate,gatun_rect_tb,$(RESTART_FILES),,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=8.695,$(RESTART_LOG),^BENCH PASS$$)
+	@grep -h '^restart window: \|^restart: ' $(RESTART_LOG)
+
 # Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
 # camera sends the whole pause, about 90 ms, which is why this is not a bench run.
 LONG_PAUSE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))

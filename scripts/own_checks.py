@@ -19,6 +19,7 @@ CHECKS = [
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),
     ("fetch_round_trip", "gatun_rect-roundtrip"),
+    ("restart_window", "gatun_rect-restart-window"),
     ("long_pause", "gatun_rect-long-pause"),
     ("antenna_bad_input", "antenna-bad-input"),
     ("lane_antenna", "rect_lane-antenna"),

@@ -200,6 +200,15 @@ rect_lane-scan: $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 	    $(addprefix --cells ,$(LANE_SIM_MODELS)) --out $(LANE_SCAN)/chains.txt
 	$(call simulate,scan_shift_tb,$(LANE_SIM_MODELS) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv,,+chains=$(LANE_SCAN)/chains.txt,$(LANE_SCAN)/shift.log)
 
+# The lane alone, with a result sink that waits for res_valid before it raises
+# res_ready, which the top's reorder buffer never does. The sign-off's lane runs
+# it beside the top's bench.
+LANE_RESULT_FILES := $(LANE_SIM_MODELS) $(LANE_RTL) tb/lane_result_tb.sv
+.PHONY: rect_lane-result
+
+rect_lane-result: $(LANE_RTL) tb/lane_result_tb.sv
+	$(call simulate,lane_result_tb,$(LANE_RESULT_FILES),,+period_ns=8.695,$(CHECKS)/lane_result/lane_result.log,^BENCH PASS$$)
+
 # Top mutant 25 (the point queue moves its waiting point a cycle later), proved to
 # change none of the queue's outputs; the check must fail on a mutant that does.
 QUEUE_PROOF := $(CHECKS)/point_queue_proof

@@ -35,6 +35,14 @@ sdc = ["constraints/rect_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/rect_lane_shift.sdc"]
 
+# The lane alone, with a result sink that raises res_ready only after res_valid.
+# In the top the reorder buffer holds res_ready high, so only this bench sees the
+# lane's result port wait.
+[[extra_bench]]
+top = "lane_result_tb"
+files = ["tb/lane_result_tb.sv"]
+plusargs = ["+test=result_sink"]
+
 # Port budgets
 # Every lane port is registered beside its pin, and so is every top port, so a lane port
 # splits the period evenly between the lane and the top's register and wire.

@@ -900,3 +900,6 @@ Results
 Results leave in any order, one in each cycle in which ``res_valid`` and
 ``res_ready`` are both high. Since the lane keeps room for the result of every
 fetch it requests, a low ``res_ready`` only holds back the next fetches.
+``res_valid`` rises for a finished result whether ``res_ready`` is high or
+not, and stays high with the same word until it is taken, so a sink may wait
+for ``res_valid`` before it raises ``res_ready``.

@@ -117,6 +117,9 @@ The records:
 - R07, the top's global route without overflow (DR-2): Metal5 no longer
   held back by the router, the route check reading the router's final
   table, and the sign-off of that layout.
+- R10, surviving mutants: a proof for top mutant 25, a lane bench that
+  kills lane mutant 96, the scan shift check for top mutant 32, and a check
+  that the restart case still lands in its window.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

@@ -210,7 +210,7 @@ rect_lane-result: $(LANE_RTL) tb/lane_result_tb.sv
 	$(call simulate,lane_result_tb,$(LANE_RESULT_FILES),,+period_ns=8.695,$(CHECKS)/lane_result/lane_result.log,^BENCH PASS$$)
 
 # Top mutant 25 (the point queue moves its waiting point a cycle later), proved to
-# change none of the queue's outputs; the check must fail on a mutant that does.
+# change none of the queue's outputs. The proof must fail on a mutant that does.
 QUEUE_PROOF := $(CHECKS)/point_queue_proof
 QUEUE_PROOF_FILES := scripts/mutant_proof.py tb/point_queue_miter.sv rtl/lane_point_queue.sv
 .PHONY: rect_lane-queue-proof queue-proof-bad-input

@@ -53,7 +53,7 @@ mutant.sv
 
 
 def stop(message):
-    """A proof that can't run fails with code 2; a counterexample gives code 1."""
+    """A proof that can't run fails with code 2, and a counterexample gives code 1."""
     print(f"mutant_proof: {message}", file=sys.stderr)
     sys.exit(2)
 

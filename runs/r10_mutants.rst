@@ -187,9 +187,12 @@ mutant check.
 Not checked
 -----------
 
-The top's mutant check was not run again. Its bench changed only in how the
-restart gap is read, with the same default. The lane's extra bench was not
-run on the netlists. The scan fault for mutant 32 was written by hand into a
+The top's mutant check, run again on this branch, passed in 810 s with
+survivors 25, 29, 31 and 32 as before. Its control draw came out differently
+from R07's on the same RTL, and one new survivor is open: control mutant 94
+(``out_take`` inverted in ``!out_valid || out_take``, in the logic of lane 1's
+``u_divider.out_stop``). No test or argument for it was written. The lane's
+extra bench was not run on the netlists. The scan fault for mutant 32 was written by hand into a
 copy of the netlist, and no make target repeats it. The new checks do not
 depend on how many cycles the lanes take to leave reset: the lane bench
 offers its points when ``pt_ready`` rises, the monitor reads no reset, and

@@ -211,6 +211,29 @@ rect_lane-scan: $(LANE_SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 	    $(addprefix --cells ,$(LANE_SIM_MODELS)) --out $(LANE_SCAN)/chains.txt
 	$(call simulate,scan_shift_tb,$(LANE_SIM_MODELS) $(LANE_SCAN_NETLIST) tb/scan_shift_tb.sv,,+chains=$(LANE_SCAN)/chains.txt,$(LANE_SCAN)/shift.log)
 
+# The lane alone, with a result sink that waits for res_valid before it raises
+# res_ready, which the top's reorder buffer never does. The sign-off's lane runs
+# it beside the top's bench.
+LANE_RESULT_FILES := $(LANE_SIM_MODELS) $(LANE_RTL) tb/lane_result_tb.sv
+.PHONY: rect_lane-result
+
+rect_lane-result: $(LANE_RTL) tb/lane_result_tb.sv
+	$(call simulate,lane_result_tb,$(LANE_RESULT_FILES),,+period_ns=8.695,$(CHECKS)/lane_result/lane_result.log,^BENCH PASS$$)
+
+# Top mutant 25 (the point queue moves its waiting point a cycle later), proved to
+# change none of the queue's outputs. The proof must fail on a mutant that does.
+QUEUE_PROOF := $(CHECKS)/point_queue_proof
+QUEUE_PROOF_FILES := scripts/mutant_proof.py tb/point_queue_miter.sv rtl/lane_point_queue.sv
+.PHONY: rect_lane-queue-proof queue-proof-bad-input
+
+rect_lane-queue-proof: $(QUEUE_PROOF_FILES) tests/cases/point_queue_proof/survivor.json
+	python3 scripts/mutant_proof.py --spec tests/cases/point_queue_proof/survivor.json \
+	    --miter tb/point_queue_miter.sv --out $(QUEUE_PROOF)/survivor
+
+queue-proof-bad-input: $(QUEUE_PROOF_FILES) tests/cases/point_queue_proof/observable.json
+	code=0; python3 scripts/mutant_proof.py --spec tests/cases/point_queue_proof/observable.json \
+	    --miter tb/point_queue_miter.sv --out $(QUEUE_PROOF)/observable || code=$$?; test $$code -eq 1
+
 rect_lane-early: $(LANE)/3_place.def
 	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
 
@@ -309,6 +332,19 @@ ROUNDTRIP_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(ROUNDTRIP_RTL) tb/gatun_rect
 gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_monitor.sv $(PHY_MODEL)
 	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=8.695,$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
 	@grep -h '^FIGURE fetch_round_trip' $(CHECKS)/roundtrip/workload.log
+
+# The restart case of the top testbench, with a monitor on the lane ports that fails
+# unless a fetch request moves in the cycle in which a lane acts on the restart.
+# RESTART_GAP other than the case's own 39 PHY cycles moves the restart.
+RESTART_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+RESTART_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv
+RESTART_GAP ?=
+RESTART_LOG ?= $(CHECKS)/restart_window/restart$(RESTART_GAP).log
+.PHONY: gatun_rect-restart-window
+
+gatun_rect-restart-window: $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv $(PHY_MODEL)
+	$(call simulate,gatun_rect_tb,$(RESTART_FILES),,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=8.695,$(RESTART_LOG),^BENCH PASS$$)
+	@grep -h '^restart window: \|^restart: ' $(RESTART_LOG)
 
 # Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
 # camera sends the whole pause, about 90 ms, which is why this is not a bench run.

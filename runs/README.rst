@@ -117,10 +117,16 @@ The records:
 - R07, the top's global route without overflow (DR-2): Metal5 no longer
   held back by the router, the route check reading the router's final
   table, and the sign-off of that layout.
+- R08, closure at the frozen outline: the lanes at 52%, a reset stage for
+  each lane, the global route at the narrower strip, the lane budgets and
+  the antenna repair stage, with the sign-off of both levels.
 - R09, the lane's register names: synthesis now names array bits as the
   RTL check reads them, so no lane register is listed as retimed. The
   record also gives the proof of the final netlist and the lane's timing
   exceptions.
+- R10, surviving mutants: a proof for top mutant 25, a lane bench that
+  kills lane mutant 96, the scan shift check for top mutant 32, and a check
+  that the restart case still lands in its window.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

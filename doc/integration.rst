@@ -81,7 +81,7 @@ early, and the chain then shifts in one cycle fewer than its 629 flops.
      - 172
    * - 10, 11 (core)
      - ``clk``
-     - 2,226 and 2,227
+     - 2,228 and 2,229
 
 Partition budgets
 -----------------

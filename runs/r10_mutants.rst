@@ -9,6 +9,11 @@ committed proof for 25, a lane bench that kills 96, the scan shift check
 named for 32, and a check that holds the restart case to its window. Top
 mutants 29 and 31 stay listed with their arguments.
 
+The numbers here are those of the draw on the RTL of R07. The lanes' reset
+stages of R08 added a mutant to the draw, and the same survivors then carry
+the numbers 25, 29, 32 (``frame_valid_before``) and 33 (the capture clock
+mux), beside the new 31 (R08).
+
 How the sign-off applies a mutant
 ---------------------------------
 

@@ -1,21 +1,21 @@
 name,figure,value
-gatun_rect,bench_cycles,8281
-gatun_rect,bench_cycles_per_pixel,4.41
+gatun_rect,bench_cycles,8250
+gatun_rect,bench_cycles_per_pixel,4.4
 gatun_rect,bench_workload_from_ns,880551
-gatun_rect,bench_workload_to_ns,952555
-gatun_rect,cell_area_um2,550478
-gatun_rect,core_area_um2,1.10587e+07
-gatun_rect,die_area_um2,1.11111e+07
-gatun_rect,excepted_endpoints,626
+gatun_rect,bench_workload_to_ns,952285
+gatun_rect,cell_area_um2,545342
+gatun_rect,core_area_um2,1.06498e+07
+gatun_rect,die_area_um2,1.07003e+07
+gatun_rect,excepted_endpoints,642
 gatun_rect,exceptions,11
-gatun_rect,hold_slack_ns,0.06692
+gatun_rect,hold_slack_ns,0.073294
 gatun_rect,max_delays_ns,8.695
 gatun_rect,period_ns,8.695
-gatun_rect,power_mw,60.2369
-gatun_rect,setup_slack_ns,0.051409
-gatun_rect,synth_cells,15112
-gatun_rect,timed_endpoints,30580
-gatun_rect,wire_length_um,4.1759e+06
+gatun_rect,power_mw,59.6563
+gatun_rect,setup_slack_ns,0.358086
+gatun_rect,synth_cells,15168
+gatun_rect,timed_endpoints,30600
+gatun_rect,wire_length_um,4.2753e+06
 rect_lane,bench_cycles,8250
 rect_lane,bench_cycles_per_pixel,4.4
 rect_lane,bench_workload_from_ns,880551

@@ -159,8 +159,9 @@ set period [get_property [get_clocks clk] period]
 set top_shares {}
 if {$mode eq "func"} {
     set top_shares {
-        {pose_* input} 0.65 {cfg_* input} 0.70 {scan_* input} 0.70 {scan_* output} 0.70
-        {strip_restart input} 0.60 {cam_stopped input} 0.60 {fetch_req_* output} 0.60
+        {pose_* input} 0.75 {cfg_* input} 0.70 {scan_* input} 0.70 {scan_* output} 0.70
+        {strip_restart input} 0.60 {cam_stopped input} 0.60 {fetch_rsp_* input} 0.60
+        {fetch_req_* output} 0.70
     }
 }
 proc top_share {group direction} {

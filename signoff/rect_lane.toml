@@ -47,7 +47,7 @@ plusargs = ["+test=result_sink"]
 # Every lane port is registered beside its pin, and so is every top port, so a lane port
 # splits the period evenly between the lane and the top's register and wire, except where
 # the top's wires cross the strip to all four lanes or climb to the spine or the north
-# edge: there the top takes 60 to 70% (flat timing across both levels).
+# edge: there the top takes 60 to 75% (flat timing across both levels, R08).
 [[timing.port]]
 name = ["pt_*", "pose_*", "cfg_*", "strip_restart", "cam_stopped", "fetch_*", "res_*", "rst_n", "scan_*", "test_mode"]
 modes = ["func"]
@@ -57,7 +57,7 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["pose_valid", "pose_data*", "pose_index*", "pose_table"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [0.0, 75.0]
 
 [[timing.port]]
 name = ["cfg_*", "scan_in*", "scan_en"]
@@ -65,14 +65,14 @@ modes = ["func"]
 input_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = ["strip_restart", "cam_stopped"]
+name = ["strip_restart", "cam_stopped", "fetch_rsp_*"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["fetch_req_valid", "fetch_req_line*", "fetch_req_col*"]
 modes = ["func"]
-output_pct = [0.0, 60.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["scan_out*"]

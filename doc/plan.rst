@@ -264,14 +264,14 @@ is frozen.
 As built
 ~~~~~~~~
 
-The lane came out at 30,441 cells rather than 17,000 (run records R01 and
-R09), and the floorplan grew with it; the arrangement is the plan's. Sizes
+The lane came out at 30,330 cells rather than 17,000 (run records R01, R08
+and R09), and the floorplan grew with it; the arrangement is the plan's. Sizes
 are those of the placed top (``make gatun_rect-check`` prints the outline,
 spine and fences), from the frozen outline of run record R08:
 
-- Strip 6,676.32 x 1,602.72 um (4.17:1), with a 20 um margin at the north,
+- Strip 6,671.52 x 1,602.72 um (4.16:1), with a 20 um margin at the north,
   south and east edges.
-- Lanes 2,026.08 x 760 um, two high on each side with a 40 um channel
+- Lanes 2,023.68 x 760 um, two high on each side with a 40 um channel
   between them; the west lanes start at 415 um, after the PHY column, and
   the east lanes end 20 um from the east edge.
 - Center 2,188.96 um wide: a 140 um corridor beside each lane pair, two
@@ -294,25 +294,27 @@ pair channels were widened from 80 um to 160 um for the same reason
 Lane area
 ~~~~~~~~~
 
-The planned size is 30,441 cells at ``NEWTON_MULTS`` = 3 (30,580 before
-synthesis named the array bits as the RTL check reads them, run record
-R09), against the first estimate of 17,000. The difference is in the
-datapath width (run record R01): positions keep nine fraction bits, so the
-three shared multipliers are 24 x 34 bits (about 10,500 cells), and the four
-iteration contexts with their pipeline hold about 9,700 cells of registers
-and selection. Nothing was padded or cut to reach either figure.
+The planned size is 30,330 cells at ``NEWTON_MULTS`` = 3, against the first
+estimate of 17,000. The difference is in the datapath width (run record
+R01): positions keep nine fraction bits, so the three shared multipliers
+are 24 x 34 bits (about 10,500 cells), and the four iteration contexts with
+their pipeline hold about 9,700 cells of registers and selection. Nothing
+was padded or cut to reach either figure. The count was 30,580 at RTL
+freeze; synthesis has since named the array bits as the RTL check reads
+them (run record R09) and meets the final port budgets (R08), which moved it
+by less than 1%.
 
 The outline is sized from the netlist. After the scan swap the lane's cells
-take 566,710 um2 at the floorplan, and placement's repair adds 6.47%, as it
+take 565,953 um2 at the floorplan, and placement's repair adds 6.47%, as it
 did on the placed lane of the frozen RTL (605,135 um2 against 568,334 um2,
 run record R06). The two 256x64 SRAMs take 2 x 784.48 x 118.78 = 186,361
-um2. At 52% utilization that is (603,376 + 186,361) / 0.52 = 1,518,700 um2
-of core, which at the strip's 752.22 um of rows is 2,019.36 um wide (rounded
-up to the site), so the lane is 2,026.08 x 760 um with its 3.36 um margins,
-or 1.540 mm2, and places at 52.0% (run record R08). The first estimate,
+um2. At 52% utilization that is (602,570 + 186,361) / 0.52 = 1,517,200 um2
+of core, which at the strip's 752.22 um of rows is 2,016.96 um wide (rounded
+up to the site), so the lane is 2,023.68 x 760 um with its 3.36 um margins,
+or 1.538 mm2, and places at 52.0% (run record R08). The first estimate,
 17,000 cells, gave about 390,000 um2 of placed cells and a lane of 1,850 x
 600 um (1.11 mm2). The SRAMs lie side by side along the outer long edge
-(1,589 um of the 2,026).
+(1,589 um of the 2,024).
 
 Power
 -----
@@ -355,6 +357,6 @@ lane's RTL did not change.
 The freeze fixed the outline from the placed lane of 639fb8e, which was
 49.0% used on 2,154.24 x 760 um. At 52% that netlist needed a lane of
 2,030.40 x 760 um and a strip of 6,684.96 x 1,602.72 um (4.17:1), which the
-limits now hold as goals. The lane as built is one step narrower (see Lane
+limits now hold as goals. The lane as built is 6.72 um narrower (see Lane
 area).
 

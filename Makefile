@@ -335,7 +335,7 @@ gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_m
 
 # The restart case of the top testbench, with a monitor on the lane ports that fails
 # unless a fetch request moves in the cycle in which a lane acts on the restart.
-# RESTART_GAP other than the case's own 39 PHY cycles moves the restart.
+# RESTART_GAP other than the case's own 20 PHY cycles moves the restart.
 RESTART_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 RESTART_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv
 RESTART_GAP ?=

@@ -1240,13 +1240,13 @@ module gatun_rect_tb;
     // Points dealt while the camera is between frames, all before the next
     // frame valid. The writer takes the frame start no earlier than the
     // fourth pair of the first line. The gap lets the burst's fetches get
-    // under way before the restart. With the present lanes, at 39 PHY cycles
-    // requests of lanes 0 to 2 move in the very cycle in which the lanes act
-    // on it, and those points must end with bits 8 and 11 like the others.
+    // under way before the restart. With the present lanes, at 20 PHY cycles
+    // a request of lane 1 moves in the very cycle in which the lane acts on
+    // it, and those points must end with bits 8 and 11 like the others.
     // The restart window check runs this case with a monitor on the lane
     // ports, which fails when no request moves in that cycle.
     if (!$value$plusargs("restart_gap=%d", cam_phy_pkg::frame_gap))
-      cam_phy_pkg::frame_gap = 39;
+      cam_phy_pkg::frame_gap = 20;
     cam_phy_pkg::first_gap = 4;
     wait_frame_end("restart");
     point_limit = burst_end;

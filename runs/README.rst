@@ -101,6 +101,51 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - 11.111 mm2 die, 76.1%
+   * - R08, run b
+     - 1a08053
+     - top global route
+     - +0.457
+     - 0
+     - +0.067
+     - 1
+     - 0 router
+     - 6,684.96 x 1,602.72 um, 75.3%
+   * - R08, run e
+     - f2d7873
+     - top global route
+     - +0.457
+     - 0
+     - +0.093
+     - 0
+     - 0 router
+     - 6,684.96 x 1,602.72 um, 75.3%
+   * - R08, lane
+     - 74c42fc
+     - lane sign-off
+     - +0.939 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 2,023.68 x 760 um, 52.0% placed
+   * - R08, top, first round
+     - 3b7fc7a
+     - top sign-off
+     - +0.358 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0; 1 antenna net
+     - 6,676.32 x 1,602.72 um
+   * - R08, top
+     - 74c42fc
+     - top sign-off
+     - +0.816 (sign-off)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 6,671.52 x 1,602.72 um, 75.4%
 
 The records:
 

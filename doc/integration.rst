@@ -88,21 +88,28 @@ Partition budgets
 
 Every lane port is registered beside its pin inside the lane, and on the
 top's side each one meets a register too, except the scan ports, which run
-to the top's own scan ports. So a path across the boundary is one
-register-to-register path, and we split its period evenly: half to the lane
-and half to the top, in both modes. The lane is signed off against its half with its own
-constraints, which put the port delays at half the period after the mean
-clock arrival at the lane's registers, drive every input with
-``sg13g2_buf_4`` and load every output with 20 fF. The top is signed off
-with the lane's timing views, and flat timing of both levels closes each
-path as a whole.
+to the top's own scan ports. The core reset comes from the lane's own reset
+stage in the top, a register beside the lane's ``rst_n`` pin. So a path
+across the boundary is one register-to-register path, and we split its
+period into a lane's share and a top's share. In shift mode each side has
+half. In functional mode the top has more than half on the nets that it
+sends to all four lanes across the strip, on the fetch buses between the
+lanes and the spine, and on the scan ports, which run to the north edge.
+The shares are in the tables below.
 
-The tables below give the worst slack on each side of the boundary from
-flat timing (run F1 in Results). A path is split at the lane's pin: the top
-side ends at the pin's arrival against the mean lane clock plus the top's
-share, and the lane side is the rest of the path's slack. The net that
-crosses counts to the top. Setup is at the slow corner and hold at the fast
-one, in ns.
+The lane is signed off against its shares with its own constraints, which
+put each port's delay at the top's share of the period after the mean clock
+arrival at the lane's registers, drive every input with ``sg13g2_buf_4`` and
+load every output with 20 fF. The top is signed off with the lane's timing
+views, and flat timing of both levels closes each path as a whole.
+
+The tables give the worst slack on each side of the boundary from flat
+timing (run F1 in Results). A path is split at the lane's pin, and the net
+that crosses counts to the top. For setup, the side that drives the pin
+ends at the pin's arrival, measured against the mean lane clock plus that
+side's share, and the other side has the rest of the path's slack. For hold
+the driving side's part is the pin's arrival after the mean lane clock.
+Setup is at the slow corner and hold at the fast one, in ns.
 
 Functional mode, 8.695 ns:
 
@@ -113,7 +120,7 @@ Functional mode, 8.695 ns:
    * - Interface
      - Lane pins
      - Dir
-     - Lane / top share (ns)
+     - Lane / top share
      - Setup, lane side
      - Setup, top side
      - Hold, lane side
@@ -121,123 +128,123 @@ Functional mode, 8.695 ns:
    * - point in
      - ``pt_valid``, ``pt_data``, ``pt_tag``
      - in
-     - 4.35 / 4.35
-     - +1.114
-     - +1.206
-     - +0.165
-     - +0.119
+     - 50% / 50%
+     - +1.413
+     - +2.115
+     - +0.121
+     - +0.071
    * - point in
      - ``pt_ready``
      - out
-     - 4.35 / 4.35
-     - +2.407
-     - +1.590
-     - +0.433
-     - +0.111
+     - 50% / 50%
+     - +2.417
+     - +2.552
+     - +0.370
+     - +0.052
    * - pose write
      - ``pose_valid``, ``pose_data``, ``pose_index``, ``pose_table``
      - in
-     - 4.35 / 4.35
-     - +2.509
-     - -0.972
-     - +0.148
-     - +0.421
+     - 25% / 75%
+     - +0.773
+     - +0.656
+     - +0.143
+     - +0.402
    * - pose write
      - ``pose_ready``
      - out
-     - 4.35 / 4.35
-     - +2.933
-     - +2.073
-     - +0.305
-     - +0.195
+     - 50% / 50%
+     - +2.605
+     - +3.551
+     - +0.349
+     - +0.024
    * - camera model
      - ``cfg_rate``, ``cfg_focal``, ``cfg_center``, ``cfg_sample0``
      - in
-     - 4.35 / 4.35
-     - +1.918
-     - -1.116
-     - +0.170
-     - +0.481
+     - 30% / 70%
+     - +1.064
+     - +0.915
+     - +0.144
+     - +0.377
    * - fetch request
      - ``fetch_req_valid``, ``fetch_req_line``, ``fetch_req_col``
      - out
-     - 4.35 / 4.35
-     - +3.451
-     - -0.153
-     - +0.132
-     - +0.258
+     - 30% / 70%
+     - +1.295
+     - +2.373
+     - +0.151
+     - +0.192
    * - fetch request
      - ``fetch_req_ready``
      - in
-     - 4.35 / 4.35
-     - +2.280
-     - +2.034
-     - +0.259
-     - +0.344
+     - 50% / 50%
+     - +2.365
+     - +2.548
+     - +0.176
+     - +0.279
    * - fetch return
      - ``fetch_rsp_valid``, ``fetch_rsp_miss``, ``fetch_rsp_data``
      - in
-     - 4.35 / 4.35
-     - +2.710
-     - +0.277
-     - +0.169
-     - +0.302
+     - 40% / 60%
+     - +1.868
+     - +1.151
+     - +0.174
+     - +0.296
    * - result
      - ``res_valid``, ``res_data``, ``res_tag``
      - out
-     - 4.35 / 4.35
-     - +3.280
-     - +2.138
-     - +0.140
-     - +0.008
+     - 50% / 50%
+     - +3.310
+     - +2.558
+     - +0.152
+     - +0.094
    * - result
      - ``res_ready``
      - in
-     - 4.35 / 4.35
-     - +1.743
-     - +3.333
-     - +0.218
-     - +0.111
+     - 50% / 50%
+     - +1.754
+     - +3.608
+     - +0.204
+     - +0.041
    * - core reset
      - ``rst_n``
      - in
-     - 4.35 / 4.35
-     - +1.512
-     - -1.049
-     - +0.225
-     - +0.844
+     - 50% / 50%
+     - +1.601
+     - +3.268
+     - +0.229
+     - +0.152
    * - strip restart
      - ``strip_restart``
      - in
-     - 4.35 / 4.35
-     - +2.639
-     - +0.544
-     - +0.347
-     - +0.574
+     - 40% / 60%
+     - +2.228
+     - +1.345
+     - +0.217
+     - +0.612
    * - camera stopped
      - ``cam_stopped``
      - in
-     - 4.35 / 4.35
-     - +3.074
-     - -0.261
-     - +0.182
-     - +0.778
+     - 40% / 60%
+     - +2.216
+     - +1.165
+     - +0.179
+     - +0.618
    * - scan
      - ``scan_en``, ``scan_in``
      - in
-     - 4.35 / 4.35
-     - +2.730
-     - -1.047
-     - +0.235
-     - +0.181
+     - 30% / 70%
+     - +1.309
+     - +0.818
+     - +0.196
+     - +0.102
    * - scan
      - ``scan_out``
      - out
-     - 4.35 / 4.35
-     - +2.222
-     - -1.314
-     - +0.190
-     - +0.290
+     - 30% / 70%
+     - +1.043
+     - +0.258
+     - +0.227
+     - +0.314
 
 Shift mode, 40 ns:
 
@@ -248,7 +255,7 @@ Shift mode, 40 ns:
    * - Interface
      - Lane pins
      - Dir
-     - Lane / top share (ns)
+     - Lane / top share
      - Setup, lane side
      - Setup, top side
      - Hold, lane side
@@ -256,87 +263,87 @@ Shift mode, 40 ns:
    * - point in
      - ``pt_valid``, ``pt_data``, ``pt_tag``
      - in
-     - 20 / 20
-     - +15.828
-     - +16.858
-     - +0.165
-     - +0.119
+     - 50% / 50%
+     - +16.127
+     - +17.768
+     - +0.121
+     - +0.071
    * - point in
      - ``pt_ready``
      - out
-     - 20 / 20
-     - +18.060
-     - +16.304
-     - +0.433
-     - +0.111
+     - 50% / 50%
+     - +18.069
+     - +17.266
+     - +0.370
+     - +0.052
    * - pose write
      - ``pose_valid``, ``pose_data``, ``pose_index``, ``pose_table``
      - in
-     - 20 / 20
-     - +17.222
-     - +14.680
-     - +0.148
-     - +0.421
+     - 50% / 50%
+     - +17.660
+     - +14.135
+     - +0.143
+     - +0.402
    * - pose write
      - ``pose_ready``
      - out
-     - 20 / 20
-     - +18.585
-     - +16.787
-     - +0.305
-     - +0.195
+     - 50% / 50%
+     - +18.258
+     - +18.265
+     - +0.349
+     - +0.024
    * - camera model
      - ``cfg_rate``, ``cfg_focal``, ``cfg_center``, ``cfg_sample0``
      - in
-     - 20 / 20
-     - +16.632
-     - +14.536
-     - +0.170
-     - +0.481
+     - 50% / 50%
+     - +17.517
+     - +14.828
+     - +0.144
+     - +0.377
    * - fetch request
      - ``fetch_req_valid``, ``fetch_req_line``, ``fetch_req_col``
      - out
-     - 20 / 20
-     - +19.103
-     - +14.561
-     - +0.132
-     - +0.258
+     - 50% / 50%
+     - +18.687
+     - +15.348
+     - +0.151
+     - +0.192
    * - fetch request
      - ``fetch_req_ready``
      - in
-     - 20 / 20
-     - +16.994
-     - +17.686
-     - +0.259
-     - +0.344
+     - 50% / 50%
+     - +17.078
+     - +18.200
+     - +0.176
+     - +0.279
    * - fetch return
      - ``fetch_rsp_valid``, ``fetch_rsp_miss``, ``fetch_rsp_data``
      - in
-     - 20 / 20
-     - +17.424
-     - +15.930
-     - +0.169
-     - +0.302
+     - 50% / 50%
+     - +17.451
+     - +15.934
+     - +0.174
+     - +0.296
    * - result
      - ``res_valid``, ``res_data``, ``res_tag``
      - out
-     - 20 / 20
-     - +18.932
-     - +16.851
-     - +0.140
-     - +0.008
+     - 50% / 50%
+     - +18.963
+     - +17.272
+     - +0.152
+     - +0.094
    * - result
      - ``res_ready``
      - in
-     - 20 / 20
-     - +16.456
-     - +18.986
-     - +0.218
-     - +0.111
+     - 50% / 50%
+     - +16.468
+     - +19.261
+     - +0.204
+     - +0.041
    * - core reset
      - ``rst_n``
      - in
-     - 20 / 20
+     - 50% / 50%
      - no path
      - no path
      - no path
@@ -344,50 +351,63 @@ Shift mode, 40 ns:
    * - strip restart
      - ``strip_restart``
      - in
-     - 20 / 20
-     - +17.352
-     - +16.196
-     - +0.347
-     - +0.574
+     - 50% / 50%
+     - +17.811
+     - +16.129
+     - +0.217
+     - +0.612
    * - camera stopped
      - ``cam_stopped``
      - in
-     - 20 / 20
-     - +17.787
-     - +15.392
-     - +0.182
-     - +0.778
+     - 50% / 50%
+     - +17.799
+     - +15.947
+     - +0.179
+     - +0.618
    * - scan
      - ``scan_en``, ``scan_in``
      - in
-     - 20 / 20
-     - +17.443
-     - +2.080
-     - +0.235
-     - +0.182
+     - 50% / 50%
+     - +17.761
+     - +2.210
+     - +0.196
+     - +0.102
    * - scan
      - ``scan_out``
      - out
-     - 20 / 20
-     - +17.875
-     - +0.774
-     - +0.190
-     - +0.289
+     - 50% / 50%
+     - +18.435
+     - +0.770
+     - +0.227
+     - +0.285
 
 ``test_mode`` reaches no register in the lane, and ``rst_n`` is a plain
 asynchronous reset in shift, so neither has a timed path there.
 
-In functional mode the top overruns its half on the broadcast and control
-inputs (``pose_*``, ``cfg_*``, ``rst_n``, ``cam_stopped``, ``scan_*``) and,
-by 0.153 ns, on the fetch request. Most of these nets reach all four lanes
-from one place, through the reset tree or from the top's ports, and take up
-to 5.7 ns of the period. The lane's side uses at most 2.9 ns on the same
-ports, so every flat path still closes, the worst at +0.135 ns (the core
-reset into ``u_lane3``). Note that a changed lane or top must therefore be
-timed flat again: meeting the lane's own budgets alone does not show that
-the top side fits. In shift the top's side of the scan ports includes the
-top ports' own 40% input and output delay, which leaves it 2.080 ns and
-0.774 ns of its 20 ns.
+Flat timing fails when the top's side of any lane interface is over its
+share at setup, because each level's own sign-off sees only its own side.
+In F1 every side is inside its share in both modes. In functional mode the
+closest are the top's side of the scan outputs (+0.258 ns) and of the pose
+inputs (+0.656 ns), and the lane's side of the pose inputs (+0.773 ns).
+
+We set the shares from flat timing. With half the period on each side,
+R07's top was over its half by 0.1 to 1.4 ns on the pose, camera model and
+scan ports, on ``cam_stopped`` and on the fetch request, while the lane's
+side of the same ports was at least 2.2 ns inside its half. The first
+shares gave the top 65% on the pose inputs, 70% on the camera model and
+scan ports, and 60% on ``strip_restart``, ``cam_stopped`` and the fetch
+request. The core reset was also over its half in R07, by 1.09 ns, and
+kept its half, because the lanes' reset stages took the long wire off that
+path. On the first layout at the new outline (R08, Lane budgets), the top's
+side was still 0.43 ns over its share on the pose inputs and 0.46 ns on the
+fetch request, and 0.18 ns over half on the fetch return, with the lane's
+side 1.6 to 2.8 ns inside its own. These three then took the shares in the
+tables, and both levels were built again for L1 and T1.
+
+Note that a changed lane or top must be timed flat again, since meeting
+the lane's own budgets does not show that the top's side fits. In shift
+the top's side of the scan ports includes the top ports' own 40% input and
+output delay, which leaves it 2.210 ns and 0.770 ns of its 20 ns.
 
 Camera PHY
 ----------
@@ -491,7 +511,10 @@ Results
 -------
 
 Every figure below names its run. The sign-off runs are the last whole runs
-of each level, and the project's own checks ran on their databases.
+of each level, and the project's own checks ran on their databases. L1
+passed every check. T1 passed every check but the mutant check, which is
+listed as pending with its figure and cause (R08, Sign-off), so its verdict
+is SIGNOFF OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -503,21 +526,21 @@ of each level, and the project's own checks ran on their databases.
      - Record
    * - L1
      - lane sign-off, whole (``signoff run signoff/rect_lane.toml``)
-     - e36042d
-     - R06, SIGNOFF PASS
+     - 74c42fc
+     - R08, SIGNOFF PASS, 29 checks
    * - T1
      - top sign-off, whole, with L1's lane views
-     - 9efcd90
-     - R07 run c, SIGNOFF PASS
+     - 74c42fc
+     - R08, SIGNOFF OPEN, the mutant check pending
    * - F1
      - flat timing (``make gatun_rect-flat``) on L1's and T1's netlists
        and extracted parasitics, four lanes in place
-     - script of 0b91f77, layout of 9efcd90
+     - script and layout of 74c42fc
      - this section
    * - V1
      - VDDA straps (``make gatun_rect-ir``) on T1's final DEF
-     - 9efcd90
-     - R07
+     - 74c42fc
+     - this section
 
 Flat timing
 ~~~~~~~~~~~
@@ -538,93 +561,95 @@ data). Slack in ns, from F1:
      - shift setup, slow
      - shift hold, fast
    * - all endpoints
-     - +0.135
-     - +0.067
-     - +1.206
-     - +0.067
+     - +0.815
+     - +0.083
+     - +1.463
+     - +0.083
    * - across the lane boundary
-     - +0.135
-     - +0.224
-     - +19.008
-     - +0.224
+     - +1.595
+     - +0.211
+     - +19.665
+     - +0.211
    * - from ``gp_*``
-     - +1.450
-     - +0.086
-     - +19.713
-     - +0.087
+     - +1.031
+     - +0.353
+     - +19.297
+     - +0.353
    * - to ``gp_*``
-     - +1.983
-     - +0.414
-     - +20.738
-     - +0.413
+     - +2.828
+     - +0.184
+     - +21.544
+     - +0.184
    * - from ``pix_*``
-     - +2.956
-     - +0.144
-     - +21.218
-     - +0.145
+     - +2.262
+     - +0.414
+     - +20.528
+     - +0.413
    * - to ``pix_*``
-     - +2.981
-     - +0.110
-     - +21.736
-     - +0.108
+     - +2.521
+     - +0.095
+     - +21.237
+     - +0.102
    * - from ``pose_*``
-     - +1.914
-     - +0.073
-     - +19.777
-     - +0.075
+     - +2.116
+     - +0.208
+     - +19.983
+     - +0.208
    * - to ``pose_*``
-     - +2.547
-     - +0.267
-     - +21.302
-     - +0.266
+     - +2.566
+     - +0.262
+     - +21.282
+     - +0.262
    * - from ``ring_*``
-     - +26.386
-     - +0.184
-     - +20.686
-     - +0.184
+     - +26.117
+     - +0.165
+     - +20.417
+     - +0.165
    * - to ``ring_*``
-     - +27.397
-     - +0.205
-     - +21.697
-     - +0.205
+     - +27.356
+     - +0.216
+     - +21.656
+     - +0.216
    * - fetch return bus to ``u_lane0``
-     - +3.557
-     - +0.531
-     - +33.923
-     - +0.531
+     - +3.301
+     - +0.548
+     - +33.667
+     - +0.548
    * - fetch return bus to ``u_lane1``
-     - +3.384
-     - +0.531
-     - +33.750
-     - +0.531
+     - +3.371
+     - +0.480
+     - +33.737
+     - +0.480
    * - fetch return bus to ``u_lane2``
-     - +3.859
-     - +0.652
-     - +34.225
-     - +0.652
+     - +3.339
+     - +0.585
+     - +33.705
+     - +0.585
    * - fetch return bus to ``u_lane3``
-     - +3.842
-     - +0.598
-     - +34.208
-     - +0.598
+     - +3.389
+     - +0.547
+     - +33.755
+     - +0.547
 
-The worst setup path across the boundary runs from the core reset
-synchronizer to the recovery check of a register in ``u_lane3``, and the
-worst hold path from a result register of ``u_lane0`` to the reorder
-buffer. The return bus is one 128-bit register stage from the aligner in
-the spine to the lanes' window registers. It has the least setup slack into
-``u_lane1``, the lower of the two west lanes, with 39% of the period to
-spare, so the spare cycles of the fetch round trip are not needed. Hold at
-the slow corner is not timed flat; each level's sign-off checks it (T1:
-+0.274 ns in func). The lanes' share of each path is in Partition budgets.
+The worst setup path of all is inside the top, from a line-cache SRAM's
+read data to its bank register. Across the boundary, the worst setup path
+runs from the pose register in the spine to the pose pin register of
+``u_lane1``, and the worst hold path from the point dealer to the point
+queue's pin register of ``u_lane2``. The return bus is one 128-bit register
+stage from the aligner in the spine to the lanes' window registers. It has
+the least setup slack into ``u_lane0``, the north-west lane, with 38% of the
+period to spare, so the spare cycles of the fetch round trip are not
+needed. Hold at the slow corner is not timed flat, because each level's
+sign-off checks it (+0.305 ns in func for T1). The lanes' share of each
+path is in Partition budgets.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The sign-off command gives each level's static drop with ideal supplies: at
-the lane's TopMetal1 pins for the lane, and at the top's feed points on
-both ends of the TopMetal2 straps for the top. The drops add, so the sum is
-held to the 3% per core rail.
+The sign-off command gives each level's static drop with ideal supplies,
+which stand at the lane's TopMetal1 pins for the lane and at the top's feed
+points on both ends of the TopMetal2 straps for the top. The drops add, so
+the sum is held to the 3% per core rail.
 
 .. list-table::
    :header-rows: 1
@@ -636,15 +661,17 @@ held to the 3% per core rail.
      - Sum, limit 3%
      - Largest drop at
    * - VDD
-     - 0.029% (0.348 mV)
-     - 0.191% (2.3 mV)
-     - 0.220%
-     - lane: a clock buffer; top: a leaf clock buffer at x = 1,891 um
+     - 0.035% (0.419 mV)
+     - 0.245% (2.94 mV)
+     - 0.280%
+     - a clock buffer in the lane, and a leaf clock buffer of the top at
+       x = 4,595 um
    * - VSS
-     - 0.029% (0.35 mV)
-     - 0.228% (2.73 mV)
-     - 0.257%
-     - lane: a clock buffer; top: a leaf clock buffer at x = 1,165 um
+     - 0.034% (0.412 mV)
+     - 0.189% (2.27 mV)
+     - 0.224%
+     - a clock buffer in the lane, and a clock tree buffer of the top at
+       x = 475 um
 
 The analog supply is shared 0.5% to the top's straps and 1.5% to the PHY.
 Our script takes the PHY's 8 mA from its pins to the west-edge feed points
@@ -690,9 +717,10 @@ Power
 Each level's sign-off prices the sustained workload run of the testbench
 (``test=workload``, 1,877 points) at the typical corner, with the activity
 of a run without cell delays, so glitch power is left out. The top counts
-each lane at its own run's figure. The totals are estimates: the PHY's
-share comes from its abstract (4 mA of VDD held as leakage), and they hold
-for the typical corner only. VDDA's 8 mA (9.6 mW at 1.2 V) is not in them.
+each lane at its own run's figure. The totals are estimates, because the
+PHY's share comes from its abstract (4 mA of VDD held as leakage), and they
+hold for the typical corner only. VDDA's 8 mA (9.6 mW at 1.2 V) is not in
+them.
 
 .. list-table::
    :header-rows: 1
@@ -703,13 +731,12 @@ for the typical corner only. VDDA's 8 mA (9.6 mW at 1.2 V) is not in them.
      - Parts
      - Run
    * - ``rect_lane``, each
-     - 11.53 mW
-     - internal 8.56, switching 2.96, leakage 0.01 mW; clock network
-       3.61 mW of the total
+     - 11.95 mW
+     - internal 8.85, switching 3.08 and leakage 0.01 mW, of which the
+       clock network takes 3.87 mW
      - L1
    * - ``gatun_rect``, with four lanes
-     - 60.24 mW
-     - lanes 4 x 11.53 = 46.13, PHY 4.81, eight line-cache SRAMs 0.25,
-       the top's own cells 9.05 mW
+     - 61.64 mW
+     - lanes 4 x 11.95 = 47.78, PHY 4.81, eight line-cache SRAMs 0.25,
+       the top's own cells 8.80 mW
      - T1
-

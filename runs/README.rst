@@ -172,6 +172,8 @@ The records:
 - R10, surviving mutants: a proof for top mutant 25, a lane bench that
   kills lane mutant 96, the scan shift check for top mutant 32, and a check
   that the restart case still lands in its window.
+- R11, the kit's extra DRC rules and density, run once outside CI on the
+  lane's GDS (no marker in the extra rules) and started on the top's.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

@@ -318,6 +318,24 @@ reset stages the restart case no longer put a fetch request in the cycle
 in which a lane acts on the restart. Gaps of 34 to 42 PHY cycles all
 missed, 19 and 20 land (lanes 0 and 1), and the case now waits 20 cycles.
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of 9affc5b rebuilt both levels to GDS with
+the same checksums as the layouts above (lane ``1e75fc2a...``, top
+``89e75f25...``), and gave::
+
+    SIGNOFF PASS rect_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN gatun_rect (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+with the record check passing at both levels, and ``OWN CHECKS PASS`` for all
+17 own checks, in 55 minutes on 15 cores. In the same
+clone ``make handoff`` gathered 30 files and a manifest in 13 s, and
+``signoff run --release`` gave SIGNOFF PASS for the lane and
+SIGNOFF FAIL for the top, on the mutant check alone, since a release
+allows nothing open. CI (``.ci/run`` with an empty HOME) passed on a
+clone of 058b958 in 12.8 minutes on a loaded machine.
+
 Not run or not met
 ------------------
 

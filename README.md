@@ -1,81 +1,101 @@
 # Gatun-RECT
 
 Gatun-RECT is the pushbroom descent-image rectifier of a lander navigation
-processor, built in IHP SG13G2 for 115 MHz. The map-matching correlator sends
-it ground points; for each one it finds the camera line in which the point was
-seen by Newton iteration over interpolated poses, projects the point across
-track, reads the 4 x 4 raw neighborhood from a rolling 16-line cache of the
-camera's image, and returns the pixel resampled by cubic convolution, in the
-order in which the points came. The top `gatun_rect` holds the camera capture,
-the line cache (eight 512x64 SRAMs), the fetch arbiter, the reorder buffer and
-the register ring; four copies of the hardened lane `rect_lane` (two 256x64
-SRAMs each) do the iteration, projection and kernel. The camera PHY is a black
-box whose views we wrote.
+processor, built in IHP SG13G2 for 115 MHz. For each ground point that the
+map-matching correlator sends, it finds by Newton iteration the camera line
+in which the point was seen, projects the point across track, reads the
+4 x 4 raw neighborhood from a rolling 16-line cache of the camera's image,
+and returns the pixel resampled by cubic convolution, in the order in which
+the points came. Four copies of the hardened lane `rect_lane` (two 256x64
+SRAMs each) do the iteration, projection and kernel. The top `gatun_rect`
+holds the camera capture, the line cache (eight 512x64 SRAMs), the fetch
+arbiter, the reorder buffer and the register ring, and places the camera
+PHY, a black box whose views we wrote, at its west edge.
 
 ![Top after routing](runs/gatun_rect_layout.png)
 
-The routed top with its four lanes, eight line-cache SRAMs in two columns of
-facing pairs, and the PHY (a black box) at the west edge; layout of commit
-9efcd90 (run record R07). The lane alone is in `runs/rect_lane_layout.png`, and the top's
+The routed top of commit 74c42fc (run record R08), 6,671.52 x 1,602.72 um:
+the four lanes (framed, each with its two pose SRAMs along its outer edge),
+the eight line-cache SRAMs (framed) in two columns of facing pairs around
+the spine, and the PHY (grey) at the west edge. Metal2 is drawn alone, so
+the density of its wiring shows where the cells stand; the power grid is
+left out. The lane alone is in `runs/rect_lane_layout.png`, and the top's
 global-route congestion map in `runs/gatun_rect_congestion.png`.
 
 ## Status
 
-Both levels are routed, have a GDS, and pass the sign-off command whole
-(SIGNOFF PASS) in both modes at the slow and fast corners. The RTL is frozen
-at 639fb8e. Figures come from the runs named in the table, whose records
-are in `runs/`; sign-off figures are from the runs recorded in
-`runs/signoff.csv`.
+The design is not signed off. Both levels are built at the frozen outline
+to GDS from the committed sources. The lane passes the sign-off command
+whole (SIGNOFF PASS). The top passes every check but one: its mutant check
+catches 25 of 30 drawn mutants against the 26 it asks for, so the top's
+verdict is SIGNOFF OPEN, with that check listed in `signoff/pending`
+(figure and cause there and in run record R08). The five survivors change no
+port in functional operation; two of them show only in scan mode, where the
+scan shift check on the routed netlist catches each. Everything else that
+the requirements ask for is met, as the table shows. The layout figures
+come from the layouts of commit 74c42fc, the sign-off figures from the runs
+recorded in `runs/signoff.csv`, and the own checks from the same databases.
+A clean clone of commit 9affc5b rebuilt both levels to the same GDS (equal
+checksums) and gave the same verdicts.
+
+Release 1.0 is the commit tagged `v1.0`. It is made although the top is not
+signed off, because the mutant check stayed one short after three attempts
+(R08), and it carries that item in `signoff/pending`. For the same reason
+`signoff run --release`, which allows nothing open, gives SIGNOFF FAIL at
+the top on the same check; at the lane it gives SIGNOFF PASS (run record
+R08).
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record | e36042d, R06 | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the record | 9efcd90, R07 | closed |
-| `make signoff` from a clean checkout | runs | 53 min, both SIGNOFF PASS, OWN CHECKS PASS | a711be9, R07 | closed |
-| CI (`make ci`) from a clean checkout | passes | passes in 10.0 min | 3d55827 | closed |
-| Bench, 12 runs at the top | all pass | all pass, RTL and lane netlists | R06 | closed |
-| Cycles per pixel (workload) | <= 5.0 | 4.41 | R06 | closed |
-| Coverage, in CI | 90% lines and branches | 98.2% lines, 96.7% branches | c385c3d, R06 | closed |
-| Lane setup / hold, sign-off | >= 0 | +0.912 / +0.083 ns | e06dc3d, R06 | closed |
-| Top setup / hold, sign-off | >= 0 | +0.051 / +0.067 ns | 9efcd90, R07 | closed, thin (reset to `u_lane3`, below) |
-| Flat timing, both levels | >= 0 | func +0.135 / +0.067 ns, shift +1.206 / +0.067 ns | 9efcd90, R07 | closed |
-| `pose_*`, `gp_*` paths, flat (DR-9) | >= 0 | setup +1.914 / +1.450 ns, hold +0.073 / +0.086 ns | 9efcd90, R07 | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | R06 | closed |
-| Scan shift, every chain | one shift per flop | 2 lane chains, 14 top chains | R06 | closed |
-| Control outputs after reset | never unknown | known after all 5 resets | R06 | closed |
-| VDDA drop, top share (DR-12) | <= 0.5% | 0.07%, 0.2 mA/um against 16 | 9efcd90, R07 | closed |
-| Top global route (DR-2) | no overflow | no gcell over capacity, Metal5 not held back; detailed route clean | 9efcd90, R07 | closed, thin (below) |
-| Antennas, stricter deck (not in sign-off) | no fault | no fault in the lane's or the top's GDS | 9efcd90, R07 | closed |
-| Lane cells at synthesis | about 17,000 | 30,580 (`NEWTON_MULTS` = 3) | R01, R06 | open: 1.8 times the plan, not padded or cut |
-| Lane utilization at placement | 52% | 49.0% on 2,154.24 x 760 um | e06dc3d, lane 3_place | open: 52% needs 2,030.40 x 760 um |
-| Surviving mutants | none | lane 96; top 25, 29, 31, 32, each argued unobservable at the ports (25 by an induction proof outside the repository) | R06 | open |
-| DR-15 (pause over 2,048 lines) | directed test | 48 points after a 2,083-line pause, all exact, no lane missing | R06, `make gatun_rect-long-pause` | closed |
-| RTL freeze | declared | frozen at 639fb8e (plan, RTL freeze) | - | closed |
-
-`signoff/pending` lists what is open for the sign-off command and the
-project's own checks (`make own-checks`); it is empty.
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 74c42fc, R08 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants 25 of 30 (pending) | 74c42fc, R08 | open |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 checks with the record, mutants pending); OWN CHECKS PASS (all 17); 55 min on 15 cores | 9affc5b, R08 | open (top mutants) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 12.8 min on a loaded machine | 058b958 | closed |
+| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 9affc5b | closed |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.939 / +0.073 ns | 74c42fc, R08 | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.816 / +0.083 ns | 74c42fc, R08 | closed |
+| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 74c42fc, R08 | closed |
+| Flat timing, both levels, extracted | >= 0 | func +0.815 / +0.083 ns, shift +1.463 / +0.083 ns; across the lane boundary +1.595 / +0.211 ns | 74c42fc, R08 | closed |
+| Lane port budgets | each side inside its share | lane side +0.773 ns and top side +0.258 ns at worst, func setup (shares in the integration notes) | 74c42fc, R08 | closed |
+| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets and flat timing | 74c42fc, R08 | closed |
+| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets and flat timing | 74c42fc, R08 | closed |
+| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,671.52 x 1,602.72 um, 4.16:1, 10,692,578 um2 | 74c42fc, R08 | closed |
+| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,023.68 x 760 um, 1,537,997 um2; 52.0% | 74c42fc, R08 | closed |
+| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | 74c42fc, R08 | closed |
+| Top global route (DR-2) | no gcell over capacity | 0 before and after repair; router's tightest area 116% of what detailed routing can fill; detailed route clean | 74c42fc, R08 | closed, thin |
+| Static IR, VDD / VSS | lane 1% + top 2%, 3% in all | 0.035% + 0.245% = 0.280% / 0.034% + 0.189% = 0.224% | 74c42fc, R08 | closed |
+| VDDA (DR-12) | top 0.5% + PHY 1.5%; LEF DC limit | 0.070% on the top's straps; 0.20 mA/um against 16 | 74c42fc, R08 | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane | 74c42fc, R08 | closed |
+| Throughput, workload | <= 5 cycles per pixel | 4.40 | 74c42fc, R08 | closed |
+| Cells | lane about 17,000; top 15,000 | lane 30,330 (`NEWTON_MULTS` = 3; the plan's corrected size, plan, Lane area); top's own logic 15,174 | 74c42fc, R01, R08 | closed, lane 1.8 times the first estimate |
+| Coverage, in CI | 90% lines and branches | passes at both levels | 74c42fc | closed |
+| Mutants, lane | 26 of 30, 14 of 20 control | pass (lane 96 killed by a lane bench, R10) | 74c42fc, R10 | closed |
+| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30; control passes | 74c42fc, R08 | open (pending) |
+| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | 74c42fc, R08 | closed |
+| Control outputs after reset | never unknown | known after all 5 resets | 74c42fc | closed |
+| Antennas, stricter deck (not in sign-off) | no fault | no fault in the lane's or the top's GDS; fails on its bad input | 9affc5b, R08 | closed |
+| Kit's extra DRC rules and density (outside CI) | no marker | lane: no marker in the 272 extra rules, SRAMs included; density short on every metal without fill (the chip's); top: density as the lane's, extra rules not finished in the session | 74c42fc, R11 | lane closed, top not run to the end |
+| RTL freeze | declared | 639fb8e, and the lanes' reset stages after review (1a08053) | R08 | closed |
 
 ### Weaknesses and checks not run
 
-- The top's setup slack at sign-off, +0.051 ns, is on the path from the
-  core reset synchronizer to `u_lane3/rst_n`, through a chain of 28 buffers
-  that repair strung through the reset's buffer tree. The flow reads it
-  0.25 ns better than sign-off. Driving the lanes' reset pins from a copy
-  of the bypass mux took the path off the chain, but its global route
-  came out one gcell over capacity, so it was not kept (R07, run e); a
-  register stage for each lane's reset is an RTL change after freeze, not
-  made.
-- DR-2 is met with little to spare: a run that only added a setup margin
-  to repair brought back one gcell over capacity at a pair channel's spine
-  end (R07, run d).
-- The kit's extra DRC rules and the density check were not run, since the
-  sign-off settings leave them out above 10,000 cells; the SRAMs, the lanes
-  (at the top) and the PHY are checked as black boxes (R06).
-- The restart run's case depends on a gap of 39 PHY cycles chosen against
-  today's lane timing; the bench's lane set-up took 43 s on a loaded machine
-  against a budget of 40 s (22 to 23 s alone) (R06).
-- Five mutants survive, each argued unobservable at the ports (R06); the
-  induction proof for top 25 was a scratch run outside the repository.
+- The top's mutant check is one short (above). The reset stages added a
+  mutant that only scan mode shows, since the test-mode multiplexer of a
+  stage changes nothing in functional operation.
+- DR-2's margin is the router's count with a fifth of Metal2 and Metal3 held
+  back for pin access (30% before, the kit's flow 5%), and the tightest
+  28.8 um square is over what detailed routing can fill by the router's
+  estimate; only the detailed route shows that the tracks suffice (R08).
+- The router's own antenna check credits a diode joined only through a
+  higher metal; an antenna repair stage now takes its nets from OpenROAD's
+  check, which the sign-off runs (R08).
+- The kit's extra DRC rules and density run outside the sign-off; the
+  SRAMs, the lanes (at the top) and the PHY are black boxes in the
+  sign-off's DRC and LVS. The lane's die-level density is short on every
+  metal, as a block without fill is; fill is the chip's.
+- The restart bench case is tuned to land its restart in a fetch request's
+  cycle (now 20 PHY cycles); the restart window check fails when a change
+  of timing moves it out, as it did with the reset stages (R08).
 - Scan chain 8's `scan_in` must change while `clk` is low (the integration
   notes); the pose SRAMs' `DOUT[63]` is unused, leaving 8 unloaded drivers
   in flat timing.
@@ -110,21 +130,29 @@ synthesizes the top, and runs the early sign-off at both levels.
 whole sign-off on the lane and then on the top, and then the project's own
 checks (`make own-checks`), which are held to `signoff/pending`: both
 floorplans, the top's global route (DR-2), the VDDA straps (DR-12), flat
-timing of both levels, scan shift through every chain, unknown control
-outputs after each reset, the fetch round trip, the long-pause bench
-(DR-15), and the kit's antenna deck made stricter (no credit for a diode
-that only a higher metal joins) on both GDS, which the sign-off command
-does not run; that last check is first run on a bad input, on which it
-must fail.
+timing of both levels with the lane budgets, the lane's final netlist
+proved equal to the RTL, the proof that top mutant 25 changes no output of
+the point queue (and its bad input, on which it must fail), scan shift
+through every chain, unknown control outputs after each reset, the fetch
+round trip, the restart window, the long-pause bench (DR-15), and the kit's
+antenna deck made stricter (no credit for a diode that only a higher metal
+joins) on both GDS, first run on a bad input, on which it must fail.
 `make handoff` gathers the GDS, LEF, Liberty for three corners, netlist,
-SPEF and SDC of both levels and the PHY views into `build/handoff`. Other
-targets are listed by `make help`; build products go under `build/`.
+SPEF for each corner and SDC for each mode of both levels, the lane's
+budgets and the PHY views into `build/handoff`, with a manifest (the
+integration notes, Hand-off). Other targets are listed by `make help`;
+build products go under `build/`.
 
-The project needs the installed sign-off command `signoff` (only its
-SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-KLayout, Verilator, Python 3.11 with pytest, and the IHP SG13G2 kit under
-`$PDK_ROOT` with the flow's platform files under `$FLOW_HOME`.
+## Tools the project needs
+
+- The installed sign-off command `signoff`. Only its SIGNOFF PASS counts as
+  signed off.
+- The synthesis, place-and-route, simulation and equivalence tools named in
+  `tools/README.rst`, with their versions and the steps each one runs.
+- OpenROAD, KLayout, Verilator, SymbiYosys with Yosys and ABC, and Python
+  3.11 with pytest.
+- The IHP SG13G2 kit under `$PDK_ROOT`, with the flow's platform files
+  under `$FLOW_HOME`.
 
 ## Testbench runs
 

@@ -789,6 +789,53 @@ the falling-edge capture flops at its head, chain 9 is the ring domain, and
 chains 10 and 11 are the rest of the top. In ``test_mode`` the capture domain
 is clocked by ``clk`` and the PHY enable pin is held at 0.
 
+Test mode at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high and ``scan_en`` low the design runs its functions,
+but every reset is released on another path than in functional mode: the
+three reset synchronizers and the lanes' reset stages pass their reset port
+straight through. ``test_mode`` changes only while every reset is held. Edges
+are counted as rising edges of the port's clock after the reset port rises,
+the first being edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - First transfer in test mode
+   * - ``rst_n``
+     - The core's registers and the four lanes' take their first new value
+       together at edge 1 of ``clk`` (in functional mode the core's at edge 3
+       and the lanes' at edge 4). ``gp_ready`` is high from edge 1, so a
+       point offered in the first cycle is accepted at edge 2. It is point
+       0, and goes to lane 0. ``pose_ready`` stays low for as long as
+       ``test_mode`` is high, because the PHY is disabled, no frame is active
+       and the camera counts as stopped (see Pose stream); a pose word
+       offered then is never taken. A ring access to a core register from
+       the first ring cycle after the release is applied or read as in any
+       other cycle, and a read returns the reset values.
+   * - ``ring_rst_n``
+     - The ring's registers take their first new value at edge 1 of
+       ``ring_clk`` (in functional mode at edge 3). A packet whose command
+       byte is on ``ring_in`` at edge 1 is taken, and leaves ``ring_out``
+       four cycles later as in any other cycle.
+   * - ``cam_rst_n``
+     - The capture path runs on ``clk`` from edge 1, but the PHY is disabled,
+       so no word arrives and no port takes a transfer from it. A point, a
+       pose word or a ring packet offered in the first cycle after
+       ``cam_rst_n`` rises is treated as in any other cycle.
+
+With the camera stopped, every point ends at the first check of step 1 of
+its first iteration (see Iteration) as a stopped miss: bits 8 and 11, count
+1, pixel 0, and the final line ``8 * SAMPLE0`` of its initial guess. A tester
+compares every output in every cycle, so the timing is fixed too: with
+``pix_ready`` high, the result of the point accepted at edge 2 after a
+``rst_n`` reset is taken at the 23rd rising edge after the edge that accepted
+it (edge 25). The other points keep their results in order, as in
+functional mode.
+
 Lane ports
 ----------
 

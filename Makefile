@@ -346,6 +346,36 @@ gatun_rect-restart-window: $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_
 	$(call simulate,gatun_rect_tb,$(RESTART_FILES),,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=8.695,$(RESTART_LOG),^BENCH PASS$$)
 	@grep -h '^restart window: \|^restart: ' $(RESTART_LOG)
 
+# Every run of the top testbench, with a monitor on the lane ports that fails when a
+# fetch request finds the arbiter not ready. The bad input drops the arbiter's ready
+# in every cycle that grants a request, so requests then wait.
+FETCH_WAIT_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+FETCH_WAIT_FILES = $(TOP_SIM_MODELS) $(PHY_MODEL) $(FETCH_WAIT_RTL) tb/gatun_rect_tb.sv tb/fetch_wait_monitor.sv
+FETCH_WAIT_DIR ?= $(CHECKS)/fetch_wait
+TOP_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('designs/gatun_rect.json'))['bench']['plusargs']))")
+FETCH_WAIT_BAD := $(CHECKS)/fetch_wait_bad/fetch_arbiter.sv
+.PHONY: gatun_rect-fetch-wait fetch-wait-bad-input
+
+FETCH_WAIT_LOGS = $(addprefix $(FETCH_WAIT_DIR)/,$(addsuffix .log,$(TOP_BENCH_RUNS)))
+
+gatun_rect-fetch-wait: $(FETCH_WAIT_LOGS)
+	@test -n "$(TOP_BENCH_RUNS)" || { echo "fetch wait: no bench runs listed"; exit 1; }
+	@grep -h '^FIGURE fetch_' $(FETCH_WAIT_LOGS) | awk '{count[$$2] += $$3} END {for (name in count) print "fetch wait:", name, count[name]}'
+
+$(FETCH_WAIT_DIR)/%.log: $(FETCH_WAIT_RTL) tb/gatun_rect_tb.sv tb/fetch_wait_monitor.sv $(PHY_MODEL) FORCE
+	$(call simulate,gatun_rect_tb,$(FETCH_WAIT_FILES),,+test=$* +period_ns=8.695,$@,^BENCH PASS$$)
+
+fetch-wait-bad-input: rtl/fetch_arbiter.sv tb/gatun_rect_tb.sv tb/fetch_wait_monitor.sv $(PHY_MODEL)
+	@mkdir -p $(dir $(FETCH_WAIT_BAD))
+	sed 's/fetch_req_ready\[lane\] <= ~held_next;/fetch_req_ready[lane] <= ~held_next \& ~grant;/' $< > $(FETCH_WAIT_BAD)
+	@! cmp -s $< $(FETCH_WAIT_BAD) || { echo "fetch wait bad input: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory gatun_rect-fetch-wait TOP_BENCH_RUNS=workload \
+	    FETCH_WAIT_RTL="$(filter-out rtl/fetch_arbiter.sv rtl/cam_phy.sv,$(TOP_DESIGN_FILES)) $(FETCH_WAIT_BAD)" \
+	    FETCH_WAIT_DIR=$(CHECKS)/fetch_wait_bad > $(CHECKS)/fetch_wait_bad/make.log 2>&1; then \
+	    echo "fetch wait bad input: the monitor passed a design whose requests wait"; exit 1; fi
+	@grep -h -m 3 'fetch wait: .*request not taken' $(CHECKS)/fetch_wait_bad/*.log
+	@echo "fetch wait bad input: failed as it must"
+
 # Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
 # camera sends the whole pause, about 90 ms, which is why this is not a bench run.
 LONG_PAUSE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))

@@ -21,6 +21,8 @@ CHECKS = [
     ("reset_x", "gatun_rect-xcheck"),
     ("fetch_round_trip", "gatun_rect-roundtrip"),
     ("restart_window", "gatun_rect-restart-window"),
+    ("fetch_wait", "gatun_rect-fetch-wait"),
+    ("fetch_wait_bad", "fetch-wait-bad-input"),
     ("long_pause", "gatun_rect-long-pause"),
     ("antenna_bad_input", "antenna-bad-input"),
     ("lane_antenna", "rect_lane-antenna"),

@@ -157,6 +157,7 @@ module gatun_rect_tb;
   longint reset_release_cycle = -1;
   longint ready_after_reset = -1;
   bit reset_outputs_reported = 0;
+  bit test_pose_reported = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -340,6 +341,10 @@ module gatun_rect_tb;
         reset_outputs_reported = 1;
       end
     end else begin
+      if (test_mode && pose_ready !== 1'b0 && !test_pose_reported) begin
+        fail($sformatf("test mode: pose_ready %b with the camera stopped", pose_ready));
+        test_pose_reported = 1;
+      end
       if (clk_cycle > core_settled && $isunknown({gp_ready, pose_ready, pix_valid}))
         fail($sformatf("unknown handshake: gp_ready %b, pose_ready %b, pix_valid %b", gp_ready, pose_ready, pix_valid));
       if (ready_after_reset < 0 && reset_release_cycle >= 0 && gp_ready === 1'b1)
@@ -706,6 +711,7 @@ module gatun_rect_tb;
     cam_rst_n = 1'b0;
     ring_settled = 1 << 30;
     reset_release_cycle = -1;
+    ready_after_reset = -1;
   endtask
 
   task automatic release_resets();
@@ -1317,15 +1323,99 @@ module gatun_rect_tb;
   endtask
 
   // Test mode. test_mode is static, so it changes only while every reset is held.
+
+  // With the PHY held disabled and no pose sample, every point ends at the first
+  // check of its first iteration, at its initial guess
+  function automatic logic [31:0] stopped_word(int sample0);
+    return {16'(8 * sample0), 2'b00, 2'd0, 1'b1, 1'b0, 1'b0, 1'b1, 8'd0};
+  endfunction
+
+  // SAMPLE0 is at its reset value whenever these points are dealt
+  task automatic deal_stopped(int count);
+    repeat (count)
+      deal_directed(points[directed_next - DIRECTED_FIRST][71:0], stopped_word(0));
+  endtask
+
+  // The release comes within 17 ns of a ring edge, so the core read queued
+  // before that edge has its command byte on ring_in at the first ring edge
+  // after the release. The points are on gp_* from the last clk edge before it.
+  task automatic release_in_test(string which, int count, logic [6:0] address,
+                                 output int packet, output longint release_cycle);
+    ring_send(1'b0, address, 16'hc33c ^ 16'(ring_packets), packet);
+    @(posedge ring_clk);
+    @(negedge clk);
+    deal_stopped(count);
+    @(posedge clk);
+    #(period_ns * 0.4);
+    case (which)
+      "rst_n": begin
+        rst_n = 1'b1;
+        reset_release_cycle = clk_cycle;
+        core_settled = clk_cycle + 4;
+      end
+      "ring_rst_n": begin
+        ring_rst_n = 1'b1;
+        ring_settled = ring_cycle;
+      end
+      default: cam_rst_n = 1'b1;
+    endcase
+    release_cycle = clk_cycle;
+  endtask
+
+  // The core read of the first ring cycle, neither lost nor cut short
+  task automatic check_core_reply(int packet, logic [15:0] expected, string what);
+    logic [15:0] value;
+    logic [15:0] status;
+    ring_reply_wait(packet, value);
+    wait_not_busy(200, what, status);
+    if (status[2:1] !== 2'b10)
+      fail($sformatf("%s: RING_STATUS %h after the core read of the first ring cycle, expected read data valid and no loss",
+                     what, status));
+    ring_read(CORE_RDATA, value);
+    if (value !== expected)
+      fail($sformatf("%s: the core read of the first ring cycle returned %h, expected %h", what, value, expected));
+  endtask
+
+  // Accepted at edge 2 after rst_n rises, and its result taken 23 edges later
+  task automatic check_first_point(int point, string what);
+    wait_directed(400, what);
+    if (accept_cycle[point] != reset_release_cycle + 2)
+      fail($sformatf("%s: the point offered at the release was accepted at edge %0d after rst_n rose, expected edge 2",
+                     what, accept_cycle[point] - reset_release_cycle));
+    else if (result_cycle[point] != accept_cycle[point] + 23)
+      fail($sformatf("%s: the result of the point accepted at edge 2 was taken %0d edges after it, expected 23",
+                     what, result_cycle[point] - accept_cycle[point]));
+  endtask
+
+  // A reset of another domain leaves the ground point port ready
+  task automatic check_taken_at_once(int point, longint release_cycle, string what);
+    wait_directed(400, what);
+    if (accept_cycle[point] != release_cycle + 1)
+      fail($sformatf("%s: the point on gp_* at the release was accepted at edge %0d after it, expected edge 1",
+                     what, accept_cycle[point] - release_cycle));
+  endtask
+
   task automatic run_test_mode();
     real rise_before;
     longint enabled_before;
+    longint release_cycle;
+    int first;
+    int packet;
     rise_before = cam_phy_pkg::enable_rise_ns;
     enabled_before = cam_phy_pkg::enabled_cycles;
     hold_resets();
     #200.0;
     test_mode = 1'b1;
+
+    // Every reset released, with a point, a pose word and a core read waiting.
+    // The pose word stays offered for as long as test_mode is high.
+    first = directed_next;
+    deal_stopped(1);
+    pose_limit = 1;
+    ring_send(1'b0, RATE, 16'hc33c ^ 16'(ring_packets), packet);
     release_resets();
+    check_first_point(first, "test mode release");
+    check_core_reply(packet, 16'd25600, "test mode release");
 
     // Enable pin held low, trim pins following PHY_TRIM
     ring_write(PHY_TRIM, 16'h0033);
@@ -1339,7 +1429,46 @@ module gatun_rect_tb;
       fail($sformatf("test mode: PHY enable pin high for %0d PHY cycles with PHY_ENABLE set",
                      cam_phy_pkg::enabled_cycles - enabled_before));
 
+    // rst_n alone, with SAMPLE0 away from its reset value
+    core_write(SAMPLE0, 16'h0123, 200, "test mode rst_n");
+    check_core(SAMPLE0, 16'h0123, "test mode rst_n");
+    assert_core_reset();
+    cycles(20);
+    first = directed_next;
+    release_in_test("rst_n", 1, SAMPLE0, packet, release_cycle);
+    check_first_point(first, "test mode rst_n");
+    check_core_reply(packet, 16'd0, "test mode rst_n");
+
+    // ring_rst_n alone: the ring registers clear, the core registers stay
+    core_write(FOCAL, 16'h2345, 200, "test mode ring_rst_n");
+    @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 1'b0;
+    ring_settled = 1 << 30;
+    ring_cycles(4);
+    first = directed_next;
+    release_in_test("ring_rst_n", 2, FOCAL, packet, release_cycle);
+    check_taken_at_once(first, release_cycle, "test mode ring_rst_n");
+    check_core_reply(packet, 16'h2345, "test mode ring_rst_n");
+    check_ring(PHY_TRIM, 16'h0000, "test mode ring_rst_n");
+    check_ring(PHY_ENABLE, 16'h0000, "test mode ring_rst_n");
+    if (cam_phy_pkg::trim_now !== 8'h00)
+      fail($sformatf("test mode ring_rst_n: PHY trim pin %h after the reset, expected 00", cam_phy_pkg::trim_now));
+
+    // cam_rst_n alone
+    #3.7;
+    cam_rst_n = 1'b0;
+    cycles(20);
+    first = directed_next;
+    release_in_test("cam_rst_n", 2, CENTER, packet, release_cycle);
+    check_taken_at_once(first, release_cycle, "test mode cam_rst_n");
+    check_core_reply(packet, 16'd16384, "test mode cam_rst_n");
+
+    // The pose word is withdrawn while the resets are held
     hold_resets();
+    pose_limit = 0;
+    pose_offered = -1;
+    pose_next = 0;
     #200.0;
     test_mode = 1'b0;
     release_resets();

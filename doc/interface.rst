@@ -830,10 +830,16 @@ the first being edge 1.
 With the camera stopped, every point ends at the first check of step 1 of
 its first iteration (see Iteration) as a stopped miss: bits 8 and 11, count
 1, pixel 0, and the final line ``8 * SAMPLE0`` of its initial guess. A tester
-compares every output in every cycle, so the timing is fixed too: with
-``pix_ready`` high, the result of the point accepted at edge 2 after a
-``rst_n`` reset is taken at the 23rd rising edge after the edge that accepted
-it (edge 25). The other points keep their results in order, as in
+compares every output in every cycle, so the timing is fixed too. Each lane
+serves its contexts in turn from its reset, and all four lanes leave reset
+at edge 1, so their slots are in step. Point ``j`` after the reset goes to
+lane ``j mod 4`` and to context ``c = (j div 4) mod 4`` of that lane. With
+``pix_ready`` high and no other point in the core, its result is taken at
+the first edge ``r``, counted from the release of ``rst_n``, that is at least
+20 edges after the edge that accepted
+it and has ``r mod 4 = (c + 1) mod 4``. For example, point 0, accepted at
+edge 2, is taken at edge 25, and point 2, accepted alone at edge 84, at
+edge 105. Points that meet in the core keep their results in order, as in
 functional mode.
 
 Lane ports

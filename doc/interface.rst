@@ -835,9 +835,9 @@ serves its contexts in turn from its reset, and all four lanes leave reset
 at edge 1, so their slots are in step. Point ``j`` after the reset goes to
 lane ``j mod 4`` and to context ``c = (j div 4) mod 4`` of that lane. With
 ``pix_ready`` high and no other point in the core, its result is taken at
-the first edge ``r``, counted from the release of ``rst_n``, that is at least
-20 edges after the edge that accepted
-it and has ``r mod 4 = (c + 1) mod 4``. For example, point 0, accepted at
+the first edge ``r``, counted from the release of ``rst_n``, that is at
+least 20 edges after the edge that accepted it and has
+``r mod 4 = (c + 1) mod 4``. For example, point 0, accepted at
 edge 2, is taken at edge 25, and point 2, accepted alone at edge 84, at
 edge 105. Points that meet in the core keep their results in order, as in
 functional mode.

@@ -1387,6 +1387,38 @@ module gatun_rect_tb;
                      what, result_cycle[point] - accept_cycle[point]));
   endtask
 
+  // Points 1 to 16 after an rst_n reset give every lane one point in each of its
+  // contexts. Each is offered 3 to 6 cycles after the previous result, so it is
+  // alone in the core, and the wait turns with lane and context so that every
+  // lane takes results 20, 21, 22 and 23 edges after acceptance.
+  task automatic check_context_slots(longint release_cycle, string what);
+    int point;
+    int lane_context;
+    longint accepted_edge;
+    longint result_edge;
+    longint expected_edge;
+    for (int j = 1; j <= 16; j++) begin
+      cycles(3 + (j + j / 4) % 4);
+      point = directed_next;
+      deal_stopped(1);
+      wait_directed(400, what);
+      if (!answered[point]) begin
+        fail($sformatf("%s: point %0d after the reset has no result", what, j));
+        return;
+      end
+
+      lane_context = (j / 4) % 4;
+      accepted_edge = accept_cycle[point] - release_cycle;
+      result_edge = result_cycle[point] - release_cycle;
+      expected_edge = accepted_edge + 20;
+      while (expected_edge % 4 != (lane_context + 1) % 4)
+        expected_edge++;
+      if (result_edge != expected_edge)
+        fail($sformatf("%s: point %0d after the reset (lane %0d, context %0d), accepted at edge %0d, was taken at edge %0d, expected edge %0d",
+                       what, j, j % 4, lane_context, accepted_edge, result_edge, expected_edge));
+    end
+  endtask
+
   // A reset of another domain leaves the ground point port ready
   task automatic check_taken_at_once(int point, longint release_cycle, string what);
     wait_directed(400, what);
@@ -1438,6 +1470,7 @@ module gatun_rect_tb;
     release_in_test("rst_n", 1, SAMPLE0, packet, release_cycle);
     check_first_point(first, "test mode rst_n");
     check_core_reply(packet, 16'd0, "test mode rst_n");
+    check_context_slots(release_cycle, "test mode rst_n");
 
     // ring_rst_n alone: the ring registers clear, the core registers stay
     core_write(FOCAL, 16'h2345, 200, "test mode ring_rst_n");

@@ -59,6 +59,13 @@ Twelve scan chains, ``scan_in[11:0]`` to ``scan_out[11:0]``, shift at
 25 MHz with ``test_mode`` and ``scan_en`` high. ``test_mode`` clocks the
 capture domain from ``clk`` and holds the PHY disabled.
 
+With ``test_mode`` high and ``scan_en`` low the design runs functional
+patterns cycle for cycle from a reset: the resets pass straight through,
+the pose port stays closed, every point ends as a stopped miss, and its
+result leaves at an edge fixed by its context. The interface document gives
+the edges (Test, Test mode at the ports), and the ring run of the bench
+checks them.
+
 Chain 8 begins with the capture domain's falling-edge flops. Its scan input
 must change while ``clk`` is low: a change just after the rising edge, which
 the shift mode's input delay allows, is taken by the head flop half a cycle
@@ -510,11 +517,13 @@ made it and its source.
 Results
 -------
 
-Every figure below names its run. The sign-off runs are the last whole runs
-of each level, and the project's own checks ran on their databases. L1
-passed every check. T1 passed every check but the mutant check, which is
-listed as pending with its figure and cause (R08, Sign-off), so its verdict
-is SIGNOFF OPEN.
+Every figure below names its run. L1 and T1 are the whole sign-off runs of
+the layouts of 74c42fc, and the project's own checks ran on their
+databases. L1 passed every check. T1 passed every check but the mutant
+check (R08, Sign-off). L2 and T2 are ``make signoff`` from a clean checkout
+of 5c876e0, release 1.1, with the bench's test-mode case of R12. They
+rebuilt the same GDS as L1 and T1 (equal checksums), so every layout figure
+below holds for both, and both gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +541,11 @@ is SIGNOFF OPEN.
      - top sign-off, whole, with L1's lane views
      - 74c42fc
      - R08, SIGNOFF OPEN, the mutant check pending
+   * - L2, T2
+     - ``make signoff`` from a clean checkout, both levels whole and the
+       own checks
+     - 5c876e0
+     - R12, SIGNOFF PASS at both levels
    * - F1
      - flat timing (``make gatun_rect-flat``) on L1's and T1's netlists
        and extracted parasitics, four lanes in place

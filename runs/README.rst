@@ -173,7 +173,10 @@ The records:
   kills lane mutant 96, the scan shift check for top mutant 32, and a check
   that the restart case still lands in its window.
 - R11, the kit's extra DRC rules and density, run once outside CI on the
-  lane's GDS (no marker in the extra rules) and started on the top's.
+  lane's GDS (no marker in the extra rules) and on the top's.
+- R12, the top's mutant check: every attempt from R08 on with its figure,
+  the test-mode case that catches mutant 31, the command's proofs given
+  more time, and the arguments for the survivors that stay.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

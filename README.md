@@ -24,26 +24,25 @@ global-route congestion map in `runs/gatun_rect_congestion.png`.
 
 ## Status
 
-The design is not signed off. Both levels are built at the frozen outline
-to GDS from the committed sources. The lane passes the sign-off command
-whole (SIGNOFF PASS). The top passes every check but one: its mutant check
-catches 25 of 30 drawn mutants against the 26 it asks for, so the top's
-verdict is SIGNOFF OPEN, with that check listed in `signoff/pending`
-(figure and cause there and in run record R08). The five survivors change no
-port in functional operation; two of them show only in scan mode, where the
-scan shift check on the routed netlist catches each. Everything else that
-the requirements ask for is met, as the table shows. The layout figures
-come from the layouts of commit 74c42fc, the sign-off figures from the runs
-recorded in `runs/signoff.csv`, and the own checks from the same databases.
-A clean clone of commit 9affc5b rebuilt both levels to the same GDS (equal
-checksums) and gave the same verdicts.
+Both levels are signed off at release 1.1. `make signoff` from a clean
+checkout of commit 5c876e0 built both levels to GDS and gave SIGNOFF PASS
+at the lane and at the top, and the project's own checks passed;
+`signoff run --release` then passed at both levels (run record R12). The
+top had been open at release 1.0 on its mutant check alone, one mutant short
+of the bar. A test-mode case in the bench's ring run now catches the mutant
+that the lanes' reset stages added, and the check catches 26 of 30 (R12).
+The layouts are those of release 1.0: the RTL, constraints and flow did not
+change, and the clean checkout rebuilt the same GDS (equal checksums). The
+layout figures below come from those layouts, the sign-off figures from the
+runs recorded in `runs/signoff.csv`.
 
-Release 1.0 is the commit tagged `v1.0`. It is made although the top is not
-signed off, because the mutant check stayed one short after three attempts
-(R08), and it carries that item in `signoff/pending`. For the same reason
-`signoff run --release`, which allows nothing open, gives SIGNOFF FAIL at
-the top on the same check; at the lane it gives SIGNOFF PASS (run record
-R08).
+| Release | Commit | Lane | Top | Open |
+|---|---|---|---|---|
+| 1.0 | d38aac9, layouts built from 74c42fc, the same from a clean checkout of 9affc5b | SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL | the top's mutant check, 25 of 30 against 26 |
+| 1.1 | 5c876e0, from a clean checkout | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | nothing in `signoff/pending`; weaknesses below |
+
+A clone carries no tags, so the table names each release by its commit;
+the tags `v1.0` and `v1.1` mark the same commits in this repository.
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -134,7 +133,9 @@ timing of both levels with the lane budgets, the lane's final netlist
 proved equal to the RTL, the proof that top mutant 25 changes no output of
 the point queue (and its bad input, on which it must fail), scan shift
 through every chain, unknown control outputs after each reset, the fetch
-round trip, the restart window, the long-pause bench (DR-15), and the kit's
+round trip, the restart window, a monitor over every bench run that fails
+when a fetch request finds the arbiter not ready (and its bad input), the
+long-pause bench (DR-15), and the kit's
 antenna deck made stricter (no credit for a diode that only a higher metal
 joins) on both GDS, first run on a bad input, on which it must fail.
 `make handoff` gathers the GDS, LEF, Liberty for three corners, netlist,
@@ -168,4 +169,4 @@ build products go under `build/`.
 | `edges` | points at both image edges, off the swath and on the strip's first lines (DR-10) |
 | `restart` | a strip restart with points in flight (DR-14) |
 | `reorder` | results under `pix_ready` back-pressure and four-iteration points |
-| `ring` | every register over the register ring |
+| `ring` | every register over the register ring; test mode at the ports after each reset, with the first transfers and the result timing of every lane and context |

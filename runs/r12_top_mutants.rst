@@ -251,6 +251,23 @@ the stale pending row. The row is gone, and ``signoff/pending`` is empty.
      - survive, no argument
      - argued above, and the fetch wait check holds the fact they rest on
 
+Sign-off and release 1.1
+------------------------
+
+``make signoff`` from a clean clone of 5c876e0 took 46 minutes. It rebuilt
+both levels to the same GDS as release 1.0 (sha256 ``1e75fc2a...`` for the
+lane, ``89e75f25...`` for the top) and gave::
+
+    SIGNOFF PASS rect_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS gatun_rect: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    OWN CHECKS PASS
+
+with the top's mutant check at 26 of 30 and 18 of 20 (``PASS  mutants
+2 of 2 items passed, 599 s``). ``signoff run --release`` on the same
+clone then gave SIGNOFF PASS at the lane and at the top, so release 1.1 is
+that commit. Its sign-off excerpts are in ``signoff_rect_lane.txt`` and
+``signoff_gatun_rect.txt``.
+
 Not checked
 -----------
 

@@ -46,9 +46,10 @@ the tags `v1.0` and `v1.1` mark the same commits in this repository.
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 74c42fc, R08 | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, mutants 25 of 30 (pending) | 74c42fc, R08 | open |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 checks with the record, mutants pending); OWN CHECKS PASS (all 17); 55 min on 15 cores | 9affc5b, R08 | open (top mutants) |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 5c876e0 (layouts of 74c42fc), R12 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 5c876e0 (layouts of 74c42fc), R12 | closed |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF PASS (30 checks with the record); OWN CHECKS PASS (all 19); GDS checksums equal to those of 74c42fc | 5c876e0, R12 | closed |
+| `signoff run --release`, both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (30 checks) | 5c876e0, R12 | closed |
 | CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 12.8 min on a loaded machine | 058b958 | closed |
 | Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 9affc5b | closed |
 | Lane setup / hold, sign-off, slow / fast | >= 0 | +0.939 / +0.073 ns | 74c42fc, R08 | closed |
@@ -69,7 +70,7 @@ the tags `v1.0` and `v1.1` mark the same commits in this repository.
 | Cells | lane about 17,000; top 15,000 | lane 30,330 (`NEWTON_MULTS` = 3; the plan's corrected size, plan, Lane area); top's own logic 15,174 | 74c42fc, R01, R08 | closed, lane 1.8 times the first estimate |
 | Coverage, in CI | 90% lines and branches | passes at both levels | 74c42fc | closed |
 | Mutants, lane | 26 of 30, 14 of 20 control | pass (lane 96 killed by a lane bench, R10) | 74c42fc, R10 | closed |
-| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30; control passes | 74c42fc, R08 | open (pending) |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30 (at the bar); control 18 of 20 | 5c876e0, R12 | closed, thin |
 | Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | 74c42fc, R08 | closed |
 | Control outputs after reset | never unknown | known after all 5 resets | 74c42fc | closed |
 | Antennas, stricter deck (not in sign-off) | no fault | no fault in the lane's or the top's GDS; fails on its bad input | 9affc5b, R08 | closed |
@@ -78,9 +79,19 @@ the tags `v1.0` and `v1.1` mark the same commits in this repository.
 
 ### Weaknesses and checks not run
 
-- The top's mutant check is one short (above). The reset stages added a
-  mutant that only scan mode shows, since the test-mode multiplexer of a
-  stage changes nothing in functional operation.
+- The top's mutant check passes at its bar, 26 of 30, and the count rests
+  on the command's proof that mutant 26 is equal, which took 40 s of the
+  51 s CPU limit that the command gives it; at patience 3 on a loaded
+  machine it was cut off (R12). Survivors 25, 29, 32 and 33, and control
+  survivors 95 and 105, are answered by a proof of our own (25), arguments
+  (R10, R12) and the scan shift and fetch wait checks, not by the bench.
+- The command's proofs of mutants keep a 20 s CPU limit at any patience,
+  although its help says that patience multiplies every tool's time-out;
+  given 49 minutes each by hand, 25 and 29 were still undecided (R12).
+- The result timing in test mode (the interface document, Test mode at
+  the ports) was measured on the RTL before it was written down, and the
+  bench now holds the design to it; it is the design's own behaviour, not a
+  figure derived from the plan.
 - DR-2's margin is the router's count with a fifth of Metal2 and Metal3 held
   back for pin access (30% before, the kit's flow 5%), and the tightest
   28.8 um square is over what detailed routing can fill by the router's

@@ -146,6 +146,15 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - 6,671.52 x 1,602.72 um, 75.4%
+   * - R12, release 1.1
+     - 5c876e0
+     - both levels' sign-off and release run, clean checkout
+     - +0.939 lane, +0.816 top (sign-off)
+     - 0
+     - +0.073 lane, +0.083 top
+     - 0
+     - 0
+     - the GDS of 74c42fc, same checksums
 
 The records:
 

@@ -50,7 +50,7 @@ the tags `v1.0` and `v1.1` mark the same commits in this repository.
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 5c876e0 (layouts of 74c42fc), R12 | closed |
 | `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF PASS (30 checks with the record); OWN CHECKS PASS (all 19); GDS checksums equal to those of 74c42fc | 5c876e0, R12 | closed |
 | `signoff run --release`, both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (30 checks) | 5c876e0, R12 | closed |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 12.8 min on a loaded machine | 058b958 | closed |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 9.3 min, the top's mutant check at 26 of 30 among its checks | 4d82f46 | closed |
 | Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 9affc5b | closed |
 | Lane setup / hold, sign-off, slow / fast | >= 0 | +0.939 / +0.073 ns | 74c42fc, R08 | closed |
 | Top setup / hold, sign-off, slow / fast | >= 0 | +0.816 / +0.083 ns | 74c42fc, R08 | closed |

@@ -82,7 +82,23 @@ die-level minimums fire on every layer that fill would raise: Activ
 strip is taller than 800 um, so the window rules judge it too: M1Fil.h to
 M5Fil.h fire in most windows, again for want of fill. The extra-rules deck
 started at 04:27 UTC. On one core, at the lane's rate per area, it needs
-several hours, and it had not finished when this record was written.
+several hours, and it had not finished when the session that started it
+ended.
+
+The next session ran the extra rules alone on the same GDS of release 1.0
+(sha256 ``89e75f25...``), from 07:33 UTC, with the thread count pinned at
+four and the density deck left out, since it had run above::
+
+    python3 .../run_drc.py --path=gatun_rect.gds --topcell=gatun_rect
+        --run_dir=run --run_mode=deep --mp=1 --density_thr=4
+        --no_feol --no_beol --no_offgrid --no_angle --no_density
+
+The pin and forbidden-layer tables again gave no marker (in 4 minutes).
+The extra-rules deck logs nothing between its start and its end, so a run
+that has not ended shows only its time and memory. At 09:52 UTC it had run for 2 h 15 min
+on about 1.4 cores (191 min of CPU time, 6.9 GB of memory) and had not
+ended; the lane's took 45 min. Its result is therefore still open, and the
+top's extra rules are unchecked.
 
 Not run
 -------

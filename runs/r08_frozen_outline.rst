@@ -259,8 +259,10 @@ did not change the count. The assertions of DR-21 catch a wrong release in
 every bench run, but the mutant check reads the RTL without assertions. The
 sign-off settings had put ``patience`` among the variables, where the
 command does not read it, so the top's tools ran with their plain
-time-outs; with it at the top level the check's proofs got three times as
-long and still decided none of the five. The scan shift check on the routed
+time-outs; with it at the top level the check still decided none of the
+five. (This record first said that the proofs then ran three times as long.
+They did not: R12 shows that their CPU limit stays at 20 s at any
+patience.) The scan shift check on the routed
 netlist does catch 31: with lane 0's stage multiplexer swapped in a copy of
 the final netlist, both of lane 0's chains fail::
 

@@ -95,10 +95,16 @@ four and the density deck left out, since it had run above::
 
 The pin and forbidden-layer tables again gave no marker (in 4 minutes).
 The extra-rules deck logs nothing between its start and its end, so a run
-that has not ended shows only its time and memory. At 09:52 UTC it had run for 2 h 15 min
-on about 1.4 cores (191 min of CPU time, 6.9 GB of memory) and had not
-ended; the lane's took 45 min. Its result is therefore still open, and the
-top's extra rules are unchecked.
+that has not ended shows only its time and memory. It ended at 10:13 UTC after 2 h 36 min
+(9,330 s for the deck, on about 1.3 cores, 6.7 GB of memory) with no
+marker, in the top's own wiring, the lanes, the SRAMs and the standard
+cells alike::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+The run's log lists 292 rules, each with 0 errors. The PHY is an empty
+black box in the GDS, so its inside was not checked.
 
 Not run
 -------

@@ -74,7 +74,7 @@ the tags `v1.0` and `v1.1` mark the same commits in this repository.
 | Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | 74c42fc, R08 | closed |
 | Control outputs after reset | never unknown | known after all 5 resets | 74c42fc | closed |
 | Antennas, stricter deck (not in sign-off) | no fault | no fault in the lane's or the top's GDS; fails on its bad input | 9affc5b, R08 | closed |
-| Kit's extra DRC rules and density (outside CI) | no marker | lane: no marker in the 272 extra rules, SRAMs included; density short on every metal without fill (the chip's); top: density as the lane's, extra rules not finished in the session | 74c42fc, R11 | lane closed, top not run to the end |
+| Kit's extra DRC rules and density (outside CI) | no marker | lane: no marker in the 272 extra rules, SRAMs included; top: no marker in the maximum rule set (292 rules, 2 h 36 min), lanes and SRAMs included, PHY empty; density short on every metal without fill at both levels (the chip's) | 74c42fc (the GDS of releases 1.0 and 1.1), R11 | closed |
 | RTL freeze | declared | 639fb8e, and the lanes' reset stages after review (1a08053) | R08 | closed |
 
 ### Weaknesses and checks not run
@@ -99,7 +99,7 @@ the tags `v1.0` and `v1.1` mark the same commits in this repository.
 - The router's own antenna check credits a diode joined only through a
   higher metal; an antenna repair stage now takes its nets from OpenROAD's
   check, which the sign-off runs (R08).
-- The kit's extra DRC rules and density run outside the sign-off; the
+- The kit's extra DRC rules and density run outside the sign-off, by hand (R11); the
   SRAMs, the lanes (at the top) and the PHY are black boxes in the
   sign-off's DRC and LVS. The lane's die-level density is short on every
   metal, as a block without fill is; fill is the chip's.

@@ -376,6 +376,52 @@ fetch-wait-bad-input: rtl/fetch_arbiter.sv tb/gatun_rect_tb.sv tb/fetch_wait_mon
 	@grep -h -m 3 'fetch wait: .*request not taken' $(CHECKS)/fetch_wait_bad/*.log
 	@echo "fetch wait bad input: failed as it must"
 
+# Every run of the top testbench on this RTL and on the RTL of release 1.1, with
+# the port traces of the top and of each lane compared cycle by cycle. The power
+# work gated registers behind clock gates and must leave every port as it was.
+# The bad input also loads each lane's result word when it is taken, which the
+# testbench does not see, since the word is read only while res_valid is high.
+TRACE_RELEASE ?= 5c876e0
+TRACE_DIR ?= $(CHECKS)/port_trace
+TRACE_NAMES := $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+TRACE_RTL ?= $(TRACE_NAMES)
+TRACE_FILES = $(TOP_SIM_MODELS) $(PHY_MODEL) tb/gatun_rect_tb.sv tb/port_trace_monitor.sv
+TRACE_BAD := $(CHECKS)/port_trace_bad/rtl
+.PHONY: gatun_rect-port-trace port-trace-bad-input
+
+gatun_rect-port-trace: tb/gatun_rect_tb.sv tb/port_trace_monitor.sv $(PHY_MODEL)
+	@rm -rf $(TRACE_DIR)/release && mkdir -p $(TRACE_DIR)/release $(TRACE_DIR)/current
+	git archive $$(git rev-parse --verify $(TRACE_RELEASE)^{commit}) rtl | tar -x -C $(TRACE_DIR)/release
+	@for run in $(TOP_BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory trace-run TRACE_RUN=$$run TRACE_LOG=$(TRACE_DIR)/release/$$run.log \
+	        TRACE_RTL="$(addprefix $(TRACE_DIR)/release/,$(TRACE_NAMES))" > /dev/null || exit 1; \
+	    $(MAKE) --no-print-directory trace-run TRACE_RUN=$$run TRACE_LOG=$(TRACE_DIR)/current/$$run.log > /dev/null || exit 1; \
+	done
+	@status=0; for run in $(TOP_BENCH_RUNS); do \
+	    grep '^TRACE ' $(TRACE_DIR)/release/$$run.log > $(TRACE_DIR)/release/$$run.trace; \
+	    grep '^TRACE ' $(TRACE_DIR)/current/$$run.log > $(TRACE_DIR)/current/$$run.trace; \
+	    lines=$$(wc -l < $(TRACE_DIR)/current/$$run.trace); \
+	    if [ $$lines -eq 0 ]; then echo "port trace: $$run has no trace"; status=1; \
+	    elif cmp -s $(TRACE_DIR)/release/$$run.trace $(TRACE_DIR)/current/$$run.trace; then \
+	        echo "port trace: $$run equal to $(TRACE_RELEASE), $$lines port changes"; \
+	    else echo "port trace: $$run differs from $(TRACE_RELEASE):"; \
+	        diff $(TRACE_DIR)/release/$$run.trace $(TRACE_DIR)/current/$$run.trace | head -4; status=1; fi; \
+	done; exit $$status
+
+trace-run:
+	$(call simulate,gatun_rect_tb,$(TRACE_FILES) $(TRACE_RTL),,+test=$(TRACE_RUN) +period_ns=8.695,$(TRACE_LOG),^BENCH PASS$$)
+
+port-trace-bad-input: tb/gatun_rect_tb.sv tb/port_trace_monitor.sv $(PHY_MODEL)
+	@rm -rf $(TRACE_BAD) && mkdir -p $(TRACE_BAD)
+	cp $(TRACE_NAMES) $(TRACE_BAD)/
+	sed -i 's/\.enable      (load || !rst_n),/.enable      (load || taken || !rst_n),/' $(TRACE_BAD)/lane_result.sv
+	@! cmp -s rtl/lane_result.sv $(TRACE_BAD)/lane_result.sv || { echo "port trace bad input: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory gatun_rect-port-trace TOP_BENCH_RUNS=workload TRACE_DIR=$(CHECKS)/port_trace_bad \
+	    TRACE_RTL="$(addprefix $(TRACE_BAD)/,$(notdir $(TRACE_NAMES)))" > $(CHECKS)/port_trace_bad/make.log 2>&1; then \
+	    echo "port trace bad input: the comparison passed a lane whose result port changed"; exit 1; fi
+	@grep -h -A 2 '^port trace: workload differs' $(CHECKS)/port_trace_bad/make.log
+	@echo "port trace bad input: failed as it must"
+
 # Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
 # camera sends the whole pause, about 90 ms, which is why this is not a bench run.
 LONG_PAUSE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))

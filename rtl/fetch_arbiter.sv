@@ -8,6 +8,7 @@
 module fetch_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  fetch_req_valid,
   output logic [3:0]  fetch_req_ready,
   input  logic [79:0] fetch_req_line,
@@ -82,6 +83,9 @@ module fetch_arbiter (
     logic        accept;
     logic        granted;
     logic        held_next;
+    logic        request_clk;
+    logic [19:0] request_line;
+    logic [10:0] request_column;
 
     // Line W - R, taken as ahead of the writer when negative
     assign distance = writer_line - line[lane];
@@ -166,20 +170,36 @@ module fetch_arbiter (
         held[lane]            <= 1'b0;
         fetch_req_ready[lane] <= 1'b0;
         forced_miss[lane]     <= 1'b0;
-        line[lane]            <= '0;
-        column[lane]          <= '0;
       end else begin
         held[lane]            <= held_next;
         fetch_req_ready[lane] <= ~held_next;
         if (accept) begin
           forced_miss[lane] <= guard_active;
-          line[lane]        <= fetch_req_line[20*lane +: 20];
-          column[lane]      <= fetch_req_col[11*lane +: 11];
         end else if (strip_restart) begin
           forced_miss[lane] <= 1'b1;
         end
       end
     end
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (accept | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_line   <= '0;
+        request_column <= '0;
+      end else begin
+        request_line   <= fetch_req_line[20*lane +: 20];
+        request_column <= fetch_req_col[11*lane +: 11];
+      end
+    end
+
+    assign line[lane]   = request_line;
+    assign column[lane] = request_column;
   end
 
   // Round-robin among the lanes that are due
@@ -215,21 +235,37 @@ module fetch_arbiter (
   end
 
   // Grant register, and the guard after a strip restart
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The grant's word is read only behind grant_valid, so it loads only on a grant.
+  logic grant_clk;
+
+  clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_valid   <= 1'b0;
       grant_miss    <= 1'b0;
       grant_lane    <= '0;
       grant_rows    <= '0;
       grant_columns <= '0;
-      last_lane     <= 2'd3;
-      guard_count   <= '0;
     end else begin
-      grant_valid   <= grant;
       grant_miss    <= lane_miss[pick];
       grant_lane    <= pick;
       grant_rows    <= lane_rows[pick];
       grant_columns <= lane_columns[pick];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid   <= 1'b0;
+      last_lane     <= 2'd3;
+      guard_count   <= '0;
+    end else begin
+      grant_valid   <= grant;
       if (grant) begin
         last_lane <= pick;
       end

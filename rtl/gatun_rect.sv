@@ -197,6 +197,7 @@ module gatun_rect (
   core_regs u_core_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .write         (reg_write),
     .address       (reg_address),
     .write_data    (reg_wdata),

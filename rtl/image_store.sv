@@ -147,6 +147,7 @@ module image_store (
   fetch_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fetch_req_valid (fetch_req_valid),
     .fetch_req_ready (fetch_req_ready),
     .fetch_req_line  (fetch_req_line),

@@ -168,21 +168,25 @@ module lane_divider (
     .q       ({special, negative, divisor, special_column, special_off, info})
   );
 
+  // The working registers load when a point starts and while it divides, and
+  // the result register only when it takes a result.
+  logic work_load;
+  logic finish_load;
+  logic work_clk;
+  logic result_clk;
+
+  assign work_load   = pop || state == DIVIDE_RUN;
+  assign finish_load = state == DIVIDE_FINISH && (!out_valid || out_take);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= DIVIDE_IDLE;
-      steps     <= '0;
-      stop      <= 1'b0;
-      remainder <= '0;
-      quotient  <= '0;
+      state <= DIVIDE_IDLE;
+      stop  <= 1'b0;
     end else begin
       case (state)
         DIVIDE_IDLE: begin
           if (pop) begin
-            stop      <= entry_stop[read_slot] || restart;
-            remainder <= {1'b0, magnitude[42:18]};
-            quotient  <= magnitude[17:0];
-            steps     <= 4'd0;
+            stop <= entry_stop[read_slot] || restart;
             if (entry_stop[read_slot] || behind || overflow) begin
               state <= DIVIDE_FINISH;
             end else begin
@@ -191,15 +195,12 @@ module lane_divider (
           end
         end
         DIVIDE_RUN: begin
-          remainder <= remainder_second;
-          quotient  <= {quotient[15:0], bit_first, bit_second};
-          steps     <= steps + 4'd1;
           if (steps == 4'd8) begin
             state <= DIVIDE_FINISH;
           end
         end
         DIVIDE_FINISH: begin
-          if (!out_valid || out_take) begin
+          if (finish_load) begin
             state <= DIVIDE_IDLE;
           end
         end
@@ -213,11 +214,55 @@ module lane_divider (
     end
   end
 
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps     <= '0;
+      remainder <= '0;
+      quotient  <= '0;
+    end else if (state == DIVIDE_RUN) begin
+      remainder <= remainder_second;
+      quotient  <= {quotient[15:0], bit_first, bit_second};
+      steps     <= steps + 4'd1;
+    end else begin
+      remainder <= {1'b0, magnitude[42:18]};
+      quotient  <= magnitude[17:0];
+      steps     <= 4'd0;
+    end
+  end
+
   // result register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid       <= 1'b0;
-      out_stop        <= 1'b0;
+      out_valid <= 1'b0;
+      out_stop  <= 1'b0;
+    end else begin
+      if (finish_load) begin
+        out_valid <= 1'b1;
+        out_stop  <= stop || restart;
+      end else if (out_take) begin
+        out_valid <= 1'b0;
+      end else if (restart && out_valid) begin
+        out_stop <= 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_column      <= '0;
       out_off         <= 1'b0;
       out_line        <= '0;
@@ -225,20 +270,12 @@ module lane_divider (
       out_count       <= '0;
       out_unconverged <= 1'b0;
     end else begin
-      if (state == DIVIDE_FINISH && (!out_valid || out_take)) begin
-        out_valid       <= 1'b1;
-        out_stop        <= stop || restart;
-        out_column      <= special ? special_column : column;
-        out_off         <= special ? special_off : column_off;
-        out_line        <= info[34:9];
-        out_tag         <= info[8:3];
-        out_count       <= info[2:1];
-        out_unconverged <= info[0];
-      end else if (out_take) begin
-        out_valid <= 1'b0;
-      end else if (restart && out_valid) begin
-        out_stop <= 1'b1;
-      end
+      out_column      <= special ? special_column : column;
+      out_off         <= special ? special_off : column_off;
+      out_line        <= info[34:9];
+      out_tag         <= info[8:3];
+      out_count       <= info[2:1];
+      out_unconverged <= info[0];
     end
   end
 

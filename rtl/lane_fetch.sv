@@ -66,14 +66,35 @@ module lane_fetch (
     .q       ({column, point_off, point_line, point_tag, point_count, point_unconverged})
   );
 
+  // request address, loaded as the request is raised
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = state == FETCH_READY && credit && !(stop || restart);
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_req_line <= '0;
+      fetch_req_col  <= '0;
+    end else begin
+      fetch_req_line <= point_line[25:6];
+      fetch_req_col  <= column[16:6];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= FETCH_IDLE;
       stop            <= 1'b0;
       point_restarted <= 1'b0;
       fetch_req_valid <= 1'b0;
-      fetch_req_line  <= '0;
-      fetch_req_col   <= '0;
     end else begin
       case (state)
         FETCH_IDLE: begin
@@ -93,8 +114,6 @@ module lane_fetch (
             end else begin
               state           <= FETCH_REQUEST;
               fetch_req_valid <= 1'b1;
-              fetch_req_line  <= point_line[25:6];
-              fetch_req_col   <= column[16:6];
             end
           end
         end

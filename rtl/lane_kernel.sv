@@ -126,50 +126,88 @@ module lane_kernel (
     difference[2] = $signed({1'b0, pixel_at[3]}) - $signed({1'b0, pixel_at[1]});
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each stage loads only behind a valid row, since nothing reads it otherwise.
+  logic horizontal_clk;
+  logic sum_clk;
+  logic vertical_clk;
+  logic total_clk;
+  logic result_clk;
+  logic result_load;
+
+  clock_gate u_horizontal_gate (
+    .clk         (clk),
+    .enable      (rows_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (horizontal_clk)
+  );
+
+  always_ff @(posedge horizontal_clk or negedge rst_n) begin
     if (!rst_n) begin
-      centre           <= '0;
-      term[0]          <= '0;
-      term[1]          <= '0;
-      term[2]          <= '0;
-      horizontal_valid <= 1'b0;
-      horizontal_row   <= '0;
+      centre         <= '0;
+      term[0]        <= '0;
+      term[1]        <= '0;
+      term[2]        <= '0;
+      horizontal_row <= '0;
     end else begin
-      centre           <= $signed({1'b0, pixel_at[1], 10'd0});
-      term[0]          <= 20'(difference[0]) * 20'(column_weight[0]);
-      term[1]          <= 20'(difference[1]) * 20'(column_weight[2]);
-      term[2]          <= 20'(difference[2]) * 20'(column_weight[3]);
-      horizontal_valid <= rows_active;
-      horizontal_row   <= row;
+      centre         <= $signed({1'b0, pixel_at[1], 10'd0});
+      term[0]        <= 20'(difference[0]) * 20'(column_weight[0]);
+      term[1]        <= 20'(difference[1]) * 20'(column_weight[2]);
+      term[2]        <= 20'(difference[2]) * 20'(column_weight[3]);
+      horizontal_row <= row;
     end
   end
 
   assign row_sum = 20'(centre) + term[0] + term[1] + term[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (horizontal_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_total  <= '0;
       sum_weight <= '0;
-      sum_valid  <= 1'b0;
       sum_row    <= '0;
     end else begin
       row_total  <= row_sum;
       sum_weight <= row_weight[horizontal_row];
-      sum_valid  <= horizontal_valid;
       sum_row    <= horizontal_row;
     end
   end
 
   // vertical pass
+  clock_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (sum_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (vertical_clk)
+  );
+
+  always_ff @(posedge vertical_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted     <= '0;
+      vertical_row <= '0;
+    end else begin
+      weighted     <= row_total * sum_weight;
+      vertical_row <= sum_row;
+    end
+  end
+
+  // stage valids
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weighted       <= '0;
-      vertical_valid <= 1'b0;
-      vertical_row   <= '0;
+      horizontal_valid <= 1'b0;
+      sum_valid        <= 1'b0;
+      vertical_valid   <= 1'b0;
+      result_valid     <= 1'b0;
     end else begin
-      weighted       <= row_total * sum_weight;
-      vertical_valid <= sum_valid;
-      vertical_row   <= sum_row;
+      horizontal_valid <= rows_active;
+      sum_valid        <= horizontal_valid;
+      vertical_valid   <= sum_valid;
+      result_valid     <= result_load;
     end
   end
 
@@ -181,23 +219,38 @@ module lane_kernel (
   assign scaled   = 14'((sum_next + 33'sd524288) >>> 20);
   assign pixel    = scaled < 14'sd0 ? 8'd0 : scaled > 14'sd255 ? 8'd255 : scaled[7:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_load = vertical_valid && vertical_row == 2'd3;
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (vertical_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
-      total        <= '0;
-      result_valid <= 1'b0;
-      result_data  <= '0;
-      result_tag   <= '0;
+      total <= '0;
     end else begin
-      result_valid <= 1'b0;
-      if (vertical_valid) begin
-        total <= sum_next;
-        if (vertical_row == 2'd3) begin
-          result_valid <= 1'b1;
-          result_data  <= {info_out[21:6], 2'b00, info_out[23:22], info_out[27], info_out[25],
-                           info_out[24], info_out[26], info_out[26] ? 8'd0 : pixel};
-          result_tag   <= info_out[5:0];
-        end
-      end
+      total <= sum_next;
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_data <= '0;
+      result_tag  <= '0;
+    end else begin
+      result_data <= {info_out[21:6], 2'b00, info_out[23:22], info_out[27], info_out[25],
+                      info_out[24], info_out[26], info_out[26] ? 8'd0 : pixel};
+      result_tag  <= info_out[5:0];
     end
   end
 

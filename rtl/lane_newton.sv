@@ -719,13 +719,33 @@ module lane_newton #(
   endgenerate
 
   // multipliers
+  // The operands load only in issue cycles and the products a cycle later, since
+  // a product is read only at its write-back.
+  logic operand_clk;
+  logic product_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[0] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   for (genvar m = 0; m < MULTS; m++) begin : g_mult
     lane_mult u_mult (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (operand_a[m]),
-      .b       (operand_b[m]),
-      .product (product[m])
+      .operand_clk (operand_clk),
+      .product_clk (product_clk),
+      .rst_n       (rst_n),
+      .a           (operand_a[m]),
+      .b           (operand_b[m]),
+      .product     (product[m])
     );
   end
 
@@ -858,7 +878,6 @@ module lane_newton #(
         reuse[c]              <= 1'b0;
         iteration[c]          <= '0;
         first_line[c]         <= 1'b1;
-        line[c]               <= '0;
         mult_state[c]         <= STATE_IDLE;
         projecting[c]         <= 1'b0;
         projection_stopped[c] <= 1'b0;
@@ -885,7 +904,6 @@ module lane_newton #(
           end
           if (check_go) begin
             if (first_iteration) begin
-              line[c]       <= start_line;
               first_line[c] <= 1'b0;
             end
             if (overwritten || (waiting && cam_stopped)) begin
@@ -916,13 +934,11 @@ module lane_newton #(
             if (stopped[c] || restart) begin
               mult_state[c] <= STATE_IDLE;
             end else if (converged || iteration[c] == 2'd3) begin
-              line[c]               <= final_line;
               busy[c]               <= 1'b0;
               projecting[c]         <= 1'b1;
               projection_stopped[c] <= 1'b0;
               mult_state[c]         <= SLOT_P0;
             end else begin
-              line[c]       <= next_line;
               iteration[c]  <= iteration[c] + 2'd1;
               read_state[c] <= READ_FIRST;
               reuse[c]      <= next_line[25:9] == line[c][25:9];
@@ -942,6 +958,38 @@ module lane_newton #(
         end
       end
     end
+  end
+
+  // line of each context
+  // A line is set when its point first checks its samples and at each step's
+  // write-back, so its gate opens only then.
+  for (genvar c = 0; c < 4; c++) begin : g_line
+    logic        line_issue;
+    logic        line_back;
+    logic        line_clk;
+    logic [25:0] line_q;
+
+    assign line_issue = phase == 2'(c) && check_go && first_iteration;
+    assign line_back  = back_context == 2'(c) && back_slot == SLOT_STEP && !stopped[c] && !restart;
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (line_issue || line_back || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_q <= '0;
+      end else if (line_back) begin
+        line_q <= (converged || iteration[c] == 2'd3) ? final_line : next_line;
+      end else begin
+        line_q <= start_line;
+      end
+    end
+
+    assign line[c] = line_q;
   end
 
   // to the divider; a stopped point carries the line and count it reached

@@ -35,13 +35,14 @@ module lane_point_queue (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .load    (pt_ready),
+    .load    (pt_ready && pt_valid),
     .d       ({pt_tag, pt_data}),
     .q       (word_pin)
   );
 
   // A point that finds both entries taken waits in the pin register, which
-  // loads only while pt_ready is high.
+  // loads only while pt_ready is high. It loads only a point, since nothing
+  // reads it in the cycle after an empty one.
   logic       arriving;
   logic       holding;
   logic       holding_stop;

@@ -63,7 +63,7 @@ module lane_pose_table (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .load    (pose_ready),
+    .load    (pose_ready && pose_valid),
     .d       ({pose_table, pose_index, pose_data}),
     .q       ({table_pin, index_pin, data_pin})
   );
@@ -96,7 +96,17 @@ module lane_pose_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counts move only at a restart or a write.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (restart || write_now || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest           <= -18'sd1;
       oldest           <= -19'sd256;

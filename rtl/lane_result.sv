@@ -75,17 +75,32 @@ module lane_result (
   end
 
   // port registers
+  logic port_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data  <= '0;
-      res_tag   <= '0;
     end else if (load) begin
       res_valid <= 1'b1;
-      res_data  <= entry[read_slot][31:0];
-      res_tag   <= entry[read_slot][37:32];
     end else if (taken) begin
       res_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+      res_tag  <= '0;
+    end else begin
+      res_data <= entry[read_slot][31:0];
+      res_tag  <= entry[read_slot][37:32];
     end
   end
 

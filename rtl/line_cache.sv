@@ -43,27 +43,57 @@ module line_cache (
   end
 
   // Read pipeline beside the banks and the pixels
+  // Lane, rows and columns are read only behind their stage's valid.
+  logic bank_clk;
+  logic pair_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_valid   <= 1'b0;
-      bank_miss    <= 1'b0;
+      bank_valid <= 1'b0;
+      bank_miss  <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_miss  <= 1'b0;
+    end else begin
+      bank_valid <= grant_valid;
+      bank_miss  <= grant_miss;
+      pair_valid <= bank_valid;
+      pair_miss  <= bank_miss;
+    end
+  end
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (grant_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bank_lane    <= '0;
       bank_rows    <= '0;
       bank_columns <= '0;
-      pair_valid   <= 1'b0;
-      pair_miss    <= 1'b0;
-      pair_lane    <= '0;
-      pair_rows    <= '0;
     end else begin
-      bank_valid   <= grant_valid;
-      bank_miss    <= grant_miss;
       bank_lane    <= grant_lane;
       bank_rows    <= grant_rows;
       bank_columns <= grant_columns;
-      pair_valid   <= bank_valid;
-      pair_miss    <= bank_miss;
-      pair_lane    <= bank_lane;
-      pair_rows    <= bank_rows;
+    end
+  end
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (bank_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_lane <= '0;
+      pair_rows <= '0;
+    end else begin
+      pair_lane <= bank_lane;
+      pair_rows <= bank_rows;
     end
   end
 

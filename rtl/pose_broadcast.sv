@@ -217,7 +217,16 @@ module pose_broadcast (
   assign lane_pose_valid = offer;
 
   // Newest complete sample
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic newest_clk;
+
+  clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (restart | complete | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_sample <= 17'h1FFFF;
       tables        <= '0;

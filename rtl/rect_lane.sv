@@ -54,13 +54,30 @@ module rect_lane #(
     if (!rst_n) begin
       restart <= 1'b0;
       stopped <= 1'b0;
+    end else begin
+      restart <= strip_restart;
+      stopped <= cam_stopped;
+    end
+  end
+
+  // The camera model changes only on a register write, so its registers load
+  // only when a port differs from them.
+  logic camera_clk;
+
+  clock_gate u_camera_gate (
+    .clk         (clk),
+    .enable      (({cfg_rate, cfg_focal, cfg_center, cfg_sample0} != {rate, focal, center, sample0}) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (camera_clk)
+  );
+
+  always_ff @(posedge camera_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rate    <= '0;
       focal   <= '0;
       center  <= '0;
       sample0 <= '0;
     end else begin
-      restart <= strip_restart;
-      stopped <= cam_stopped;
       rate    <= cfg_rate;
       focal   <= cfg_focal;
       center  <= cfg_center;

@@ -30,18 +30,37 @@ module reorder_buffer (
   logic [29:0]      head_word;
   logic             out_ready;
   logic             tag_release;
+  logic [3:0]       bank_clk;
+  logic             head_clk;
 
   // Landing registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_ready   <= '0;
-      landed      <= '0;
-      landed_word <= '0;
-      landed_slot <= '0;
+      res_ready <= '0;
+      landed    <= '0;
     end else begin
       res_ready <= 4'b1111;
       landed    <= res_valid & res_ready;
-      for (int n = 0; n < 4; n++) begin
+    end
+  end
+
+  // A lane's result word is read only in the cycle after its valid, so it lands
+  // only then.
+  for (genvar n = 0; n < 4; n++) begin : gen_landing
+    logic landing_clk;
+
+    clock_gate u_landing_gate (
+      .clk         (clk),
+      .enable      (res_valid[n] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (landing_clk)
+    );
+
+    always_ff @(posedge landing_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        landed_word[n] <= '0;
+        landed_slot[n] <= '0;
+      end else begin
         landed_word[n] <= {res_data[n][31:16], res_data[n][13:0]};
         landed_slot[n] <= res_tag[n][5:2];
       end
@@ -52,6 +71,7 @@ module reorder_buffer (
   for (genvar t = 0; t < 64; t++) begin : gen_entry
     logic        write;
     logic        entry_clk;
+    logic        valid;
     logic [29:0] word;
 
     assign write = landed[t % 4] & (landed_slot[t % 4] == 4'(t / 4));
@@ -73,15 +93,28 @@ module reorder_buffer (
 
     assign entry_word[t] = word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bank_clk[t % 4] or negedge rst_n) begin
       if (!rst_n) begin
-        entry_valid[t] <= 1'b0;
+        valid <= 1'b0;
       end else if (write) begin
-        entry_valid[t] <= 1'b1;
+        valid <= 1'b1;
       end else if (head_select[t] & out_ready) begin
-        entry_valid[t] <= 1'b0;
+        valid <= 1'b0;
       end
     end
+
+    assign entry_valid[t] = valid;
+  end
+
+  // The valid bits of a lane's bank change only when a result lands there or
+  // when the head leaves it.
+  for (genvar n = 0; n < 4; n++) begin : gen_bank
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (landed[n] | (tag_release & (head[1:0] == 2'(n))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[n])
+    );
   end
 
   // Release in tag order
@@ -94,15 +127,26 @@ module reorder_buffer (
   // The dealer learns of a free tag a cycle late, which only makes it wait longer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head        <= '0;
-      head_select <= 64'd1;
-      tag_free    <= 1'b0;
+      tag_free <= 1'b0;
     end else begin
       tag_free <= tag_release;
-      if (tag_release) begin
-        head        <= head + 6'd1;
-        head_select <= {head_select[62:0], head_select[63]};
-      end
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (tag_release | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head        <= '0;
+      head_select <= 64'd1;
+    end else begin
+      head        <= head + 6'd1;
+      head_select <= {head_select[62:0], head_select[63]};
     end
   end
 

@@ -200,28 +200,47 @@ module row_writer (
     end
   end
 
+  // The position moves only with a write, and the oldest line follows it a
+  // cycle later.
+  logic position_clk;
+  logic oldest_clk;
+  logic write_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_line   <= '0;
-      writer_words  <= '0;
-      first_line    <= '0;
-      strip_depth   <= '0;
       frame_active  <= 1'b0;
       strip_restart <= 1'b0;
+      write_seen    <= 1'b0;
     end else begin
       frame_active  <= far_in_frame & ~request_seen;
       strip_restart <= write_valid & far_frame;
-      if (write_valid) begin
-        writer_words <= {1'b0, write_word} + 9'd1;
-        if (far_frame) begin
-          writer_line <= first_line_next;
-          first_line  <= first_line_next;
-          strip_depth <= '0;
-        end else if (far_line) begin
-          writer_line <= writer_line + 20'd1;
-          if (strip_depth != 5'd31) begin
-            strip_depth <= strip_depth + 5'd1;
-          end
+      write_seen    <= write_valid;
+    end
+  end
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (write_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_line  <= '0;
+      writer_words <= '0;
+      first_line   <= '0;
+      strip_depth  <= '0;
+    end else begin
+      writer_words <= {1'b0, write_word} + 9'd1;
+      if (far_frame) begin
+        writer_line <= first_line_next;
+        first_line  <= first_line_next;
+        strip_depth <= '0;
+      end else if (far_line) begin
+        writer_line <= writer_line + 20'd1;
+        if (strip_depth != 5'd31) begin
+          strip_depth <= strip_depth + 5'd1;
         end
       end
     end
@@ -230,7 +249,14 @@ module row_writer (
   // Oldest line with a word present, for the pose rule
   assign oldest_distance = writer_words[8] ? 5'd15 : 5'd16;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_oldest_gate (
+    .clk         (clk),
+    .enable      (write_seen | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_line <= '0;
     end else if (strip_depth >= oldest_distance) begin

@@ -60,27 +60,67 @@ module rect_lane #(
     end
   end
 
-  // The camera model changes only on a register write, so its registers load
-  // only when a port differs from them.
-  logic camera_clk;
+  // The camera model changes only on a register write, so each of its registers
+  // loads only when its port differs from it. A gate for each keeps the compare
+  // short, since the ports arrive late.
+  logic [3:0] camera_clk;
 
-  clock_gate u_camera_gate (
+  clock_gate u_rate_gate (
     .clk         (clk),
-    .enable      (({cfg_rate, cfg_focal, cfg_center, cfg_sample0} != {rate, focal, center, sample0}) || !rst_n),
+    .enable      (cfg_rate != rate || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (camera_clk)
+    .gated_clk   (camera_clk[0])
   );
 
-  always_ff @(posedge camera_clk or negedge rst_n) begin
+  clock_gate u_focal_gate (
+    .clk         (clk),
+    .enable      (cfg_focal != focal || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (camera_clk[1])
+  );
+
+  clock_gate u_center_gate (
+    .clk         (clk),
+    .enable      (cfg_center != center || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (camera_clk[2])
+  );
+
+  clock_gate u_sample0_gate (
+    .clk         (clk),
+    .enable      (cfg_sample0 != sample0 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (camera_clk[3])
+  );
+
+  always_ff @(posedge camera_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      rate    <= '0;
-      focal   <= '0;
-      center  <= '0;
+      rate <= '0;
+    end else begin
+      rate <= cfg_rate;
+    end
+  end
+
+  always_ff @(posedge camera_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      focal <= '0;
+    end else begin
+      focal <= cfg_focal;
+    end
+  end
+
+  always_ff @(posedge camera_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      center <= '0;
+    end else begin
+      center <= cfg_center;
+    end
+  end
+
+  always_ff @(posedge camera_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       sample0 <= '0;
     end else begin
-      rate    <= cfg_rate;
-      focal   <= cfg_focal;
-      center  <= cfg_center;
       sample0 <= cfg_sample0;
     end
   end

@@ -376,6 +376,38 @@ fetch-wait-bad-input: rtl/fetch_arbiter.sv tb/gatun_rect_tb.sv tb/fetch_wait_mon
 	@grep -h -m 3 'fetch wait: .*request not taken' $(CHECKS)/fetch_wait_bad/*.log
 	@echo "fetch wait bad input: failed as it must"
 
+# Every run of the top testbench, with a monitor on the register groups that are to
+# be clock gated. It counts the cycles in which each group's enable is high and in
+# which its value changes, and fails when a group marked exact changes without its
+# enable. The table sums the four lanes, for each run and over all runs. The bad
+# input loads the divider's line output in its run state while no result is held,
+# which no port sees but the check must.
+CLOCK_ENABLE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+CLOCK_ENABLE_FILES = $(TOP_SIM_MODELS) $(PHY_MODEL) $(CLOCK_ENABLE_RTL) tb/gatun_rect_tb.sv tb/clock_enable_monitor.sv
+CLOCK_ENABLE_DIR ?= $(CHECKS)/clock_enables
+CLOCK_ENABLE_LOGS = $(addprefix $(CLOCK_ENABLE_DIR)/,$(addsuffix .log,$(TOP_BENCH_RUNS)))
+CLOCK_ENABLE_BAD := $(CHECKS)/clock_enables_bad/lane_divider.sv
+.PHONY: gatun_rect-clock-enables clock-enables-bad-input
+
+gatun_rect-clock-enables: $(CLOCK_ENABLE_LOGS) scripts/clock_enables.py
+	@test -n "$(TOP_BENCH_RUNS)" || { echo "clock enables: no bench runs listed"; exit 1; }
+	python3 scripts/clock_enables.py $(CLOCK_ENABLE_LOGS)
+
+$(CLOCK_ENABLE_DIR)/%.log: $(CLOCK_ENABLE_RTL) tb/gatun_rect_tb.sv tb/clock_enable_monitor.sv $(PHY_MODEL) FORCE
+	$(call simulate,gatun_rect_tb,$(CLOCK_ENABLE_FILES),,+test=$* +period_ns=8.695,$@,^BENCH PASS$$)
+
+clock-enables-bad-input: rtl/lane_divider.sv tb/gatun_rect_tb.sv tb/clock_enable_monitor.sv $(PHY_MODEL)
+	@mkdir -p $(dir $(CLOCK_ENABLE_BAD))
+	sed 's/^\( *\)end else if (restart && out_valid) begin$$/\1end else if (state == DIVIDE_RUN \&\& !out_valid) begin\n\1  out_line <= info[34:9];\n&/' \
+	    $< > $(CLOCK_ENABLE_BAD)
+	@! cmp -s $< $(CLOCK_ENABLE_BAD) || { echo "clock enables bad input: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory gatun_rect-clock-enables TOP_BENCH_RUNS=workload \
+	    CLOCK_ENABLE_RTL="$(filter-out rtl/lane_divider.sv rtl/cam_phy.sv,$(TOP_DESIGN_FILES)) $(CLOCK_ENABLE_BAD)" \
+	    CLOCK_ENABLE_DIR=$(CHECKS)/clock_enables_bad > $(CHECKS)/clock_enables_bad/make.log 2>&1; then \
+	    echo "clock enables bad input: the monitor passed a divider that loads its line without the enable"; exit 1; fi
+	@grep -h -m 3 'clock enable: .*divider_result changed' $(CHECKS)/clock_enables_bad/*.log
+	@echo "clock enables bad input: failed as it must"
+
 # Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
 # camera sends the whole pause, about 90 ms, which is why this is not a bench run.
 LONG_PAUSE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))

@@ -185,10 +185,14 @@ set hold_margin 0.1
 # gcells, with free tracks on each by the router's own word, and every
 # detailed route so far finished without a marker. A fifth leaves the global
 # route with no gcell over (run record R08). No pin of a cell, SRAM, lane, PHY
-# or port lies on Metal5, so none of it is held back (run record R07).
+# or port lies on Metal5, so none of it is held back (run record R07). On Metal4
+# only the top's ports have pins, two tracks apart along the north and south
+# edges, so none of it is held back either. With a tenth held, one gcell at the
+# SRAM edge of the north pair channel's spine end took three wires on two
+# tracks after the clock gates of run record R14.
 set adjust_metal2 0.2
 set adjust_metal3 0.2
-set adjust_metal4 0.1
+set adjust_metal4 0.0
 set adjust_metal5 0.0
 # The router ended its rounds early with a track or two over capacity, and it
 # gives up no rounds once their count is given.

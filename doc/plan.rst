@@ -330,6 +330,240 @@ The static drop limit of 3% per core rail is shared: 1% in the lane and 2%
 in the top, since the drops add. VDDA's 2% is shared 0.5% to the top's
 straps and 1.5% to the PHY, as its abstract's notes say.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.1 priced the workload at 11.95 mW a lane and 61.64 mW for the
+strip (typical corner, sign-off power check). Run record R13 breaks that
+down. In the lane, 1,245 of the 5,108 flops were clocked in every cycle and
+took 6.20 mW, while the 3,863 behind the 63 gates of release 1.1 took 0.27
+mW. The clock tree took 3.75 mW, of which 3.32 mW lay in the 227 buffers
+between the root and the gates or ungated flops, and only 0.43 mW in the
+724 buffers below the gates. Logic and data buffers took 1.6 mW. In the top's
+own logic 835 flops were clocked in every cycle (4.03 mW) and its tree took
+3.62 mW. A flop clocked in every cycle costs about 5 uW, and one behind a
+closed gate under 0.1 uW, so the recovery lies in gating those flops and in
+the part of the tree that feeds them.
+
+Each register group that shares an enable gets one ``clock_gate``, and no
+group has fewer than 16 flops. The enable of a group is either exact, so
+that it is high in every cycle in which a register of the group can change
+and the registers hold the same values as before in every cycle, or it is
+the valid of the stage that reads the group, where the registers then hold
+a stale value in cycles that nothing reads. The shares below are the
+cycles with the enable high over all twelve bench runs, from the clock
+enable monitor (R13), which also fails a run when an exact group changes
+while its enable is low.
+
+.. list-table:: Lane gates
+   :header-rows: 1
+   :widths: 26 8 38 10 10
+
+   * - Group
+     - Flops
+     - Enable
+     - Kind
+     - Share, %
+   * - multiplier operands (3 x 58)
+     - 174
+     - ``issue_valid``
+     - stage
+     - 5.8
+   * - multiplier products
+     - 174
+     - ``pipe_valid[0]``
+     - stage
+     - 5.8
+   * - kernel row pass
+     - 81
+     - ``rows_active``
+     - stage
+     - 1.2
+   * - kernel row sum
+     - 34
+     - ``horizontal_valid``
+     - stage
+     - 1.2
+   * - kernel column pass
+     - 34
+     - ``sum_valid``
+     - stage
+     - 1.2
+   * - kernel total
+     - 33
+     - ``vertical_valid``
+     - exact
+     - 1.2
+   * - kernel result word
+     - 38
+     - last row of the column pass
+     - exact
+     - 0.3
+   * - line of each context (4 x 26)
+     - 104
+     - first sample check, or step write-back when not stopped
+     - exact
+     - 0.3
+   * - divider working registers
+     - 48
+     - point taken, or dividing
+     - exact
+     - 3.0
+   * - divider result
+     - 52
+     - result taken
+     - exact
+     - 0.3
+   * - fetch request address
+     - 31
+     - request raised
+     - exact
+     - 0.3
+   * - pose counts
+     - 58
+     - restart or pose write
+     - exact
+     - 0.2
+   * - result port word
+     - 38
+     - queue to port
+     - exact
+     - 0.3
+   * - camera model (4 x 16)
+     - 64
+     - port differs from register
+     - exact
+     - 0.0
+   * - point pin register
+     - 78
+     - ``pt_valid`` and ``pt_ready`` (was ``pt_ready``)
+     - stage
+     - 0.3
+   * - pose pin register
+     - 73
+     - ``pose_valid`` and ``pose_ready`` (was ``pose_ready``)
+     - stage
+     - 0.2
+
+.. list-table:: Top gates
+   :header-rows: 1
+   :widths: 26 8 38 10 10
+
+   * - Group
+     - Flops
+     - Enable
+     - Kind
+     - Share, %
+   * - reorder landing word of each lane (4 x 34)
+     - 136
+     - the lane's ``res_valid``
+     - exact
+     - 0.3
+   * - reorder valid bits of each lane's bank (4 x 16)
+     - 64
+     - a result lands in the bank, or the head leaves it
+     - exact
+     - 0.6
+   * - reorder head
+     - 70
+     - tag released
+     - exact
+     - 1.2
+   * - arbiter held request of each lane (4 x 31)
+     - 124
+     - request accepted
+     - exact
+     - 0.3
+   * - arbiter grant word
+     - 27
+     - grant
+     - stage
+     - 1.2
+   * - line cache bank stage
+     - 26
+     - ``grant_valid``
+     - stage
+     - 1.2
+   * - line cache pair stage
+     - 10
+     - ``bank_valid``
+     - stage
+     - 1.2
+   * - row writer position
+     - 54
+     - write committed
+     - exact
+     - 4.8
+   * - row writer oldest line
+     - 20
+     - write committed in the cycle before
+     - exact
+     - 4.8
+   * - camera model (4 x 16)
+     - 64
+     - ring write to the register
+     - exact
+     - 0.0
+   * - pose error count
+     - 16
+     - counted error
+     - exact
+     - 0.0
+   * - pose broadcast newest sample
+     - 19
+     - restart or sample complete
+     - exact
+     - 0.2
+
+That is 1,114 lane flops behind 21 new gates and 628 top flops behind 24.
+At these shares nearly all of the 6.20 mW and 4.03 mW of those flops should
+go, with the part of the trees that fed them, since the root then drives
+gates and a few hundred flops instead of the whole register set. We
+expected the lane to come well under the goal of 9.5 mW and the top's own
+logic under 7.04 mW. The remaining ungated flops are single control bits,
+state, counters and the pin registers of one-bit ports, none in a group of
+eight or more with a shared enable, except the pose broadcast's landing of
+the oldest line (17 flops), which would need a compare on a path that
+already crosses the strip.
+
+Cost. A gate is 30.8 um2, and where the enable replaces a hold
+multiplexer (18.1 um2 a flop) area falls. The lane's scan netlist went from
+565,953 to 565,077 um2, so the outline shrank by 2.4 um (the floorplan's own
+derivation, 52% at placement), and the strip with it.
+
+Timing of the enables. The gate's latch closes at the rising edge of its
+own clock pin, which is earlier than the flops' by the tree below the gate
+(about 0.7 ns at the slow corner), so an enable has that much less than the
+period. Enables from registers in the same block settle with several
+nanoseconds to spare. The tightest is the camera model's, whose ports
+arrive at 70% of the period by the lane's budget. One gate across the 64
+bits left 8 ps in the flow, so each register has its own gate over a 16-bit
+compare (0.42 ns in the flow). The fetch request's, result port's and pin
+registers' enables come from registers or from ports at half the period.
+
+Port registers. Several of the lane's 432 port registers now stand behind
+a gate (the request address, the result word, the pin registers and the
+camera model). The tree builder balances their branches against the rest,
+and the flow's port-skew report and the sign-off's skew check at port
+registers hold them to the budgets as before.
+
+Scan and reset. Gated flops still shift, because the wrapper's test enable
+is ``scan_en``. Every new gate also opens while its reset is asserted. In
+silicon the asynchronous clear acts regardless, but in simulation a reset
+that is already low when the clock starts gives no edge, so a closed gate
+would leave its registers at their start values (the reorder buffer's head
+assertion failed on exactly that in the first run).
+
+Operand isolation and SRAM enables. The multipliers' operands were already
+zero outside issue cycles, logic and data buffers take 1.6 mW in the lane
+and 0.4 mW in the top, and the SRAMs are enabled only for an access and take
+under 0.3 mW together, so no isolation was added.
+
+Check of the cycle behaviour. Besides the locked bench, the port traces of
+the top and of every lane were compared cycle by cycle with those of
+release 1.1 over all twelve bench runs (make gatun_rect-port-trace), and
+were equal.
+
 Test
 ----
 

@@ -121,3 +121,9 @@ reason = "the lane's reset is released by a register stage in the top, which hol
 # are left to the release as the kit's own flow does.
 [decks]
 extra_rules = false
+
+# Goals
+# Power recovery: the workload at the typical corner 20% below release 1.1's 11.95 mW
+[[goal]]
+figure = "power_mw"
+max = 9.5

@@ -534,6 +534,24 @@ signoff:
 own-checks:
 	python3 scripts/own_checks.py
 
+# Power breakdown
+# The power check's per-instance table of each level, split by cell group, module,
+# flop clocking and clock tree. Each lane instance of the top counts at the total of
+# the lane's own table. POWER_SIGNOFF points at another build's sign-off runs.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_DIR := $(BUILD)/power
+.PHONY: power-breakdown
+
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --level rect_lane --power $(POWER_SIGNOFF)/rect_lane/power/instances.tsv \
+	    --netlist $(LANE)/6_final.v --activity $(POWER_SIGNOFF)/rect_lane/activity/activity.tcl --rtl rtl \
+	    --out $(POWER_DIR)/rect_lane.rst
+	python3 scripts/power_breakdown.py --level gatun_rect --power $(POWER_SIGNOFF)/gatun_rect/power/instances.tsv \
+	    --netlist $(TOP)/6_final.v --activity $(POWER_SIGNOFF)/gatun_rect/activity/activity.tcl --rtl rtl \
+	    --clock clk --clock ring_clk --clock u_phy/rx_clk \
+	    --block rect_lane=$(POWER_SIGNOFF)/rect_lane/power/instances.tsv --out $(POWER_DIR)/gatun_rect.rst
+
 help:
 	@echo "levels: rect_lane gatun_rect"
 	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"

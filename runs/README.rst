@@ -186,6 +186,9 @@ The records:
 - R12, the top's mutant check: every attempt from R08 on with its figure,
   the test-mode case that catches mutant 31, the command's proofs given
   more time, and the arguments for the survivors that stay.
+- R13, power breakdown of release 1.1: the sign-off's power check of both
+  levels by cell group, module, flop clocking and clock tree, with the share
+  of cycles in which each register group clocked in every cycle loads.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

@@ -49,8 +49,37 @@ check_placement -verbose
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 $adjust_metal2
 set_global_routing_layer_adjustment Metal3 $adjust_metal3
-set_global_routing_layer_adjustment Metal4 $adjust_metal4
+set_global_routing_layer_adjustment Metal4 $adjust_metal4_spine
 set_global_routing_layer_adjustment Metal5 $adjust_metal5
+
+# Metal4 outside the spine
+# The spine runs from the east edge of the west SRAM column to the west edge of
+# the east one, widened by a gcell on each side to take in the SRAM corners.
+set west_edge 0
+set east_edge [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_middle [expr {$east_edge / 2.0}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $line_cache_sram} {
+        continue
+    }
+    set box [$inst getBBox]
+    set low [ord::dbu_to_microns [$box xMin]]
+    set high [ord::dbu_to_microns [$box xMax]]
+    if {$low + $high < 2 * $die_middle} {
+        set west_edge [expr {max($west_edge, $high)}]
+    } else {
+        set east_edge [expr {min($east_edge, $low)}]
+    }
+}
+set gcell 7.2
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set spine_west [expr {$west_edge - $gcell}]
+set spine_east [expr {$east_edge + $gcell}]
+puts "route: spine [format {%.1f to %.1f um} $spine_west $spine_east], Metal4 held back $adjust_metal4_spine there and $adjust_metal4 elsewhere"
+set_global_routing_region_adjustment [list 0 0 $spine_west $die_top] -layer Metal4 -adjustment $adjust_metal4
+set_global_routing_region_adjustment [list $spine_east 0 $die_right $die_top] -layer Metal4 -adjustment $adjust_metal4
+
 set congestion_file [flow::report congestion.rpt]
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -congestion_iterations $route_iterations -allow_congestion -verbose

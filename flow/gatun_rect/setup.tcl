@@ -186,13 +186,16 @@ set hold_margin 0.1
 # detailed route so far finished without a marker. A fifth leaves the global
 # route with no gcell over (run record R08). No pin of a cell, SRAM, lane, PHY
 # or port lies on Metal5, so none of it is held back (run record R07). On Metal4
-# only the top's ports have pins, two tracks apart along the north and south
-# edges, so none of it is held back either. With a tenth held, one gcell at the
-# SRAM edge of the north pair channel's spine end took three wires on two
-# tracks after the clock gates of run record R14.
+# only the top's ports have pins, along the north and south edges, so the spine
+# between the SRAM columns holds none back: after the clock gates of run record
+# R14 one gcell there, at the corner of an SRAM, took three wires on its two
+# Metal4 tracks with a tenth held. Freeing Metal4 over the whole strip instead
+# let the router run a lane's pose bit 1,070 um up the corridor on Metal4,
+# over the antenna limit.
 set adjust_metal2 0.2
 set adjust_metal3 0.2
-set adjust_metal4 0.0
+set adjust_metal4 0.1
+set adjust_metal4_spine 0.0
 set adjust_metal5 0.0
 # The router ended its rounds early with a track or two over capacity, and it
 # gives up no rounds once their count is given.

@@ -267,11 +267,12 @@ As built
 The lane came out at 30,330 cells rather than 17,000 (run records R01, R08
 and R09), and the floorplan grew with it; the arrangement is the plan's. Sizes
 are those of the placed top (``make gatun_rect-check`` prints the outline,
-spine and fences), from the frozen outline of run record R08:
+spine and fences), from the outline of run record R14, which the lane's clock
+gates made 4.8 um shorter than the frozen outline of run record R08:
 
-- Strip 6,671.52 x 1,602.72 um (4.16:1), with a 20 um margin at the north,
+- Strip 6,666.72 x 1,602.72 um (4.16:1), with a 20 um margin at the north,
   south and east edges.
-- Lanes 2,023.68 x 760 um, two high on each side with a 40 um channel
+- Lanes 2,021.28 x 760 um, two high on each side with a 40 um channel
   between them; the west lanes start at 415 um, after the PHY column, and
   the east lanes end 20 um from the east edge.
 - Center 2,188.96 um wide: a 140 um corridor beside each lane pair, two
@@ -294,7 +295,8 @@ pair channels were widened from 80 um to 160 um for the same reason
 Lane area
 ~~~~~~~~~
 
-The planned size is 30,330 cells at ``NEWTON_MULTS`` = 3, against the first
+The planned size is 30,330 cells at ``NEWTON_MULTS`` = 3 (30,251 with the
+clock gates of the power recovery), against the first
 estimate of 17,000. The difference is in the datapath width (run record
 R01): positions keep nine fraction bits, so the three shared multipliers
 are 24 x 34 bits (about 10,500 cells), and the four iteration contexts with
@@ -305,13 +307,13 @@ them (run record R09) and meets the final port budgets (R08), which moved it
 by less than 1%.
 
 The outline is sized from the netlist. After the scan swap the lane's cells
-take 565,953 um2 at the floorplan, and placement's repair adds 6.47%, as it
+take 565,077 um2 at the floorplan, and placement's repair adds 6.47%, as it
 did on the placed lane of the frozen RTL (605,135 um2 against 568,334 um2,
 run record R06). The two 256x64 SRAMs take 2 x 784.48 x 118.78 = 186,361
-um2. At 52% utilization that is (602,570 + 186,361) / 0.52 = 1,517,200 um2
-of core, which at the strip's 752.22 um of rows is 2,016.96 um wide (rounded
-up to the site), so the lane is 2,023.68 x 760 um with its 3.36 um margins,
-or 1.538 mm2, and places at 52.0% (run record R08). The first estimate,
+um2. At 52% utilization that is (601,637 + 186,361) / 0.52 = 1,515,381 um2
+of core, which at the strip's 752.22 um of rows is 2,014.56 um wide (rounded
+up to the site), so the lane is 2,021.28 x 760 um with its 3.36 um margins,
+or 1.536 mm2, and places at 52.0% (run record R14). The first estimate,
 17,000 cells, gave about 390,000 um2 of placed cells and a lane of 1,850 x
 600 um (1.11 mm2). The SRAMs lie side by side along the outer long edge
 (1,589 um of the 2,024).
@@ -340,13 +342,13 @@ took 6.20 mW, while the 3,863 behind the 63 gates of release 1.1 took 0.27
 mW. The clock tree took 3.75 mW, of which 3.32 mW lay in the 227 buffers
 between the root and the gates or ungated flops, and only 0.43 mW in the
 724 buffers below the gates. Logic and data buffers took 1.6 mW. In the top's
-own logic 835 flops were clocked in every cycle (4.03 mW) and its tree took
-3.62 mW. A flop clocked in every cycle costs about 5 uW, and one behind a
+own logic 828 flops on the core clock had no gate (4.01 mW; the figure of 835
+first stated could not be reproduced, R13) and its tree took 3.62 mW. A flop clocked in every cycle costs about 5 uW, and one behind a
 closed gate under 0.1 uW, so the recovery lies in gating those flops and in
 the part of the tree that feeds them.
 
 Each register group that shares an enable gets one ``clock_gate``, and no
-group has fewer than 16 flops. The enable of a group is either exact, so
+group has fewer than ten flops (the line cache's pair stage). The enable of a group is either exact, so
 that it is high in every cycle in which a register of the group can change
 and the registers hold the same values as before in every cycle, or it is
 the valid of the stage that reads the group, where the registers then hold
@@ -511,11 +513,12 @@ while its enable is low.
      - 0.0
    * - pose broadcast newest sample
      - 19
-     - restart or sample complete
+     - restart, or a word written into all lanes
      - exact
      - 0.2
 
-That is 1,114 lane flops behind 21 new gates and 628 top flops behind 24.
+That is 1,114 lane flops behind 20 new gates (the pin registers keep their
+gates, with the narrower enable) and 630 top flops behind 24 new gates.
 At these shares nearly all of the 6.20 mW and 4.03 mW of those flops should
 go, with the part of the trees that fed them, since the root then drives
 gates and a few hundred flops instead of the whole register set. We
@@ -528,8 +531,9 @@ already crosses the strip.
 
 Cost. A gate is 30.8 um2, and where the enable replaces a hold
 multiplexer (18.1 um2 a flop) area falls. The lane's scan netlist went from
-565,953 to 565,077 um2, so the outline shrank by 2.4 um (the floorplan's own
-derivation, 52% at placement), and the strip with it.
+565,953 to 565,077 um2, so the lane is 2.4 um narrower (the floorplan's own
+derivation, 52% at placement), and the strip, with two lanes in each row,
+4.8 um.
 
 Timing of the enables. The gate's latch closes at the rising edge of its
 own clock pin, which is earlier than the flops' by the tree below the gate
@@ -538,8 +542,14 @@ period. Enables from registers in the same block settle with several
 nanoseconds to spare. The tightest is the camera model's, whose ports
 arrive at 70% of the period by the lane's budget. One gate across the 64
 bits left 8 ps in the flow, so each register has its own gate over a 16-bit
-compare (0.42 ns in the flow). The fetch request's, result port's and pin
-registers' enables come from registers or from ports at half the period.
+compare (0.42 ns in the flow). The point pin register's enable comes from
+``pt_valid`` at half the period, and the pose pin register's from
+``pose_valid`` at 75% of it, which leaves about 1.2 ns for the wire, the AND
+and the latch's setup. In the top the arbiter's request gates take
+``fetch_req_valid`` and the reorder buffer's landing gates ``res_valid``, both
+straight from lane ports across the strip, and the grant gate takes the end of
+the window check and round-robin. All of these are timed at the gate's latch
+by the sign-off's timing at both levels and by flat timing (R14).
 
 Port registers. Several of the lane's 432 port registers now stand behind
 a gate (the request address, the result word, the pin registers and the
@@ -554,10 +564,19 @@ that is already low when the clock starts gives no edge, so a closed gate
 would leave its registers at their start values (the reorder buffer's head
 assertion failed on exactly that in the first run).
 
-Operand isolation and SRAM enables. The multipliers' operands were already
-zero outside issue cycles, logic and data buffers take 1.6 mW in the lane
-and 0.4 mW in the top, and the SRAMs are enabled only for an access and take
-under 0.3 mW together, so no isolation was added.
+Operand isolation and SRAM enables. The multipliers' operands now hold the
+last issue's values between issues, so the arrays do not toggle then. Logic
+and data buffers take 1.6 mW in the lane and 0.4 mW in the top, and the SRAMs
+are enabled only for an access and take under 0.3 mW together, so no
+isolation was added.
+
+Which cycles are priced. The sign-off's power check takes its activity from
+the whole workload run, 109,530 cycles, of which the points occupy only about
+8,250 (the run waits for the camera's first frame). The shares above are
+averages over whole runs, so inside the busy span they are about 13 times
+higher: the multipliers are then open in nearly every cycle and the divider
+in about half. The goals are set on the check's figure, and R14 gives the
+power over the busy span as well.
 
 Check of the cycle behaviour. Besides the locked bench, the port traces of
 the top and of every lane were compared cycle by cycle with those of
@@ -585,12 +604,15 @@ for layout and testbench changes only. A later RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit and
 in a run record. One such change followed: the lanes' reset stages in the
 top (commit 1a08053), whose reason is the top's worst setup path in R07 and
-which was reviewed before it was built (DR-19 to DR-21, run record R08). The
-lane's RTL did not change.
+which was reviewed before it was built (DR-19 to DR-21, run record R08). A
+second is the power recovery's clock gates at both levels (commits 92bca3e
+and 29a748a), whose reason is the breakdown of run record R13 and whose
+review is DR-22 to DR-29; it leaves every port as it was in every cycle
+(run record R14).
 
 The freeze fixed the outline from the placed lane of 639fb8e, which was
 49.0% used on 2,154.24 x 760 um. At 52% that netlist needed a lane of
 2,030.40 x 760 um and a strip of 6,684.96 x 1,602.72 um (4.17:1), which the
-limits now hold as goals. The lane as built is 6.72 um narrower (see Lane
+limits now hold as goals. The lane as built is 9.12 um narrower (see Lane
 area).
 

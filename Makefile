@@ -234,6 +234,21 @@ queue-proof-bad-input: $(QUEUE_PROOF_FILES) tests/cases/point_queue_proof/observ
 	code=0; python3 scripts/mutant_proof.py --spec tests/cases/point_queue_proof/observable.json \
 	    --miter tb/point_queue_miter.sv --out $(QUEUE_PROOF)/observable || code=$$?; test $$code -eq 1
 
+# Top mutant 19 (bank 3's valid bits clocked in every cycle out of reset), proved
+# to change none of the reorder buffer's outputs. The clock gates keep their
+# latch in the proof, and the proof must fail on a mutant that does.
+REORDER_PROOF := $(CHECKS)/reorder_gate_proof
+REORDER_PROOF_FILES := scripts/mutant_proof.py tb/reorder_buffer_miter.sv rtl/reorder_buffer.sv rtl/skid_buffer.sv
+.PHONY: gatun_rect-reorder-proof reorder-proof-bad-input
+
+gatun_rect-reorder-proof: $(REORDER_PROOF_FILES) tests/cases/reorder_gate_proof/survivor.json
+	python3 scripts/mutant_proof.py --spec tests/cases/reorder_gate_proof/survivor.json \
+	    --miter tb/reorder_buffer_miter.sv --top reorder_buffer_miter --out $(REORDER_PROOF)/survivor
+
+reorder-proof-bad-input: $(REORDER_PROOF_FILES) tests/cases/reorder_gate_proof/observable.json
+	code=0; python3 scripts/mutant_proof.py --spec tests/cases/reorder_gate_proof/observable.json \
+	    --miter tb/reorder_buffer_miter.sv --top reorder_buffer_miter --out $(REORDER_PROOF)/observable || code=$$?; test $$code -eq 1
+
 rect_lane-early: $(LANE)/3_place.def
 	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
 

@@ -17,6 +17,8 @@ CHECKS = [
     ("lane_scan", "rect_lane-scan"),
     ("queue_proof", "rect_lane-queue-proof"),
     ("queue_proof_bad", "queue-proof-bad-input"),
+    ("reorder_proof", "gatun_rect-reorder-proof"),
+    ("reorder_proof_bad", "reorder-proof-bad-input"),
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),
     ("fetch_round_trip", "gatun_rect-roundtrip"),

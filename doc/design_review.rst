@@ -5,8 +5,11 @@ The plan was reviewed against the statement of work by reviewers who had no
 part in it, working concrete cases through it. Each row is a fault they could
 show, with the fix now in the plan or the interface document and the test or
 run that covers it. Rows DR-13 to DR-18 come from a second review of the
-plan, and DR-19 to DR-21 from a review of the lanes' reset stages (run record
-R08) before they were built. A cover named "bench run" is one of the top testbench's runs; the
+plan, DR-19 to DR-21 from a review of the lanes' reset stages (run record
+R08) before they were built, and DR-22 to DR-29 from a review of the plan's
+power recovery section (run record R14) against the interface document and
+the plan, after the gates were written and before the layouts were signed
+off. A cover named "bench run" is one of the top testbench's runs; the
 run list is in the README.
 
 .. list-table::
@@ -186,3 +189,69 @@ run list is in the README.
        word, restart or fetch return reaches a lane in reset.
      - every bench run; with the register loaded with 1, all 12 runs fail
        on the assertion
+   * - DR-22
+     - The top's gate enables that start at lane ports were not budgeted: the
+       arbiter's request gates take ``fetch_req_valid`` and the reorder
+       buffer's landing gates ``res_valid`` after a wire across the strip,
+       and the gate's latch closes about 0.7 ns before the flops' edge, so
+       the top's side of ``fetch_req_*`` could go over its 70% share.
+     - serious
+     - The plan names these enables. The top's sign-off times them at the
+       latch (request gates +4.06 ns at worst, landing gates +4.80 ns, the
+       worst path starting at the arbiter's own ready register), and flat
+       timing holds both sides of every lane port to their shares.
+     - top sign-off slack at the gates (R14); ``make gatun_rect-flat``
+   * - DR-23
+     - The shares and the power figures come from the whole workload run,
+       109,530 cycles, of which the points occupy about 8,250; inside the
+       busy span the multipliers' gates are open in nearly every cycle, so
+       the recovery there is much smaller than the run average says.
+     - serious
+     - The plan says which cycles the check prices. R14 gives the power over
+       the busy span as well (activity from 880,551 to 952,285 ns): the lane
+       22.23 to 17.18 mW and the top's own cells 11.85 to 8.63 mW, against
+       the check's 11.95 to 4.12 and 8.80 to 5.11 mW. The goals stay on the
+       check's figure, as set.
+     - power check with the busy window (R14)
+   * - DR-24
+     - The pose pin register's enable starts at ``pose_valid``, whose budget
+       is 75% of the period, not half as the plan said.
+     - minor
+     - Plan corrected; the lane's sign-off gives that enable +0.650 ns at
+       the slow corner (the camera model's, +0.448 ns, is the lane's worst
+       setup path).
+     - lane sign-off slack (R14)
+   * - DR-25
+     - The plan said no group has fewer than 16 flops; the line cache's pair
+       stage has 10.
+     - minor
+     - Plan corrected: no group has fewer than ten.
+     - none needed
+   * - DR-26
+     - Counts did not add up: 630 top flops, not 628; 20 new lane gates, not
+       21; the top's 835 ungated flops of the release 1.1 table could not be
+       reproduced (828 on the core clock).
+     - minor
+     - Plan corrected from R13.
+     - none needed
+   * - DR-27
+     - The plan's floorplan as built, lane area and RTL freeze still gave the
+       release 1.1 outline and said that the lane's RTL had not changed.
+     - minor
+     - Sections updated to the gated lane (2,021.28 um, strip 6,666.72 um)
+       and the second RTL change after freeze.
+     - ``make gatun_rect-check``, which prints the outline
+   * - DR-28
+     - The pose broadcast's enable read as "sample complete" while its two
+       table bits change at each word; the multipliers' operands are no
+       longer zero between issues.
+     - minor
+     - Plan reworded; the RTL was already exact.
+     - clock enable monitor over every bench run
+   * - DR-29
+     - The grant word's enable is the end of the window check and round-robin
+       cone, near the SRAM address paths, and feeds a latch that closes
+       early.
+     - minor
+     - Timed at the latch by the top's sign-off: +1.59 ns.
+     - top sign-off slack (R14)

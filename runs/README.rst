@@ -155,6 +155,42 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - the GDS of 74c42fc, same checksums
+   * - R14, first top route
+     - 29a748a
+     - top final
+     - +0.961
+     - 0
+     - +0.094
+     - 1
+     - 0 router
+     - 6,666.72 x 1,602.72 um, 75.3%
+   * - R14, Metal4 free everywhere
+     - 0099802
+     - top detailed route
+     - +0.618
+     - 0
+     - +0.096
+     - 0
+     - 0 router; 1 antenna net
+     - 6,666.72 x 1,602.72 um, 75.3%
+   * - R14, lane
+     - eefadc0
+     - lane sign-off
+     - +0.448 (sign-off)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 2,021.28 x 760 um, 52.0% placed
+   * - R14, top
+     - eefadc0 (route of 1c2701f)
+     - top sign-off
+     - +0.694 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 6,666.72 x 1,602.72 um, 75.3%
 
 The records:
 
@@ -189,6 +225,10 @@ The records:
 - R13, power breakdown of release 1.1: the sign-off's power check of both
   levels by cell group, module, flop clocking and clock tree, with the share
   of cycles in which each register group clocked in every cycle loads.
+- R14, clock gates for power recovery: the gates at both levels, the port
+  traces against release 1.1, power and timing before and after, the
+  top's route at the SRAM corner, and the top's mutant check held back by
+  the command's proof limit.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

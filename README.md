@@ -20,95 +20,95 @@ the eight line-cache SRAMs (framed) in two columns of facing pairs around
 the spine, and the PHY (grey) at the west edge. Metal2 is drawn alone, so
 the density of its wiring shows where the cells stand; the power grid is
 left out. The lane alone is in `runs/rect_lane_layout.png`, and the top's
-global-route congestion map in `runs/gatun_rect_congestion.png`.
+global-route congestion map in `runs/gatun_rect_congestion.png`. The power
+recovery of R14 made the strip 4.8 um shorter and left the arrangement as
+it was.
 
 ## Status
 
-Both levels are signed off at release 1.1. `make signoff` from a clean
-checkout of commit 5c876e0 built both levels to GDS and gave SIGNOFF PASS
-at the lane and at the top, and the project's own checks passed;
-`signoff run --release` then passed at both levels (run record R12). The
-top had been open at release 1.0 on its mutant check alone, one mutant short
-of the bar. A test-mode case in the bench's ring run now catches the mutant
-that the lanes' reset stages added, and the check catches 26 of 30 (R12).
-The layouts are those of release 1.0: the RTL, constraints and flow did not
-change, and the clean checkout rebuilt the same GDS (equal checksums). The
-layout figures below come from those layouts, the sign-off figures from the
-runs recorded in `runs/signoff.csv`.
+Release 1.1 (commit 5c876e0) stays the signed-off release. The power
+recovery put the registers that were clocked in every cycle behind clock
+gates at both levels (run records R13 and R14). It meets both power goals at
+the typical corner, 4.12 mW a lane against 9.5 and 26.64 mW for the strip
+against 50.1, with every port unchanged in every cycle against release 1.1.
+The lane passes its whole sign-off. The top passes every check but the
+mutant check, which catches 25 of 30 against 26: the new survivor is a
+power-saving gate enable that our own proof shows changes no output, and the
+command stopped its own proof at a fixed 20 s CPU limit that its patience
+setting does not raise, contrary to its help. That item is listed in
+`signoff/pending` as a fault of the command (`tool:`), so the top's verdict
+is SIGNOFF OPEN and no release 1.2 was made.
 
 | Release | Commit | Lane | Top | Open |
 |---|---|---|---|---|
 | 1.0 | d38aac9, layouts built from 74c42fc, the same from a clean checkout of 9affc5b | SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL | the top's mutant check, 25 of 30 against 26 |
-| 1.1 | 5c876e0, from a clean checkout | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | nothing in `signoff/pending`; weaknesses below |
+| 1.1 | 5c876e0, from a clean checkout | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | nothing in `signoff/pending` |
+| power recovery, not released | eefadc0 (layouts of 1c2701f) | SIGNOFF PASS | SIGNOFF OPEN | the top's mutant check, 25 of 30, a fault of the command (R14) |
 
 A clone carries no tags, so the table names each release by its commit;
-the tags `v1.0` and `v1.1` mark the same commits in this repository.
+the tags `v1.0` and `v1.1` mark the same commits in the repository where
+they were made. The target table gives the power recovery's figures, each
+with its commit and run.
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 5c876e0 (layouts of 74c42fc), R12 | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 5c876e0 (layouts of 74c42fc), R12 | closed |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF PASS (30 checks with the record); OWN CHECKS PASS (all 19); GDS checksums equal to those of 74c42fc | 5c876e0, R12 | closed |
-| `signoff run --release`, both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (30 checks) | 5c876e0, R12 | closed |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 9.3 min, the top's mutant check at 26 of 30 among its checks | 4d82f46 | closed |
-| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 9affc5b | closed |
-| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.939 / +0.073 ns | 74c42fc, R08 | closed |
-| Top setup / hold, sign-off, slow / fast | >= 0 | +0.816 / +0.083 ns | 74c42fc, R08 | closed |
-| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 74c42fc, R08 | closed |
-| Flat timing, both levels, extracted | >= 0 | func +0.815 / +0.083 ns, shift +1.463 / +0.083 ns; across the lane boundary +1.595 / +0.211 ns | 74c42fc, R08 | closed |
-| Lane port budgets | each side inside its share | lane side +0.773 ns and top side +0.258 ns at worst, func setup (shares in the integration notes) | 74c42fc, R08 | closed |
-| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets and flat timing | 74c42fc, R08 | closed |
-| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets and flat timing | 74c42fc, R08 | closed |
-| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,671.52 x 1,602.72 um, 4.16:1, 10,692,578 um2 | 74c42fc, R08 | closed |
-| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,023.68 x 760 um, 1,537,997 um2; 52.0% | 74c42fc, R08 | closed |
-| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | 74c42fc, R08 | closed |
-| Top global route (DR-2) | no gcell over capacity | 0 before and after repair; router's tightest area 116% of what detailed routing can fill; detailed route clean | 74c42fc, R08 | closed, thin |
-| Static IR, VDD / VSS | lane 1% + top 2%, 3% in all | 0.035% + 0.245% = 0.280% / 0.034% + 0.189% = 0.224% | 74c42fc, R08 | closed |
-| VDDA (DR-12) | top 0.5% + PHY 1.5%; LEF DC limit | 0.070% on the top's straps; 0.20 mA/um against 16 | 74c42fc, R08 | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | 74c42fc, R08 | closed |
-| Throughput, workload | <= 5 cycles per pixel | 4.40 | 74c42fc, R08 | closed |
-| Cells | lane about 17,000; top 15,000 | lane 30,330 (`NEWTON_MULTS` = 3; the plan's corrected size, plan, Lane area); top's own logic 15,174 | 74c42fc, R01, R08 | closed, lane 1.8 times the first estimate |
-| Coverage, in CI | 90% lines and branches | passes at both levels | 74c42fc | closed |
-| Mutants, lane | 26 of 30, 14 of 20 control | pass (lane 96 killed by a lane bench, R10) | 74c42fc, R10 | closed |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30 (at the bar); control 18 of 20 | 5c876e0, R12 | closed, thin |
-| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | 74c42fc, R08 | closed |
-| Control outputs after reset | never unknown | known after all 5 resets | 74c42fc | closed |
-| Antennas, stricter deck (not in sign-off) | no fault | no fault in the lane's or the top's GDS; fails on its bad input | 9affc5b, R08 | closed |
-| Kit's extra DRC rules and density (outside CI) | no marker | lane: no marker in the 272 extra rules, SRAMs included; top: no marker in the maximum rule set (292 rules, 2 h 36 min), lanes and SRAMs included, PHY empty; density short on every metal without fill at both levels (the chip's) | 74c42fc (the GDS of releases 1.0 and 1.1), R11 | closed |
-| RTL freeze | declared | 639fb8e, and the lanes' reset stages after review (1a08053) | R08 | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | eefadc0, R14 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | eefadc0, R14 | open |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | see the run of R14 | eefadc0 | see R14 |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | see R14 | eefadc0 | see R14 |
+| Lane power, workload, typical corner | <= 9.5 mW (goal) | 4.12 mW (11.95 at release 1.1) | eefadc0, R14 | closed |
+| Top power with four lanes, workload, typical corner | <= 50.1 mW (goal) | 26.64 mW (61.64 at release 1.1); the top's own cells 5.11 mW | eefadc0, R14 | closed |
+| Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs | eefadc0, R14 | closed |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.448 / +0.081 ns | eefadc0, R14 | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.694 / +0.060 ns | eefadc0, R14 | closed |
+| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | eefadc0, R14 | closed |
+| Skew at port registers | <= 0.5 ns (func) | lane 0.074 ns, top 0.060 ns, slow | eefadc0, R14 | closed |
+| Flat timing, both levels, extracted | >= 0 | see the integration notes, Results | eefadc0 | see R14 |
+| Lane port budgets | each side inside its share | flat timing (integration notes) | eefadc0 | see R14 |
+| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | eefadc0, R14 | closed |
+| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | eefadc0, R14 | closed |
+| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,666.72 x 1,602.72 um, 4.16:1, 10,684,885 um2 | eefadc0, R14 | closed |
+| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,021.28 x 760 um, 1,536,173 um2; 52.0% | eefadc0, R14 | closed |
+| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | eefadc0 | closed |
+| Top global route (DR-2) | no gcell over capacity | 0 before and after repair; detailed route clean | 1c2701f, R14 | closed, thin |
+| Static IR, VDD / VSS, VDDA | lane 1% + top 2%; VDDA top 0.5% | sign-off IR passes at both levels; figures in the integration notes | eefadc0 | closed |
+| Fetch round trip | <= 8 cycles | own check (integration notes) | eefadc0 | see R14 |
+| Throughput, workload | <= 5 cycles per pixel | 4.40 | eefadc0, R14 | closed |
+| Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,673 | eefadc0, R14 | closed, lane 1.8 times the first estimate |
+| Coverage | 90% lines and branches | lane 97.1% / 95.4%; top passes | eefadc0, R14 | closed |
+| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | eefadc0, R14 | closed |
+| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | eefadc0, R14 | open, `tool:` |
+| Scan shift, every chain | one shift per flop | own check on the routed netlists | eefadc0 | see R14 |
+| Control outputs after reset | never unknown | own check | eefadc0 | see R14 |
+| Kit's extra DRC rules and density (outside CI) | no marker | run on release 1.1's GDS (R11); not run on the gated layouts | 74c42fc, R11 | open for the new GDS |
+| RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review | R08, R14 | closed |
 
 ### Weaknesses and checks not run
 
-- The top's mutant check passes at its bar, 26 of 30, and the count rests
-  on the command's proof that mutant 26 is equal, which took 40 s of the
-  51 s CPU limit that the command gives it; at patience 3 on a loaded
-  machine it was cut off (R12). Survivors 25, 29, 32 and 33, and control
-  survivors 95 and 105, are answered by a proof of our own (25), arguments
-  (R10, R12) and the scan shift and fetch wait checks, not by the bench.
-- The command's proofs of mutants keep a 20 s CPU limit at any patience,
-  although its help says that patience multiplies every tool's time-out;
-  given 49 minutes each by hand, 25 and 29 were still undecided (R12).
-- The result timing in test mode (the interface document, Test mode at
-  the ports) was measured on the RTL before it was written down, and the
-  bench now holds the design to it; it is the design's own behaviour, not a
-  figure derived from the plan.
-- DR-2's margin is the router's count with a fifth of Metal2 and Metal3 held
-  back for pin access (30% before, the kit's flow 5%), and the tightest
-  28.8 um square is over what detailed routing can fill by the router's
-  estimate; only the detailed route shows that the tracks suffice (R08).
-- The router's own antenna check credits a diode joined only through a
-  higher metal; an antenna repair stage now takes its nets from OpenROAD's
-  check, which the sign-off runs (R08).
-- The kit's extra DRC rules and density run outside the sign-off, by hand (R11); the
-  SRAMs, the lanes (at the top) and the PHY are black boxes in the
-  sign-off's DRC and LVS. The lane's die-level density is short on every
-  metal, as a block without fill is; fill is the chip's.
+- The top's mutant check is one short because the command's mutant proofs
+  keep a 20 s CPU limit at any patience, although its help says that
+  patience multiplies every tool's time-out and that a power-saving enable
+  is replaced once proved. Our own proof of survivor 19 stands in (make
+  gatun_rect-reorder-proof). At release 1.1 the count already rested on one
+  proof that took 40 s of a 51 s limit (R12).
+- The power goals are met on the check's figure, which averages over the
+  whole workload run, 109,530 cycles, of which the points occupy about
+  8,250. Over the busy span the lane takes 17.18 mW (22.23 at release 1.1)
+  and the top's own cells 8.63 mW (11.85), 23% and 27% less (R14, DR-23).
+- The lane's setup margin fell from +0.939 to +0.448 ns; its worst path is
+  now the camera model's gate enable from the `cfg_*` ports, which arrive
+  at 70% of the period.
+- Every new gate opens during reset, for the simulator's sake: a reset that
+  is low from the start gives no edge there (R14).
+- DR-2's margin is thin: after the clock gates one gcell at an SRAM corner
+  of the spine was one track over, and Metal4 is now held back everywhere
+  but in the spine (R14).
+- The kit's extra DRC rules were run on release 1.1's GDS, not on the new
+  layouts (R11).
 - The restart bench case is tuned to land its restart in a fetch request's
-  cycle (now 20 PHY cycles); the restart window check fails when a change
-  of timing moves it out, as it did with the reset stages (R08).
+  cycle (20 PHY cycles); the restart window check guards it.
 - Scan chain 8's `scan_in` must change while `clk` is low (the integration
-  notes); the pose SRAMs' `DOUT[63]` is unused, leaving 8 unloaded drivers
-  in flat timing.
+  notes); the pose SRAMs' `DOUT[63]` is unused.
 
 ## Documents
 
@@ -146,9 +146,16 @@ the point queue (and its bad input, on which it must fail), scan shift
 through every chain, unknown control outputs after each reset, the fetch
 round trip, the restart window, a monitor over every bench run that fails
 when a fetch request finds the arbiter not ready (and its bad input), the
-long-pause bench (DR-15), and the kit's
+clock enable monitor over every bench run, which fails when a register
+group with an exact gate enable changes without it (and its bad input), the
+port traces of the top and of every lane compared cycle by cycle with
+release 1.1's RTL over every bench run (and its bad input), the proof that
+top mutant 19 changes no output of the reorder buffer (and its bad input),
+the long-pause bench (DR-15), and the kit's
 antenna deck made stricter (no credit for a diode that only a higher metal
 joins) on both GDS, first run on a bad input, on which it must fail.
+`make power-breakdown` splits both levels' sign-off power tables by cell
+group, module, flop clocking and clock tree (run records R13 and R14).
 `make handoff` gathers the GDS, LEF, Liberty for three corners, netlist,
 SPEF for each corner and SDC for each mode of both levels, the lane's
 budgets and the PHY views into `build/handoff`, with a manifest (the

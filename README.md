@@ -14,15 +14,14 @@ PHY, a black box whose views we wrote, at its west edge.
 
 ![Top after routing](runs/gatun_rect_layout.png)
 
-The routed top of commit 74c42fc (run record R08), 6,671.52 x 1,602.72 um:
+The routed top of commit 1c2701f (run record R14), 6,666.72 x 1,602.72 um:
 the four lanes (framed, each with its two pose SRAMs along its outer edge),
 the eight line-cache SRAMs (framed) in two columns of facing pairs around
 the spine, and the PHY (grey) at the west edge. Metal2 is drawn alone, so
 the density of its wiring shows where the cells stand; the power grid is
 left out. The lane alone is in `runs/rect_lane_layout.png`, and the top's
-global-route congestion map in `runs/gatun_rect_congestion.png`. The power
-recovery of R14 made the strip 4.8 um shorter and left the arrangement as
-it was.
+global-route congestion map in `runs/gatun_rect_congestion.png`, both of
+the same layouts.
 
 ## Status
 

@@ -53,8 +53,8 @@ with its commit and run.
 |---|---|---|---|---|
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | eefadc0, R14 | closed |
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | eefadc0, R14 | open |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | see the run of R14 | eefadc0 | see R14 |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | see R14 | eefadc0 | see R14 |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); own checks: see the closing line of R14; GDS checksums equal to the main build's | eefadc0, R14 | open (top mutant check) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 16.7 min on a loaded machine, the top's mutant check open at 25 of 30 among its checks | eefadc0 | closed |
 | Lane power, workload, typical corner | <= 9.5 mW (goal) | 4.12 mW (11.95 at release 1.1) | eefadc0, R14 | closed |
 | Top power with four lanes, workload, typical corner | <= 50.1 mW (goal) | 26.64 mW (61.64 at release 1.1); the top's own cells 5.11 mW | eefadc0, R14 | closed |
 | Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs | eefadc0, R14 | closed |
@@ -62,8 +62,8 @@ with its commit and run.
 | Top setup / hold, sign-off, slow / fast | >= 0 | +0.694 / +0.060 ns | eefadc0, R14 | closed |
 | Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | eefadc0, R14 | closed |
 | Skew at port registers | <= 0.5 ns (func) | lane 0.074 ns, top 0.060 ns, slow | eefadc0, R14 | closed |
-| Flat timing, both levels, extracted | >= 0 | see the integration notes, Results | eefadc0 | see R14 |
-| Lane port budgets | each side inside its share | flat timing (integration notes) | eefadc0 | see R14 |
+| Flat timing, both levels, extracted | >= 0 | func +0.694 / +0.081 ns, shift +1.400 / +0.081 ns; across the lane boundary +1.319 / +0.187 ns | eefadc0 (layouts of 1c2701f) | closed |
+| Lane port budgets | each side inside its share | lane side +0.259 ns and top side +0.532 ns at worst, func setup (shares in the integration notes) | eefadc0 | closed |
 | South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | eefadc0, R14 | closed |
 | North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | eefadc0, R14 | closed |
 | Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,666.72 x 1,602.72 um, 4.16:1, 10,684,885 um2 | eefadc0, R14 | closed |
@@ -71,14 +71,14 @@ with its commit and run.
 | Channels between partitions | <= 40 um | 40 um between the lanes of a pair | eefadc0 | closed |
 | Top global route (DR-2) | no gcell over capacity | 0 before and after repair; detailed route clean | 1c2701f, R14 | closed, thin |
 | Static IR, VDD / VSS, VDDA | lane 1% + top 2%; VDDA top 0.5% | sign-off IR passes at both levels; figures in the integration notes | eefadc0 | closed |
-| Fetch round trip | <= 8 cycles | own check (integration notes) | eefadc0 | see R14 |
+| Fetch round trip | <= 8 cycles | 6 at every lane | eefadc0 | closed |
 | Throughput, workload | <= 5 cycles per pixel | 4.40 | eefadc0, R14 | closed |
 | Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,673 | eefadc0, R14 | closed, lane 1.8 times the first estimate |
 | Coverage | 90% lines and branches | lane 97.1% / 95.4%; top passes | eefadc0, R14 | closed |
 | Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | eefadc0, R14 | closed |
 | Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | eefadc0, R14 | open, `tool:` |
-| Scan shift, every chain | one shift per flop | own check on the routed netlists | eefadc0 | see R14 |
-| Control outputs after reset | never unknown | own check | eefadc0 | see R14 |
+| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | eefadc0 | closed |
+| Control outputs after reset | never unknown | known after all 5 resets | eefadc0 | closed |
 | Kit's extra DRC rules and density (outside CI) | no marker | run on release 1.1's GDS (R11); not run on the gated layouts | 74c42fc, R11 | open for the new GDS |
 | RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review | R08, R14 | closed |
 

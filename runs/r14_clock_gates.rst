@@ -164,6 +164,12 @@ the trunk to 83 gates, 130 flops and the two SRAMs. In the top the core
 clock's trunk still reaches the four lanes and eight SRAMs, and its 252
 buffers take 2.63 mW, the largest single part of the top's own power now.
 
+The tree builder took each gate as the root of its own subtree: the lane's
+879 buffers below the gates take 0.107 mW in all, so they stop with their
+gates. Logic and data buffers are now the lane's largest group (1.490 mW,
+36%); power recovery on paths with slack (downsizing) was not tried, since
+both goals are met without it, and the flow has no such stage.
+
 The busy span is where the points are: the multipliers' gates are open in
 nearly every cycle there, so the lane saves 23% in it against 66% over the
 whole run, which the check prices and the goals are set on.

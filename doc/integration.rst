@@ -5,7 +5,9 @@ Gatun-RECT is delivered as one hard block, ``gatun_rect``, with four
 hardened ``rect_lane`` partitions inside it and the camera PHY ``cam_phy``
 placed against its west edge. The chip places it as a strip between the
 navigation CPU cluster (north) and the map-matching correlator (south),
-with its long edges shared with those neighbours.
+with its long edges shared with those neighbours. The strip is
+6,666.72 x 1,602.72 um and each lane 2,021.28 x 760 um (runs T3 and L3 in
+Results).
 
 Pins and neighbours
 -------------------
@@ -88,7 +90,10 @@ early, and the chain then shifts in one cycle fewer than its 629 flops.
      - 172
    * - 10, 11 (core)
      - ``clk``
-     - 2,228 and 2,229
+     - 2,229
+
+The chain lengths are those of the layouts of L3 and T3, and in T4 the scan
+shift check took every chain through in as many cycles as it has flops.
 
 Partition budgets
 -----------------
@@ -111,7 +116,7 @@ load every output with 20 fF. The top is signed off with the lane's timing
 views, and flat timing of both levels closes each path as a whole.
 
 The tables give the worst slack on each side of the boundary from flat
-timing (run F1 in Results). A path is split at the lane's pin, and the net
+timing (run F2 in Results). A path is split at the lane's pin, and the net
 that crosses counts to the top. For setup, the side that drives the pin
 ends at the pin's arrival, measured against the mean lane clock plus that
 side's share, and the other side has the rest of the path's slack. For hold
@@ -136,122 +141,122 @@ Functional mode, 8.695 ns:
      - ``pt_valid``, ``pt_data``, ``pt_tag``
      - in
      - 50% / 50%
-     - +1.413
-     - +2.115
-     - +0.121
-     - +0.071
+     - +1.010
+     - +2.316
+     - +0.126
+     - +0.017
    * - point in
      - ``pt_ready``
      - out
      - 50% / 50%
-     - +2.417
-     - +2.552
-     - +0.370
-     - +0.052
+     - +2.307
+     - +2.320
+     - +0.422
+     - +0.089
    * - pose write
      - ``pose_valid``, ``pose_data``, ``pose_index``, ``pose_table``
      - in
      - 25% / 75%
-     - +0.773
-     - +0.656
-     - +0.143
-     - +0.402
+     - +0.487
+     - +0.785
+     - +0.151
+     - +0.339
    * - pose write
      - ``pose_ready``
      - out
      - 50% / 50%
-     - +2.605
-     - +3.551
-     - +0.349
-     - +0.024
+     - +2.877
+     - +3.563
+     - +0.322
+     - +0.089
    * - camera model
      - ``cfg_rate``, ``cfg_focal``, ``cfg_center``, ``cfg_sample0``
      - in
      - 30% / 70%
-     - +1.064
-     - +0.915
-     - +0.144
+     - +0.259
+     - +0.746
+     - +0.126
      - +0.377
    * - fetch request
      - ``fetch_req_valid``, ``fetch_req_line``, ``fetch_req_col``
      - out
      - 30% / 70%
-     - +1.295
-     - +2.373
-     - +0.151
-     - +0.192
+     - +1.170
+     - +3.363
+     - +0.140
+     - +0.199
    * - fetch request
      - ``fetch_req_ready``
      - in
      - 50% / 50%
-     - +2.365
-     - +2.548
-     - +0.176
-     - +0.279
+     - +2.140
+     - +2.384
+     - +0.220
+     - +0.309
    * - fetch return
      - ``fetch_rsp_valid``, ``fetch_rsp_miss``, ``fetch_rsp_data``
      - in
      - 40% / 60%
-     - +1.868
-     - +1.151
-     - +0.174
-     - +0.296
+     - +1.748
+     - +1.198
+     - +0.187
+     - +0.206
    * - result
      - ``res_valid``, ``res_data``, ``res_tag``
      - out
      - 50% / 50%
-     - +3.310
-     - +2.558
-     - +0.152
-     - +0.094
+     - +3.179
+     - +1.504
+     - +0.132
+     - +0.107
    * - result
      - ``res_ready``
      - in
      - 50% / 50%
-     - +1.754
-     - +3.608
-     - +0.204
-     - +0.041
+     - +2.339
+     - +3.430
+     - +0.197
+     - +0.060
    * - core reset
      - ``rst_n``
      - in
      - 50% / 50%
-     - +1.601
-     - +3.268
-     - +0.229
-     - +0.152
+     - +0.829
+     - +3.357
+     - +0.179
+     - +0.128
    * - strip restart
      - ``strip_restart``
      - in
      - 40% / 60%
-     - +2.228
-     - +1.345
-     - +0.217
-     - +0.612
+     - +2.185
+     - +0.532
+     - +0.230
+     - +0.541
    * - camera stopped
      - ``cam_stopped``
      - in
      - 40% / 60%
-     - +2.216
-     - +1.165
-     - +0.179
-     - +0.618
+     - +2.162
+     - +1.685
+     - +0.189
+     - +0.528
    * - scan
      - ``scan_en``, ``scan_in``
      - in
      - 30% / 70%
-     - +1.309
-     - +0.818
-     - +0.196
-     - +0.102
+     - +1.006
+     - +1.049
+     - +0.248
+     - +0.168
    * - scan
      - ``scan_out``
      - out
      - 30% / 70%
-     - +1.043
-     - +0.258
-     - +0.227
-     - +0.314
+     - +1.054
+     - +0.636
+     - +0.266
+     - +0.207
 
 Shift mode, 40 ns:
 
@@ -271,82 +276,82 @@ Shift mode, 40 ns:
      - ``pt_valid``, ``pt_data``, ``pt_tag``
      - in
      - 50% / 50%
-     - +16.127
-     - +17.768
-     - +0.121
-     - +0.071
+     - +15.724
+     - +17.969
+     - +0.126
+     - +0.017
    * - point in
      - ``pt_ready``
      - out
      - 50% / 50%
-     - +18.069
-     - +17.266
-     - +0.370
-     - +0.052
+     - +17.960
+     - +17.033
+     - +0.422
+     - +0.089
    * - pose write
      - ``pose_valid``, ``pose_data``, ``pose_index``, ``pose_table``
      - in
      - 50% / 50%
-     - +17.660
-     - +14.135
-     - +0.143
-     - +0.402
+     - +17.375
+     - +14.264
+     - +0.151
+     - +0.339
    * - pose write
      - ``pose_ready``
      - out
      - 50% / 50%
-     - +18.258
-     - +18.265
-     - +0.349
-     - +0.024
+     - +18.529
+     - +18.277
+     - +0.322
+     - +0.089
    * - camera model
      - ``cfg_rate``, ``cfg_focal``, ``cfg_center``, ``cfg_sample0``
      - in
      - 50% / 50%
-     - +17.517
-     - +14.828
-     - +0.144
+     - +16.712
+     - +14.659
+     - +0.126
      - +0.377
    * - fetch request
      - ``fetch_req_valid``, ``fetch_req_line``, ``fetch_req_col``
      - out
      - 50% / 50%
-     - +18.687
-     - +15.348
-     - +0.151
-     - +0.192
+     - +18.561
+     - +16.337
+     - +0.140
+     - +0.199
    * - fetch request
      - ``fetch_req_ready``
      - in
      - 50% / 50%
-     - +17.078
-     - +18.200
-     - +0.176
-     - +0.279
+     - +16.854
+     - +18.036
+     - +0.220
+     - +0.309
    * - fetch return
      - ``fetch_rsp_valid``, ``fetch_rsp_miss``, ``fetch_rsp_data``
      - in
      - 50% / 50%
-     - +17.451
-     - +15.934
-     - +0.174
-     - +0.296
+     - +17.331
+     - +15.981
+     - +0.187
+     - +0.206
    * - result
      - ``res_valid``, ``res_data``, ``res_tag``
      - out
      - 50% / 50%
-     - +18.963
-     - +17.272
-     - +0.152
-     - +0.094
+     - +18.832
+     - +16.217
+     - +0.132
+     - +0.107
    * - result
      - ``res_ready``
      - in
      - 50% / 50%
-     - +16.468
-     - +19.261
-     - +0.204
-     - +0.041
+     - +17.053
+     - +19.083
+     - +0.197
+     - +0.060
    * - core reset
      - ``rst_n``
      - in
@@ -359,43 +364,47 @@ Shift mode, 40 ns:
      - ``strip_restart``
      - in
      - 50% / 50%
-     - +17.811
-     - +16.129
-     - +0.217
-     - +0.612
+     - +17.768
+     - +15.315
+     - +0.230
+     - +0.541
    * - camera stopped
      - ``cam_stopped``
      - in
      - 50% / 50%
-     - +17.799
-     - +15.947
-     - +0.179
-     - +0.618
+     - +17.745
+     - +16.468
+     - +0.189
+     - +0.528
    * - scan
      - ``scan_en``, ``scan_in``
      - in
      - 50% / 50%
-     - +17.761
-     - +2.210
-     - +0.196
-     - +0.102
+     - +17.459
+     - +2.441
+     - +0.248
+     - +0.168
    * - scan
      - ``scan_out``
      - out
      - 50% / 50%
-     - +18.435
-     - +0.770
+     - +18.446
+     - +1.087
+     - +0.266
      - +0.227
-     - +0.285
 
 ``test_mode`` reaches no register in the lane, and ``rst_n`` is a plain
 asynchronous reset in shift, so neither has a timed path there.
 
 Flat timing fails when the top's side of any lane interface is over its
 share at setup, because each level's own sign-off sees only its own side.
-In F1 every side is inside its share in both modes. In functional mode the
-closest are the top's side of the scan outputs (+0.258 ns) and of the pose
-inputs (+0.656 ns), and the lane's side of the pose inputs (+0.773 ns).
+In F2 every side is inside its share in both modes. In functional mode the
+closest are the lane's side of the camera model inputs (+0.259 ns), which
+now end at the enables of the camera model's clock gates, the lane's side
+of the pose inputs (+0.487 ns), and the top's side of ``strip_restart``
+(+0.532 ns) and of the scan outputs (+0.636 ns). At hold the smallest part
+is the top's side of the point inputs, which change 17 ps after the mean
+lane clock. The whole path there still has +0.187 ns or more (Flat timing).
 
 We set the shares from flat timing. With half the period on each side,
 R07's top was over its half by 0.1 to 1.4 ns on the pose, camera model and
@@ -409,12 +418,12 @@ path. On the first layout at the new outline (R08, Lane budgets), the top's
 side was still 0.43 ns over its share on the pose inputs and 0.46 ns on the
 fetch request, and 0.18 ns over half on the fetch return, with the lane's
 side 1.6 to 2.8 ns inside its own. These three then took the shares in the
-tables, and both levels were built again for L1 and T1.
+tables, which release 1.1 and the clock gates of R14 kept.
 
 Note that a changed lane or top must be timed flat again, since meeting
 the lane's own budgets does not show that the top's side fits. In shift
 the top's side of the scan ports includes the top ports' own 40% input and
-output delay, which leaves it 2.210 ns and 0.770 ns of its 20 ns.
+output delay, which leaves it 2.441 ns and 1.087 ns of its 20 ns.
 
 Camera PHY
 ----------
@@ -517,13 +526,23 @@ made it and its source.
 Results
 -------
 
-Every figure below names its run. L1 and T1 are the whole sign-off runs of
-the layouts of 74c42fc, and the project's own checks ran on their
-databases. L1 passed every check. T1 passed every check but the mutant
-check (R08, Sign-off). L2 and T2 are ``make signoff`` from a clean checkout
-of 5c876e0, release 1.1, with the bench's test-mode case of R12. They
-rebuilt the same GDS as L1 and T1 (equal checksums), so every layout figure
-below holds for both, and both gave SIGNOFF PASS.
+Every figure below names its run. They come from the layouts with the clock
+gates of R14. L3 and T3 are the whole sign-off runs of eefadc0, whose top
+layout is that of 1c2701f. L3 passed every check but the record, which
+still held release 1.1's figures when it ran. T3 passed every check but the
+record, the levels check, which read L3's failing record, and the mutant
+check, which stands in ``signoff/pending`` as a fault of the command at 25
+of 30 caught (R14, Sign-off). L4 and T4 are ``make signoff`` from a clean
+checkout of eefadc0. They rebuilt the same GDS as L3 and T3 (equal
+checksums) and gave the same figures, so every layout figure below holds
+for both. L4 gave SIGNOFF PASS, and T4 SIGNOFF OPEN with the mutant check
+its only open item. T4's own checks passed 23 of 25, flat timing, VDDA, the
+round trip, scan shift and the four-state reset check among them. The two
+that check the antenna rules on each level's GDS had not finished when
+these figures were taken. The kit's extra DRC rules and density, which R11
+ran on release 1.1's GDS, were not run on these layouts. The runs of
+release 1.1 remain in the table only for the power that the clock gates
+saved.
 
 .. list-table::
    :header-rows: 1
@@ -533,28 +552,47 @@ below holds for both, and both gave SIGNOFF PASS.
      - What ran
      - Commit
      - Record
-   * - L1
+   * - L3
      - lane sign-off, whole (``signoff run signoff/rect_lane.toml``)
-     - 74c42fc
-     - R08, SIGNOFF PASS, 29 checks
-   * - T1
-     - top sign-off, whole, with L1's lane views
-     - 74c42fc
-     - R08, SIGNOFF OPEN, the mutant check pending
-   * - L2, T2
+     - eefadc0
+     - R14, SIGNOFF FAIL on the record check alone
+   * - T3
+     - top sign-off, whole, with L3's lane views
+     - eefadc0, top layout of 1c2701f
+     - R14, SIGNOFF FAIL on the record, levels and mutant checks
+   * - L4, T4
      - ``make signoff`` from a clean checkout, both levels whole and the
        own checks
+     - eefadc0
+     - SIGNOFF PASS for the lane, SIGNOFF OPEN for the top (mutant check
+       pending); own checks 23 of 25 passed, the two GDS antenna checks
+       not finished
+   * - F2
+     - flat timing (``make gatun_rect-flat``) on L3's and T3's netlists
+       and extracted parasitics, four lanes in place
+     - eefadc0
+     - this section
+   * - V2
+     - VDDA straps (``make gatun_rect-ir``) on T3's final DEF
+     - eefadc0
+     - this section
+   * - B1
+     - fetch round trip (``make gatun_rect-roundtrip``), the monitor over
+       the workload run of the bench on the RTL
+     - eefadc0
+     - this section
+   * - P1
+     - the sign-off's power check over the busy span of the workload, with
+       a copy of each level's settings that adds only the activity window,
+       run outside the repository on L3's and T3's databases, and on L2's
+       and T2's for release 1.1
+     - eefadc0, 5c876e0
+     - R14, Results
+   * - L2, T2
+     - ``make signoff`` from a clean checkout of release 1.1, for the power
+       comparison only
      - 5c876e0
      - R12, SIGNOFF PASS at both levels
-   * - F1
-     - flat timing (``make gatun_rect-flat``) on L1's and T1's netlists
-       and extracted parasitics, four lanes in place
-     - script and layout of 74c42fc
-     - this section
-   * - V1
-     - VDDA straps (``make gatun_rect-ir``) on T1's final DEF
-     - 74c42fc
-     - this section
 
 Flat timing
 ~~~~~~~~~~~
@@ -563,7 +601,7 @@ Both levels' final netlists are read together and timed with the top's
 constraints, the lanes' parasitics read into each of the four instances.
 Every loaded driver had extracted parasitics, and no endpoint was
 unconstrained. Eight drivers have no load (bit 63 of each pose SRAM's read
-data). Slack in ns, from F1:
+data). Slack in ns, from F2:
 
 .. list-table::
    :header-rows: 1
@@ -575,87 +613,91 @@ data). Slack in ns, from F1:
      - shift setup, slow
      - shift hold, fast
    * - all endpoints
-     - +0.815
-     - +0.083
-     - +1.463
-     - +0.083
+     - +0.694
+     - +0.081
+     - +1.400
+     - +0.081
    * - across the lane boundary
-     - +1.595
-     - +0.211
-     - +19.665
-     - +0.211
+     - +1.319
+     - +0.187
+     - +19.852
+     - +0.187
    * - from ``gp_*``
-     - +1.031
-     - +0.353
-     - +19.297
-     - +0.353
+     - +1.249
+     - +0.110
+     - +19.516
+     - +0.110
    * - to ``gp_*``
-     - +2.828
-     - +0.184
-     - +21.544
-     - +0.184
+     - +2.226
+     - +0.334
+     - +20.941
+     - +0.330
    * - from ``pix_*``
-     - +2.262
-     - +0.414
-     - +20.528
-     - +0.413
+     - +2.994
+     - +0.171
+     - +21.261
+     - +0.170
    * - to ``pix_*``
-     - +2.521
-     - +0.095
-     - +21.237
-     - +0.102
+     - +2.760
+     - +0.100
+     - +21.475
+     - +0.096
    * - from ``pose_*``
-     - +2.116
-     - +0.208
-     - +19.983
-     - +0.208
+     - +1.951
+     - +0.135
+     - +19.818
+     - +0.134
    * - to ``pose_*``
-     - +2.566
-     - +0.262
-     - +21.282
-     - +0.262
+     - +2.874
+     - +0.147
+     - +21.589
+     - +0.142
    * - from ``ring_*``
-     - +26.117
-     - +0.165
-     - +20.417
-     - +0.165
+     - +25.073
+     - +0.159
+     - +19.373
+     - +0.159
    * - to ``ring_*``
-     - +27.356
-     - +0.216
-     - +21.656
-     - +0.216
+     - +27.470
+     - +0.202
+     - +21.770
+     - +0.202
    * - fetch return bus to ``u_lane0``
-     - +3.301
-     - +0.548
-     - +33.667
-     - +0.548
+     - +3.129
+     - +0.441
+     - +33.495
+     - +0.441
    * - fetch return bus to ``u_lane1``
-     - +3.371
-     - +0.480
-     - +33.737
-     - +0.480
+     - +3.075
+     - +0.539
+     - +33.441
+     - +0.539
    * - fetch return bus to ``u_lane2``
-     - +3.339
-     - +0.585
-     - +33.705
-     - +0.585
+     - +3.720
+     - +0.553
+     - +34.086
+     - +0.553
    * - fetch return bus to ``u_lane3``
-     - +3.389
-     - +0.547
-     - +33.755
-     - +0.547
+     - +3.709
+     - +0.540
+     - +34.075
+     - +0.540
 
-The worst setup path of all is inside the top, from a line-cache SRAM's
-read data to its bank register. Across the boundary, the worst setup path
-runs from the pose register in the spine to the pose pin register of
+The worst setup path of all is inside the top, from a row-writer register
+to a line-cache SRAM's address (+0.694 ns, as in T3). Across the boundary,
+the worst setup path runs from the top's ``CENTER`` register
+(``u_core_regs``) to the enable of the clock gate over the same register in
 ``u_lane1``, and the worst hold path from the point dealer to the point
-queue's pin register of ``u_lane2``. The return bus is one 128-bit register
+queue's pin register of ``u_lane3``. The return bus is one 128-bit register
 stage from the aligner in the spine to the lanes' window registers. It has
-the least setup slack into ``u_lane0``, the north-west lane, with 38% of the
-period to spare, so the spare cycles of the fetch round trip are not
-needed. Hold at the slow corner is not timed flat, because each level's
-sign-off checks it (+0.305 ns in func for T1). The lanes' share of each
-path is in Partition budgets.
+the least setup slack into ``u_lane1``, the south-west lane, with 35% of the
+period to spare. The spare cycles of the fetch round trip are therefore not
+needed. In B1 the longest round trip without contention, from the lane's
+request port to the registered window at that lane, was 6 cycles at each of
+the four lanes (389 to 405 such requests per lane), against the limit of 8.
+Hold at the slow corner is not timed flat, because each level's sign-off
+checks it (+0.256 ns in func for T3). The lanes' share of each path is in
+Partition budgets.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -670,22 +712,21 @@ the sum is held to the 3% per core rail.
    :widths: 16 22 22 20 20
 
    * - Rail
-     - Lane (L1), limit 1%
-     - Top (T1), limit 2%
+     - Lane (L3), limit 1%
+     - Top (T3), limit 2%
      - Sum, limit 3%
      - Largest drop at
    * - VDD
-     - 0.035% (0.419 mV)
-     - 0.245% (2.94 mV)
-     - 0.280%
-     - a clock buffer in the lane, and a leaf clock buffer of the top at
-       x = 4,595 um
+     - 0.048% (0.579 mV)
+     - 0.137% (1.65 mV)
+     - 0.185%
+     - the lane's root clock buffer, and a clock tree buffer of the top at
+       x = 728 um
    * - VSS
-     - 0.034% (0.412 mV)
-     - 0.189% (2.27 mV)
-     - 0.224%
-     - a clock buffer in the lane, and a clock tree buffer of the top at
-       x = 475 um
+     - 0.024% (0.287 mV)
+     - 0.165% (1.98 mV)
+     - 0.189%
+     - an inverter in the lane, and the same clock tree buffer of the top
 
 The analog supply is shared 0.5% to the top's straps and 1.5% to the PHY.
 Our script takes the PHY's 8 mA from its pins to the west-edge feed points
@@ -703,11 +744,11 @@ because the PHY's current and its internal drop come from its abstract.
    * - VDDA drop in the top's straps
      - 0.070% (0.841 mV)
      - 0.5%
-     - V1
+     - V2
    * - VSSA drop in the top's straps
      - 0.070% (0.841 mV)
      - 0.5%
-     - V1
+     - V2
    * - VDDA drop inside the PHY, as its abstract states
      - 1.5%
      - 1.5%
@@ -715,15 +756,15 @@ because the PHY's current and its internal drop come from its abstract.
    * - VDDA in all
      - 1.570%
      - 2%
-     - V1 and the abstract
+     - V2 and the abstract
    * - densest strap current, 10 um TopMetal2
      - 0.20 mA/um
      - 16 mA/um, the technology LEF's DC average limit
-     - V1
+     - V2
    * - VDDA drop at ``u_phy`` by the sign-off command
      - 0.017% (0.204 mV)
      - 2%
-     - T1
+     - T3
 
 Power
 ~~~~~
@@ -745,12 +786,28 @@ them.
      - Parts
      - Run
    * - ``rect_lane``, each
-     - 11.95 mW
-     - internal 8.85, switching 3.08 and leakage 0.01 mW, of which the
-       clock network takes 3.87 mW
-     - L1
+     - 4.12 mW
+     - internal 2.24, switching 1.87 and leakage 0.01 mW, of which the
+       clock network takes 1.42 mW
+     - L3
    * - ``gatun_rect``, with four lanes
-     - 61.64 mW
-     - lanes 4 x 11.95 = 47.78, PHY 4.81, eight line-cache SRAMs 0.25,
-       the top's own cells 8.80 mW
-     - T1
+     - 26.64 mW
+     - lanes 4 x 4.12 = 16.48, PHY 4.81, eight line-cache SRAMs 0.25,
+       the top's own cells 5.11 mW
+     - T3
+   * - ``rect_lane``, each, busy span
+     - 17.18 mW
+     - not split
+     - P1
+   * - the top's own cells, busy span
+     - 8.63 mW
+     - not split
+     - P1
+
+The busy span of the workload run, from 880,551 to 952,285 ns, is where the
+points are, and there the multipliers' clock gates are open in nearly every
+cycle. Its figures are typical-corner estimates of the same check, with the
+activity taken over that window only. Release 1.1 drew 11.95 mW per lane and
+61.64 mW with four lanes over the whole run (L2, T2), and 22.23 mW per lane
+and 11.85 mW in the top's own cells over the busy span (P1). R14 breaks the
+difference down.

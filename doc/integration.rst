@@ -536,10 +536,9 @@ of 30 caught (R14, Sign-off). L4 and T4 are ``make signoff`` from a clean
 checkout of eefadc0. They rebuilt the same GDS as L3 and T3 (equal
 checksums) and gave the same figures, so every layout figure below holds
 for both. L4 gave SIGNOFF PASS, and T4 SIGNOFF OPEN with the mutant check
-its only open item. T4's own checks passed 23 of 25, flat timing, VDDA, the
-round trip, scan shift and the four-state reset check among them. The two
-that check the antenna rules on each level's GDS had not finished when
-these figures were taken. The kit's extra DRC rules and density, which R11
+its only open item. T4's own checks passed, all 25, flat timing, VDDA, the
+round trip, scan shift, the four-state reset check and the stricter antenna
+deck on both GDS among them. The kit's extra DRC rules and density, which R11
 ran on release 1.1's GDS, were not run on these layouts. The runs of
 release 1.1 remain in the table only for the power that the clock gates
 saved.
@@ -565,8 +564,7 @@ saved.
        own checks
      - eefadc0
      - SIGNOFF PASS for the lane, SIGNOFF OPEN for the top (mutant check
-       pending); own checks 23 of 25 passed, the two GDS antenna checks
-       not finished
+       pending); OWN CHECKS PASS, all 25
    * - F2
      - flat timing (``make gatun_rect-flat``) on L3's and T3's netlists
        and extracted parasitics, four lanes in place

@@ -177,6 +177,13 @@ whole run, which the check prices and the goals are set on.
 Sign-off
 --------
 
+``make signoff`` from a clean checkout of eefadc0 took 68 minutes beside
+other runs: lane SIGNOFF PASS (29 checks with the record), top SIGNOFF OPEN
+(29 passed, the mutant check open), OWN CHECKS PASS (all 25), and the same
+GDS checksums as the main build. CI (``.ci/run`` with an empty HOME) on a
+clean checkout of eefadc0 passed in 1,002 s. No ``signoff run --release``
+and no release were made, since the top is open.
+
 The lane's whole sign-off passed every check but the record, which then
 held release 1.1's figures (now updated). The top's passed every check but
 the record, the levels check (which read the lane's failing record) and the

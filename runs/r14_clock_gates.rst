@@ -181,7 +181,8 @@ Sign-off
 other runs: lane SIGNOFF PASS (29 checks with the record), top SIGNOFF OPEN
 (29 passed, the mutant check open), OWN CHECKS PASS (all 25), and the same
 GDS checksums as the main build. CI (``.ci/run`` with an empty HOME) on a
-clean checkout of eefadc0 passed in 1,002 s. No ``signoff run --release``
+clean checkout of eefadc0 passed in 1,002 s. ``make handoff`` in that
+checkout then gathered 30 files and a manifest. No ``signoff run --release``
 and no release were made, since the top is open.
 
 The lane's whole sign-off passed every check but the record, which then

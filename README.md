@@ -55,6 +55,7 @@ with its commit and run.
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | eefadc0, R14 | open |
 | `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS PASS (all 25); GDS checksums equal to the main build's | eefadc0, R14 | open (top mutant check) |
 | CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 16.7 min on a loaded machine, the top's mutant check open at 25 of 30 among its checks | eefadc0 | closed |
+| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | eefadc0 | closed |
 | Lane power, workload, typical corner | <= 9.5 mW (goal) | 4.12 mW (11.95 at release 1.1) | eefadc0, R14 | closed |
 | Top power with four lanes, workload, typical corner | <= 50.1 mW (goal) | 26.64 mW (61.64 at release 1.1); the top's own cells 5.11 mW | eefadc0, R14 | closed |
 | Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs | eefadc0, R14 | closed |

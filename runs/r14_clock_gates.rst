@@ -212,6 +212,12 @@ it.
 Not checked
 -----------
 
+A probe with random start values in the simulator (``+verilator+rand+reset+2``
+on the workload run, seeds 1 to 6) passed five seeds and failed seed 5 at
+4 ns on the top's assertion that a lane is idle in reset, before any reset
+had acted; the assertion is not guarded against the state before the first
+reset. The same probe did not catch mutant 19. It is not a bench run.
+
 Glitch power: the check's activity comes from a run without cell delays.
 The power inside the busy span was measured with a copy of each level's
 settings that adds only the activity window, outside the repository. The

@@ -105,6 +105,8 @@ with its commit and run.
   but in the spine (R14).
 - The kit's extra DRC rules were run on release 1.1's GDS, not on the new
   layouts (R11).
+- With random start values in the simulator, one of six seeds fails the
+  top's lane-idle-in-reset assertion before any reset has acted (R14).
 - The restart bench case is tuned to land its restart in a fetch request's
   cycle (20 PHY cycles); the restart window check guards it.
 - Scan chain 8's `scan_in` must change while `clk` is low (the integration

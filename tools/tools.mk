@@ -111,6 +111,29 @@ define simulate
 	grep -v ': warning: ' $(5) | tail -40; exit $$status
 endef
 
+# $(call random_start,BENCH,FILES,PLUSARGS,DIR,SEEDS): a probe, not a bench run. BENCH on
+# FILES is built once with every register and memory starting from a random value
+# (--x-initial unique, with +verilator+rand+reset+2 at run time), as no four-state run
+# can, and run once for each seed in SEEDS. A seed passes on the bench's BENCH PASS
+# line with no error line; the probe fails if any seed does not, or the build fails.
+define random_start
+	@rm -rf $(4) && mkdir -p $(4)
+	@echo "random-start probe of $(1) -> $(4)"
+	timeout $(SIM_WALL) $(SIM) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(4)/obj --top-module $(1) -o probe \
+	    $(2) > $(4)/build.log 2>&1 || { tail -20 $(4)/build.log; exit 1; }
+	@status=0; for seed in $(5); do \
+	    code=0; timeout $(SIM_WALL) $(4)/obj/probe +verilator+rand+reset+2 +verilator+seed+$$seed $(3) \
+	        > $(4)/seed_$$seed.log 2>&1 || code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $(4)/seed_$$seed.log \
+	        && ! grep -q -E '^(%?Error|ERROR)[: ]' $(4)/seed_$$seed.log; then \
+	        echo "random start, seed $$seed: pass"; \
+	    else echo "random start, seed $$seed: FAIL (exit $$code)"; \
+	        grep -m 3 -E 'Error|FAIL|Assertion' $(4)/seed_$$seed.log; status=1; fi; \
+	done; exit $$status
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,

@@ -478,6 +478,35 @@ LONG_PAUSE_LOG ?= $(CHECKS)/long_pause/long_pause.log
 gatun_rect-long-pause: $(LONG_PAUSE_RTL) tb/long_pause_tb.sv $(PHY_MODEL) $(LONG_PAUSE_CASE)
 	$(call simulate,long_pause_tb,$(LONG_PAUSE_FILES),,,$(LONG_PAUSE_LOG))
 
+# Random-start probe: the workload run of the top testbench on the top RTL with every
+# register and memory starting from random values, for seeds 1 to 6. It is a probe and
+# not a bench run: the specification's runs start from X, and the sign-off's from the
+# simulator's defaults. The reset checks in the RTL judge only once a reset has acted.
+RANDOM_START_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+RANDOM_START_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(RANDOM_START_RTL) tb/gatun_rect_tb.sv
+RANDOM_START_DIR ?= $(CHECKS)/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6
+.PHONY: gatun_rect-random-start
+
+gatun_rect-random-start: $(RANDOM_START_RTL) tb/gatun_rect_tb.sv $(PHY_MODEL)
+	$(call random_start,gatun_rect_tb,$(RANDOM_START_FILES),+test=workload +period_ns=8.695,$(RANDOM_START_DIR),$(RANDOM_START_SEEDS))
+
+# The bad input takes the reset checks' guard off again, as it was in release 1.1:
+# seed 2 then fails on lane_idle_in_reset at the first clock edge.
+RANDOM_START_BAD := $(CHECKS)/random_start_bad/rtl
+.PHONY: random-start-bad-input
+
+random-start-bad-input: $(RANDOM_START_RTL) tb/gatun_rect_tb.sv $(PHY_MODEL)
+	@rm -rf $(RANDOM_START_BAD) && mkdir -p $(RANDOM_START_BAD)
+	cp $(RANDOM_START_RTL) $(RANDOM_START_BAD)/
+	sed -i 's/core_reset_acted && //' $(RANDOM_START_BAD)/gatun_rect.sv
+	@! cmp -s rtl/gatun_rect.sv $(RANDOM_START_BAD)/gatun_rect.sv || { echo "random start bad input: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory gatun_rect-random-start RANDOM_START_SEEDS=2 RANDOM_START_DIR=$(CHECKS)/random_start_bad/run \
+	    RANDOM_START_RTL="$(addprefix $(RANDOM_START_BAD)/,$(notdir $(RANDOM_START_RTL)))" > $(CHECKS)/random_start_bad/make.log 2>&1; then \
+	    echo "random start bad input: the probe passed reset checks that judge the start values"; exit 1; fi
+	@grep -h -m 2 'seed 2: FAIL\|Assertion failed' $(CHECKS)/random_start_bad/make.log
+	@echo "random start bad input: failed as it must"
+
 gatun_rect-early: $(TOP)/1_synth.v rect_lane-views
 	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect
 
@@ -554,7 +583,7 @@ own-checks:
 # flop clocking and clock tree. Each lane instance of the top counts at the total of
 # the lane's own table. POWER_SIGNOFF points at another build's sign-off runs.
 POWER_SIGNOFF ?= $(BUILD)/signoff
-POWER_DIR := $(BUILD)/power
+POWER_DIR ?= $(BUILD)/power
 .PHONY: power-breakdown
 
 power-breakdown: scripts/power_breakdown.py
@@ -565,7 +594,29 @@ power-breakdown: scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py --level gatun_rect --power $(POWER_SIGNOFF)/gatun_rect/power/instances.tsv \
 	    --netlist $(TOP)/6_final.v --activity $(POWER_SIGNOFF)/gatun_rect/activity/activity.tcl --rtl rtl \
 	    --clock clk --clock ring_clk --clock u_phy/rx_clk \
-	    --block rect_lane=$(POWER_SIGNOFF)/rect_lane/power/instances.tsv --out $(POWER_DIR)/gatun_rect.rst
+	    --block rect_lane=$(POWER_SIGNOFF)/rect_lane/power/instances.tsv --split u_image_store \
+	    --out $(POWER_DIR)/gatun_rect.rst
+
+# Whole-run power
+# The committed settings price the workload's busy span. For the power tables' rows of
+# the whole run, idle start and end included, the power check runs on copies of the
+# settings without the window (from_ns and to_ns), and the top counts each lane at the
+# lane's own whole-run figure. Then the breakdown of both, beside that of the busy span.
+POWER_WHOLE := $(BUILD)/power_whole
+.PHONY: power-whole-run
+
+power-whole-run: scripts/power_breakdown.py
+	@mkdir -p $(POWER_WHOLE)
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' signoff/rect_lane.toml > $(POWER_WHOLE)/rect_lane.toml
+	@! grep -q '_ns = "workload' $(POWER_WHOLE)/rect_lane.toml || { echo "power-whole-run: the window stayed in"; exit 1; }
+	signoff run $(POWER_WHOLE)/rect_lane.toml --only power --out $(POWER_WHOLE)/rect_lane
+	lane=$$(python3 -c "import json; f = json.load(open('$(POWER_WHOLE)/rect_lane/report.json'))['figures']['power_mw']; \
+	    print(f['value'] if isinstance(f, dict) else f)"); \
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' -e "s/^\[power\]$$/[power]\nmacro_mw.rect_lane = $$lane/" \
+	    signoff/gatun_rect.toml > $(POWER_WHOLE)/gatun_rect.toml
+	@grep -q '^macro_mw.rect_lane = [0-9]' $(POWER_WHOLE)/gatun_rect.toml || { echo "power-whole-run: no lane figure"; exit 1; }
+	signoff run $(POWER_WHOLE)/gatun_rect.toml --only power --out $(POWER_WHOLE)/gatun_rect
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(POWER_WHOLE) POWER_DIR=$(POWER_WHOLE)/breakdown
 
 help:
 	@echo "levels: rect_lane gatun_rect"

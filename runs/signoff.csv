@@ -11,7 +11,7 @@ gatun_rect,exceptions,11
 gatun_rect,hold_slack_ns,0.059818
 gatun_rect,max_delays_ns,8.695
 gatun_rect,period_ns,8.695
-gatun_rect,power_mw,26.6421
+gatun_rect,power_mw,85.9555
 gatun_rect,setup_slack_ns,0.693691
 gatun_rect,synth_cells,14673
 gatun_rect,timed_endpoints,30653
@@ -28,7 +28,7 @@ rect_lane,exceptions,6
 rect_lane,hold_slack_ns,0.080704
 rect_lane,max_delays_ns,8.695
 rect_lane,period_ns,8.695
-rect_lane,power_mw,4.11882
+rect_lane,power_mw,17.1752
 rect_lane,setup_slack_ns,0.447982
 rect_lane,synth_cells,30249
 rect_lane,timed_endpoints,31214

@@ -30,6 +30,8 @@ CHECKS = [
     ("port_trace", "gatun_rect-port-trace"),
     ("port_trace_bad", "port-trace-bad-input"),
     ("long_pause", "gatun_rect-long-pause"),
+    ("random_start", "gatun_rect-random-start"),
+    ("random_start_bad", "random-start-bad-input"),
     ("antenna_bad_input", "antenna-bad-input"),
     ("lane_antenna", "rect_lane-antenna"),
     ("top_antenna", "gatun_rect-antenna"),

@@ -112,14 +112,24 @@ def module_of(name, level, rtl):
     return ".".join(key)
 
 
-def attribute(instances, drivers, loads, level, rtl):
+def unit_of(name, level, rtl, split):
+    """Module of a named instance, one level deeper inside a module instance named in split."""
+    module = module_of(name, level, rtl)
+    if module in split:
+        parts = re.split(r"\.(?![^\[]*\])", name)
+        if len(parts) > 2 and parts[1].startswith("u_"):
+            return f"{module}.{parts[1]}"
+    return module
+
+
+def attribute(instances, drivers, loads, level, rtl, split=()):
     """Module of every instance: by name, else by the only module among its loads, else among its drivers."""
     owner = {}
     for name, (cell, pins) in instances.items():
         if PHYSICAL.match(cell):
             owner[name] = FILLER
         elif "." in name or FLOP.match(cell):
-            owner[name] = module_of(name, level, rtl)
+            owner[name] = unit_of(name, level, rtl, split)
         elif not cell.startswith("sg13g2_"):
             owner[name] = name
 
@@ -218,6 +228,8 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="CELL=TABLE, the power table of a hardened block counted at its own run")
     parser.add_argument("--registers", type=int, default=25, help="register groups listed, the rest summed")
+    parser.add_argument("--split", action="append", default=[],
+                        help="module instance whose own instances get a row each, with the flops that toggle")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     roots = args.clock or ["clk"]
@@ -307,17 +319,53 @@ def main():
                    "serve them alone.\n")
 
     # Module instances
-    modules = collections.defaultdict(lambda: [0, 0, 0.0])
+    def toggles(name):
+        key = f"{name}.Q"
+        if key not in activity:
+            fail(f"the activity has no toggle rate for {key}")
+        return activity[key] > 0
+
+    modules = collections.defaultdict(lambda: [0, 0, 0, 0.0])
     for name, module in owner.items():
         modules[module][0] += 1
-        modules[module][1] += name in flops
-        modules[module][2] += power[name][1]
+        if name in flops:
+            modules[module][1] += 1
+            modules[module][2] += toggles(name)
+        modules[module][3] += power[name][1]
     rows = [[f"``{module}``" if module not in ("shared", FILLER) else module,
-             count, flop_count, mw(value), f"{100 * value / table_total:.1f}"]
-            for module, (count, flop_count, value) in sorted(modules.items(), key=lambda item: -item[1][2])]
+             count, flop_count, active, mw(value), f"{100 * value / table_total:.1f}"]
+            for module, (count, flop_count, active, value) in sorted(modules.items(), key=lambda item: -item[1][3])]
     rows = [row if row[0] != "shared" else ["unattributed (layout buffers, shared logic)"] + row[1:] for row in rows]
-    out.append(table(f"Power by module instance, mW ({ESTIMATE})", ["Module", "Cells", "Flops", "Power",
-                                                                    "Share, %"], rows, [50, 12, 12, 14, 12]))
+    out.append(table(f"Power by module instance, mW ({ESTIMATE})", ["Module", "Cells", "Flops", "Flops that toggle",
+                                                                    "Power", "Share, %"], rows,
+                     [44, 10, 10, 14, 12, 10]))
+    out.append("A flop that toggles changed its output at least once in the activity's span; a module with none "
+               "that do stood still there.\n")
+    for split in args.split:
+        if split not in modules:
+            fail(f"--split {split}: no module instance of that name in {args.level}")
+        unit_owner = attribute(instances, drivers, loads, args.level, rtl, {split})
+        units = collections.defaultdict(lambda: [0, 0, 0, 0.0])
+        for name, module in owner.items():
+            if module != split:
+                continue
+            unit = unit_owner[name]
+            unit = unit[len(split) + 1:] if unit.startswith(split + ".") else "(shared by its units, or its own)"
+            units[unit][0] += 1
+            if name in flops:
+                units[unit][1] += 1
+                units[unit][2] += toggles(name)
+            units[unit][3] += power[name][1]
+        rows = [[f"``{split}.{unit}``" if unit.startswith("u_") else unit, count, flop_count, active,
+                 mw(value), f"{100 * value / table_total:.1f}"]
+                for unit, (count, flop_count, active, value) in sorted(units.items(), key=lambda item: -item[1][3])]
+        out.append(table(f"Power of the units of ``{split}``, mW ({ESTIMATE})",
+                         ["Unit", "Cells", "Flops", "Flops that toggle", "Power", "Share, %"], rows,
+                         [40, 10, 10, 14, 14, 12]))
+        out.append(f"Cells without a unit's name are placed as in the module table, by "
+                   f"the only unit among the cells they drive, or else among those that drive them; those that "
+                   f"serve several units, or ``{split}`` itself, have a row of their own.\n")
+
     shared = [name for name, module in owner.items() if module == "shared"]
     kinds = collections.Counter("clock buffers" if name in buffers else "layout buffers" if LAYOUT_NAME.match(name)
                                 else "synthesized cells" for name in shared)

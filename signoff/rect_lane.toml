@@ -122,8 +122,19 @@ reason = "the lane's reset is released by a register stage in the top, which hol
 [decks]
 extra_rules = false
 
+# Power
+# The power check prices the workload's busy span, from the first point accepted to the
+# last result, as the workload run prints them (FIGURE workload_from_ns and
+# workload_to_ns): sustained operation, with the camera, the line cache and every lane
+# at work. The run's idle start and end are left out; the integration notes, Power,
+# give the whole run as a row of its own.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # Goals
-# Power recovery: the workload at the typical corner 20% below release 1.1's 11.95 mW
+# Power recovery: over the busy span, at the typical corner, 20% below release 1.1's
+# 22.23 mW in the same span
 [[goal]]
 figure = "power_mw"
-max = 9.5
+max = 17.78

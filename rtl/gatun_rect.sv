@@ -447,23 +447,21 @@ module gatun_rect (
   // from the clock edge after one at which rst_n was low. Before that the registers
   // hold a simulator's start values, which are no state of the design: a reset that
   // is low from the start gives no falling edge, and a register whose reset input
-  // started low is reset only at the first clock edge. The flag is for simulation
-  // alone: synthesis defines SYNTHESIS and sees none of it.
-`ifndef SYNTHESIS
+  // started low is reset only at the first clock edge. The flag is set by an initial
+  // block that waits for that edge: simulation code alone, which synthesis leaves
+  // out with every timing control, so that nothing reads the flag there.
   bit core_reset_acted = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
-      core_reset_acted <= 1'b1;
-`endif
+  initial begin
+    @(posedge clk iff !rst_n);
+    core_reset_acted = 1'b1;
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_reset_check
-`ifndef SYNTHESIS
     lane_reset_with_core : assert property (@(posedge clk) disable iff (test_mode)
       core_reset_acted && !core_rst_n |-> !lane_rst_n[lane]);
     lane_idle_in_reset : assert property (@(posedge clk) disable iff (test_mode)
       core_reset_acted && !lane_rst_n[lane]
         |-> !(pt_valid[lane] || lane_pose_valid[lane] || lane_strip_restart || fetch_rsp_valid[lane]));
-`endif
     lane_reset_follows_core : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       lane_rst_n[lane] == $past(core_rst_n));
   end

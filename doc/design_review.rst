@@ -207,12 +207,15 @@ run list is in the README.
        busy span the multipliers' gates are open in nearly every cycle, so
        the recovery there is much smaller than the run average says.
      - serious
-     - The plan says which cycles the check prices. R14 gives the power over
+     - The plan says which cycles the check prices. R14 gave the power over
        the busy span as well (activity from 880,551 to 952,285 ns): the lane
        22.23 to 17.18 mW and the top's own cells 11.85 to 8.63 mW, against
-       the check's 11.95 to 4.12 and 8.80 to 5.11 mW. The goals stay on the
-       check's figure, as set.
-     - power check with the busy window (R14)
+       11.95 to 4.12 and 8.80 to 5.11 mW over the whole run. Since release
+       1.2 both levels' settings give the power check that window, as the
+       workload run prints it, and the goals stand on it (17.78 and
+       89.2 mW); the whole run is a row of its own (R15).
+     - sign-off power check over the busy span; ``make power-whole-run``
+       (R15)
    * - DR-24
      - The pose pin register's enable starts at ``pose_valid``, whose budget
        is 75% of the period, not half as the plan said.

@@ -527,21 +527,16 @@ Results
 -------
 
 Every figure below names its run. They come from the layouts with the clock
-gates of R14. L3 and T3 are the whole sign-off runs of eefadc0, whose top
-layout is that of 1c2701f. L3 passed every check but the record, which
-still held release 1.1's figures when it ran. T3 passed every check but the
-record, the levels check, which read L3's failing record, and the mutant
-check, which stands in ``signoff/pending`` as a fault of the command at 25
-of 30 caught (R14, Sign-off). L4 and T4 are ``make signoff`` from a clean
-checkout of eefadc0. They rebuilt the same GDS as L3 and T3 (equal
-checksums) and gave the same figures, so every layout figure below holds
-for both. L4 gave SIGNOFF PASS, and T4 SIGNOFF OPEN with the mutant check
-its only open item. T4's own checks passed, all 25, flat timing, VDDA, the
-round trip, scan shift, the four-state reset check and the stricter antenna
-deck on both GDS among them. The kit's extra DRC rules and density, which R11
-ran on release 1.1's GDS, were not run on these layouts. The runs of
-release 1.1 remain in the table only for the power that the clock gates
-saved.
+gates of R14, which release 1.2 keeps (the same GDS checksums). L5 and T5 are
+``make signoff`` from a clean checkout of release 1.2 (0623247): L5 gave
+SIGNOFF PASS, T5 SIGNOFF OPEN with the mutant check its only open item, and
+the own checks that followed passed, all 27, flat timing, VDDA, the round
+trip, scan shift, the four-state reset check, the random-start probe and the
+stricter antenna deck on both GDS among them. Since release 1.2 the power
+check prices the workload's busy span, and the IR check takes that power.
+The runs of R14 (L3, T3, L4, T4) rebuilt the same GDS, so the layout figures
+that only they give hold for release 1.2 as well. The runs of release 1.1
+remain in the table only for the power that the clock gates saved.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +546,22 @@ saved.
      - What ran
      - Commit
      - Record
+   * - L5, T5
+     - ``make signoff`` from a clean checkout of release 1.2, both levels
+       whole and the own checks
+     - 0623247
+     - R15, SIGNOFF PASS for the lane, SIGNOFF OPEN for the top (mutant
+       check pending); OWN CHECKS PASS, all 27
+   * - RL1, RT1
+     - ``signoff run --release`` at both levels, in the same checkout
+     - 0623247
+     - R15, SIGNOFF PASS for the lane, SIGNOFF FAIL for the top on the
+       mutant check alone
+   * - W1
+     - ``make power-whole-run``: the power check over the whole workload
+       run, on copies of the settings without the window
+     - 716a6da, on the GDS of 0623247
+     - R15
    * - L3
      - lane sign-off, whole (``signoff run signoff/rect_lane.toml``)
      - eefadc0
@@ -583,9 +594,10 @@ saved.
      - the sign-off's power check over the busy span of the workload, with
        a copy of each level's settings that adds only the activity window,
        run outside the repository on L3's and T3's databases, and on L2's
-       and T2's for release 1.1
+       and T2's for release 1.1; since release 1.2 the committed settings
+       hold that window, and L5 and T5 gave the same figures
      - eefadc0, 5c876e0
-     - R14, Results
+     - R14, R15
    * - L2, T2
      - ``make signoff`` from a clean checkout of release 1.1, for the power
        comparison only
@@ -702,29 +714,30 @@ Static IR drop
 
 The sign-off command gives each level's static drop with ideal supplies,
 which stand at the lane's TopMetal1 pins for the lane and at the top's feed
-points on both ends of the TopMetal2 straps for the top. The drops add, so
-the sum is held to the 3% per core rail.
+points on both ends of the TopMetal2 straps for the top, at the power of the
+busy span (Power, below). The drops add, so the sum is held to the 3% per
+core rail.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 22 22 20 20
 
    * - Rail
-     - Lane (L3), limit 1%
-     - Top (T3), limit 2%
+     - Lane (L5), limit 1%
+     - Top (T5), limit 2%
      - Sum, limit 3%
      - Largest drop at
    * - VDD
-     - 0.048% (0.579 mV)
-     - 0.137% (1.65 mV)
-     - 0.185%
+     - 0.049% (0.588 mV)
+     - 0.219% (2.62 mV)
+     - 0.268%
      - the lane's root clock buffer, and a clock tree buffer of the top at
        x = 728 um
    * - VSS
-     - 0.024% (0.287 mV)
-     - 0.165% (1.98 mV)
-     - 0.189%
-     - an inverter in the lane, and the same clock tree buffer of the top
+     - 0.032% (0.378 mV)
+     - 0.246% (2.95 mV)
+     - 0.277%
+     - a cell of the lane, and the same clock tree buffer of the top
 
 The analog supply is shared 0.5% to the top's straps and 1.5% to the PHY.
 Our script takes the PHY's 8 mA from its pins to the west-edge feed points
@@ -762,18 +775,23 @@ because the PHY's current and its internal drop come from its abstract.
    * - VDDA drop at ``u_phy`` by the sign-off command
      - 0.017% (0.204 mV)
      - 2%
-     - T3
+     - T5
 
 Power
 ~~~~~
 
-Each level's sign-off prices the sustained workload run of the testbench
-(``test=workload``, 1,877 points) at the typical corner, with the activity
-of a run without cell delays, so glitch power is left out. The top counts
-each lane at its own run's figure. The totals are estimates, because the
-PHY's share comes from its abstract (4 mA of VDD held as leakage), and they
-hold for the typical corner only. VDDA's 8 mA (9.6 mW at 1.2 V) is not in
-them.
+Each level's sign-off prices the workload run of the testbench
+(``test=workload``, 1,877 points) over its busy span only: from the first
+point accepted to the last result, 880,551 to 952,285 ns, as the run prints
+them (``FIGURE workload_from_ns`` and ``workload_to_ns``). That is sustained
+operation, and the figure to budget the chip on. The run's idle start (the
+wait for the camera's first frame) and end are left out; the whole run is
+given below as rows of its own (``make power-whole-run``, run W1). Both are
+at the typical corner, with the activity of a run without cell delays, so
+glitch power is left out. The top counts each lane at its own run's figure.
+The totals are estimates, because the PHY's share comes from its abstract
+(4 mA of VDD held as leakage), and they hold for the typical corner only.
+VDDA's 8 mA (9.6 mW at 1.2 V) is not in them.
 
 .. list-table::
    :header-rows: 1
@@ -783,29 +801,41 @@ them.
      - Total
      - Parts
      - Run
-   * - ``rect_lane``, each
+   * - ``rect_lane``, each, busy span (goal 17.78 mW)
+     - 17.18 mW
+     - internal 10.36, switching 6.80 and leakage 0.01 mW, of which the
+       clock network takes 2.75 mW
+     - L5
+   * - ``gatun_rect`` with four lanes, busy span (goal 89.2 mW)
+     - 85.96 mW
+     - lanes 4 x 17.18 = 68.70, PHY 4.81, eight line-cache SRAMs 3.82,
+       the top's own cells 8.63 mW
+     - T5
+   * - ``rect_lane``, each, whole run
      - 4.12 mW
      - internal 2.24, switching 1.87 and leakage 0.01 mW, of which the
        clock network takes 1.42 mW
-     - L3
-   * - ``gatun_rect``, with four lanes
+     - W1
+   * - ``gatun_rect`` with four lanes, whole run
      - 26.64 mW
      - lanes 4 x 4.12 = 16.48, PHY 4.81, eight line-cache SRAMs 0.25,
        the top's own cells 5.11 mW
-     - T3
-   * - ``rect_lane``, each, busy span
-     - 17.18 mW
-     - not split
-     - P1
-   * - the top's own cells, busy span
-     - 8.63 mW
-     - not split
-     - P1
+     - W1
 
-The busy span of the workload run, from 880,551 to 952,285 ns, is where the
-points are, and there the multipliers' clock gates are open in nearly every
-cycle. Its figures are typical-corner estimates of the same check, with the
-activity taken over that window only. Release 1.1 drew 11.95 mW per lane and
-61.64 mW with four lanes over the whole run (L2, T2), and 22.23 mW per lane
-and 11.85 mW in the top's own cells over the busy span (P1). R14 breaks the
-difference down.
+Which units work in the busy span, by the flops whose output changes there
+(``make power-breakdown``, R15): every lane; in the top the camera capture
+(18 of 20 flops), packer (51 of 52), FIFO (619 of 635) and row writer (171
+of 238), since the camera keeps sending lines while the points are answered,
+the line cache, fetch arbiter and aligner, the point dealer, the reorder
+buffer and part of the register ring. Their power there equals their
+whole-run power within 0.02 mW for the camera path, so the busy-span figure
+is the operating estimate, with no row added. Idle there are the pose
+broadcast (the workload's pose words all come before the first point), the
+ring-core bridge, the core registers and the capture clear; over the whole
+run, where they do work, each draws the same power within 0.001 mW. A pose
+stream during the points is not in the workload, and its cost is not
+measured.
+
+Release 1.1 drew 22.23 mW per lane and 11.85 mW in the top's own cells over
+the busy span (P1), and 11.95 mW per lane and 61.64 mW with four lanes over
+the whole run (L2, T2). R14 breaks the difference down.

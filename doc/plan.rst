@@ -522,8 +522,8 @@ gates, with the narrower enable) and 630 top flops behind 24 new gates.
 At these shares nearly all of the 6.20 mW and 4.03 mW of those flops should
 go, with the part of the trees that fed them, since the root then drives
 gates and a few hundred flops instead of the whole register set. We
-expected the lane to come well under the goal of 9.5 mW and the top's own
-logic under 7.04 mW. The remaining ungated flops are single control bits,
+expected the lane to come well under the first goal of 9.5 mW over the
+whole run and the top's own logic under 7.04 mW. The remaining ungated flops are single control bits,
 state, counters and the pin registers of one-bit ports, none in a group of
 eight or more with a shared enable, except the pose broadcast's landing of
 the oldest line (17 flops), which would need a compare on a path that
@@ -570,13 +570,20 @@ and data buffers take 1.6 mW in the lane and 0.4 mW in the top, and the SRAMs
 are enabled only for an access and take under 0.3 mW together, so no
 isolation was added.
 
-Which cycles are priced. The sign-off's power check takes its activity from
-the whole workload run, 109,530 cycles, of which the points occupy only about
-8,250 (the run waits for the camera's first frame). The shares above are
-averages over whole runs, so inside the busy span they are about 13 times
-higher: the multipliers are then open in nearly every cycle and the divider
-in about half. The goals are set on the check's figure, and R14 gives the
-power over the busy span as well.
+Which cycles are priced. The workload run has 109,530 cycles, of which the
+points occupy only about 8,250 (the run waits for the camera's first frame).
+The shares above are averages over whole runs, so inside the busy span they
+are about 13 times higher: the multipliers are then open in nearly every
+cycle and the divider in about half. Since release 1.2 the sign-off's power
+check prices the busy span alone, from the first point accepted to the last
+result as the workload run prints them, because an integrator budgets the
+chip on sustained operation; the camera path, the line cache and every lane
+work there (R15). The goals are restated on that span, derived as at first:
+the lane 20% below release 1.1's 22.23 mW, so 17.78 mW, and the top four
+such lanes, its own cells 20% below their 11.85 mW and the PHY and
+line-cache SRAMs as release 1.1 measured them there, 89.2 mW. The whole-run
+figures (4.12 and 26.64 mW) stay in the integration notes as rows of their
+own (``make power-whole-run``).
 
 Check of the cycle behaviour. Besides the locked bench, the port traces of
 the top and of every lane were compared cycle by cycle with those of

@@ -191,6 +191,15 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - 6,666.72 x 1,602.72 um, 75.3%
+   * - R15, release 1.2
+     - 0623247
+     - both levels' sign-off and release run, clean checkout
+     - +0.448 lane, +0.694 top (sign-off)
+     - 0
+     - +0.081 lane, +0.060 top
+     - 0
+     - 0
+     - the GDS of R14, same checksums
 
 The records:
 
@@ -229,6 +238,11 @@ The records:
   traces against release 1.1, power and timing before and after, the
   top's route at the SRAM corner, and the top's mutant check held back by
   the command's proof limit.
+- R15, release 1.2: power priced over the workload's busy span with the
+  goals restated on it, the units at work there, the whole run as rows of
+  its own, the reset checks guarded against the simulator's start values
+  with the random-start probe, the pending mutant row, the kit's extra DRC
+  rules on the gated GDS, and the release runs.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

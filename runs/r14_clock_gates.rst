@@ -202,7 +202,7 @@ other four survivors are release 1.1's (R12 numbers 25, 29, 32 and 33, now
 27, 28, 31 and 33). The mutant check is listed in ``signoff/pending`` as a
 fault of the command.
 
-The lane's mutant check caught 28 of 30 and 18 of 20. Its survivor 35 sets
+The lane's mutant check caught 28 of 30 and 19 of 20 (first written here as 18 of 20; corrected in R15 from the run's report). Its survivor 35 sets
 the restart term of a context's line gate to 1, which changes the line
 field of a point that ends at a strip restart in the cycle of its step
 write-back; the interface document leaves every bit of such a result but

@@ -25,92 +25,100 @@ the same layouts.
 
 ## Status
 
-Release 1.1 (commit 5c876e0) stays the signed-off release. The power
-recovery put the registers that were clocked in every cycle behind clock
-gates at both levels (run records R13 and R14). It meets both power goals at
-the typical corner, 4.12 mW a lane against 9.5 and 26.64 mW for the strip
-against 50.1, with every port unchanged in every cycle against release 1.1.
-The lane passes its whole sign-off. The top passes every check but the
-mutant check, which catches 25 of 30 against 26: the new survivor is a
-power-saving gate enable that our own proof shows changes no output, and the
-command stopped its own proof at a fixed 20 s CPU limit that its patience
-setting does not raise, contrary to its help. That item is listed in
-`signoff/pending` as a fault of the command (`tool:`), so the top's verdict
-is SIGNOFF OPEN and no release 1.2 was made.
+Release 1.1 (commit 5c876e0) is the last release signed off at both
+levels. Release 1.2 (commit 0623247) is the clock-gated design of run
+record R14, released with the top's mutant check open as a listed fault of
+the sign-off command: the check catches 25 of 30 against 26, its survivor 19
+is a power-saving gate enable that our own proof shows changes no output,
+and the command's proof of it ran under a 20 s CPU limit at patience 10
+(`signoff/pending`, `tool:`, which quotes the command's help). The lane
+passes its whole sign-off; the top passes every other check. Since 1.2 the
+sign-off prices power over the workload's busy span, where the points are
+(R15): 17.18 mW a lane against a goal of 17.78, and 85.96 mW for the strip
+with four lanes against 89.2, at the typical corner. Over the whole run,
+idle start included, they are 4.12 and 26.64 mW.
 
 | Release | Commit | Lane | Top | Open |
 |---|---|---|---|---|
 | 1.0 | d38aac9, layouts built from 74c42fc, the same from a clean checkout of 9affc5b | SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL | the top's mutant check, 25 of 30 against 26 |
 | 1.1 | 5c876e0, from a clean checkout | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | nothing in `signoff/pending` |
-| power recovery, not released | eefadc0 (layouts of 1c2701f) | SIGNOFF PASS | SIGNOFF OPEN | the top's mutant check, 25 of 30, a fault of the command (R14) |
+| 1.2 | 0623247, from a clean checkout (R15) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone, since a release allows nothing open | the top's mutant check, 25 of 30 against 26, a fault of the command (`tool:`) |
 
 A clone carries no tags, so the table names each release by its commit;
-the tags `v1.0` and `v1.1` mark the same commits in the repository where
-they were made. The target table gives the power recovery's figures, each
-with its commit and run.
+the tags `v1.0`, `v1.1` and `v1.2` mark the same commits in the repository
+where they were made. The target table gives release 1.2's figures, each
+with its commit and run; its layouts are those of R14 (same GDS checksums).
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | eefadc0, R14 | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | eefadc0, R14 | open |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS PASS (all 25); GDS checksums equal to the main build's | eefadc0, R14 | open (top mutant check) |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 16.7 min on a loaded machine, the top's mutant check open at 25 of 30 among its checks | eefadc0 | closed |
-| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | eefadc0 | closed |
-| Lane power, workload, typical corner | <= 9.5 mW (goal) | 4.12 mW (11.95 at release 1.1) | eefadc0, R14 | closed |
-| Top power with four lanes, workload, typical corner | <= 50.1 mW (goal) | 26.64 mW (61.64 at release 1.1); the top's own cells 5.11 mW | eefadc0, R14 | closed |
-| Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs | eefadc0, R14 | closed |
-| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.448 / +0.081 ns | eefadc0, R14 | closed |
-| Top setup / hold, sign-off, slow / fast | >= 0 | +0.694 / +0.060 ns | eefadc0, R14 | closed |
-| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | eefadc0, R14 | closed |
-| Skew at port registers | <= 0.5 ns (func) | lane 0.074 ns, top 0.060 ns, slow | eefadc0, R14 | closed |
-| Flat timing, both levels, extracted | >= 0 | func +0.694 / +0.081 ns, shift +1.400 / +0.081 ns; across the lane boundary +1.319 / +0.187 ns | eefadc0 (layouts of 1c2701f) | closed |
-| Lane port budgets | each side inside its share | lane side +0.259 ns and top side +0.532 ns at worst, func setup (shares in the integration notes) | eefadc0 | closed |
-| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | eefadc0, R14 | closed |
-| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | eefadc0, R14 | closed |
-| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,666.72 x 1,602.72 um, 4.16:1, 10,684,885 um2 | eefadc0, R14 | closed |
-| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,021.28 x 760 um, 1,536,173 um2; 52.0% | eefadc0, R14 | closed |
-| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | eefadc0 | closed |
-| Top global route (DR-2) | no gcell over capacity | 0 before and after repair; detailed route clean | 1c2701f, R14 | closed, thin |
-| Static IR, VDD / VSS, VDDA | lane 1% + top 2%; VDDA top 0.5% | sign-off IR passes at both levels; figures in the integration notes | eefadc0 | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | eefadc0 | closed |
-| Throughput, workload | <= 5 cycles per pixel | 4.40 | eefadc0, R14 | closed |
-| Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,673 | eefadc0, R14 | closed, lane 1.8 times the first estimate |
-| Coverage | 90% lines and branches | lane 97.1% / 95.4%; top passes | eefadc0, R14 | closed |
-| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | eefadc0, R14 | closed |
-| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | eefadc0, R14 | open, `tool:` |
-| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | eefadc0 | closed |
-| Control outputs after reset | never unknown | known after all 5 resets | eefadc0 | closed |
-| Kit's extra DRC rules and density (outside CI) | no marker | run on release 1.1's GDS (R11); not run on the gated layouts | 74c42fc, R11 | open for the new GDS |
-| RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review | R08, R14 | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 0623247, R15 (L5) | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 0623247, R15 (T5) | open |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS PASS (all 27); GDS checksums equal to the main build's | 0623247, R15 | open (top mutant check) |
+| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | 0623247, R15 | open (top mutant check, `tool:`) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 18.4 min beside other runs, the top's mutant check open at 25 of 30 among its checks | 0623247 | closed |
+| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 0623247, R15 | closed |
+| Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.18 mW (22.23 at release 1.1) | 0623247, R15 (L5) | closed |
+| Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 85.96 mW (109.4 at release 1.1, by parts); the top's own cells 8.63 mW (11.85) | 0623247, R15 (T5) | closed |
+| Power over the whole workload run, typical corner | none (row of its own) | lane 4.12 mW (11.95 at release 1.1), top 26.64 mW (61.64) | 0623247, R15 (W1) | reported |
+| Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs | 0623247, R15 (own checks) | closed |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.448 / +0.081 ns | 0623247, R15 (L5) | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.694 / +0.060 ns | 0623247, R15 (T5) | closed |
+| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 0623247, R15 | closed |
+| Skew at port registers | <= 0.5 ns (func) | lane 0.074 ns, top 0.060 ns, slow | 0623247, R15 | closed |
+| Flat timing, both levels, extracted | >= 0 | func +0.694 / +0.081 ns, shift +1.400 / +0.081 ns; across the lane boundary +1.319 / +0.187 ns | 0623247, own check in R15's `make signoff` (same as eefadc0's) | closed |
+| Lane port budgets | each side inside its share | lane side +0.259 ns and top side +0.532 ns at worst, func setup (shares in the integration notes) | 0623247, own check in R15's `make signoff` | closed |
+| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | 0623247, R15 | closed |
+| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | 0623247, R15 | closed |
+| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,666.72 x 1,602.72 um, 4.16:1, 10,684,885 um2 | 0623247, R15 | closed |
+| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,021.28 x 760 um, 1,536,173 um2; 52.0% | 0623247, R15 | closed |
+| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | 0623247 | closed |
+| Top global route (DR-2) | no gcell over capacity | 0 before and after repair; detailed route clean | 1c2701f, R14 (own check again in R15) | closed, thin |
+| Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.049% + 0.219%, VSS 0.032% + 0.246% | 0623247, R15 (L5, T5) | closed |
+| Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | eefadc0 (V2), the same GDS | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane | 0623247, own check | closed |
+| Throughput, workload | <= 5 cycles per pixel | 4.40 | 0623247, R15 | closed |
+| Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,673 | 0623247, R15 | closed, lane 1.8 times the first estimate |
+| Coverage | 90% lines and branches | lane 97.1% / 95.4%; top 98.4% / 97.1% | 0623247, R15 | closed |
+| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 0623247, R15 (L5) | closed |
+| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | 0623247, R15 (T5) | open, `tool:` |
+| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | 0623247, own check | closed |
+| Control outputs after reset | never unknown | known after all 5 resets | 0623247, own check | closed |
+| Random-start probe (not a bench run) | workload passes from random start values | seeds 1 to 6 pass; seed 2 fails without the reset checks' guard | 0623247, R15 | closed |
+| Kit's extra DRC rules and density (outside CI) | no marker but density | lane: no marker in the maximum rule set, density short for want of fill; top: no marker in the maximum rule set (292 rules), lanes and SRAMs included, the PHY an empty black box | 6ffc6bbc..., 7f5630c2... (GDS of 0623247), R15 | closed |
+| RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review; the reset checks' guard (0623247) is verification code | R08, R14, R15 | closed |
 
 ### Weaknesses and checks not run
 
-- The top's mutant check is one short because the command's mutant proofs
-  keep a 20 s CPU limit at any patience, although its help says that
-  patience multiplies every tool's time-out and that a power-saving enable
-  is replaced once proved. Our own proof of survivor 19 stands in (make
+- The top's mutant check is one short: survivor 19's proof ran under the
+  command's 20 s CPU limit at patience 10, although its help says that
+  patience multiplies every tool's time-out; the pending row quotes both
+  passages of the help. Our own proof of survivor 19 stands in (make
   gatun_rect-reorder-proof). At release 1.1 the count already rested on one
-  proof that took 40 s of a 51 s limit (R12).
-- The power goals are met on the check's figure, which averages over the
-  whole workload run, 109,530 cycles, of which the points occupy about
-  8,250. Over the busy span the lane takes 17.18 mW (22.23 at release 1.1)
-  and the top's own cells 8.63 mW (11.85), 23% and 27% less (R14, DR-23).
-- The lane's setup margin fell from +0.939 to +0.448 ns; its worst path is
-  now the camera model's gate enable from the `cfg_*` ports, which arrive
-  at 70% of the period.
-- Every new gate opens during reset, for the simulator's sake: a reset that
-  is low from the start gives no edge there (R14).
+  proof that took 40 s of a 51 s limit (R12). So release 1.2 is not signed
+  off at the top.
+- The power goals stand on the busy span with 3.4% (lane) and 3.6% (top) of
+  margin. A pose stream during the points is not in the workload, so its
+  cost is not in the figure; the pose broadcast, the ring-core bridge and
+  the core registers are idle in the busy span (R15).
+- The lane's setup margin is +0.448 ns; its worst path is the camera
+  model's gate enable from the `cfg_*` ports, which arrive at 70% of the
+  period.
+- Every gate of the power recovery opens during reset, for the simulator's
+  sake: a reset that is low from the start gives no edge there (R14).
 - DR-2's margin is thin: after the clock gates one gcell at an SRAM corner
   of the spine was one track over, and Metal4 is now held back everywhere
   but in the spine (R14).
-- The kit's extra DRC rules were run on release 1.1's GDS, not on the new
-  layouts (R11).
-- With random start values in the simulator, one of six seeds fails the
-  top's lane-idle-in-reset assertion before any reset has acted (R14).
+- The top's two reset checks in the RTL judge only from the clock edge after
+  one with `rst_n` low, by a flag that only simulation sets; before that no
+  check of the RTL judges a lane's reset.
+- The random-start probe runs the workload alone, six seeds; the other
+  bench runs were not tried from random start values.
 - The restart bench case is tuned to land its restart in a fetch request's
   cycle (20 PHY cycles); the restart window check guards it.
 - Scan chain 8's `scan_in` must change while `clk` is low (the integration
   notes); the pose SRAMs' `DOUT[63]` is unused.
+- The tests/cases README is locked and does not describe the proof cases
+  added since (reorder_gate_proof).
 
 ## Documents
 
@@ -153,11 +161,17 @@ group with an exact gate enable changes without it (and its bad input), the
 port traces of the top and of every lane compared cycle by cycle with
 release 1.1's RTL over every bench run (and its bad input), the proof that
 top mutant 19 changes no output of the reorder buffer (and its bad input),
-the long-pause bench (DR-15), and the kit's
+the long-pause bench (DR-15), the random-start probe (the workload run
+with every register starting from random values, seeds 1 to 6; a probe, not
+a bench run) and its bad input, and the kit's
 antenna deck made stricter (no credit for a diode that only a higher metal
 joins) on both GDS, first run on a bad input, on which it must fail.
 `make power-breakdown` splits both levels' sign-off power tables by cell
-group, module, flop clocking and clock tree (run records R13 and R14).
+group, module, flop clocking and clock tree, and counts the flops that
+toggle in each module and in each unit of the image store (run records R13
+to R15). The sign-off prices power over the workload's busy span;
+`make power-whole-run` gives the whole run's figures and breakdowns beside
+it.
 `make handoff` gathers the GDS, LEF, Liberty for three corners, netlist,
 SPEF for each corner and SDC for each mode of both levels, the lane's
 budgets and the PHY views into `build/handoff`, with a manifest (the

@@ -24,10 +24,12 @@ the last result (``FIGURE workload_from_ns`` and ``workload_to_ns``,
 
 The window follows the bench if its timing ever moves, so the settings carry
 no number of their own. The sign-off's power check on the committed settings
-then gave R14's busy-span figures again (P1 of the integration notes, which
-R14 had made from copies of the settings outside the repository): 17.175 mW
-for the lane and 85.956 mW for the top with four lanes, each lane counted at
-its own run's 17.18 mW.
+then gave the lane's busy-span figure of R14 again, 17.175 mW (P1 of the
+integration notes, which R14 had made from copies of the settings outside
+the repository), and 85.956 mW for the top with four lanes, each counted at
+that figure; the top's own cells take 8.63 mW of it, as in P1. R14's copy of
+the top's settings had counted each lane at its whole-run figure, so it gave
+no total for the top over the span.
 
 The whole-run figures stay as rows of their own. ``make power-whole-run``
 runs the same check on copies of the settings without the two window lines

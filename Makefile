@@ -14,6 +14,24 @@ BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export THREADS LAYOUT_THREADS PLATFORM_DIR
 
+# Speed grade
+# The specification's design runs clk at 115 MHz. GRADE=125 builds the same RTL with
+# clk at 8.0 ns, from its own design descriptions, constraints, flow settings and
+# sign-off configurations, into build folders named with _125.
+GRADE ?= 115
+CORE_PERIOD_115 := 8.695
+CORE_PERIOD_125 := 8.0
+CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE is 115 or 125)
+endif
+GRADE_SUFFIX := $(if $(filter-out 115,$(GRADE)),_$(GRADE))
+LANE_NAME := rect_lane$(GRADE_SUFFIX)
+TOP_NAME := gatun_rect$(GRADE_SUFFIX)
+LANE_CONFIG := signoff/$(LANE_NAME).toml
+TOP_CONFIG := signoff/$(TOP_NAME).toml
+export GRADE
+
 include tools/tools.mk
 
 .PHONY: all ci help FORCE
@@ -55,18 +73,21 @@ PHY_MODEL := tb/cam_phy_pkg.sv tb/cam_phy_model.sv
 CHECKS := $(BUILD)/checks
 
 # rect_lane
-LANE := $(BUILD)/rect_lane
-LANE_DESIGN := designs/rect_lane.json
+LANE := $(BUILD)/$(LANE_NAME)
+LANE_DESIGN := designs/$(LANE_NAME).json
 LANE_RTL ?= $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_DESIGN)),\
     rtl/rect_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x64.sv rtl/clock_gate.sv)
-LANE_SDC := constraints/rect_lane_func.sdc
+LANE_SDC := constraints/$(LANE_NAME)_func.sdc
+LANE_SHIFT_SDC := constraints/$(LANE_NAME)_shift.sdc
+LANE_GRADE_SETTINGS := $(wildcard flow/rect_lane/grade$(GRADE_SUFFIX).tcl)
 LANE_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(POSE_SRAM),slow)
 LANE_CORNER_LIBS := $(foreach corner,slow typ fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(corner)).lib \
     $(call sram_lib,$(POSE_SRAM),$(corner)))
 LANE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(POSE_SRAM).lef
 LANE_GDS := $(STDCELL_GDS) $(PLATFORM_DIR)/gds/$(POSE_SRAM).gds
-LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/rect_lane/setup.tcl $(LANE_SDC) $(LANE_CORNER_LIBS) $(LANE_LEFS)
+LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/rect_lane/setup.tcl $(LANE_GRADE_SETTINGS) $(LANE_SDC) $(LANE_SHIFT_SDC) \
+    $(LANE_CORNER_LIBS) $(LANE_LEFS)
 LANE_UTILIZATION ?= 52
 LANE_HEIGHT ?= 760
 # Views for the top come from the routed lane. LANE_VIEW_STAGE=3_place gives early
@@ -74,6 +95,8 @@ LANE_HEIGHT ?= 760
 LANE_VIEW_STAGE ?= 6_final
 export LANE_UTILIZATION LANE_HEIGHT LANE_VIEW_STAGE
 $(LANE)/%: export RESULTS_DIR = $(LANE)
+$(LANE)/%: export LANE_SDC := $(LANE_SDC)
+$(LANE)/%: export LANE_SHIFT_SDC := $(LANE_SHIFT_SDC)
 
 .PHONY: rect_lane-synth rect_lane-floorplan rect_lane-pdn rect_lane-place rect_lane-cts rect_lane-route
 .PHONY: rect_lane-final rect_lane-gds rect_lane-picture rect_lane-views
@@ -218,7 +241,7 @@ LANE_RESULT_FILES := $(LANE_SIM_MODELS) $(LANE_RTL) tb/lane_result_tb.sv
 .PHONY: rect_lane-result
 
 rect_lane-result: $(LANE_RTL) tb/lane_result_tb.sv
-	$(call simulate,lane_result_tb,$(LANE_RESULT_FILES),,+period_ns=8.695,$(CHECKS)/lane_result/lane_result.log,^BENCH PASS$$)
+	$(call simulate,lane_result_tb,$(LANE_RESULT_FILES),,+period_ns=$(CORE_PERIOD),$(CHECKS)/lane_result/lane_result.log,^BENCH PASS$$)
 
 # Top mutant 25 (the point queue moves its waiting point a cycle later), proved to
 # change none of the queue's outputs. The proof must fail on a mutant that does.
@@ -250,31 +273,45 @@ reorder-proof-bad-input: $(REORDER_PROOF_FILES) tests/cases/reorder_gate_proof/o
 	    --miter tb/reorder_buffer_miter.sv --top reorder_buffer_miter --out $(REORDER_PROOF)/observable || code=$$?; test $$code -eq 1
 
 rect_lane-early: $(LANE)/3_place.def
-	signoff run signoff/rect_lane.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/rect_lane
+	signoff run $(LANE_CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early/$(LANE_NAME)
 
 rect_lane-signoff: rect_lane-final
-	signoff run signoff/rect_lane.toml --out $(BUILD)/signoff/rect_lane
+	signoff run $(LANE_CONFIG) --out $(BUILD)/signoff/$(LANE_NAME)
+
+# Setup paths by class at one stage (PATH_STAGE), with the worst of each class
+PATH_STAGE ?= 3_place
+.PHONY: rect_lane-paths gatun_rect-paths
+
+rect_lane-paths: $(LANE)/$(PATH_STAGE).odb scripts/path_classes.tcl
+	$(call layout_stage,scripts/path_classes.tcl,$(LANE)/logs/paths_$(PATH_STAGE).log,PATH_LEVEL=rect_lane \
+	    PATH_STAGE=$(PATH_STAGE) RESULTS_DIR=$(LANE) LANE_SDC=$(LANE_SDC) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC))
+	@grep -h '^path class\|^rect_lane ' $(LANE)/logs/paths_$(PATH_STAGE).log
 
 rect_lane-clean:
-	rm -rf $(LANE) $(BUILD)/signoff_early/rect_lane
+	rm -rf $(LANE) $(BUILD)/signoff_early/$(LANE_NAME)
 
 # gatun_rect
 # The top is synthesized with the lane and the PHY as black boxes, whose timing
 # comes from their views.
-TOP := $(BUILD)/gatun_rect
-TOP_DESIGN := designs/gatun_rect.json
+TOP := $(BUILD)/$(TOP_NAME)
+TOP_DESIGN := designs/$(TOP_NAME).json
 TOP_DESIGN_FILES := $(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_RTL := $(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(TOP_DESIGN_FILES))
-TOP_SDC := constraints/gatun_rect_func.sdc
+TOP_SDC := constraints/$(TOP_NAME)_func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP_NAME)_shift.sdc
+TOP_GRADE_SETTINGS := $(wildcard flow/gatun_rect/grade$(GRADE_SUFFIX).tcl)
 TOP_NETLIST := $(TOP)/1_synth.v
 LANE_VIEWS := $(LANE)
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(LINE_SRAM),slow) $(LANE_VIEWS)/rect_lane_slow.lib views/cam_phy_slow.lib
 TOP_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(LINE_SRAM).lef $(LANE_VIEWS)/rect_lane.lef views/cam_phy.lef
-TOP_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/gatun_rect/setup.tcl $(TOP_SDC) $(TOP_LIBS) $(TOP_LEFS)
+TOP_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/gatun_rect/setup.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+    $(TOP_LIBS) $(TOP_LEFS)
 $(TOP)/%: export RESULTS_DIR = $(TOP)
 $(TOP)/%: export LANE_VIEWS := $(LANE_VIEWS)
 $(TOP)/%: export TOP_NETLIST := $(TOP_NETLIST)
+$(TOP)/%: export TOP_SDC := $(TOP_SDC)
+$(TOP)/%: export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
 
 .PHONY: gatun_rect-synth gatun_rect-floorplan gatun_rect-pdn gatun_rect-place
 .PHONY: gatun_rect-check gatun_rect-scan gatun_rect-xcheck gatun_rect-roundtrip gatun_rect-long-pause
@@ -315,9 +352,9 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb
 $(TOP)/2_pdn.def: $(TOP)/2_pdn.odb
 
 gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
-	python3 scripts/power_sources.py --check --def $(TOP)/2_pdn.def --settings signoff/gatun_rect.toml
+	python3 scripts/power_sources.py --check --def $(TOP)/2_pdn.def --settings $(TOP_CONFIG)
 	python3 scripts/check_top_floorplan.py --def $< --settings flow/gatun_rect/setup.tcl \
-	    --config signoff/gatun_rect.toml --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
+	    --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
 
 # Scan shift through every chain of the routed top, with the routed lane in each lane
 # instance, so that chains 0 to 7 are shifted through the lanes' own flops
@@ -345,7 +382,7 @@ ROUNDTRIP_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 ROUNDTRIP_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_monitor.sv
 
 gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_monitor.sv $(PHY_MODEL)
-	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=8.695,$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
+	$(call simulate,gatun_rect_tb,$(ROUNDTRIP_FILES),,+test=workload +period_ns=$(CORE_PERIOD),$(CHECKS)/roundtrip/workload.log,^BENCH PASS$$)
 	@grep -h '^FIGURE fetch_round_trip' $(CHECKS)/roundtrip/workload.log
 
 # The restart case of the top testbench, with a monitor on the lane ports that fails
@@ -358,7 +395,7 @@ RESTART_LOG ?= $(CHECKS)/restart_window/restart$(RESTART_GAP).log
 .PHONY: gatun_rect-restart-window
 
 gatun_rect-restart-window: $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv $(PHY_MODEL)
-	$(call simulate,gatun_rect_tb,$(RESTART_FILES),,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=8.695,$(RESTART_LOG),^BENCH PASS$$)
+	$(call simulate,gatun_rect_tb,$(RESTART_FILES),,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=$(CORE_PERIOD),$(RESTART_LOG),^BENCH PASS$$)
 	@grep -h '^restart window: \|^restart: ' $(RESTART_LOG)
 
 # Every run of the top testbench, with a monitor on the lane ports that fails when a
@@ -378,7 +415,7 @@ gatun_rect-fetch-wait: $(FETCH_WAIT_LOGS)
 	@grep -h '^FIGURE fetch_' $(FETCH_WAIT_LOGS) | awk '{count[$$2] += $$3} END {for (name in count) print "fetch wait:", name, count[name]}'
 
 $(FETCH_WAIT_DIR)/%.log: $(FETCH_WAIT_RTL) tb/gatun_rect_tb.sv tb/fetch_wait_monitor.sv $(PHY_MODEL) FORCE
-	$(call simulate,gatun_rect_tb,$(FETCH_WAIT_FILES),,+test=$* +period_ns=8.695,$@,^BENCH PASS$$)
+	$(call simulate,gatun_rect_tb,$(FETCH_WAIT_FILES),,+test=$* +period_ns=$(CORE_PERIOD),$@,^BENCH PASS$$)
 
 fetch-wait-bad-input: rtl/fetch_arbiter.sv tb/gatun_rect_tb.sv tb/fetch_wait_monitor.sv $(PHY_MODEL)
 	@mkdir -p $(dir $(FETCH_WAIT_BAD))
@@ -424,7 +461,7 @@ gatun_rect-port-trace: tb/gatun_rect_tb.sv tb/port_trace_monitor.sv $(PHY_MODEL)
 	done; exit $$status
 
 trace-run:
-	$(call simulate,gatun_rect_tb,$(TRACE_FILES) $(TRACE_RTL),,+test=$(TRACE_RUN) +period_ns=8.695,$(TRACE_LOG),^BENCH PASS$$)
+	$(call simulate,gatun_rect_tb,$(TRACE_FILES) $(TRACE_RTL),,+test=$(TRACE_RUN) +period_ns=$(CORE_PERIOD),$(TRACE_LOG),^BENCH PASS$$)
 
 port-trace-bad-input: tb/gatun_rect_tb.sv tb/port_trace_monitor.sv $(PHY_MODEL)
 	@rm -rf $(TRACE_BAD) && mkdir -p $(TRACE_BAD)
@@ -455,7 +492,7 @@ gatun_rect-clock-enables: $(CLOCK_ENABLE_LOGS) scripts/clock_enables.py
 	python3 scripts/clock_enables.py $(CLOCK_ENABLE_LOGS)
 
 $(CLOCK_ENABLE_DIR)/%.log: $(CLOCK_ENABLE_RTL) tb/gatun_rect_tb.sv tb/clock_enable_monitor.sv $(PHY_MODEL) FORCE
-	$(call simulate,gatun_rect_tb,$(CLOCK_ENABLE_FILES),,+test=$* +period_ns=8.695,$@,^BENCH PASS$$)
+	$(call simulate,gatun_rect_tb,$(CLOCK_ENABLE_FILES),,+test=$* +period_ns=$(CORE_PERIOD),$@,^BENCH PASS$$)
 
 clock-enables-bad-input: rtl/lane_divider.sv tb/gatun_rect_tb.sv tb/clock_enable_monitor.sv $(PHY_MODEL)
 	@mkdir -p $(dir $(CLOCK_ENABLE_BAD))
@@ -489,7 +526,7 @@ RANDOM_START_SEEDS ?= 1 2 3 4 5 6
 .PHONY: gatun_rect-random-start
 
 gatun_rect-random-start: $(RANDOM_START_RTL) tb/gatun_rect_tb.sv $(PHY_MODEL)
-	$(call random_start,gatun_rect_tb,$(RANDOM_START_FILES),+test=workload +period_ns=8.695,$(RANDOM_START_DIR),$(RANDOM_START_SEEDS))
+	$(call random_start,gatun_rect_tb,$(RANDOM_START_FILES),+test=workload +period_ns=$(CORE_PERIOD),$(RANDOM_START_DIR),$(RANDOM_START_SEEDS))
 
 # The bad input takes the reset checks' guard off again, as it was in release 1.1:
 # seed 2 then fails on lane_idle_in_reset at the first clock edge.
@@ -508,10 +545,16 @@ random-start-bad-input: $(RANDOM_START_RTL) tb/gatun_rect_tb.sv $(PHY_MODEL)
 	@echo "random start bad input: failed as it must"
 
 gatun_rect-early: $(TOP)/1_synth.v rect_lane-views
-	signoff run signoff/gatun_rect.toml --early $< -j $(THREADS) --out $(BUILD)/signoff_early/gatun_rect
+	signoff run $(TOP_CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early/$(TOP_NAME)
+
+gatun_rect-paths: $(TOP)/$(PATH_STAGE).odb scripts/path_classes.tcl
+	$(call layout_stage,scripts/path_classes.tcl,$(TOP)/logs/paths_$(PATH_STAGE).log,PATH_LEVEL=gatun_rect \
+	    PATH_STAGE=$(PATH_STAGE) RESULTS_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) TOP_NETLIST=$(TOP_NETLIST) \
+	    TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC))
+	@grep -h '^path class\|^gatun_rect ' $(TOP)/logs/paths_$(PATH_STAGE).log
 
 gatun_rect-clean:
-	rm -rf $(TOP) $(BUILD)/signoff_early/gatun_rect
+	rm -rf $(TOP) $(BUILD)/signoff_early/$(TOP_NAME)
 
 # The top's clock tree, routing and views
 -include flow/gatun_rect/stages.mk
@@ -536,7 +579,7 @@ ci-signoff:
 # What chip integration takes for each level, with the PHY views and the lane's
 # port budgets, gathered in one folder with a manifest of the commit and each
 # file's source stage.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 CORNERS := slow typ fast
 $(TOP)/6_final_slow.spef $(TOP)/6_final_typ.spef $(TOP)/6_final_fast.spef $(TOP)/6_final_shift.sdc: $(TOP)/6_final.odb
 
@@ -560,7 +603,7 @@ PHY_FILES := \
 .PHONY: handoff
 handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views \
     $(foreach level,$(LANE) $(TOP),$(foreach corner,$(CORNERS),$(level)/6_final_$(corner).spef) $(level)/6_final_shift.sdc)
-	python3 scripts/handoff.py --out $(HANDOFF) --budgets signoff/rect_lane.toml \
+	python3 scripts/handoff.py --out $(HANDOFF) --budgets $(LANE_CONFIG) \
 	    $(call level_files,rect_lane,$(LANE)) $(call level_files,gatun_rect,$(TOP)) $(PHY_FILES)
 	@cat $(HANDOFF)/MANIFEST
 
@@ -571,8 +614,8 @@ SIGNOFF_JOBS ?= 12
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
-	signoff run signoff/rect_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rect_lane
-	signoff run signoff/gatun_rect.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gatun_rect
+	signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LANE_NAME)
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_NAME)
 	$(MAKE) own-checks
 
 own-checks:
@@ -588,13 +631,13 @@ POWER_DIR ?= $(BUILD)/power
 
 power-breakdown: scripts/power_breakdown.py
 	@mkdir -p $(POWER_DIR)
-	python3 scripts/power_breakdown.py --level rect_lane --power $(POWER_SIGNOFF)/rect_lane/power/instances.tsv \
-	    --netlist $(LANE)/6_final.v --activity $(POWER_SIGNOFF)/rect_lane/activity/activity.tcl --rtl rtl \
+	python3 scripts/power_breakdown.py --level rect_lane --power $(POWER_SIGNOFF)/$(LANE_NAME)/power/instances.tsv \
+	    --netlist $(LANE)/6_final.v --activity $(POWER_SIGNOFF)/$(LANE_NAME)/activity/activity.tcl --rtl rtl \
 	    --out $(POWER_DIR)/rect_lane.rst
-	python3 scripts/power_breakdown.py --level gatun_rect --power $(POWER_SIGNOFF)/gatun_rect/power/instances.tsv \
-	    --netlist $(TOP)/6_final.v --activity $(POWER_SIGNOFF)/gatun_rect/activity/activity.tcl --rtl rtl \
+	python3 scripts/power_breakdown.py --level gatun_rect --power $(POWER_SIGNOFF)/$(TOP_NAME)/power/instances.tsv \
+	    --netlist $(TOP)/6_final.v --activity $(POWER_SIGNOFF)/$(TOP_NAME)/activity/activity.tcl --rtl rtl \
 	    --clock clk --clock ring_clk --clock u_phy/rx_clk \
-	    --block rect_lane=$(POWER_SIGNOFF)/rect_lane/power/instances.tsv --split u_image_store \
+	    --block rect_lane=$(POWER_SIGNOFF)/$(LANE_NAME)/power/instances.tsv --split u_image_store \
 	    --out $(POWER_DIR)/gatun_rect.rst
 
 # Whole-run power
@@ -607,15 +650,15 @@ POWER_WHOLE := $(BUILD)/power_whole
 
 power-whole-run: scripts/power_breakdown.py
 	@mkdir -p $(POWER_WHOLE)
-	sed -e '/^from_ns = /d' -e '/^to_ns = /d' signoff/rect_lane.toml > $(POWER_WHOLE)/rect_lane.toml
-	@! grep -q '_ns = "workload' $(POWER_WHOLE)/rect_lane.toml || { echo "power-whole-run: the window stayed in"; exit 1; }
-	signoff run $(POWER_WHOLE)/rect_lane.toml --only power --out $(POWER_WHOLE)/rect_lane
-	lane=$$(python3 -c "import json; f = json.load(open('$(POWER_WHOLE)/rect_lane/report.json'))['figures']['power_mw']; \
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' $(LANE_CONFIG) > $(POWER_WHOLE)/$(LANE_NAME).toml
+	@! grep -q '_ns = "workload' $(POWER_WHOLE)/$(LANE_NAME).toml || { echo "power-whole-run: the window stayed in"; exit 1; }
+	signoff run $(POWER_WHOLE)/$(LANE_NAME).toml --only power --out $(POWER_WHOLE)/$(LANE_NAME)
+	lane=$$(python3 -c "import json; f = json.load(open('$(POWER_WHOLE)/$(LANE_NAME)/report.json'))['figures']['power_mw']; \
 	    print(f['value'] if isinstance(f, dict) else f)"); \
 	sed -e '/^from_ns = /d' -e '/^to_ns = /d' -e "s/^\[power\]$$/[power]\nmacro_mw.rect_lane = $$lane/" \
-	    signoff/gatun_rect.toml > $(POWER_WHOLE)/gatun_rect.toml
-	@grep -q '^macro_mw.rect_lane = [0-9]' $(POWER_WHOLE)/gatun_rect.toml || { echo "power-whole-run: no lane figure"; exit 1; }
-	signoff run $(POWER_WHOLE)/gatun_rect.toml --only power --out $(POWER_WHOLE)/gatun_rect
+	    $(TOP_CONFIG) > $(POWER_WHOLE)/$(TOP_NAME).toml
+	@grep -q '^macro_mw.rect_lane = [0-9]' $(POWER_WHOLE)/$(TOP_NAME).toml || { echo "power-whole-run: no lane figure"; exit 1; }
+	signoff run $(POWER_WHOLE)/$(TOP_NAME).toml --only power --out $(POWER_WHOLE)/$(TOP_NAME)
 	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(POWER_WHOLE) POWER_DIR=$(POWER_WHOLE)/breakdown
 
 help:
@@ -624,6 +667,7 @@ help:
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
 	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
 	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"
+	@echo "GRADE=$(GRADE) (115 or 125): clk at $(CORE_PERIOD) ns, build folders $(LANE) and $(TOP)"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"
 	@echo "LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_HEIGHT=$(LANE_HEIGHT) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)"
 

@@ -12,6 +12,7 @@ set corner [setting FLAT_CORNER slow]
 set top_run [setting FLAT_TOP build/signoff/gatun_rect]
 set lane_run [setting FLAT_LANE build/signoff/rect_lane]
 set report [setting FLAT_REPORT build/gatun_rect/flat/${mode}_$corner.rpt]
+set sdc [setting FLAT_SDC constraints/gatun_rect_$mode.sdc]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2]
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
@@ -46,7 +47,7 @@ foreach lane $lanes {
 
 # The top's constraints, with the tree built
 set ::clock_tree_built 1
-read_sdc constraints/gatun_rect_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Every net must carry extracted parasitics, and every endpoint a constraint.

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import json
 import shutil
 import subprocess
 import sys
@@ -36,6 +37,11 @@ def write_budgets(config_path, path):
     config = tomllib.loads(config_path.read_text())
     limits = tomllib.loads(Path(config["include"]).read_text())
     period = periods(limits)
+    # A speed grade runs clk faster than the limits' longest period.
+    if "design" in config:
+        for clock in json.loads(Path(config["design"]).read_text())["clocks"]:
+            if clock["port"] == "clk":
+                period["func"] = clock["period_ns"]
     rows = []
     for budget in config.get("timing", {}).get("port", []):
         if "input_pct" not in budget and "output_pct" not in budget:

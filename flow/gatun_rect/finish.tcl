@@ -33,5 +33,5 @@ foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
 
 # Constraints of the shift mode, with the tree's port budgets resolved. This comes
 # last, because the new mode replaces the functional one.
-read_sdc -mode shift constraints/gatun_rect_shift.sdc
+read_sdc -mode shift $shift_sdc
 write_sdc -mode shift [flow::result 6_final_shift.sdc]

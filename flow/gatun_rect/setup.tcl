@@ -45,6 +45,7 @@ set libs_slow [dict get $libs slow]
 set rc_rules $platform/rcx_patterns.rules
 set netlist [flow::env TOP_NETLIST $results/1_synth.v]
 set sdc [flow::env TOP_SDC constraints/gatun_rect_func.sdc]
+set shift_sdc [flow::env TOP_SHIFT_SDC constraints/gatun_rect_shift.sdc]
 set rc_settings $platform/setRC.tcl
 set supply_nets {VDD VSS VDDA VSSA}
 
@@ -203,3 +204,10 @@ set route_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Speed grade
+# A faster grade keeps these settings and changes some in a file of its own.
+set grade [flow::env GRADE 115]
+if {$grade ne "115"} {
+    source [file join [file dirname [info script]] grade_$grade.tcl]
+}

@@ -40,7 +40,8 @@ set libs [dict create \
 set libs_slow [dict get $libs slow]
 set rc_settings $platform/setRC.tcl
 set rc_rules $platform/rcx_patterns.rules
-set sdc constraints/rect_lane_func.sdc
+set sdc [flow::env LANE_SDC constraints/rect_lane_func.sdc]
+set shift_sdc [flow::env LANE_SHIFT_SDC constraints/rect_lane_shift.sdc]
 set supply_nets {VDD VSS}
 
 # Cells kept out of placement and repair
@@ -132,3 +133,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 # Decap cells break the kit's rule M1.b, so the rows take plain fill only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Speed grade
+# A faster grade keeps these settings and changes some in a file of its own.
+set grade [flow::env GRADE 115]
+if {$grade ne "115"} {
+    source [file join $flow_dir grade_$grade.tcl]
+}

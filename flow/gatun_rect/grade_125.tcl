@@ -1,0 +1,1 @@
+# Gatun-RECT top: settings of the 125 MHz grade, over those of setup.tcl

@@ -375,7 +375,7 @@ XCHECK_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 XCHECK_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv
 
 gatun_rect-xcheck: $(XCHECK_RTL) tb/reset_x_tb.sv $(PHY_MODEL)
-	$(call simulate,reset_x_tb,$(XCHECK_FILES),,,$(CHECKS)/xcheck/reset_x.log)
+	$(call simulate,reset_x_tb,$(XCHECK_FILES),,+period_ns=$(CORE_PERIOD),$(CHECKS)/xcheck/reset_x.log)
 
 # Fetch round trip at each lane, on the top RTL under the sustained workload
 ROUNDTRIP_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
@@ -513,7 +513,7 @@ LONG_PAUSE_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(LONG_PAUSE_RTL) tb/long_pau
 LONG_PAUSE_LOG ?= $(CHECKS)/long_pause/long_pause.log
 
 gatun_rect-long-pause: $(LONG_PAUSE_RTL) tb/long_pause_tb.sv $(PHY_MODEL) $(LONG_PAUSE_CASE)
-	$(call simulate,long_pause_tb,$(LONG_PAUSE_FILES),,,$(LONG_PAUSE_LOG))
+	$(call simulate,long_pause_tb,$(LONG_PAUSE_FILES),,+period_ns=$(CORE_PERIOD),$(LONG_PAUSE_LOG))
 
 # Random-start probe: the workload run of the top testbench on the top RTL with every
 # register and memory starting from random values, for seeds 1 to 6. It is a probe and
@@ -560,8 +560,9 @@ gatun_rect-clean:
 -include flow/gatun_rect/stages.mk
 
 # Continuous integration
-# The model tests, the PHY views, the front-end sign-off checks of both levels, the lane
-# through placement with its checks, and the top's synthesis with its early check.
+# The model tests, the PHY views, the front-end sign-off checks of both levels (the 125
+# MHz grade's bench runs too), the lane through placement with its checks, and the top's
+# synthesis with its early check.
 .PHONY: ci-model ci-phy ci-signoff
 ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early
 
@@ -574,6 +575,8 @@ ci-phy:
 ci-signoff:
 	signoff run signoff/rect_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/rect_lane
 	signoff run signoff/gatun_rect.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/gatun_rect
+	signoff run signoff/rect_lane_125.toml --only lock,design,bench --out $(BUILD)/signoff_ci/rect_lane_125
+	signoff run signoff/gatun_rect_125.toml --only lock,design,bench --out $(BUILD)/signoff_ci/gatun_rect_125
 
 # Hand-off views
 # What chip integration takes for each level, with the PHY views and the lane's

@@ -38,9 +38,11 @@ if {[file exists $spef]} {
 
 # Classes
 # The first class whose pattern matches the start or the end of a path takes it. A
-# clock gate's enable is matched on the gate's GATE pin alone.
+# clock gate's enable is matched on the gate's GATE pin alone, and the scan enable on
+# the port where it starts, since the top's flow leaves it free.
 if {$level eq "gatun_rect"} {
     set classes {
+        scan_enable {start {scan_en}}
         clock_gate_enable {end {*/GATE}}
         sram {any {u_image_store/u_cache/* u_image_store.u_cache.*}}
         return_bus {end {u_lane*/fetch_rsp_*}}
@@ -68,10 +70,10 @@ proc path_class {start end start_port end_port} {
             continue
         }
         foreach pattern $patterns {
-            if {[string match $pattern $end]} {
+            if {$where ne "start" && [string match $pattern $end]} {
                 return $name
             }
-            if {$where eq "any" && [string match $pattern $start]} {
+            if {$where in {any start} && [string match $pattern $start]} {
                 return $name
             }
         }

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # Port budgets after the tree
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
+top::free_scan_enable
 set_propagated_clock [all_clocks]
 
 # Repair

@@ -1,1 +1,7 @@
 # Gatun-RECT top: settings of the 125 MHz grade, over those of setup.tcl
+
+# The scan enable's paths into the capture domain take 8.4 ns, over the 8.0 ns core
+# period that bounds them as a crossing while the flow leaves the enable free, and
+# repair spent 1,550 cells on them. They are bounded by the 40 ns shift period, as
+# shift times them.
+set scan_enable_capture_ns 40.0

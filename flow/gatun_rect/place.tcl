@@ -5,9 +5,7 @@ source [file join [file dirname [info script]] scan.tcl]
 
 flow::load 2_pdn
 
-# Scan enable is left free in the flow so that the shift paths and the enable's
-# buffer tree are built and repaired with the rest; the sign-off modes hold it.
-unset_case_analysis [get_ports scan_en]
+top::free_scan_enable
 
 # First placement
 global_placement -timing_driven -density $place_density

@@ -63,7 +63,21 @@ proc top::load {stage {tree_built 1}} {
     read_db [flow::result $stage.odb]
     set ::clock_tree_built $tree_built
     flow::read_constraints
+    top::free_scan_enable
+}
+
+# Scan enable is left free in the flow so that the shift paths and the enable's
+# buffer tree are built and repaired with the rest; the sign-off modes hold it.
+# Its paths into the capture domain then count as a crossing from clk, bounded
+# at one core period, though the functional mode holds the enable and shift
+# clocks the capture flops from clk at the shift period. A grade whose period
+# they miss bounds them by scan_enable_capture_ns instead.
+proc top::free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+    if {[info exists ::scan_enable_capture_ns]} {
+        set_max_delay -ignore_clock_latency $::scan_enable_capture_ns \
+            -from [get_ports scan_en] -to [get_clocks cam_clk]
+    }
 }
 
 # Gcells over capacity, as listed in the router's congestion report

@@ -33,3 +33,20 @@ rect_lane,setup_slack_ns,0.447982
 rect_lane,synth_cells,30249
 rect_lane,timed_endpoints,31214
 rect_lane,wire_length_um,2.06192e+06
+rect_lane_125,bench_cycles,8250
+rect_lane_125,bench_cycles_per_pixel,4.4
+rect_lane_125,bench_workload_from_ns,880648
+rect_lane_125,bench_workload_to_ns,946648
+rect_lane_125,cell_area_um2,626505
+rect_lane_125,core_area_um2,1.52117e+06
+rect_lane_125,die_area_um2,1.54201e+06
+rect_lane_125,excepted_endpoints,10256
+rect_lane_125,exceptions,6
+rect_lane_125,hold_slack_ns,0.058501
+rect_lane_125,max_delays_ns,8
+rect_lane_125,period_ns,8
+rect_lane_125,power_mw,18.6113
+rect_lane_125,setup_slack_ns,0.290248
+rect_lane_125,synth_cells,30532
+rect_lane_125,timed_endpoints,31214
+rect_lane_125,wire_length_um,2.05638e+06

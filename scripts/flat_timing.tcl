@@ -154,22 +154,31 @@ foreach group {gp_* pix_* pose_* ring_*} {
 # Each lane port is split where it crosses, at the lane's pin, and each side is
 # held to its share of the period from the mean clock arrival at the lane's
 # registers, as the lane's own constraints count it. The net that crosses
-# counts to the top, whose share is half the period but for the groups below
-# in functional mode, as the lane's functional constraints set them.
+# counts to the top. The top's shares come from the lane's sign-off settings
+# (FLAT_SHARES, as scripts/lane_shares.py prints them), where a later entry
+# overrides an earlier one.
 set period [get_property [get_clocks clk] period]
-set top_shares {}
-if {$mode eq "func"} {
-    set top_shares {
-        {pose_* input} 0.75 {cfg_* input} 0.70 {scan_* input} 0.70 {scan_* output} 0.70
-        {strip_restart input} 0.60 {cam_stopped input} 0.60 {fetch_rsp_* input} 0.60
-        {fetch_req_* output} 0.70
-    }
+set shares [setting FLAT_SHARES ""]
+if {![llength $shares]} {
+    error "flat_timing: FLAT_SHARES gives no lane port budget"
 }
-proc top_share {group direction} {
-    if {[dict exists $::top_shares [list $group $direction]]} {
-        return [dict get $::top_shares [list $group $direction]]
+proc top_share {port direction} {
+    set share ""
+    foreach element $::shares {
+        lassign $element mode element_direction patterns value
+        if {$mode ne $::mode || $element_direction ne $direction} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} {
+                set share $value
+            }
+        }
     }
-    return 0.5
+    if {$share eq ""} {
+        error "flat_timing: no budget for lane port $port ($direction) in $::mode mode"
+    }
+    return $share
 }
 
 # A pin that no path reaches, such as one held by case analysis, reads infinite.
@@ -207,16 +216,20 @@ foreach lane $lanes {
 # {count {lane_slack pin} {top_slack pin}} over the pins of a group
 proc side_slacks {pattern direction} {
     global lanes lane_clock check period
-    set share [top_share $pattern $direction]
-    if {$direction eq "output"} {
-        set share [expr {1.0 - $share}]
-    }
     set worst_lane ""
     set worst_top ""
     set count 0
+    set shares {}
     foreach lane $lanes {
         set clock [dict get $lane_clock $lane]
         foreach pin [get_pins -quiet $lane/$pattern -filter "direction == $direction"] {
+            set share [top_share [string range [get_full_name $pin] [string length $lane/] end] $direction]
+            if {$share ni $shares} {
+                lappend shares $share
+            }
+            if {$direction eq "output"} {
+                set share [expr {1.0 - $share}]
+            }
             set arrival [get_property $pin arrival_$check]
             set slack [get_property $pin slack_$check]
             if {![finite $arrival] || ![finite $slack]} {
@@ -245,7 +258,7 @@ proc side_slacks {pattern direction} {
             }
         }
     }
-    return [list $count $worst_lane $worst_top]
+    return [list $count $worst_lane $worst_top $shares]
 }
 
 set over_budget {}
@@ -257,13 +270,13 @@ foreach group {pt_* pose_* cfg_* fetch_req_* fetch_rsp_* res_* rst_n strip_resta
         if {![llength [get_pins -quiet [lindex $lanes 0]/$group -filter "direction == $direction"]]} {
             continue
         }
-        lassign [side_slacks $group $direction] count worst_lane worst_top
+        lassign [side_slacks $group $direction] count worst_lane worst_top group_shares
         if {!$count} {
             note [format "flat %s %s: %s lane %s %s, no timed path" $mode $corner $kind $group $direction]
             continue
         }
-        note [format "flat %s %s: %s lane %s %s, top's share %.0f%%, lane side %.3f ns, top side %.3f ns over %d pins (%s; %s)" \
-            $mode $corner $kind $group $direction [expr {100.0 * [top_share $group $direction]}] \
+        note [format "flat %s %s: %s lane %s %s, top's share %s%%, lane side %.3f ns, top side %.3f ns over %d pins (%s; %s)" \
+            $mode $corner $kind $group $direction [join [lmap share $group_shares {format %.0f [expr {100.0 * $share}]}] /] \
             [lindex $worst_lane 0] [lindex $worst_top 0] $count [lindex $worst_lane 1] [lindex $worst_top 1]]
         if {$check eq "max" && [lindex $worst_top 0] < 0} {
             lappend over_budget [format "%s %s %.3f ns" $group $direction [lindex $worst_top 0]]

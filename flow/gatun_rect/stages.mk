@@ -99,14 +99,15 @@ gatun_rect-ir: $(TOP)/6_final.def
 	python3 scripts/ir_vdda.py --def $< --tech-lef $(TECH_LEF) --phy-lef views/cam_phy.lef
 
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_SHARES = $(shell python3 scripts/lane_shares.py $(LANE_CONFIG))
 gatun_rect-flat: $(addprefix $(TOP)/flat/,$(addsuffix .rpt,$(FLAT_RUNS)))
 
-$(TOP)/flat/%.rpt: $(TOP)/6_final.spef $(LANE)/6_final.spef scripts/flat_timing.tcl FORCE
+$(TOP)/flat/%.rpt: $(TOP)/6_final.spef $(LANE)/6_final.spef scripts/flat_timing.tcl scripts/lane_shares.py FORCE
 	@mkdir -p $(@D)
 	$(call layout_stage,scripts/flat_timing.tcl,$(TOP)/flat/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) \
 	    FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	    FLAT_TOP=$(BUILD)/signoff/$(TOP_NAME) FLAT_LANE=$(BUILD)/signoff/$(LANE_NAME) \
-	    FLAT_SDC=constraints/$(TOP_NAME)_$(word 1,$(subst _, ,$*)).sdc)
+	    FLAT_SDC=constraints/$(TOP_NAME)_$(word 1,$(subst _, ,$*)).sdc FLAT_SHARES='$(FLAT_SHARES)')
 
 # Sign-off of the top, once the lane's own has passed
 gatun_rect-signoff: gatun_rect-finish

@@ -32,14 +32,16 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # The top's wires to the far lanes need more than half the period on the buses that it
 # sends to all four lanes across the strip, on the fetch request and return, which run
 # between the lane and the spine, and on the scan ports, which run to the north edge.
-# Flat timing across both levels found the top's side of these 0.1 to 1.4 ns over half,
-# with the lane's side at least 2.2 ns inside its half, and at the narrower strip the
-# pose bus and the fetch buses another 0.2 to 0.5 ns over the first shares (R08).
-set_input_delay {*}$outside -max [expr {0.75 * $period}] [get_ports -filter "direction == input" pose_*]
-set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {cfg_* scan_in* scan_en}]
-set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports {strip_restart cam_stopped fetch_rsp_*}]
+# At 8.0 ns the 115 MHz shares left the lane 0.14 ns on the camera model inputs and the
+# top 0.11 ns on the scan outputs, so four shares were set again to split each path's
+# slack evenly between the sides in flat timing (R16).
+set_input_delay {*}$outside -max [expr {0.72 * $period}] [get_ports -filter "direction == input" pose_*]
+set_input_delay {*}$outside -max [expr {0.68 * $period}] [get_ports cfg_*]
+set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports {strip_restart cam_stopped}]
+set_input_delay {*}$outside -max [expr {0.66 * $period}] [get_ports fetch_rsp_*]
 set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports -filter "direction == output" fetch_req_*]
-set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.76 * $period}] [get_ports scan_out*]
 
 # Design rules
 set_max_fanout 8 [current_design]

@@ -79,6 +79,7 @@
       "+test=window",
       "+test=edges",
       "+test=restart",
+      "+test=restart +restart_gap=21",
       "+test=reorder",
       "+test=ring",
       "+test=far_strip"

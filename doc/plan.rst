@@ -174,6 +174,22 @@ clear through that domain's synchronizer, so a running domain never sees a
 register cleared between its edges. In ``test_mode`` the synchronizers are
 bypassed and scan controls every reset.
 
+Speed grades
+------------
+
+The specification's design runs ``clk`` at 8.695 ns (115 MHz), and
+``make`` builds it by default. A faster grade runs the same RTL with
+``clk`` at 8.0 ns (125 MHz), built with ``make GRADE=125``. The camera and
+ring clocks, scan shift at 25 MHz, the edges' delays in ns, the ring's 40%
+and every other target stay as they are. The setup uncertainty stays at
+0.261 ns, 3.3% of the faster period. The grade has its own design
+descriptions, constraints by mode, flow settings and sign-off
+configurations, all named with ``_125``, and its own build folders and
+lane views. Only the lane's port budgets are set again for 8.0 ns
+(integration notes, Partition budgets), and the top's flow bounds the scan
+enable's paths into the capture domain by the shift period (run record
+R16).
+
 Memories
 --------
 

@@ -16,6 +16,23 @@ gatun_rect,setup_slack_ns,0.693691
 gatun_rect,synth_cells,14673
 gatun_rect,timed_endpoints,30653
 gatun_rect,wire_length_um,4.12829e+06
+gatun_rect_125,bench_cycles,8250
+gatun_rect_125,bench_cycles_per_pixel,4.4
+gatun_rect_125,bench_workload_from_ns,880648
+gatun_rect_125,bench_workload_to_ns,946648
+gatun_rect_125,cell_area_um2,539534
+gatun_rect_125,core_area_um2,1.0659e+07
+gatun_rect_125,die_area_um2,1.07095e+07
+gatun_rect_125,excepted_endpoints,658
+gatun_rect_125,exceptions,11
+gatun_rect_125,hold_slack_ns,0.072273
+gatun_rect_125,max_delays_ns,8
+gatun_rect_125,period_ns,8
+gatun_rect_125,power_mw,92.7656
+gatun_rect_125,setup_slack_ns,0.363229
+gatun_rect_125,synth_cells,14619
+gatun_rect_125,timed_endpoints,30653
+gatun_rect_125,wire_length_um,4.21e+06
 rect_lane,bench_cycles,8250
 rect_lane,bench_cycles_per_pixel,4.4
 rect_lane,bench_workload_from_ns,880551

@@ -47,7 +47,8 @@ plusargs = ["+test=result_sink"]
 # Every lane port is registered beside its pin, and so is every top port, so a lane port
 # splits the period evenly between the lane and the top's register and wire, except where
 # the top's wires cross the strip to all four lanes or climb to the spine or the north
-# edge: there the top takes 60 to 75% (flat timing across both levels, R08).
+# edge. There the top takes 60 to 76%, each share set at 8.0 ns to split the path's slack
+# in flat timing evenly between the sides (R16).
 [[timing.port]]
 name = ["pt_*", "pose_*", "cfg_*", "strip_restart", "cam_stopped", "fetch_*", "res_*", "rst_n", "scan_*", "test_mode"]
 modes = ["func"]
@@ -57,17 +58,27 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["pose_valid", "pose_data*", "pose_index*", "pose_table"]
 modes = ["func"]
-input_pct = [0.0, 75.0]
+input_pct = [0.0, 72.0]
 
 [[timing.port]]
-name = ["cfg_*", "scan_in*", "scan_en"]
+name = ["cfg_*"]
+modes = ["func"]
+input_pct = [0.0, 68.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
 modes = ["func"]
 input_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = ["strip_restart", "cam_stopped", "fetch_rsp_*"]
+name = ["strip_restart", "cam_stopped"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["fetch_rsp_*"]
+modes = ["func"]
+input_pct = [0.0, 66.0]
 
 [[timing.port]]
 name = ["fetch_req_valid", "fetch_req_line*", "fetch_req_col*"]
@@ -77,7 +88,7 @@ output_pct = [0.0, 70.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_pct = [0.0, 70.0]
+output_pct = [0.0, 76.0]
 
 # In shift the top holds its scan ports to 40% of the period, which half the period at
 # the lane covers with room for the top's wire.

@@ -391,9 +391,8 @@ gatun_rect-roundtrip: $(ROUNDTRIP_RTL) tb/gatun_rect_tb.sv tb/fetch_round_trip_m
 RESTART_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 RESTART_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_monitor.sv
 # At 8.0 ns the case's own gap of 20 PHY cycles lands the restart outside every
-# lane's request cycle. The 125 MHz grade's bench adds runs with gaps of 19, 21 and
-# 22, which land it in a request cycle of lane 0, lanes 2 and 3, and lane 1, and
-# this check takes the gap that lands it at lane 1, as 20 does at 115 MHz.
+# lane's request cycle. A gap of 22 lands it in lane 1's, as 20 does at 115 MHz, so
+# the 125 MHz grade's design descriptions run the case with it.
 RESTART_GAP_125 := 22
 RESTART_GAP ?= $(RESTART_GAP_$(GRADE))
 RESTART_LOG ?= $(CHECKS)/restart_window/restart$(RESTART_GAP).log

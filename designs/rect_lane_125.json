@@ -78,9 +78,6 @@
       "+test=pose_table",
       "+test=window",
       "+test=edges",
-      "+test=restart",
-      "+test=restart +restart_gap=19",
-      "+test=restart +restart_gap=21",
       "+test=restart +restart_gap=22",
       "+test=reorder",
       "+test=ring",

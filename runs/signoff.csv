@@ -20,19 +20,19 @@ gatun_rect_125,bench_cycles,8250
 gatun_rect_125,bench_cycles_per_pixel,4.4
 gatun_rect_125,bench_workload_from_ns,880648
 gatun_rect_125,bench_workload_to_ns,946648
-gatun_rect_125,cell_area_um2,539534
-gatun_rect_125,core_area_um2,1.0659e+07
-gatun_rect_125,die_area_um2,1.07095e+07
+gatun_rect_125,cell_area_um2,545155
+gatun_rect_125,core_area_um2,1.06605e+07
+gatun_rect_125,die_area_um2,1.0711e+07
 gatun_rect_125,excepted_endpoints,658
 gatun_rect_125,exceptions,11
-gatun_rect_125,hold_slack_ns,0.072273
+gatun_rect_125,hold_slack_ns,0.1055
 gatun_rect_125,max_delays_ns,8
 gatun_rect_125,period_ns,8
-gatun_rect_125,power_mw,92.7656
-gatun_rect_125,setup_slack_ns,0.363229
-gatun_rect_125,synth_cells,14619
+gatun_rect_125,power_mw,93.1982
+gatun_rect_125,setup_slack_ns,0.353163
+gatun_rect_125,synth_cells,14695
 gatun_rect_125,timed_endpoints,30653
-gatun_rect_125,wire_length_um,4.21e+06
+gatun_rect_125,wire_length_um,4.17399e+06
 rect_lane,bench_cycles,8250
 rect_lane,bench_cycles_per_pixel,4.4
 rect_lane,bench_workload_from_ns,880551
@@ -54,16 +54,16 @@ rect_lane_125,bench_cycles,8250
 rect_lane_125,bench_cycles_per_pixel,4.4
 rect_lane_125,bench_workload_from_ns,880648
 rect_lane_125,bench_workload_to_ns,946648
-rect_lane_125,cell_area_um2,626505
-rect_lane_125,core_area_um2,1.52117e+06
-rect_lane_125,die_area_um2,1.54201e+06
+rect_lane_125,cell_area_um2,622882
+rect_lane_125,core_area_um2,1.52153e+06
+rect_lane_125,die_area_um2,1.54237e+06
 rect_lane_125,excepted_endpoints,10256
 rect_lane_125,exceptions,6
-rect_lane_125,hold_slack_ns,0.058501
+rect_lane_125,hold_slack_ns,0.069138
 rect_lane_125,max_delays_ns,8
 rect_lane_125,period_ns,8
-rect_lane_125,power_mw,18.6113
-rect_lane_125,setup_slack_ns,0.290248
-rect_lane_125,synth_cells,30532
+rect_lane_125,power_mw,18.6954
+rect_lane_125,setup_slack_ns,0.399736
+rect_lane_125,synth_cells,30519
 rect_lane_125,timed_endpoints,31214
-rect_lane_125,wire_length_um,2.05638e+06
+rect_lane_125,wire_length_um,2.06406e+06

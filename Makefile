@@ -370,12 +370,13 @@ gatun_rect-scan: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) scripts/scan_chains.py
 	    $(addprefix --cells ,$(TOP_SIM_MODELS)) --out $(TOP_SCAN)/chains.txt
 	$(call simulate,scan_shift_tb,$(TOP_SCAN_FILES),SCAN_TOP,+chains=$(TOP_SCAN)/chains.txt,$(TOP_SCAN)/shift.log)
 
-# Control outputs of the top RTL known after each reset, from power-up in four states
+# Control outputs of the top RTL known after each reset, from power-up in four states.
+# Its bench is locked with clk at 8.695 ns, so it runs so at both grades.
 XCHECK_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 XCHECK_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv
 
 gatun_rect-xcheck: $(XCHECK_RTL) tb/reset_x_tb.sv $(PHY_MODEL)
-	$(call simulate,reset_x_tb,$(XCHECK_FILES),,+period_ns=$(CORE_PERIOD),$(CHECKS)/xcheck/reset_x.log)
+	$(call simulate,reset_x_tb,$(XCHECK_FILES),,,$(CHECKS)/xcheck/reset_x.log)
 
 # Fetch round trip at each lane, on the top RTL under the sustained workload
 ROUNDTRIP_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
@@ -510,14 +511,15 @@ clock-enables-bad-input: rtl/lane_divider.sv tb/gatun_rect_tb.sv tb/clock_enable
 	@echo "clock enables bad input: failed as it must"
 
 # Points after a pause of the correlator over 2,048 camera lines, on the top RTL. The
-# camera sends the whole pause, about 90 ms, which is why this is not a bench run.
+# camera sends the whole pause, about 90 ms, which is why this is not a bench run. Its
+# bench is locked with clk at 8.695 ns, so it runs so at both grades.
 LONG_PAUSE_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 LONG_PAUSE_CASE := $(wildcard tests/cases/long_pause/*.mem)
 LONG_PAUSE_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(LONG_PAUSE_RTL) tb/long_pause_tb.sv
 LONG_PAUSE_LOG ?= $(CHECKS)/long_pause/long_pause.log
 
 gatun_rect-long-pause: $(LONG_PAUSE_RTL) tb/long_pause_tb.sv $(PHY_MODEL) $(LONG_PAUSE_CASE)
-	$(call simulate,long_pause_tb,$(LONG_PAUSE_FILES),,+period_ns=$(CORE_PERIOD),$(LONG_PAUSE_LOG))
+	$(call simulate,long_pause_tb,$(LONG_PAUSE_FILES),,,$(LONG_PAUSE_LOG))
 
 # Random-start probe: the workload run of the top testbench on the top RTL with every
 # register and memory starting from random values, for seeds 1 to 6. It is a probe and

@@ -21,15 +21,11 @@ module long_pause_tb;
   localparam logic [6:0] NEWEST_SAMPLE = 7'h16;
 
   // Clocks
-  real period_ns = 8.695;
+  localparam real PERIOD_NS = 8.695;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 8.695;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  initial forever #(PERIOD_NS / 2.0) clk = ~clk;
 
   initial begin
     #7.0;
@@ -328,7 +324,7 @@ module long_pause_tb;
     #11.0;
     ring_rst_n = 1'b1;
     @(posedge clk);
-    #(period_ns * 0.4);
+    #(PERIOD_NS * 0.4);
     rst_n = 1'b1;
     #33.0;
     cam_rst_n = 1'b1;

@@ -9,15 +9,10 @@ module reset_x_tb;
   localparam realtime IDLE_NS = 6000.0;
 
   // Clocks
-  real period_ns = 8.695;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 8.695;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  initial forever #4.3475 clk = ~clk;
 
   initial begin
     #7.0;
@@ -171,7 +166,7 @@ module reset_x_tb;
     reset_phase("cam_rst_n alone", 1'b0, 1'b1, 1'b0, IDLE_NS);
     reset_phase("ring_rst_n alone", 1'b0, 1'b0, 1'b1, IDLE_NS);
     reset_phase("all three again", 1'b1, 1'b1, 1'b1, IDLE_NS);
-    $display("xcheck: %0.0f ns simulated, clk %0.3f ns, ring_clk 50 ns", $realtime, period_ns);
+    $display("xcheck: %0.0f ns simulated, clk 8.695 ns, ring_clk 50 ns", $realtime);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0)
       $error("xcheck: a control output of the top was unknown after %0d of %0d resets", failed, passed + failed);

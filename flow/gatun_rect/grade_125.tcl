@@ -2,6 +2,6 @@
 
 # The scan enable's paths into the capture domain take 8.4 ns, over the 8.0 ns core
 # period that bounds them as a crossing while the flow leaves the enable free, and
-# repair spent 1,550 cells on them. They are bounded by the 40 ns shift period, as
-# shift times them.
+# repair worked on them through every stage. They are bounded by the 40 ns shift
+# period, as shift times them.
 set scan_enable_capture_ns 40.0

@@ -425,6 +425,177 @@ the lane's own budgets does not show that the top's side fits. In shift
 the top's side of the scan ports includes the top ports' own 40% input and
 output delay, which leaves it 2.441 ns and 1.087 ns of its 20 ns.
 
+125 MHz grade
+~~~~~~~~~~~~~
+
+The 125 MHz grade (plan, Speed grades) runs ``clk`` at 8.0 ns and sets
+four shares again. At 8.0 ns the 115 MHz shares closed every path across
+the boundary, but left the lane's side of the camera model inputs 0.143 ns
+and the top's side of the scan outputs 0.109 ns (R16). For each interface
+the need of each side is its share of the period less its slack, and the
+new share gives each side its need and half the path's slack, to the
+nearest percent. The pose inputs, camera model, fetch return and scan
+outputs moved. The other interfaces keep their 115 MHz shares, since each
+side of them had at least 0.48 ns. Shift mode keeps half on each side.
+
+The table gives the grade's sides from flat timing of its layouts (run G-F
+in Results), in ns, setup at the slow corner and hold at the fast one.
+Shares are the lane's and the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 6 12 12 9 9 9 9
+
+   * - Interface
+     - Lane pins
+     - Dir
+     - Shares, 115 MHz
+     - Shares, 125 MHz
+     - Setup, lane side
+     - Setup, top side
+     - Hold, lane side
+     - Hold, top side
+   * - point in
+     - ``pt_*``
+     - in
+     - 50% / 50%
+     - 50% / 50%
+     - +2.044
+     - +1.579
+     - +0.131
+     - +0.100
+   * - point in
+     - ``pt_*``
+     - out
+     - 50% / 50%
+     - 50% / 50%
+     - +2.329
+     - +1.434
+     - +0.365
+     - +0.105
+   * - pose write
+     - ``pose_*``
+     - in
+     - 25% / 75%
+     - 28% / 72%
+     - +0.615
+     - +0.632
+     - +0.118
+     - +0.334
+   * - pose write
+     - ``pose_*``
+     - out
+     - 50% / 50%
+     - 50% / 50%
+     - +2.649
+     - +2.939
+     - +0.298
+     - +0.036
+   * - camera model
+     - ``cfg_*``
+     - in
+     - 30% / 70%
+     - 32% / 68%
+     - +0.225
+     - +0.463
+     - +0.161
+     - +0.387
+   * - fetch request
+     - ``fetch_req_*``
+     - out
+     - 30% / 70%
+     - 30% / 70%
+     - +1.294
+     - +1.956
+     - +0.108
+     - +0.059
+   * - fetch request
+     - ``fetch_req_*``
+     - in
+     - 50% / 50%
+     - 50% / 50%
+     - +1.743
+     - +1.574
+     - +0.266
+     - +0.294
+   * - fetch return
+     - ``fetch_rsp_*``
+     - in
+     - 40% / 60%
+     - 34% / 66%
+     - +1.085
+     - +1.364
+     - +0.159
+     - +0.081
+   * - result
+     - ``res_*``
+     - out
+     - 50% / 50%
+     - 50% / 50%
+     - +3.045
+     - +1.495
+     - +0.130
+     - +0.054
+   * - result
+     - ``res_*``
+     - in
+     - 50% / 50%
+     - 50% / 50%
+     - +1.934
+     - +3.299
+     - +0.234
+     - +0.098
+   * - core reset
+     - ``rst_n``
+     - in
+     - 50% / 50%
+     - 50% / 50%
+     - +1.148
+     - +2.872
+     - +0.166
+     - +0.179
+   * - strip restart
+     - ``strip_restart``
+     - in
+     - 40% / 60%
+     - 40% / 60%
+     - +2.025
+     - +0.767
+     - +0.189
+     - +0.674
+   * - camera stopped
+     - ``cam_stopped``
+     - in
+     - 40% / 60%
+     - 40% / 60%
+     - +1.910
+     - +1.428
+     - +0.192
+     - +0.541
+   * - scan
+     - ``scan_*``
+     - in
+     - 30% / 70%
+     - 30% / 70%
+     - +0.779
+     - +0.479
+     - +0.241
+     - +0.167
+   * - scan
+     - ``scan_*``
+     - out
+     - 30% / 70%
+     - 24% / 76%
+     - +0.894
+     - +0.640
+     - +0.210
+     - +0.319
+
+At the grade the closest sides are the lane's side of the camera model
+inputs (+0.225 ns) and the top's side of the scan inputs (+0.479 ns). The
+hand-off's budget table for the grade (``make GRADE=125 handoff``) gives
+the same shares in ns of the 8.0 ns period.
+
 Camera PHY
 ----------
 

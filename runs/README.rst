@@ -200,6 +200,33 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - the GDS of R14, same checksums
+   * - R16, 8.0 ns with the 115 MHz settings
+     - 7b5baf9
+     - top final
+     - -0.547 top, +0.435 lane
+     - -24.568 top
+     - +0.081 top, +0.065 lane
+     - 0
+     - 0 router
+     - lane 2,028.96 x 760 um, 52.1% placed; strip 6,682.08 um
+   * - R16, scan enable bounded in the flow
+     - b267d33
+     - both levels' sign-off
+     - +0.290 lane, +0.363 top (sign-off)
+     - 0
+     - +0.059 lane, +0.072 top
+     - 0
+     - 0
+     - as before
+   * - R16, lane budgets set at 8.0 ns
+     - 40f32e9
+     - both levels' sign-off and flat timing
+     - +0.400 lane, +0.353 top (sign-off)
+     - 0
+     - +0.069 lane, +0.106 top
+     - 0
+     - 0
+     - lane 2,029.44 x 760 um, 52.1% placed; strip 6,683.04 um
 
 The records:
 
@@ -243,6 +270,9 @@ The records:
   its own, the reset checks guarded against the simulator's start values
   with the random-start probe, the pending mutant row, the kit's extra DRC
   rules on the gated GDS, and the release runs.
+- R16, the 125 MHz grade: both levels at 8.0 ns, the worst paths by class,
+  the scan enable's bound in the top's flow, the lane budgets set again at
+  8.0 ns, the restart case's gap at the grade, and before and after.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and

@@ -117,9 +117,9 @@ that shift paths get hold repair. ``scan_en`` has an input delay against
 ``clk`` to ``cam_clk``, which the constraints bound at one core period. At
 8.695 ns the class had +0.782 ns at release 1.2's final stage (611
 endpoints within 1 ns). At 8.0 ns the input delay is 3.2 ns, the enable's
-buffer tree about 5.2 ns, and the paths missed by up to 0.73 ns, and repair
-spent 1,761 cells on them by the clock tree stage (26,870 top cells against
-25,109 after the fix). Sign-off never times these paths as a crossing: in
+buffer tree about 5.2 ns, and the paths missed by up to 0.73 ns, so that
+every repair after the tree worked on them. Sign-off never times these paths
+as a crossing: in
 functional mode the enable is held at 0, and in shift the capture flops
 take ``clk`` through the test clock mux, with the 40 ns shift period.
 
@@ -134,3 +134,197 @@ the 115 MHz flow runs the same commands as before. The top then met 8.0
 ns at every stage: +0.574 ns at placement, +0.439 ns after the tree, +0.415
 ns at global route with no gcell over capacity, +0.456 ns at its final
 stage, with hold +0.058 ns at the fast corner.
+Its commit message credited the bound with 1,550 to 2,736 fewer cells. The
+final layouts do not bear that out: the top had 26,870 cells after the tree
+before the fix, 25,109 after it, and 26,770 in the final layout, where
+only the lane's views had changed. The count follows the tree and the hold
+repair more than this bound.
+
+The sign-off of these layouts (commit 40f32e9's first runs) passed every
+check at both levels but the top's mutant check and the record, with setup
++0.290 ns in the lane and +0.363 ns at the top.
+
+Lane port budgets at 8.0 ns
+---------------------------
+
+Flat timing of those layouts (``make GRADE=125 gatun_rect-flat``) closed
+every path across the lane boundary with the 115 MHz shares, but left two
+sides thin: the lane's side of the camera model inputs at +0.143 ns and the
+top's side of the scan outputs at +0.109 ns. We set the shares again at 8.0
+ns. For each interface the need of each side is its share of the period
+less its slack, and the new share gives each side its need and half the
+path's slack, to the nearest percent. Four interfaces moved: the pose
+inputs from 75% to 72% for the top, the camera model from 70% to 68%, the
+fetch return from 60% to 66% and the scan outputs from 70% to 76%. The
+scan inputs keep 70%, so they are now apart from the camera model in the
+lane's constraints and settings. The rest keep the 115 MHz shares, since
+each side of them had at least 0.48 ns.
+
+Flat timing now reads the shares from the lane's sign-off settings of the
+grade being built (``scripts/lane_shares.py``), a share for each pin, in
+place of its own copy of the 115 MHz shares, and fails on a pin that has
+none. On release 1.2's build it printed the same sides and slacks as
+before. It failed, as it must, on two bad inputs: the top's share of every
+input cut to 10% (twelve groups over their share) and no output budget at
+all (``pt_ready`` without a budget).
+
+The lane and top were built again with the new budgets (commit 40f32e9).
+The lane's worst side is now its camera model inputs at +0.225 ns, and the
+top's worst its scan inputs at +0.479 ns. The integration notes, Partition
+budgets, give every interface at both grades.
+
+.. list-table:: Sides at 8.0 ns, setup at the slow corner, ns
+   :header-rows: 1
+   :widths: 26 18 14 14 14 14
+
+   * - Interface
+     - Top's share, before / after
+     - Lane side, before
+     - Top side, before
+     - Lane side, after
+     - Top side, after
+   * - pose inputs
+     - 75% / 72%
+     - +0.407
+     - +0.902
+     - +0.615
+     - +0.632
+   * - camera model inputs
+     - 70% / 68%
+     - +0.143
+     - +0.486
+     - +0.225
+     - +0.463
+   * - fetch return
+     - 60% / 66%
+     - +1.530
+     - +0.502
+     - +1.085
+     - +1.364
+   * - scan outputs
+     - 70% / 76%
+     - +1.070
+     - +0.109
+     - +0.894
+     - +0.640
+   * - scan inputs
+     - 70% / 70%
+     - +0.771
+     - +0.723
+     - +0.779
+     - +0.479
+   * - strip restart
+     - 60% / 60%
+     - +1.928
+     - +1.504
+     - +2.025
+     - +0.767
+
+The restart case at 8.0 ns
+--------------------------
+
+Every locked bench run passes at 8.0 ns as it is. The top's sign-off at
+the grade, however, left control mutant 104 (``u_lane1.u_fetch``'s
+``point_restarted`` not loaded when a request is taken in a restart's
+cycle) a survivor, and the restart window check failed: the restart case
+waits 20 PHY cycles, which at 8.695 ns lands the restart in lane 1's
+fetch request cycle, and at 8.0 ns in no lane's. A gap of 19 lands it at
+lane 0, 21 at lanes 2 and 3, and 22 at lane 1. The design check allows
+twelve bench runs, so the grade's design descriptions run the restart case
+with ``+restart_gap=22`` in place of the default, and the restart window
+check takes the same gap at the grade. Mutant 104 is then caught in that
+run, and the grade's survivors are those of 115 MHz: 19, 27, 28, 31, 33,
+and control 94, 97, 106.
+
+The top's reset check (``make gatun_rect-xcheck``) and the long-pause bench
+are locked with ``clk`` at 8.695 ns, so they run so at both grades. They
+judge the RTL, which is the same.
+
+Before and after
+----------------
+
+Before is both levels at 8.0 ns with the 115 MHz settings (commit 7b5baf9),
+after is the grade as released (the layouts of 40f32e9, rebuilt from a
+clean checkout in R17). Release 1.2's 115 MHz design is given beside
+them. Slack is from sign-off where it ran and from the flow's final stage
+where not, power over the workload's busy span.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 115 MHz, release 1.2
+     - 8.0 ns, before
+     - 8.0 ns, after
+   * - Lane setup / hold, sign-off
+     - +0.448 / +0.081 ns
+     - +0.290 / +0.059 ns
+     - +0.400 / +0.069 ns
+   * - Top setup / hold, sign-off
+     - +0.694 / +0.060 ns
+     - flow only: -0.547 ns (TNS -24.568 ns) / +0.081 ns
+     - +0.353 / +0.106 ns
+   * - Flat timing, func setup / hold
+     - +0.694 / +0.081 ns
+     - not run (top not closed)
+     - +0.352 / +0.018 ns
+   * - Worst lane class, final stage
+     - clock gate enables +0.356 ns
+     - Newton loop +0.230 ns
+     - Newton loop +0.342 ns
+   * - Worst top class, final stage
+     - line-cache SRAM +0.647 ns
+     - scan enable -0.682 ns (564 failing, TNS -88.158 ns)
+     - line-cache SRAM +0.360 ns
+   * - Lane cells, synthesis / placed
+     - 30,249 / 35,509
+     - 30,532 / 36,584
+     - 30,519 / 35,882
+   * - Lane outline, utilization at placement
+     - 2,021.28 x 760 um, 52.0%
+     - 2,028.96 x 760 um, 52.1%
+     - 2,029.44 x 760 um, 52.1%
+   * - Lane cell area
+     - 619,897 um2
+     - 626,505 um2
+     - 622,882 um2
+   * - Top cells, synthesis / after the tree
+     - 14,673 / 26,111
+     - 14,619 / 26,870
+     - 14,695 / 26,770
+   * - Strip
+     - 6,666.72 x 1,602.72 um
+     - 6,682.08 x 1,602.72 um
+     - 6,683.04 x 1,602.72 um
+   * - Top cell area
+     - 542,121 um2
+     - not signed off
+     - 545,155 um2
+   * - Power, lane / top with four lanes
+     - 17.175 / 85.956 mW
+     - 18.611 mW / not signed off
+     - 18.695 / 93.198 mW
+   * - Lane budgets, worst lane side / top side
+     - +0.259 / +0.532 ns
+     - not run
+     - +0.225 / +0.479 ns
+
+The busy span of the workload is 66,000 ns at 8.0 ns against 71,734 ns at
+8.695 ns, the same 8,250 cycles, so power rises with the clock while the
+energy of the workload stays the same (1,228 nJ a lane at 8.0 ns, 1,232 nJ
+at 8.695 ns).
+
+Not done
+--------
+
+- The lane's outline at the grade, 1,542,374 um2, is 826 um2 inside the
+  outline goal of 1,543,200 um2; a lane 1.1 um wider would miss it.
+- Flat hold in functional mode is +0.018 ns, at ``pix_valid``: flat timing
+  counts the output's hold from the mean clock arrival over every register,
+  the lanes' included, and the top's own sign-off, which counts only the
+  top's registers, gives +0.106 ns.
+- The restart case at 8.0 ns lands its restart at lane 1 only, as it does
+  at 8.695 ns; gaps of 19 and 21 would reach the other lanes, but the
+  design check allows no further bench run.
+- No power goal is set for the grade.

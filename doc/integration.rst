@@ -769,6 +769,17 @@ remain in the table only for the power that the clock gates saved.
        hold that window, and L5 and T5 gave the same figures
      - eefadc0, 5c876e0
      - R14, R15
+   * - G-L, G-T
+     - ``make GRADE=125 signoff`` from a clean checkout of release 1.3, the
+       125 MHz grade's levels whole and the own checks on its build
+     - c2b5dfb
+     - R17, SIGNOFF PASS for the lane, SIGNOFF OPEN for the top (mutant
+       check pending)
+   * - G-F
+     - flat timing (``make GRADE=125 gatun_rect-flat``) on G-L's and G-T's
+       netlists and extracted parasitics, in G-T's own checks
+     - c2b5dfb
+     - Partition budgets and 125 MHz grade, below
    * - L2, T2
      - ``make signoff`` from a clean checkout of release 1.1, for the power
        comparison only
@@ -1010,3 +1021,55 @@ measured.
 Release 1.1 drew 22.23 mW per lane and 11.85 mW in the top's own cells over
 the busy span (P1), and 11.95 mW per lane and 61.64 mW with four lanes over
 the whole run (L2, T2). R14 breaks the difference down.
+
+125 MHz grade
+~~~~~~~~~~~~~
+
+The grade's figures come from G-L, G-T and their own checks, on the
+grade's layouts (lane 2,029.44 x 760 um, strip 6,683.04 x 1,602.72 um).
+Everything not listed is as at 115 MHz: the PHY's views, the pins and
+their edges, the clocks other than ``clk``, scan and the supplies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 125 MHz grade
+     - 115 MHz, release 1.2
+   * - Flat timing, func setup / hold
+     - +0.352 / +0.018 ns
+     - +0.694 / +0.081 ns
+   * - Flat timing, shift setup / hold
+     - +1.461 / +0.016 ns
+     - +1.400 / +0.081 ns
+   * - Flat timing across the lane boundary, func setup / hold
+     - +0.934 / +0.217 ns
+     - +1.319 / +0.187 ns
+   * - Static IR, VDD, lane + top
+     - 0.030% + 0.337%
+     - 0.049% + 0.219%
+   * - Static IR, VSS, lane + top
+     - 0.028% + 0.249%
+     - 0.032% + 0.246%
+   * - VDDA in the top's straps
+     - 0.070%
+     - 0.070%
+   * - Power, ``rect_lane``, busy span
+     - 18.70 mW (internal 11.38, switching 7.31)
+     - 17.18 mW
+   * - Power, ``gatun_rect`` with four lanes, busy span
+     - 93.20 mW
+     - 85.96 mW
+   * - Fetch round trip, without contention
+     - 6 cycles at every lane
+     - 6 cycles at every lane
+
+Flat hold in functional mode is smallest at ``pix_valid``: flat timing
+counts an output's hold from the mean clock arrival over every register,
+the lanes' included, which arrive later than the top's own, so it reads
++0.018 ns where the top's own sign-off reads +0.106 ns. The busy span is
+66,000 ns at the grade against 71,734 ns at 115 MHz, for the same 8,250
+cycles, so the power rises with the clock while the workload's energy stays
+about the same (1,228 and 1,232 nJ a lane).
+

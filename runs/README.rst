@@ -227,6 +227,24 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - lane 2,029.44 x 760 um, 52.1% placed; strip 6,683.04 um
+   * - R17, release 1.3, 115 MHz
+     - c2b5dfb
+     - both levels' sign-off and release run, clean checkout
+     - +0.448 lane, +0.694 top (sign-off)
+     - 0
+     - +0.081 lane, +0.060 top
+     - 0
+     - 0
+     - the GDS of R14, same checksums
+   * - R17, release 1.3, 125 MHz
+     - c2b5dfb
+     - both levels' sign-off and release run, clean checkout
+     - +0.400 lane, +0.353 top (sign-off)
+     - 0
+     - +0.069 lane, +0.106 top
+     - 0
+     - 0
+     - the GDS of R16's last layouts, same checksums
 
 The records:
 
@@ -273,7 +291,11 @@ The records:
 - R16, the 125 MHz grade: both levels at 8.0 ns, the worst paths by class,
   the scan enable's bound in the top's flow, the lane budgets set again at
   8.0 ns, the restart case's gap at the grade, and before and after.
+- R17, release 1.3: both grades from a clean checkout, the release runs,
+  the grade's hand-off, and the mutant row tried again.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and
-``signoff_gatun_rect.txt``.
+``signoff_gatun_rect.txt``, and for the 125 MHz grade in
+``signoff_rect_lane_125.txt`` and ``signoff_gatun_rect_125.txt``. The
+grade's routed top is pictured in ``gatun_rect_125_layout.png``.

@@ -25,38 +25,45 @@ the same layouts.
 
 ## Status
 
-Release 1.1 (commit 5c876e0) is the last release signed off at both
-levels. Release 1.2 (commit 0623247) is the clock-gated design of run
-record R14, released with the top's mutant check open as a listed fault of
-the sign-off command: the check catches 25 of 30 against 26, its survivor 19
-is a power-saving gate enable that our own proof shows changes no output,
-and the command's proof of it ran under a 20 s CPU limit at patience 10
-(`signoff/pending`, `tool:`, which quotes the command's help). The lane
-passes its whole sign-off; the top passes every other check. Since 1.2 the
-sign-off prices power over the workload's busy span, where the points are
-(R15): 17.18 mW a lane against a goal of 17.78, and 85.96 mW for the strip
-with four lanes against 89.2, at the typical corner. Over the whole run,
-idle start included, they are 4.12 and 26.64 mW.
+Release 1.3 (commit c2b5dfb) holds two speed grades of one RTL. The 115 MHz
+design is the specification's and the default of every `make` target; its
+layouts and verdicts are release 1.2's (the same GDS checksums). The 125 MHz
+grade (`make GRADE=125`, run record R16) runs `clk` at 8.0 ns with every
+other target unchanged, and closes at both levels. At both grades the lane
+passes its whole sign-off, and the top passes every check but the mutant
+check, which catches 25 of 30 against 26: its survivor 19 is a power-saving
+gate enable that our own proof shows changes no output, and the command's
+proof of it runs under a 20 s CPU limit at patience 10 (`signoff/pending`,
+`tool:`, which quotes the command's help). Release 1.1 (commit 5c876e0) is
+the last release signed off at both levels. The sign-off prices power over
+the workload's busy span, where the points are: 17.18 mW a lane and 85.96
+mW for the strip with four lanes at 115 MHz, 18.70 and 93.20 mW at 125 MHz,
+at the typical corner, for the same energy per workload.
 
 | Release | Commit | Lane | Top | Open |
 |---|---|---|---|---|
 | 1.0 | d38aac9, layouts built from 74c42fc, the same from a clean checkout of 9affc5b | SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL | the top's mutant check, 25 of 30 against 26 |
 | 1.1 | 5c876e0, from a clean checkout | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | nothing in `signoff/pending` |
 | 1.2 | 0623247, from a clean checkout (R15) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone, since a release allows nothing open | the top's mutant check, 25 of 30 against 26, a fault of the command (`tool:`) |
+| 1.3, 115 MHz | c2b5dfb, from a clean checkout (R17) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | as release 1.2 |
+| 1.3, 125 MHz | c2b5dfb, from a clean checkout (R17) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | the top's mutant check, the same 25 of 30 and survivors (`tool:`) |
 
 A clone carries no tags, so the table names each release by its commit;
-the tags `v1.0`, `v1.1` and `v1.2` mark the same commits in the repository
-where they were made. The target table gives release 1.2's figures, each
-with its commit and run; its layouts are those of R14 (same GDS checksums).
+the tags `v1.0` to `v1.3` mark the same commits in the repository where they
+were made. Commits after c2b5dfb change only documents and the wording of
+the rows in `signoff/pending`. The first target table gives the 115 MHz
+figures, each with its commit and run; its layouts are those of R14 (same
+GDS checksums), which release 1.3's clean build gave again. The second
+gives the 125 MHz grade's.
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 0623247, R15 (L5) | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 0623247, R15 (T5) | open |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS PASS (all 27); GDS checksums equal to the main build's | 0623247, R15 | open (top mutant check) |
-| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | 0623247, R15 | open (top mutant check, `tool:`) |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 18.4 min beside other runs, the top's mutant check open at 25 of 30 among its checks | 0623247 | closed |
-| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 0623247, R15 | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c2b5dfb, R17; 0623247, R15 (L5) | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | c2b5dfb, R17; 0623247, R15 (T5) | open |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS PASS (all 27); GDS checksums equal to release 1.2's | c2b5dfb, R17 (79 min) | open (top mutant check) |
+| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | c2b5dfb, R17 | open (top mutant check, `tool:`) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 21.2 min beside both grades' `make signoff`, the top's mutant check open at 25 of 30 among its checks | c2b5dfb, R17 | closed |
+| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 0623247, R15 (the same GDS at c2b5dfb) | closed |
 | Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.18 mW (22.23 at release 1.1) | 0623247, R15 (L5) | closed |
 | Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 85.96 mW (109.4 at release 1.1, by parts); the top's own cells 8.63 mW (11.85) | 0623247, R15 (T5) | closed |
 | Power over the whole workload run, typical corner | none (row of its own) | lane 4.12 mW (11.95 at release 1.1), top 26.64 mW (61.64) | 0623247, R15 (W1) | reported |
@@ -87,6 +94,40 @@ with its commit and run; its layouts are those of R14 (same GDS checksums).
 | Kit's extra DRC rules and density (outside CI) | no marker but density | lane: no marker in the maximum rule set, density short for want of fill; top: no marker in the maximum rule set (292 rules), lanes and SRAMs included, the PHY an empty black box | 6ffc6bbc..., 7f5630c2... (GDS of 0623247), R15 | closed |
 | RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review; the reset checks' guard (0623247) is verification code | R08, R14, R15 | closed |
 
+The 125 MHz grade, release 1.3 (c2b5dfb). G-L and G-T are `make GRADE=125
+signoff` from a clean checkout (R17), whose own checks ran on the grade's
+build; the lane budgets and flat timing come from its own check G-F.
+
+| Target, 125 MHz grade | Limit or goal | Measured | Commit, run | State |
+|---|---|---|---|---|
+| `clk` period, both levels | <= 8.0 ns (goal of each grade configuration) | 8.0 ns, goals PASS at both levels | c2b5dfb, R17 (G-L, G-T) | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c2b5dfb, R17 (G-L) | closed |
+| Top sign-off, whole | SIGNOFF PASS but the listed mutant row | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | c2b5dfb, R17 (G-T) | open |
+| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check), OWN CHECKS PASS (all 27) | c2b5dfb, R17 | open (top mutant check) |
+| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone | c2b5dfb, R17 | open (top mutant check, `tool:`) |
+| Hand-off (`make GRADE=125 handoff`) | both levels' views | 30 files and a manifest | c2b5dfb, R17 | closed |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.400 / +0.069 ns | c2b5dfb, R17 (G-L) | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.353 / +0.106 ns | c2b5dfb, R17 (G-T) | closed |
+| Flat timing, both levels, extracted | >= 0 | func +0.352 / +0.018 ns, shift +1.461 / +0.016 ns; across the lane boundary +0.934 / +0.217 ns | c2b5dfb, R17 (G-F) | closed, hold thin at `pix_valid` |
+| Lane port budgets, set again at 8.0 ns | each side inside its share | lane side +0.225 ns, top side +0.479 ns at worst, func setup (shares in the integration notes) | c2b5dfb, R17 (G-F) | closed |
+| Edges: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns, `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | c2b5dfb, R17 (G-T) | closed |
+| Skew at port registers | <= 0.5 ns (func) | lane 0.108 ns, top 0.162 ns, slow | c2b5dfb, R17 | closed |
+| Outline | strip <= 10,714,200 um2, 4:1 to 5:1 (goal) | 6,683.04 x 1,602.72 um, 4.17:1, 10,711,042 um2 | c2b5dfb, R17 (G-T) | closed |
+| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,029.44 x 760 um, 1,542,374 um2 (826 um2 inside); 52.1% | c2b5dfb, R17 (G-L) | closed, thin |
+| Channels between partitions | <= 40 um | 40 um | c2b5dfb | closed |
+| Top global route | no gcell over capacity | 0 before and after repair; detailed route clean | c2b5dfb, own check in R17 | closed |
+| Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.030% + 0.337%, VSS 0.028% + 0.249% | c2b5dfb, R17 (G-L, G-T) | closed |
+| Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | c2b5dfb, own check in R17 | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane | c2b5dfb, own check in R17 | closed |
+| Throughput, workload | <= 5 cycles per pixel | 4.40 | c2b5dfb, R17 | closed |
+| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | c2b5dfb, own check in R17 | closed |
+| Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | c2b5dfb, own check in R17 | closed |
+| Coverage | 90% lines and branches | lane 97.4% / 95.0%; top 98.5% / 97.0% | c2b5dfb, R17 | closed |
+| Mutants, lane / top | 26 of 30, 14 of 20 control | lane 28 of 30, 19 of 20; top 25 of 30, 17 of 20, the survivors of 115 MHz | c2b5dfb, R17 | open at the top, `tool:` |
+| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck passes on both GDS | c2b5dfb, R17 | closed |
+| Power, busy span, typical corner | no goal at the grade | lane 18.70 mW (17.18 at 115 MHz), top with four lanes 93.20 mW (85.96) | c2b5dfb, R17 (G-L, G-T) | reported |
+| Cells | lane about 17,000; top 15,000 | lane 30,519; top's own logic 14,695 | c2b5dfb, R17 | closed, as at 115 MHz |
+
 ### Weaknesses and checks not run
 
 - The top's mutant check is one short: survivor 19's proof ran under the
@@ -95,7 +136,8 @@ with its commit and run; its layouts are those of R14 (same GDS checksums).
   passages of the help. Our own proof of survivor 19 stands in (make
   gatun_rect-reorder-proof). At release 1.1 the count already rested on one
   proof that took 40 s of a 51 s limit (R12). So release 1.2 is not signed
-  off at the top.
+  off at the top. The 125 MHz grade's top has the same draw, survivors and
+  limits, and its own pending row.
 - The power goals stand on the busy span with 3.4% (lane) and 3.6% (top) of
   margin. A pose stream during the points is not in the workload, so its
   cost is not in the figure; the pose broadcast, the ring-core bridge and
@@ -119,6 +161,19 @@ with its commit and run; its layouts are those of R14 (same GDS checksums).
   notes); the pose SRAMs' `DOUT[63]` is unused.
 - The tests/cases README is locked and does not describe the proof cases
   added since (reorder_gate_proof).
+- At the 125 MHz grade the lane's outline is 826 um2 inside its goal, and
+  flat hold is +0.018 ns at `pix_valid`, where flat timing counts the
+  output's hold from the mean clock arrival over every register, the
+  lanes' included (the top's own sign-off gives +0.106 ns).
+- The grade's design descriptions run the restart case with a gap of 22
+  PHY cycles, which lands the restart in lane 1's request cycle at 8.0 ns;
+  its own 20 cycles land it in none there, and the design check allows no
+  thirteenth run for the other lanes (R16).
+- The four-state reset check and the long-pause bench are locked with
+  `clk` at 8.695 ns and run so at both grades, on the same RTL.
+- The grade's top flow bounds the scan enable's paths into the capture
+  domain by the shift period; sign-off times them in shift alone, where
+  the capture flops run on `clk` (R16).
 
 ## Documents
 
@@ -141,7 +196,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's own tests, regenerates the PHY views and
 compares them with the committed ones, runs the sign-off command's function
-checks (lock, design, bench, coverage and mutants) at both levels, takes the
+checks (lock, design, bench, coverage and mutants) at both levels, and the
+lock, design and bench checks of the 125 MHz grade, takes the
 lane through the whole flow to its views and checks the placed lane against
 the floorplan and scan targets, proves the placed netlist equal to the RTL,
 synthesizes the top, and runs the early sign-off at both levels.
@@ -172,6 +228,10 @@ toggle in each module and in each unit of the image store (run records R13
 to R15). The sign-off prices power over the workload's busy span;
 `make power-whole-run` gives the whole run's figures and breakdowns beside
 it.
+`make GRADE=125 signoff` and `make GRADE=125 handoff` do the same for the
+125 MHz grade, into build folders named with `_125` (`make help`), and
+`make GRADE=125 rect_lane-paths` or `gatun_rect-paths` list a stage's setup
+paths by class (run record R16).
 `make handoff` gathers the GDS, LEF, Liberty for three corners, netlist,
 SPEF for each corner and SDC for each mode of both levels, the lane's
 budgets and the PHY views into `build/handoff`, with a manifest (the

@@ -140,9 +140,10 @@ before the fix, 25,109 after it, and 26,770 in the final layout, where
 only the lane's views had changed. The count follows the tree and the hold
 repair more than this bound.
 
-The sign-off of these layouts (commit 40f32e9's first runs) passed every
-check at both levels but the top's mutant check and the record, with setup
-+0.290 ns in the lane and +0.363 ns at the top.
+The sign-off of these layouts passed every check at both levels but the
+top's mutant check and the record (no rows yet for the grade in
+``runs/signoff.csv``), with setup +0.290 ns in the lane and +0.363 ns at the
+top.
 
 Lane port budgets at 8.0 ns
 ---------------------------
@@ -239,6 +240,72 @@ and control 94, 97, 106.
 The top's reset check (``make gatun_rect-xcheck``) and the long-pause bench
 are locked with ``clk`` at 8.695 ns, so they run so at both grades. They
 judge the RTL, which is the same.
+
+Path classes after
+------------------
+
+On the grade's final layouts (the lane budgets set again), at the final
+stage as above, no endpoint fails and every class has at least +0.34 ns:
+
+.. list-table:: Path classes at the final stage, after
+   :header-rows: 1
+   :widths: 12 30 18 18 22
+
+   * - Level
+     - Class
+     - Endpoints within 1 ns
+     - WNS
+     - Worst path ends at
+   * - lane
+     - Newton loop
+     - 551
+     - +0.342
+     - ``u_newton.g_mult[1].u_mult.a_q[9]``
+   * - lane
+     - clock gate enables
+     - 11
+     - +0.442
+     - ``u_focal_gate.u_cell/GATE``
+   * - lane
+     - pose SRAM
+     - 10
+     - +0.660
+     - ``u_att_table`` ``A_ADDR[7]``
+   * - lane
+     - lane ports
+     - 93
+     - +0.735
+     - ``scan_out[0]``
+   * - lane
+     - other
+     - 26
+     - +0.504
+     - ``u_kernel.term[39]``
+   * - top
+     - scan enable
+     - 84
+     - +0.514
+     - ``u_ring.u_phy_control.phy_trim[6]/SCE``
+   * - top
+     - line-cache SRAMs
+     - 597
+     - +0.360
+     - ``g_pair[3]`` ``A_ADDR[1]``
+   * - top
+     - lane ports, return bus, clock gate enables
+     - 0
+     - more than +1
+     -
+   * - top
+     - top ports
+     - 3
+     - +0.643
+     - ``u_dealer.u_gp_skid.in_ready``
+   * - top
+     - other
+     - 57
+     - +0.498
+     - ``u_pose.u_pose_skid.skid_data[60]`` (reset removal)
 
 Before and after
 ----------------

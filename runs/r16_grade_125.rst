@@ -305,7 +305,7 @@ stage as above, no endpoint fails and every class has at least +0.34 ns:
      - other
      - 57
      - +0.498
-     - ``u_pose.u_pose_skid.skid_data[60]`` (reset removal)
+     - ``u_pose.u_pose_skid.skid_data[60]`` (reset recovery)
 
 Before and after
 ----------------

@@ -7,7 +7,7 @@ and the 125 MHz grade of R16, from one RTL, which is release 1.2's. We ran
 clean clone of c2b5dfb with an empty build folder and seven jobs for the
 sign-off command, then ``signoff run --release`` on each level of each
 grade in the same clones, ``make GRADE=125 handoff``, and CI on a third
-clean clone while the two ran. The clones hold no ``../shared``, so the
+clean clone while the two ran. The clones stand alone, so the
 lock check is not applicable there; in the working repository it passes
 for all four configurations.
 

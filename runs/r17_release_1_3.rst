@@ -47,7 +47,7 @@ ff2efaa3..., top 968056c8...) equal those of the working build of R16.
 The top's mutant check
 ----------------------
 
-As asked, we tried the pending ``tool:`` row again with the command's
+We tried the pending ``tool:`` row again with the command's
 version 1.6d. At both grades the check drew the same 30 mutants and left
 the same survivors: 19, 27, 28, 31 and 33, and in control logic 94, 97 and
 106 (17 of 20). The proof of survivor 19 again ran under ``prlimit

@@ -89,6 +89,14 @@ integration notes (125 MHz grade); the main ones:
      - 28 of 30 / 19 of 20
      - 25 of 30 / 17 of 20
 
+``make GRADE=125 power-breakdown`` on G-L's tables splits the lane's
+18.695 mW into flops 7.876 mW, clock network buffers 2.835 mW, clock gates
+0.207 mW, combinational cells and data-path buffers 7.590 mW and the pose
+SRAMs 0.187 mW, with the Newton engine at 14.990 mW (80.2%). The shares
+are those of 115 MHz within a point (flops 42.1% against 42.2%, clock
+network 15.2% against 14.9%, combinational 40.6% against 40.7%, Newton
+engine 80.2% against 79.4%, by the same target on the 115 MHz clone).
+
 Hand-off and CI
 ---------------
 
@@ -102,5 +110,4 @@ Not run
 
 - The kit's extra DRC rules were not run on the grade's GDS (R11 and R15
   ran them on the 115 MHz GDS).
-- ``make power-breakdown`` and ``make power-whole-run`` were not run for
-  the grade.
+- ``make power-whole-run`` was not run for the grade.

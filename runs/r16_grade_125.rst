@@ -1,5 +1,5 @@
 R16: the 125 MHz grade
-=====================
+======================
 
 The 125 MHz grade builds release 1.2's RTL with ``clk`` at 8.0 ns, from its
 own design descriptions, constraints, flow settings and sign-off

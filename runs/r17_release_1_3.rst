@@ -97,6 +97,16 @@ are those of 115 MHz within a point (flops 42.1% against 42.2%, clock
 network 15.2% against 14.9%, combinational 40.6% against 40.7%, Newton
 engine 80.2% against 79.4%, by the same target on the 115 MHz clone).
 
+The kit's extra DRC rules ran on the grade's lane GDS (sha256
+``ff2efaa3...``) as in R15, outside CI, with the thread count pinned at
+four (``run_drc.py ... --run_mode=deep --mp=1 --density_thr=4 --no_feol
+--no_beol --no_offgrid --no_angle``), in 42 minutes: no marker in the
+maximum rule set (``Number of DRC errors for maximum rule set: 0``). Only
+the whole-die density minimums fire, for want of fill, as at 115 MHz:
+Activ 34.38% (AFil.g, 35%), Metal1 26.71%, Metal2 to Metal5 10.73 to
+14.15% (M1.j to M5.j), TopMetal1 10.72% (TM1.c), TopMetal2 0% (TM2.c, the
+top's layer).
+
 Hand-off and CI
 ---------------
 
@@ -108,6 +118,6 @@ two ``make signoff`` runs beside it on the machine.
 Not run
 -------
 
-- The kit's extra DRC rules were not run on the grade's GDS (R11 and R15
-  ran them on the 115 MHz GDS).
+- The kit's extra DRC rules were not run on the grade's top GDS, which
+  takes about three hours (R15 ran them on the 115 MHz top).
 - ``make power-whole-run`` was not run for the grade.

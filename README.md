@@ -124,7 +124,7 @@ build; the lane budgets and flat timing come from its own check G-F.
 | Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | c2b5dfb, own check in R17 | closed |
 | Coverage | 90% lines and branches | lane 97.4% / 95.0%; top 98.5% / 97.0% | c2b5dfb, R17 | closed |
 | Mutants, lane / top | 26 of 30, 14 of 20 control | lane 28 of 30, 19 of 20; top 25 of 30, 17 of 20, the survivors of 115 MHz | c2b5dfb, R17 | open at the top, `tool:` |
-| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck passes on both GDS | c2b5dfb, R17 | closed |
+| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck passes on both GDS; the kit's extra rules: no marker on the lane (the top's not run) | c2b5dfb, R17 | closed |
 | Power, busy span, typical corner | no goal at the grade | lane 18.70 mW (17.18 at 115 MHz), top with four lanes 93.20 mW (85.96) | c2b5dfb, R17 (G-L, G-T) | reported |
 | Cells | lane about 17,000; top 15,000 | lane 30,519; top's own logic 14,695 | c2b5dfb, R17 | closed, as at 115 MHz |
 

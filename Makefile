@@ -86,7 +86,7 @@ LANE_CORNER_LIBS := $(foreach corner,slow typ fast,$(PLATFORM_DIR)/lib/sg13g2_st
     $(call sram_lib,$(POSE_SRAM),$(corner)))
 LANE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(POSE_SRAM).lef
 LANE_GDS := $(STDCELL_GDS) $(PLATFORM_DIR)/gds/$(POSE_SRAM).gds
-LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/rect_lane/setup.tcl $(LANE_GRADE_SETTINGS) $(LANE_SDC) $(LANE_SHIFT_SDC) \
+LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/rect_lane/setup.tcl $(LANE_GRADE_SETTINGS) $(LANE_SDC) $(LANE_SHIFT_SDC) \
     $(LANE_CORNER_LIBS) $(LANE_LEFS)
 LANE_UTILIZATION ?= 52
 LANE_HEIGHT ?= 760
@@ -113,7 +113,7 @@ rect_lane-picture: $(LANE)/rect_lane.png
 rect_lane-views: $(LANE)/rect_lane.lef $(LANE)/rect_lane_slow.lib $(LANE)/rect_lane_typ.lib $(LANE)/rect_lane_fast.lib
 rect_lane-equiv: $(LANE)/equiv.pass
 rect_lane-equiv-final: $(LANE)/equiv_final.pass
-rect_lane-ci: rect_lane-place rect_lane-check rect_lane-equiv rect_lane-early
+rect_lane-ci: rect_lane-place rect_lane-check spares-bad-input rect_lane-equiv rect_lane-early
 
 # Synthesis
 $(LANE)/stamps/synth: FORCE
@@ -222,6 +222,17 @@ $(LANE)/equiv_final.pass: $(LANE)/stamps/equiv_final
 rect_lane-check: $(LANE)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/rect_lane/setup.tcl $(addprefix --lef ,$(LANE_LEFS))
 
+# The spare cell checks must fail on a cluster moved away and on a spare input left open.
+.PHONY: spares-bad-input
+spares-bad-input: $(LANE)/3_place.def scripts/spare_cells.py scripts/check_floorplan.py tests/spares/bad_def.py
+	@mkdir -p $(CHECKS)/spares_bad
+	for fault in moved open; do \
+	    python3 tests/spares/bad_def.py --def $< --fault $$fault -o $(CHECKS)/spares_bad/$$fault.def; \
+	    code=0; python3 scripts/check_floorplan.py --def $(CHECKS)/spares_bad/$$fault.def --settings flow/rect_lane/setup.tcl \
+	        $(addprefix --lef ,$(LANE_LEFS)) > $(CHECKS)/spares_bad/$$fault.log || code=$$?; \
+	    grep -h -A 1 '^FAIL spare_' $(CHECKS)/spares_bad/$$fault.log; test $$code -eq 1; \
+	done
+
 # Scan shift through both chains of the routed lane, against the flops traced in its netlist
 LANE_SCAN_NETLIST ?= $(LANE)/6_final.v
 LANE_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(SRAM_CORE_MODEL)
@@ -305,7 +316,7 @@ TOP_NETLIST := $(TOP)/1_synth.v
 LANE_VIEWS := $(LANE)
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(LINE_SRAM),slow) $(LANE_VIEWS)/rect_lane_slow.lib views/cam_phy_slow.lib
 TOP_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(LINE_SRAM).lef $(LANE_VIEWS)/rect_lane.lef views/cam_phy.lef
-TOP_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/gatun_rect/setup.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+TOP_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/gatun_rect/setup.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
     $(TOP_LIBS) $(TOP_LEFS)
 $(TOP)/%: export RESULTS_DIR = $(TOP)
 $(TOP)/%: export LANE_VIEWS := $(LANE_VIEWS)

@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+import spare_cells
+
 # The outline is sized from the netlist and the growth that placement's repair was seen
 # to add, so the placed design lies within a narrow band around the target.
 UTILIZATION_BELOW = 1.0
@@ -492,6 +494,7 @@ def main():
     check_layers(checker, design, settings, layers, limits)
     check_chains(checker, design, masters, settings)
     check_scan_enable(checker, design, masters, settings)
+    spare_cells.check(checker, design, args.lef, settings, {name: master["size"] for name, master in masters.items()})
     print(f"{checker.passed} passed, {checker.failed} failed")
     sys.exit(1 if checker.failed else 0)
 

@@ -13,6 +13,8 @@ import zlib
 
 import numpy
 
+import spare_cells
+
 # Orientations as DEF names them
 ORIENTATION_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 LANE_PLACES = {0: ("west", "north", "R0"), 1: ("west", "south", "MX"),
@@ -811,6 +813,7 @@ def main():
     check_supplies(checker, design, config)
     check_layers(checker, settings, limits)
     check_chains(checker, design, settings)
+    spare_cells.check(checker, design, arguments.lef, settings, {name: master["size"] for name, master in masters.items()})
     if arguments.congestion:
         if not arguments.route_log or not arguments.segments:
             raise SystemExit("check_top_floorplan: --congestion needs --route-log and --segments")

@@ -9,6 +9,7 @@ import time
 # Check name, make target
 CHECKS = [
     ("lane_floorplan", "rect_lane-check"),
+    ("spares_bad_input", "spares-bad-input"),
     ("top_floorplan", "gatun_rect-check"),
     ("top_route", "gatun_rect-route-check"),
     ("vdda", "gatun_rect-ir"),

@@ -12,6 +12,7 @@ GATE = re.compile(r"sg13g2_s?lgcp")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 MUX = re.compile(r"sg13g2_mux2")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
+SPARE = re.compile(r"spare_\d+_")
 LAYOUT_NAME = re.compile(r"(clkbuf|rebuffer|fanout|input|output|hold|load_slew|max_cap|max_length|clone|split)")
 FILLER = "filler, decap and antenna"
 ESTIMATE = "typical corner, workload activity, estimate from the sign-off's power check"
@@ -40,6 +41,16 @@ def read_power(path):
         except (IndexError, ValueError):
             fail(f"{path}:{number}: cannot read {line!r}")
     return power
+
+
+def read_parts(path):
+    """Internal, switching and leakage power of each instance, in mW."""
+    parts = {}
+    for line in read_lines(path)[1:]:
+        fields = line.split("\t")
+        parts[fields[0]] = {key: float(value) * 1e3 for key, value in
+                            zip(("internal", "switching", "leakage"), fields[2:5])}
+    return parts
 
 
 def read_activity(path):
@@ -318,8 +329,41 @@ def main():
         out.append("In the module table below, the rows of these instances hold only the cells of this level that "
                    "serve them alone.\n")
 
+    # Spare cells
+    spares = sorted(name for name in instances if SPARE.match(name))
+    if spares:
+        parts = read_parts(args.power)
+        spare_flops = [name for name in spares if name in flops]
+        spare_others = [name for name in spares if name not in flops]
+        shared_clock = 0.0
+        for name in spare_flops:
+            net = instances[name][1]["CLK"][0]
+            source = drivers[net][0]
+            if source not in parts:
+                fail(f"the clock net {net} of {name} is driven by {source}, which has no power of its own")
+            shared_clock += parts[source]["switching"] / len(loads[net])
+        rows = [
+            ["gates, ties and diodes: leakage", len(spare_others),
+             mw(sum(parts[name]["leakage"] for name in spare_others))],
+            ["gates, ties and diodes: internal and switching", "",
+             mw(sum(parts[name]["internal"] + parts[name]["switching"] for name in spare_others))],
+            ["registers: internal power of their clock pins", len(spare_flops),
+             mw(sum(parts[name]["internal"] for name in spare_flops))],
+            ["registers: leakage", "", mw(sum(parts[name]["leakage"] for name in spare_flops))],
+            ["registers: their share of the leaf clock nets' switching, by pin count", "", mw(shared_clock)],
+        ]
+        spare_total = sum(power[name][1] for name in spares) + shared_clock
+        rows.append(["total", len(spares), mw(spare_total), f"{100 * spare_total / table_total:.2f}"])
+        out.append(table(f"Spare cells, mW ({ESTIMATE})", ["Item", "Cells", "Power", "Share, %"], rows,
+                         [66, 8, 12, 10]))
+        out.append("The spare registers hold their reset value, and their outputs have no net, so their power is "
+                   "that of their clock pins and leakage. Their clock's share also counts in the clock tree "
+                   "buffers' rows below.\n")
+
     # Module instances
     def toggles(name):
+        if SPARE.match(name):
+            return False
         key = f"{name}.Q"
         if key not in activity:
             fail(f"the activity has no toggle rate for {key}")
@@ -415,7 +459,7 @@ def main():
     # Ungated registers
     registers = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name in flops:
-        if clocking[name][2] is not None:
+        if clocking[name][2] is not None or SPARE.match(name):
             continue
         key = f"{name}.Q"
         if key not in activity:

@@ -384,6 +384,19 @@ def main():
             print(f"scan: chain {index} has {len(flops)} flops in the netlist ({'; '.join(notes)}), "
                   f"from {flops[0][0] if flops else '-'} to {flops[-1][0] if flops else '-'}")
             table.write(f"{index} {len(flops) if end == index else -1}\n")
+    # Spare registers stay out of the chains
+    chained = {flop[0] for chain in chains.values() for flop in chain["flops"]}
+    for name, module in modules.items():
+        spares = sorted(instance for instance, (master, _) in module.instances.items()
+                        if instance.startswith("spare_") and re.match(r"sg13g2_s?df", master))
+        if name != args.top:
+            lanes = [instance for instance, (master, _) in modules[args.top].instances.items() if master == name]
+            spares = [f"{lane}/{spare}" for lane in lanes for spare in spares]
+        joined = sorted(chained & set(spares))
+        if joined:
+            sys.exit(f"scan: {len(joined)} spare registers are on a chain, such as {joined[0]}")
+        elif spares:
+            print(f"scan: the {len(spares)} spare registers of {name} lie outside the chains and are not shifted")
     if failed:
         print(f"scan: {failed} of {len(chains)} chains could not be traced in the netlist")
 

@@ -24,6 +24,13 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Spare cells
+# They go in after the chains, so that no spare register joins one, and ahead
+# of repair and the clock tree, which then build the spare registers' clock.
+spares::insert $spare_mix $spare_distance $spare_allowance $spare_keepout $spare_channel_gap clk \
+    $spare_tie_low $spare_tie_high $spare_tie_fanout
+flow::require_constrained spares
+
 # Repair
 # Every port gets its own buffer, so that the outside sees one known load and
 # driver at each pin.

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 set top gatun_rect
 set results [flow::env RESULTS_DIR build/gatun_rect]
@@ -181,6 +182,38 @@ set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
 set clock_gate_cells {sg13g2_slgcp_1}
 set scan_band 60.0
 set scan_group_gap 300.0
+
+# Spare cells
+# The top's netlist uses the lane's functions most too, so its clusters hold the
+# lane's mix. The top's cells lie in the west column, in the corridors and
+# channels around the line cache and in the spine, which at one cluster for
+# about a hundred cells leaves each within 500 um of a cluster. None goes in a
+# channel between two lanes or between a lane and the die's edge. Those are up
+# to 2,021 um long, so a cell midway is about 1,010 um from either end and up to
+# 240 um more from the nearest cluster there.
+set spare_mix {
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    inv_0 sg13g2_inv_1
+    inv_1 sg13g2_inv_1
+    aoi sg13g2_a22oi_1
+    oai sg13g2_o21ai_1
+    mux sg13g2_mux2_1
+    xnor sg13g2_xnor2_1
+    buf sg13g2_buf_4
+    flop sg13g2_dfrbpq_1
+    diode_0 sg13g2_antennanp
+    diode_1 sg13g2_antennanp
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_distance 500.0
+set spare_channel_distance 1250.0
+set spare_allowance 20.0
+set spare_keepout 25.0
+set spare_channel_gap 40.0
+set spare_share {0.8 1.6}
 
 # Placement
 set place_density 0.62

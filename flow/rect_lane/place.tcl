@@ -15,6 +15,14 @@ scan::stitch [dict values $scan_twins] $scan_chains $scan_band scan_in scan_out
 flow::require_constrained scan
 flow::save 3_2_scan
 
+# Spare cells
+# They go in after the chains, so that no spare register joins one, and ahead
+# of repair and the clock tree, which then build the spare registers' clock.
+spares::insert $spare_mix $spare_distance $spare_allowance $spare_keepout $spare_channel_gap clk \
+    $spare_tie_low $spare_tie_high $spare_tie_fanout
+flow::require_constrained spares
+flow::save 3_2_spares
+
 # Repair
 # Every port gets its own buffer, and repair builds the trees of the high-fanout nets
 # (scan_en and rst_n) under the fanout limit of 8.

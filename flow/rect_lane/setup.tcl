@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. lib flow.tcl]
 source [file join $flow_dir .. lib scan.tcl]
+source [file join $flow_dir .. lib spares.tcl]
 
 set design rect_lane
 set results [flow::env RESULTS_DIR build/rect_lane]
@@ -87,6 +88,35 @@ set scan_enable scan_en
 set clock_gates {sg13g2_slgcp_1}
 set scan_chains 2
 set scan_band 30.0
+
+# Spare cells
+# Each cluster holds the functions that the lane's netlist uses most, a mux and
+# a buffer for new paths, a register of the kind the lane uses before its scan
+# swap, and two diodes for antenna mends. Every function cell lies within
+# spare_distance of a cluster's center, and the sites are chosen that much
+# nearer to leave room for legalization.
+set spare_mix {
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    inv_0 sg13g2_inv_1
+    inv_1 sg13g2_inv_1
+    aoi sg13g2_a22oi_1
+    oai sg13g2_o21ai_1
+    mux sg13g2_mux2_1
+    xnor sg13g2_xnor2_1
+    buf sg13g2_buf_4
+    flop sg13g2_dfrbpq_1
+    diode_0 sg13g2_antennanp
+    diode_1 sg13g2_antennanp
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_distance 200.0
+set spare_allowance 20.0
+set spare_keepout 25.0
+set spare_channel_gap 40.0
+set spare_share {0.8 1.6}
 
 # Power grid
 set rail_width 0.44

@@ -96,6 +96,7 @@ def check(checker, design, lefs, settings, sizes):
     fanout = int(settings["spare_tie_fanout"])
     share_low, share_high = (float(word) for word in settings["spare_share"].split())
     distance = float(settings["spare_distance"])
+    register_distance = float(settings["spare_register_distance"])
     channel_distance = float(settings.get("spare_channel_distance", distance))
     clock_port = settings.get("spare_clock", "clk")
 
@@ -120,13 +121,14 @@ def check(checker, design, lefs, settings, sizes):
               and not pins[component["master"]]["class"].endswith("SPACER")):
             function.append(name)
 
-    # Count and mix
+    # Count and mix; a cluster may leave out the register
+    registers = {role for role, master in mix.items() if "CLK" in pins[master]["inputs"]}
     problems = []
     complete = {}
     spare_count = 0
     for index, roles in sorted(clusters.items()):
         spare_count += len(roles)
-        wrong = [f"{role} is missing" for role in mix if role not in roles]
+        wrong = [f"{role} is missing" for role in mix if role not in roles and role not in registers]
         wrong += [f"{role} is a {design['components'][roles[role]]['master']}, not a {master}"
                   for role, master in mix.items() if role in roles and design["components"][roles[role]]["master"] != master]
         ties = [role for role in roles if role not in mix]
@@ -134,6 +136,8 @@ def check(checker, design, lefs, settings, sizes):
             master = design["components"][roles[role]]["master"]
             if not ((role.startswith("tie_low_") and master == tie_low) or (role == "tie_high" and master == tie_high)):
                 wrong.append(f"{role} ({master}) is not in the mix")
+        if ("tie_high" in roles) != any(role in roles for role in registers):
+            wrong.append("a tie_high goes with a register and only with one")
         if wrong:
             problems.append(f"cluster {index}: " + ", ".join(wrong))
         else:
@@ -144,9 +148,10 @@ def check(checker, design, lefs, settings, sizes):
     elif not share_low <= share <= share_high:
         problems.append(f"{spare_count} spare cells are {share:.2f}% of {len(function)} function cells, "
                         f"outside {share_low}% to {share_high}%")
+    with_register = sorted(index for index, roles in complete.items() if any(role in roles for role in registers))
     checker.result("spare_cells", problems,
-                   f"{len(clusters)} clusters, {len(complete)} complete, {spare_count} cells, "
-                   f"{share:.2f}% of {len(function)} function cells")
+                   f"{len(clusters)} clusters, {len(complete)} complete, {len(with_register)} of them with a register, "
+                   f"{spare_count} cells, {share:.2f}% of {len(function)} function cells")
 
     # Clusters stay together, out of the channels between macros
     problems = []
@@ -162,8 +167,9 @@ def check(checker, design, lefs, settings, sizes):
             centers[index] = middle
         if any(inside(middle, gap) for gap in gaps):
             problems.append(f"cluster {index} lies in a channel at ({middle[0]:.0f}, {middle[1]:.0f})")
-    worst = worst_channel = 0.0
-    worst_cell = worst_channel_cell = None
+    register_centers = [centers[index] for index in with_register if index in centers]
+    worst = worst_channel = worst_register = 0.0
+    worst_cell = worst_channel_cell = worst_register_cell = None
     in_channels = 0
     for name in function:
         point = center(design["components"][name], sizes, dbu)
@@ -172,14 +178,22 @@ def check(checker, design, lefs, settings, sizes):
             in_channels += 1
             if reach > worst_channel:
                 worst_channel, worst_channel_cell = reach, name
-        elif reach > worst:
+            continue
+        if reach > worst:
             worst, worst_cell = reach, name
+        reach = min((abs(point[0] - c[0]) + abs(point[1] - c[1]) for c in register_centers), default=math.inf)
+        if reach > worst_register:
+            worst_register, worst_register_cell = reach, name
     if worst > distance:
         problems.append(f"{worst_cell} is {worst:.0f} um from the nearest complete cluster, over {distance:.0f} um")
+    if worst_register > register_distance:
+        problems.append(f"{worst_register_cell} is {worst_register:.0f} um from the nearest spare register, "
+                        f"over {register_distance:.0f} um")
     if worst_channel > channel_distance:
         problems.append(f"{worst_channel_cell} in a channel is {worst_channel:.0f} um from the nearest complete "
                         f"cluster, over {channel_distance:.0f} um")
-    detail = f"every function cell within {worst:.1f} um of a complete cluster (target {distance:.0f} um)"
+    detail = (f"every function cell within {worst:.1f} um of a complete cluster (target {distance:.0f} um) and "
+              f"{worst_register:.1f} um of a spare register (target {register_distance:.0f} um)")
     if in_channels:
         detail += (f", the {in_channels} in channels within {worst_channel:.0f} um "
                    f"(target {channel_distance:.0f} um)")

@@ -186,11 +186,15 @@ set scan_group_gap 300.0
 # Spare cells
 # The top's netlist uses the lane's functions most too, so its clusters hold the
 # lane's mix. The top's cells lie in the west column, in the corridors and
-# channels around the line cache and in the spine, which at one cluster for
-# about a hundred cells leaves each within 500 um of a cluster. None goes in a
+# channels around the line cache and in the spine, which at about one cluster
+# for each 1,500 cells leaves each within 600 um of a cluster. None goes in a
 # channel between two lanes or between a lane and the die's edge. Those are up
-# to 2,021 um long, so a cell midway is about 1,010 um from either end and up to
-# 240 um more from the nearest cluster there.
+# to 2,021 um long, so a cell midway is about 1,010 um from a cluster at either
+# end, and 1,250 um leaves room for a cluster standing off the channel's line.
+# Repair adds repeaters in the channels after this step, so their cells are
+# covered 150 um nearer, which brings clusters to the channels' ends. A cluster
+# holds a register where one is needed to leave every cell within 600 um of a
+# spare register.
 set spare_mix {
     nand2 sg13g2_nand2_1
     nor2 sg13g2_nor2_1
@@ -208,9 +212,11 @@ set spare_mix {
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
-set spare_distance 500.0
+set spare_distance 600.0
+set spare_register_distance 600.0
 set spare_channel_distance 1250.0
 set spare_allowance 20.0
+set spare_channel_allowance 150.0
 set spare_keepout 25.0
 set spare_channel_gap 40.0
 set spare_share {0.8 1.6}

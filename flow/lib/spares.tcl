@@ -10,6 +10,19 @@ proc spares::dbu {value} {
     return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Centers of the pins, beside which repair puts the ports' buffers
+proc spares::pins {} {
+    set points {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set box [$bterm getBBox]
+        if {[$box dx] || [$box dy]} {
+            lappend points [spares::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [spares::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $points
+}
+
 # Centers of the placed standard cells, which are the function's cells at this stage
 proc spares::function_cells {} {
     set points {}
@@ -109,13 +122,13 @@ proc spares::free {x y keepouts core} {
 }
 
 # The nearest free point, searched on squares of growing size in 5 um steps up
-# to 1 mm, or none
+# to 1.5 mm, or none
 proc spares::legal {x y keepouts core} {
     if {[spares::free $x $y $keepouts $core]} {
         return [list $x $y]
     }
     set step 5.0
-    for {set ring 1} {$ring <= 200} {incr ring} {
+    for {set ring 1} {$ring <= 300} {incr ring} {
         set choices {}
         for {set k -$ring} {$k <= $ring} {incr k} {
             foreach {dx dy} [list $k -$ring $k $ring -$ring $k $ring $k] {
@@ -150,11 +163,44 @@ proc spares::distance {x y points} {
     return $best
 }
 
+# Sites added until each cell is within radius of one: the cell farthest from
+# every site gets one at the free place nearest to it, unless none is in reach
+proc spares::cover {cells radius sites keepouts core} {
+    set open {}
+    foreach {x y} $cells {
+        set reach [spares::distance $x $y $sites]
+        if {$reach > $radius} {
+            lappend open [list $reach $x $y]
+        }
+    }
+    set stranded 0
+    while {[llength $open]} {
+        set open [lsort -real -decreasing -index 0 $open]
+        lassign [lindex $open 0] -> x y
+        set site [spares::legal $x $y $keepouts $core]
+        if {![llength $site] || [spares::distance $x $y $site] > $radius} {
+            incr stranded
+            set open [lrange $open 1 end]
+            continue
+        }
+        lappend sites {*}$site
+        set left {}
+        foreach entry $open {
+            lassign $entry reach x y
+            set reach [expr {min($reach, [spares::distance $x $y $site])}]
+            if {$reach > $radius} {
+                lappend left [list $reach $x $y]
+            }
+        }
+        set open $left
+    }
+    return [list $sites $stranded]
+}
+
 # Cluster sites that leave every function cell within radius of one
 # The sites start on a checkerboard lattice of pitch radius, which covers the
 # plane at that Manhattan distance. Sites in a keep-out or with no cell in reach
-# are dropped, and each cell left out then gets a site at the free place
-# nearest to it, farthest cell first. Eight offsets of the lattice are
+# are dropped, and the cells left out then get sites of their own. Eight offsets of the lattice are
 # tried and the one with the fewest sites is kept.
 proc spares::sites {cells radius keepouts core} {
     lassign $core core_x0 core_y0 core_x1 core_y1
@@ -176,34 +222,7 @@ proc spares::sites {cells radius keepouts core} {
                     }
                 }
             }
-            set open {}
-            foreach {x y} $cells {
-                set reach [spares::distance $x $y $sites]
-                if {$reach > $radius} {
-                    lappend open [list $reach $x $y]
-                }
-            }
-            set stranded 0
-            while {[llength $open]} {
-                set open [lsort -real -decreasing -index 0 $open]
-                lassign [lindex $open 0] -> x y
-                set site [spares::legal $x $y $keepouts $core]
-                if {![llength $site] || [spares::distance $x $y $site] > $radius} {
-                    incr stranded
-                    set open [lrange $open 1 end]
-                    continue
-                }
-                lappend sites {*}$site
-                set left {}
-                foreach entry $open {
-                    lassign $entry reach x y
-                    set reach [expr {min($reach, [spares::distance $x $y $site])}]
-                    if {$reach > $radius} {
-                        lappend left [list $reach $x $y]
-                    }
-                }
-                set open $left
-            }
+            lassign [spares::cover $cells $radius $sites $keepouts $core] sites stranded
             puts [format "spares: lattice offset (%.2f, %.2f) of %.0f um gives %d sites, %d cells with no free place in reach" \
                 $offset_x $offset_y $radius [expr {[llength $sites] / 2}] $stranded]
             if {![llength $best] || [llength $sites] < [llength $best]} {
@@ -214,11 +233,51 @@ proc spares::sites {cells radius keepouts core} {
     return $best
 }
 
+# The sites that get a register: each function cell left farther than radius
+# from every such site, farthest first, gives one to the site nearest to it,
+# unless no site is that near
+proc spares::register_sites {cells sites radius} {
+    set chosen {}
+    set open {}
+    foreach {x y} $cells {
+        lappend open [list Inf $x $y]
+    }
+    while {[llength $open]} {
+        set open [lsort -real -decreasing -index 0 $open]
+        lassign [lindex $open 0] -> x y
+        set best {}
+        set nearest Inf
+        foreach {sx sy} $sites {
+            set reach [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$reach < $nearest} {
+                set nearest $reach
+                set best [list $sx $sy]
+            }
+        }
+        if {$nearest > $radius} {
+            set open [lrange $open 1 end]
+            continue
+        }
+        lappend chosen $best
+        set left {}
+        foreach entry $open {
+            lassign $entry reach x y
+            set reach [expr {min($reach, [spares::distance $x $y $best])}]
+            if {$reach > $radius} {
+                lappend left [list $reach $x $y]
+            }
+        }
+        set open $left
+    }
+    return $chosen
+}
+
 # One cluster: the mix side by side in two rows at (x, y), every input on a tie
-# cell of its own cluster, no output connected, and the flop on the core clock.
+# cell of its own cluster, no output connected, and the register, where the
+# cluster has one, on the core clock.
 # Gates, ties and diodes are dont_touch. The flop is not, since the tree
 # builder stops on a dont_touch register.
-proc spares::cluster {index x y mix clock_net tie_low tie_high tie_fanout} {
+proc spares::cluster {index x y mix with_register clock_net tie_low tie_high tie_fanout} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set prefix [format "spare_%02d" $index]
@@ -230,6 +289,9 @@ proc spares::cluster {index x y mix clock_net tie_low tie_high tie_fanout} {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no master $master_name"
+        }
+        if {!$with_register && [$master findMTerm CLK] ne "NULL"} {
+            continue
         }
         set inst [odb::dbInst_create $block $master ${prefix}_$role]
         lappend insts $inst
@@ -305,7 +367,8 @@ proc spares::cluster {index x y mix clock_net tie_low tie_high tie_fanout} {
 }
 
 # Every cluster of a level
-proc spares::insert {mix distance allowance halo channel_gap clock_port tie_low tie_high tie_fanout} {
+proc spares::insert {mix distance register_distance channel_distance allowance channel_allowance halo channel_gap \
+    clock_port tie_low tie_high tie_fanout} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set margin [expr {$halo / 2.0}]
@@ -316,12 +379,12 @@ proc spares::insert {mix distance allowance halo channel_gap clock_port tie_low 
     # Cells in a channel are left to the clusters at its ends
     set gaps [spares::channels $channel_gap]
     set cells {}
-    set channel_cells 0
+    set channel_cells {}
     foreach {x y} [spares::function_cells] {
         if {[spares::free $x $y $gaps {-Inf -Inf Inf Inf}]} {
             lappend cells $x $y
         } else {
-            incr channel_cells
+            lappend channel_cells $x $y
         }
     }
     set channels {}
@@ -330,15 +393,26 @@ proc spares::insert {mix distance allowance halo channel_gap clock_port tie_low 
         lappend channels [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     }
     set keepouts [spares::keepouts $halo $channels]
-    set sites [spares::sites $cells [expr {$distance - $allowance}] $keepouts $core_box]
+    set sites [spares::sites [concat $cells [spares::pins]] [expr {$distance - $allowance}] $keepouts $core_box]
+    # Repair adds repeaters along a channel later, so the channel's cells are
+    # covered with a wider allowance, which puts sites at the channel's ends.
+    set channel_radius [expr {$channel_distance - $channel_allowance}]
+    lassign [spares::cover $channel_cells $channel_radius $sites $keepouts $core_box] sites stranded
+    if {$stranded} {
+        puts "spares: $stranded cells in channels have no free place within $channel_radius um"
+    }
+
+    set registers [spares::register_sites $cells $sites [expr {$register_distance - $allowance}]]
 
     set index 0
     set added 0
     foreach {x y} $sites {
-        incr added [spares::cluster $index $x $y $mix $clock_net $tie_low $tie_high $tie_fanout]
+        set with_register [expr {[list $x $y] in $registers}]
+        incr added [spares::cluster $index $x $y $mix $with_register $clock_net $tie_low $tie_high $tie_fanout]
         incr index
     }
-    set count [expr {[llength $cells] / 2 + $channel_cells}]
-    puts [format "spares: %d clusters, %d cells, %.2f%% of %d function cells, each within %.0f um of a cluster site but the %d in channels" \
-        $index $added [expr {100.0 * $added / $count}] $count [expr {$distance - $allowance}] $channel_cells]
+    set count [expr {([llength $cells] + [llength $channel_cells]) / 2}]
+    puts [format "spares: %d clusters, %d with a register, %d cells, %.2f%% of %d function cells, each within %.0f um of a cluster site and %.0f um of a register, the %d in channels within %.0f um" \
+        $index [llength $registers] $added [expr {100.0 * $added / $count}] $count [expr {$distance - $allowance}] \
+        [expr {$register_distance - $allowance}] [expr {[llength $channel_cells] / 2}] $channel_radius]
 }

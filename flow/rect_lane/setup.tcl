@@ -91,10 +91,14 @@ set scan_band 30.0
 
 # Spare cells
 # Each cluster holds the functions that the lane's netlist uses most, a mux and
-# a buffer for new paths, a register of the kind the lane uses before its scan
-# swap, and two diodes for antenna mends. Every function cell lies within
-# spare_distance of a cluster's center, and the sites are chosen that much
-# nearer to leave room for legalization.
+# a buffer for new paths, and two diodes for antenna mends. Every function cell
+# lies within spare_distance of a cluster's center, and the sites are chosen
+# spare_allowance nearer to leave room for legalization. Some clusters also
+# hold a register of the kind the lane uses before its scan swap, so that
+# every function cell lies within spare_register_distance of one. Each spare
+# register takes about 16 uW of clock power at the busy span, its own clock
+# pin and its branch of the tree, so one in every cluster put the lane over its
+# power goal (R18).
 set spare_mix {
     nand2 sg13g2_nand2_1
     nor2 sg13g2_nor2_1
@@ -113,7 +117,10 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_distance 200.0
+set spare_register_distance 400.0
+set spare_channel_distance 200.0
 set spare_allowance 20.0
+set spare_channel_allowance 20.0
 set spare_keepout 25.0
 set spare_channel_gap 40.0
 set spare_share {0.8 1.6}

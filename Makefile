@@ -173,8 +173,8 @@ $(LANE)/rect_lane.gds: $(LANE)/6_final.def scripts/merge_gds.py $(LANE_LEFS) $(L
 	    || { tail -20 $(LANE)/logs/gds.log; exit 1; }
 	@tail -1 $(LANE)/logs/gds.log
 
-$(LANE)/rect_lane.png: $(LANE)/rect_lane.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+$(LANE)/rect_lane.png: $(LANE)/rect_lane.gds $(LANE)/6_final.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd def=$(LANE)/6_final.def -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
 	    > $(LANE)/logs/picture.log 2>&1 || { tail -20 $(LANE)/logs/picture.log; exit 1; }
 
 # Antennas with the stricter deck: the kit's antenna deck with no credit for a

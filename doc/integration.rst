@@ -95,6 +95,66 @@ early, and the chain then shifts in one cycle fewer than its 629 flops.
 The chain lengths are those of the layouts of L3 and T3, and in T4 the scan
 shift check took every chain through in as many cycles as it has flops.
 
+The spare registers of both levels (Spare cells) are outside the chains,
+so scan neither loads nor observes them.
+
+Spare cells
+-----------
+
+From release 1.4 each lane and the top carry clusters of spare cells in
+their base layers, for a later change made in the metal layers alone. A
+cluster holds two-input NAND and NOR gates, two inverters, an ``a22oi``, an
+``o21ai``, a 2:1 mux, an XNOR, a ``buf_4``, two antenna diodes and the tie
+cells that hold all their inputs, and some clusters a reset register
+(``dfrbpq_1``) too: 14 or 16 cells. The plan's section Spare cells gives
+the mix and the reasons for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters, with a register
+     - Cells
+     - Where
+     - Every function cell within
+   * - ``rect_lane``
+     - 30, 11
+     - 442
+     - on a lattice over the rows below the SRAMs and the east end
+     - 200 um of a cluster's center, 400 um of a spare register
+   * - ``gatun_rect``, 115 MHz
+     - 17, 14
+     - 266
+     - west column by the capture and row writer, the corridors and SRAM
+       columns, the spine by the arbiter, aligner, dealer and reorder buffer
+     - 600 um of a cluster and of a spare register, and 1,250 um for the
+       cells in the channels between the lanes and along the lanes' outer
+       edges
+   * - ``gatun_rect``, 125 MHz
+     - 19, 17
+     - 300
+     - as at 115 MHz
+     - as at 115 MHz
+
+The instances are ``spare_NN_ROLE`` (``spare_07_mux``, ``spare_07_flop``,
+``spare_07_tie_low_0``) in the final netlists. Every gate and diode input
+and the register's data input are on the cluster's ``spare_NN_low_K``
+nets, the register's reset on ``spare_NN_high``, and no output has a net.
+The register's clock pin is on the core clock tree, below no clock gate, so
+its clock is balanced already. It holds 0 and is outside the scan chains.
+
+The spares draw only leakage, and the registers their clock pins' power
+(Results gives both). Their cells count apart from the function's in
+every cell figure of these notes.
+
+A metal-only change uses them so: take the cluster nearest to the nets to
+be joined, cut the spare's inputs from their tie net (Metal1 and Via1 at
+the cell), connect them and the spare's output to the new nets, and leave
+every unused spare tied. An antenna on a changed net is mended with the
+cluster's diodes. The LEF, the pins and the outline of both levels stay as
+they are; the netlist, parasitics, timing views and GDS of the changed
+level are delivered again.
+
 Partition budgets
 -----------------
 

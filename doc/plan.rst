@@ -616,7 +616,136 @@ falling flop follows a rising one in the same shift cycle), the ring
 domain's chain and two core chains. Shift runs at 25 MHz on ``clk``, and on
 ``ring_clk`` for the ring domain. No chain ends on a synchronizer's first
 stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper with the test
-enable on ``scan_en``.
+enable on ``scan_en``. The spare registers are plain ``sg13g2_dfrbpq_1``
+flops that join no chain, so scan neither shifts nor observes them; they
+hold 0 and drive nothing.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+late change of the logic can be made in the metal layers alone. They are
+placed by ``flow/lib/spares.tcl`` after the scan chains are stitched and
+before repair and the clock tree, and they sit in the whitespace that the
+outline already leaves: the outline is still derived from the function's
+cells.
+
+Each cluster holds the functions that the levels' netlists use most, and
+what a change most often needs besides. In the final netlists of release 1.3
+the lane's most common logic cells are ``a22oi_1`` (4,142), ``inv_1``
+(3,192), ``o21ai_1`` (3,035), ``nand2_1`` (2,662), ``nor2_1`` (2,108) and
+``xnor2_1`` (1,758, against 1,257 ``xor2_1``); the top's own logic ranks
+them the same way. A cluster is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Role
+     - Cell
+     - Why
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - the commonest two-input gates; any function can be built from either
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - polarity fixes, the commonest change
+   * - ``aoi``
+     - ``sg13g2_a22oi_1``
+     - the most used cell of both levels
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - the most used OR-AND-invert
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - a select or a hold path in one cell
+   * - ``xnor``
+     - ``sg13g2_xnor2_1``
+     - compares and parity; more used than ``xor2_1``
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - a middle drive for a new or longer net
+   * - ``flop``, in some clusters
+     - ``sg13g2_dfrbpq_1``
+     - the register that synthesis maps every flop to before the scan swap,
+       with its asynchronous reset
+   * - ``diode_0``, ``diode_1``
+     - ``sg13g2_antennanp``
+     - an antenna mend without a new cell
+   * - ``tie_low_0`` to ``tie_low_2``, ``tie_high``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - every input of the cluster, eight at most on each tie
+
+A cluster has 16 cells and 181.4 um2 with a register, 14 cells and 125.2
+um2 without one. Every input of a gate or a diode and the register's data
+input are tied low through the cluster's own ties, and the register's reset
+is tied high, so the register holds 0. No output is
+connected. The gates, ties and diodes are ``dont_touch``, so repair leaves
+them alone. The register is not, because the tree builder stops on a
+``dont_touch`` register: its clock pin is on ``clk`` ahead of every clock
+gate, and the tree builder balances it with the other ungated registers.
+It joins no scan chain, since the step runs after stitching.
+
+Instances are named ``spare_NN_ROLE`` and their tie nets ``spare_NN_low_K``
+and ``spare_NN_high``, so a change finds them by name or by query.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The number of clusters follows from a distance target: every function cell
+must lie within a stated Manhattan distance of a cluster's center, so that
+a rewired net stays short. The step puts candidate sites on a checkerboard
+lattice whose pitch equals the radius, which covers the plane at that
+distance, drops sites that fall on a macro, its halo or a channel or that
+reach no cell, and then adds a site at the free place nearest to each cell
+still out of reach. It tries eight offsets of the lattice and keeps the one
+with the fewest sites. The radius is the target less 20 um, which leaves
+room for legalization.
+
+- Lane: 200 um. The lane's cells fill the rows below the SRAMs and the
+  east end, 2,015 x 752 um, which takes 30 clusters (442 cells, 1.3% of the
+  lane's 35,000 placed cells, 4,375 um2 or 0.29 points of utilization).
+- Top: 600 um. The top's own cells lie in the west column, in the
+  corridors, pair channels and middle of the SRAM columns, and in the
+  spine, which takes 17 to 19 clusters (1.1 to 1.2% of the top's 25,000
+  placed cells). The sites fall where those cells are: by the capture and
+  row writer in the west column, beside the lanes' pins in the corridors,
+  along the spine by the arbiter, aligner, dealer and reorder buffer's
+  output stage, and by the pose registers and the ring.
+- No cluster goes in a channel of at most 40 um between two lanes or
+  between a lane and the die's edge, or in the PHY's keep-out. The row
+  writer's far registers and the repeaters in those channels are served
+  from the channels' ends, within 1,250 um: a channel is up to 2,021 um
+  long, so a cell midway is about 1,010 um from either end. Repair adds
+  repeaters there after the spares go in, so the step covers the channels'
+  cells 150 um nearer, which brings clusters to their ends.
+
+Spare registers are fewer than the clusters. Each one on the core clock
+costs about 16 uW over the workload's busy span at 115 MHz: 6 uW in its
+clock pin and about 10 uW in its branch of the tree. With a register in
+every cluster the lane drew 17.815 mW against its goal of 17.78 mW (run
+record R18), so only some clusters get a register: enough to leave every
+function cell within 400 um of one in the lane (13 of 30) and within 600
+um at the top. Where several clusters would serve, the register goes to the
+one nearest to a register or clock gate already on the core clock, so that
+the tree builder hangs it on an existing leaf. Lone spare registers made
+the lane's tree two levels deeper and its power 20% higher (R18).
+
+The floorplan checks (``make rect_lane-check`` in CI, ``make
+gatun_rect-check``) hold each cluster's mix, the count (0.8% to 1.6% of the
+function's cells), the distances to a cluster and to a spare register, the
+ties, the open outputs, and each spare register's clock, traced to ``clk``
+through buffers alone, and its place off every chain. ``make spares-bad-input`` shows them failing on a cluster
+moved 1 mm and on an open input.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change picks the cluster nearest to the nets it joins, cuts
+the chosen cell's inputs from the tie net on Metal1 and Via1, and routes
+the new connections; unused spares stay tied. A new register takes the
+cluster's ``flop``, whose clock is already on the balanced tree. A net that
+breaks the antenna rule after the change takes one of the cluster's diodes.
 
 RTL freeze
 ----------

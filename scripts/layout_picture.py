@@ -1,4 +1,5 @@
 # Picture of a GDS for the README: klayout -zz -r layout_picture.py -rd gds=IN -rd png=OUT -rd layers=LYP [-rd lefs=A.lef,B.lef]
+# [-rd def=DEF], the DEF to mark the spare cell clusters from
 import glob
 import re
 
@@ -12,7 +13,9 @@ WIDTH = 1600
 SHOWN = {(10, 0)}
 OUTLINE = (1000, 0)
 BLACK_BOX = (1001, 0)
+SPARES = (1002, 0)
 MACRO_UM = 20.0
+SPARE_MARK_UM = 30.0
 
 view = pya.LayoutView()
 view.load_layout(gds, layers, True)
@@ -41,6 +44,23 @@ for instance in top.each_inst():
     elif box.width() > MACRO_UM and box.height() > MACRO_UM:
         top.shapes(frames).insert(box)
 
+# Spare clusters
+# Each cluster of spare cells gets a red square on its center, from the DEF's
+# placement of the spare_NN_* instances.
+clusters = {}
+def_path = globals().get("def", "")
+if def_path:
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for cluster, x, y in re.findall(r"- spare_(\d+)_\w+ \S+ \+ PLACED \( (-?\d+) (-?\d+) \)", text):
+        clusters.setdefault(cluster, []).append((int(x) / units, int(y) / units))
+spare_marks = layout.layer(*SPARES)
+half = SPARE_MARK_UM / 2
+for points in clusters.values():
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    top.shapes(spare_marks).insert(pya.DBox(x - half, y - half, x + half, y + half))
+
 # Layers
 layer = view.begin_layers()
 while not layer.at_end():
@@ -50,11 +70,12 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-for source, dither in ((OUTLINE, 1), (BLACK_BOX, 0)):
+for source, dither, fill, frame in ((OUTLINE, 1, 0xb0b0b0, 0x000000), (BLACK_BOX, 0, 0xb0b0b0, 0x000000),
+                                    (SPARES, 0, 0xe00000, 0xe00000)):
     marking = pya.LayerPropertiesNode()
     marking.source = f"{source[0]}/{source[1]}"
-    marking.fill_color = 0xb0b0b0
-    marking.frame_color = 0x000000
+    marking.fill_color = fill
+    marking.frame_color = frame
     marking.dither_pattern = dither
     marking.width = 2
     view.insert_layer(view.end_layers(), marking)
@@ -62,4 +83,4 @@ for source, dither in ((OUTLINE, 1), (BLACK_BOX, 0)):
 box = top.dbbox()
 height = int(WIDTH * box.height() / box.width())
 view.save_image_with_options(png, WIDTH, height, 0, 0, 0, box, False)
-print(f"layout_picture: {png}, {WIDTH} x {height} pixels")
+print(f"layout_picture: {png}, {WIDTH} x {height} pixels, {len(clusters)} spare clusters marked")

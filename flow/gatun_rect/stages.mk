@@ -69,8 +69,8 @@ $(TOP)/gatun_rect.gds: $(TOP)/6_final.def scripts/merge_gds.py $(TOP_LEFS) $(TOP
 	    || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/gds.log
 
-$(TOP)/gatun_rect.png: $(TOP)/gatun_rect.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+$(TOP)/gatun_rect.png: $(TOP)/gatun_rect.gds $(TOP)/6_final.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd def=$(TOP)/6_final.def -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
 	    > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 # Hand-off views

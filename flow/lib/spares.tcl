@@ -233,10 +233,27 @@ proc spares::sites {cells radius keepouts core} {
     return $best
 }
 
+# Centers of the cells whose clock pin is on the core clock net itself: the
+# ungated registers, the clock gates and the SRAMs
+proc spares::clock_sinks {clock_net} {
+    set points {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend points [spares::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [spares::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $points
+}
+
 # The sites that get a register: each function cell left farther than radius
-# from every such site, farthest first, gives one to the site nearest to it,
-# unless no site is that near
-proc spares::register_sites {cells sites radius} {
+# from every such site, farthest first, gives one to a site within radius of
+# it, unless none is. Of those sites it takes the one nearest to a register or
+# clock gate already on the core clock, so that the tree builder can hang the
+# spare register on an existing leaf. A lone register far from the others made
+# the lane's tree two levels deeper and its clock 20% dearer (R18).
+proc spares::register_sites {cells sites radius sinks} {
     set chosen {}
     set open {}
     foreach {x y} $cells {
@@ -248,13 +265,16 @@ proc spares::register_sites {cells sites radius} {
         set best {}
         set nearest Inf
         foreach {sx sy} $sites {
-            set reach [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {abs($sx - $x) + abs($sy - $y) > $radius} {
+                continue
+            }
+            set reach [spares::distance $sx $sy $sinks]
             if {$reach < $nearest} {
                 set nearest $reach
                 set best [list $sx $sy]
             }
         }
-        if {$nearest > $radius} {
+        if {![llength $best]} {
             set open [lrange $open 1 end]
             continue
         }
@@ -402,7 +422,8 @@ proc spares::insert {mix distance register_distance channel_distance allowance c
         puts "spares: $stranded cells in channels have no free place within $channel_radius um"
     }
 
-    set registers [spares::register_sites $cells $sites [expr {$register_distance - $allowance}]]
+    set registers [spares::register_sites $cells $sites [expr {$register_distance - $allowance}] \
+        [spares::clock_sinks $clock_net]]
 
     set index 0
     set added 0

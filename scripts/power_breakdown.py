@@ -108,6 +108,8 @@ def read_netlist(path, level):
 
 
 def module_of(name, level, rtl):
+    if SPARE.match(name):
+        return "spare cells"
     # Generate scopes (g_*) are no modules, so the key runs on to the instance inside
     parts = re.split(r"\.(?![^\[]*\])", name)
     if len(parts) == 1:
@@ -342,19 +344,21 @@ def main():
             if source not in parts:
                 fail(f"the clock net {net} of {name} is driven by {source}, which has no power of its own")
             shared_clock += parts[source]["switching"] / len(loads[net])
+        def uw(value):
+            return f"{value * 1e3:.2f}"
         rows = [
             ["gates, ties and diodes: leakage", len(spare_others),
-             mw(sum(parts[name]["leakage"] for name in spare_others))],
+             uw(sum(parts[name]["leakage"] for name in spare_others))],
             ["gates, ties and diodes: internal and switching", "",
-             mw(sum(parts[name]["internal"] + parts[name]["switching"] for name in spare_others))],
+             uw(sum(parts[name]["internal"] + parts[name]["switching"] for name in spare_others))],
             ["registers: internal power of their clock pins", len(spare_flops),
-             mw(sum(parts[name]["internal"] for name in spare_flops))],
-            ["registers: leakage", "", mw(sum(parts[name]["leakage"] for name in spare_flops))],
-            ["registers: their share of the leaf clock nets' switching, by pin count", "", mw(shared_clock)],
+             uw(sum(parts[name]["internal"] for name in spare_flops))],
+            ["registers: leakage", "", uw(sum(parts[name]["leakage"] for name in spare_flops))],
+            ["registers: their share of the leaf clock nets' switching, by pin count", "", uw(shared_clock)],
         ]
         spare_total = sum(power[name][1] for name in spares) + shared_clock
-        rows.append(["total", len(spares), mw(spare_total), f"{100 * spare_total / table_total:.2f}"])
-        out.append(table(f"Spare cells, mW ({ESTIMATE})", ["Item", "Cells", "Power", "Share, %"], rows,
+        rows.append(["total", len(spares), uw(spare_total), f"{100 * spare_total / table_total:.2f}"])
+        out.append(table(f"Spare cells, uW ({ESTIMATE})", ["Item", "Cells", "Power", "Share, %"], rows,
                          [66, 8, 12, 10]))
         out.append("The spare registers hold their reset value, and their outputs have no net, so their power is "
                    "that of their clock pins and leakage. Their clock's share also counts in the clock tree "

@@ -581,7 +581,7 @@ gatun_rect-clean:
 # MHz grade's bench runs too), the lane through placement with its checks, and the top's
 # synthesis with its early check.
 .PHONY: ci-model ci-phy ci-signoff
-ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early
+ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -684,8 +684,9 @@ power-whole-run: scripts/power_breakdown.py
 help:
 	@echo "levels: rect_lane gatun_rect"
 	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"
+	@echo "spares-bad-input: the spare cell checks on a moved cluster and an open input"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
-	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early"
+	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check"
 	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"
 	@echo "GRADE=$(GRADE) (115 or 125): clk at $(CORE_PERIOD) ns, build folders $(LANE) and $(TOP)"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"

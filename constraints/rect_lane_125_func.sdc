@@ -34,14 +34,16 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # between the lane and the spine, and on the scan ports, which run to the north edge.
 # At 8.0 ns the 115 MHz shares left the lane 0.14 ns on the camera model inputs and the
 # top 0.11 ns on the scan outputs, so four shares were set again to split each path's
-# slack evenly between the sides in flat timing (R16).
+# slack evenly between the sides in flat timing (R16). With the spare cells the top's
+# side of the scan outputs came out 0.023 ns over its 76%, and the same rule gave 81%
+# (R18).
 set_input_delay {*}$outside -max [expr {0.72 * $period}] [get_ports -filter "direction == input" pose_*]
 set_input_delay {*}$outside -max [expr {0.68 * $period}] [get_ports cfg_*]
 set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports {strip_restart cam_stopped}]
 set_input_delay {*}$outside -max [expr {0.66 * $period}] [get_ports fetch_rsp_*]
 set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports -filter "direction == output" fetch_req_*]
-set_output_delay {*}$outside -max [expr {0.76 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.81 * $period}] [get_ports scan_out*]
 
 # Design rules
 set_max_fanout 8 [current_design]

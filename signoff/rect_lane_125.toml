@@ -47,8 +47,8 @@ plusargs = ["+test=result_sink"]
 # Every lane port is registered beside its pin, and so is every top port, so a lane port
 # splits the period evenly between the lane and the top's register and wire, except where
 # the top's wires cross the strip to all four lanes or climb to the spine or the north
-# edge. There the top takes 60 to 76%, each share set at 8.0 ns to split the path's slack
-# in flat timing evenly between the sides (R16).
+# edge. There the top takes 60 to 81%, each share set at 8.0 ns to split the path's slack
+# in flat timing evenly between the sides (R16; the scan outputs again in R18).
 [[timing.port]]
 name = ["pt_*", "pose_*", "cfg_*", "strip_restart", "cam_stopped", "fetch_*", "res_*", "rst_n", "scan_*", "test_mode"]
 modes = ["func"]
@@ -88,7 +88,7 @@ output_pct = [0.0, 70.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_pct = [0.0, 76.0]
+output_pct = [0.0, 81.0]
 
 # In shift the top holds its scan ports to 40% of the period, which half the period at
 # the lane covers with room for the top's wire.

@@ -703,8 +703,9 @@ with the fewest sites. The radius is the target less 20 um, which leaves
 room for legalization.
 
 - Lane: 200 um. The lane's cells fill the rows below the SRAMs and the
-  east end, 2,015 x 752 um, which takes 30 clusters (442 cells, 1.3% of the
-  lane's 35,000 placed cells, 4,375 um2 or 0.29 points of utilization).
+  east end, 2,015 x 752 um, which takes 30 clusters (436 cells at 115 MHz,
+  1.3% of the lane's 35,000 placed cells, 4,206 um2 or 0.28 points of
+  utilization).
 - Top: 600 um. The top's own cells lie in the west column, in the
   corridors, pair channels and middle of the SRAM columns, and in the
   spine, which takes 17 to 19 clusters (1.1 to 1.2% of the top's 25,000
@@ -720,16 +721,23 @@ room for legalization.
   repeaters there after the spares go in, so the step covers the channels'
   cells 150 um nearer, which brings clusters to their ends.
 
-Spare registers are fewer than the clusters. Each one on the core clock
-costs about 16 uW over the workload's busy span at 115 MHz: 6 uW in its
-clock pin and about 10 uW in its branch of the tree. With a register in
-every cluster the lane drew 17.815 mW against its goal of 17.78 mW (run
-record R18), so only some clusters get a register: enough to leave every
-function cell within 400 um of one in the lane (13 of 30) and within 600
-um at the top. Where several clusters would serve, the register goes to the
-one nearest to a register or clock gate already on the core clock, so that
-the tree builder hangs it on an existing leaf. Lone spare registers made
-the lane's tree two levels deeper and its power 20% higher (R18).
+Spare registers are fewer than the clusters. Each one takes its clock from
+``clk`` ahead of every clock gate, and after the power recovery's clock
+gates ``clk`` itself reaches only about 215 sinks in a lane (its clock
+gates, the few ungated registers and the SRAMs), most of them in the east
+half. A spare register far from those sinks gets a branch of its own, which
+the tree builder then balances with the rest. With a register in every
+cluster the lane drew 17.815 mW against its goal of 17.78 mW, and with
+registers spread to keep every cell within 400 um of one, 17.835 mW: the
+tree had up to 1,056 buffers and ten levels against 937 and eight (run
+record R18). So in the lane a cluster holds a register only where a sink
+of ``clk`` stands within 100 um of it, and the spare register joins a leaf
+that is there anyway: 8 of 30 clusters at 115 MHz and 10 at 125 MHz, with
+every function cell within 1,300 um of one, the west end being farthest
+from the tree's own sinks. The top's power goal leaves room for such
+branches, so there a register goes wherever one is needed to keep every
+function cell within 600 um of a spare register, in the serving cluster
+nearest to a sink of ``clk``.
 
 The floorplan checks (``make rect_lane-check`` in CI, ``make
 gatun_rect-check``) hold each cluster's mix, the count (0.8% to 1.6% of the

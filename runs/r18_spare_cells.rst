@@ -57,9 +57,37 @@ layout and the floorplan check:
        channels' ends; each register to the serving cluster nearest to an
        ungated register or clock gate
      - every check passes at both levels and grades; lane tree 965
-       buffers, lane 17.430 mW
+       buffers, lane 17.430 mW; at 125 MHz the top's side of the scan
+       outputs 0.023 ns over its share in flat timing (below)
+   * - 4
+     - the registers' reach also covers the pins, as the clusters' reach
+       already did, since try 3's own checks failed on the lane's
+       floorplan: a port buffer (``output6071``), which repair puts beside
+       its pin after the step, was 447 um from a spare register
+     - lane 14 registers, tree of 1,056 buffers, path depth 7 to 10, and
+       17.849 mW against the 17.78 mW goal
+   * - 5
+     - in the lane, a register only in the clusters within 100 um of a sink
+       that ``clk`` already reaches (a clock gate, an ungated register or
+       an SRAM), so that it joins a leaf that is there anyway; the top
+       keeps try 4's rule
+     - lane 115 MHz 8 registers, tree of 968 buffers, 17.630 mW, setup
+       +0.562 ns, SIGNOFF PASS; every function cell within 1,215 um of a
+       spare register, so the lane's stated distance for them is 1,300 um.
+       Lane 125 MHz: electrical check failed on one pose SRAM read data
+       net, 68 fF against 64 fF
+   * - 6
+     - the 125 MHz grade's lane flow holds the pose SRAMs' read data nets
+       to 58 fF in repair (``sram_output_cap``), 10% under the limit,
+       since the placement estimate had met 64 fF where extraction gave
+       68 fF; the 115 MHz lane's worst such net is 36.7 fF, and its
+       setting stays at the limit
+     - see the figures below
 
-The cause of try 2's power was read from the tree builder's report:
+After the power recovery's clock gates, ``clk`` itself reaches only about
+215 sinks in a lane, most of them in its east half; the rest of the
+registers hang below the gates. The cause of try 2's power was read from
+the tree builder's report:
 ``Fanout distribution ... 1:5``, path depth 8 to 10 against 7 to 8, and
 ``These families add 17 % to the latency of the tree``. Lone spare
 registers far from any other ungated register got branches of their own,

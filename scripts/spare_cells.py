@@ -97,6 +97,7 @@ def check(checker, design, lefs, settings, sizes):
     share_low, share_high = (float(word) for word in settings["spare_share"].split())
     distance = float(settings["spare_distance"])
     register_distance = float(settings["spare_register_distance"])
+    register_reach = float(settings.get("spare_register_reach", 0.0))
     channel_distance = float(settings.get("spare_channel_distance", distance))
     clock_port = settings.get("spare_clock", "clk")
 
@@ -262,5 +263,22 @@ def check(checker, design, lefs, settings, sizes):
                 problems.append(f"{name}/CLK is behind a clock gate")
     if not flops:
         problems.append("no spare register")
-    checker.result("spare_registers", problems,
-                   f"{flops} spare registers on {clock_port} ahead of every clock gate, none on a scan chain")
+    detail = f"{flops} spare registers on {clock_port} ahead of every clock gate, none on a scan chain"
+
+    # Registers beside a sink already on the clock, where the level asks for it
+    if register_reach > 0:
+        clock_net = next((net for net, port in port_nets.items() if port == clock_port), None)
+        sinks = [center(design["components"][instance], sizes, dbu) for instance, _ in design["nets"].get(clock_net, [])
+                 if instance != "PIN" and not SPARE.match(instance)]
+        farthest = 0.0
+        for index in with_register:
+            middle = centers.get(index)
+            if middle is None:
+                continue
+            reach = min((abs(middle[0] - x) + abs(middle[1] - y) for x, y in sinks), default=math.inf)
+            farthest = max(farthest, reach)
+            if reach > register_reach + CLUSTER_EXTENT / 2:
+                problems.append(f"cluster {index} holds a register {reach:.0f} um from the nearest sink on "
+                                f"{clock_port}, over {register_reach:.0f} um")
+        detail += f", each within {farthest:.0f} um of a sink on {clock_port} (reach {register_reach:.0f} um)"
+    checker.result("spare_registers", problems, detail)

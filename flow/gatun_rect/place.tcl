@@ -27,8 +27,8 @@ foreach region [$block getRegions] {
 # Spare cells
 # They go in after the chains, so that no spare register joins one, and ahead
 # of repair and the clock tree, which then build the spare registers' clock.
-spares::insert $spare_mix $spare_distance $spare_register_distance $spare_channel_distance $spare_allowance \
-    $spare_channel_allowance $spare_keepout $spare_channel_gap clk $spare_tie_low $spare_tie_high $spare_tie_fanout
+spares::insert $spare_mix $spare_distance $spare_register_distance $spare_register_reach $spare_channel_distance \
+    $spare_allowance $spare_channel_allowance $spare_keepout $spare_channel_gap clk $spare_tie_low $spare_tie_high $spare_tie_fanout
 flow::require_constrained spares
 
 # Repair

@@ -194,7 +194,8 @@ set scan_group_gap 300.0
 # Repair adds repeaters in the channels after this step, so their cells are
 # covered 150 um nearer, which brings clusters to the channels' ends. A cluster
 # holds a register where one is needed to leave every cell within 600 um of a
-# spare register.
+# spare register, in the cluster nearest to a sink already on clk. The top's
+# power goal has room for the branches that the tree builder adds for them.
 set spare_mix {
     nand2 sg13g2_nand2_1
     nor2 sg13g2_nor2_1
@@ -214,6 +215,7 @@ set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_distance 600.0
 set spare_register_distance 600.0
+set spare_register_reach 0.0
 set spare_channel_distance 1250.0
 set spare_allowance 20.0
 set spare_channel_allowance 150.0

@@ -247,13 +247,23 @@ proc spares::clock_sinks {clock_net} {
     return $points
 }
 
-# The sites that get a register: each function cell left farther than radius
-# from every such site, farthest first, gives one to a site within radius of
-# it, unless none is. Of those sites it takes the one nearest to a register or
-# clock gate already on the core clock, so that the tree builder can hang the
-# spare register on an existing leaf. A lone register far from the others made
-# the lane's tree two levels deeper and its clock 20% dearer (R18).
-proc spares::register_sites {cells sites radius sinks} {
+# The sites that get a register. With a reach, each site within that reach of
+# a register, clock gate or SRAM already on the core clock gets one, so that
+# the tree builder hangs the spare register on an existing leaf. Without, each
+# function cell left farther than radius from every such site, farthest first,
+# gives one to a site within radius of it, the one nearest to such a sink. A
+# lone register far from the others made the lane's tree two levels deeper
+# and its clock 20% dearer (R18).
+proc spares::register_sites {cells sites radius sinks reach} {
+    if {$reach > 0} {
+        set chosen {}
+        foreach {x y} $sites {
+            if {[spares::distance $x $y $sinks] <= $reach} {
+                lappend chosen [list $x $y]
+            }
+        }
+        return $chosen
+    }
     set chosen {}
     set open {}
     foreach {x y} $cells {
@@ -387,8 +397,8 @@ proc spares::cluster {index x y mix with_register clock_net tie_low tie_high tie
 }
 
 # Every cluster of a level
-proc spares::insert {mix distance register_distance channel_distance allowance channel_allowance halo channel_gap \
-    clock_port tie_low tie_high tie_fanout} {
+proc spares::insert {mix distance register_distance register_reach channel_distance allowance channel_allowance \
+    halo channel_gap clock_port tie_low tie_high tie_fanout} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set margin [expr {$halo / 2.0}]
@@ -422,8 +432,8 @@ proc spares::insert {mix distance register_distance channel_distance allowance c
         puts "spares: $stranded cells in channels have no free place within $channel_radius um"
     }
 
-    set registers [spares::register_sites $cells $sites [expr {$register_distance - $allowance}] \
-        [spares::clock_sinks $clock_net]]
+    set registers [spares::register_sites [concat $cells [spares::pins]] $sites \
+        [expr {$register_distance - $allowance}] [spares::clock_sinks $clock_net] $register_reach]
 
     set index 0
     set added 0
@@ -433,7 +443,12 @@ proc spares::insert {mix distance register_distance channel_distance allowance c
         incr index
     }
     set count [expr {([llength $cells] + [llength $channel_cells]) / 2}]
-    puts [format "spares: %d clusters, %d with a register, %d cells, %.2f%% of %d function cells, each within %.0f um of a cluster site and %.0f um of a register, the %d in channels within %.0f um" \
+    if {$register_reach > 0} {
+        set register_rule [format "registers within %.0f um of a sink on %s" $register_reach $clock_port]
+    } else {
+        set register_rule [format "each cell within %.0f um of a register" [expr {$register_distance - $allowance}]]
+    }
+    puts [format "spares: %d clusters, %d with a register, %d cells, %.2f%% of %d function cells, each within %.0f um of a cluster site, the %d in channels within %.0f um, %s" \
         $index [llength $registers] $added [expr {100.0 * $added / $count}] $count [expr {$distance - $allowance}] \
-        [expr {$register_distance - $allowance}] [expr {[llength $channel_cells] / 2}] $channel_radius]
+        [expr {[llength $channel_cells] / 2}] $channel_radius $register_rule]
 }

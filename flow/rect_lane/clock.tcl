@@ -18,6 +18,7 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # Repair
+limit_sram_outputs
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -18,8 +18,8 @@ flow::save 3_2_scan
 # Spare cells
 # They go in after the chains, so that no spare register joins one, and ahead
 # of repair and the clock tree, which then build the spare registers' clock.
-spares::insert $spare_mix $spare_distance $spare_register_distance $spare_channel_distance $spare_allowance \
-    $spare_channel_allowance $spare_keepout $spare_channel_gap clk $spare_tie_low $spare_tie_high $spare_tie_fanout
+spares::insert $spare_mix $spare_distance $spare_register_distance $spare_register_reach $spare_channel_distance \
+    $spare_allowance $spare_channel_allowance $spare_keepout $spare_channel_gap clk $spare_tie_low $spare_tie_high $spare_tie_fanout
 flow::require_constrained spares
 flow::save 3_2_spares
 
@@ -29,6 +29,7 @@ flow::save 3_2_spares
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set_max_transition $repair_max_slew [current_design]
+limit_sram_outputs
 repair_design
 flow::report_timing 3_3_repair
 flow::save 3_3_repair

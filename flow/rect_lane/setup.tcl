@@ -93,12 +93,13 @@ set scan_band 30.0
 # Each cluster holds the functions that the lane's netlist uses most, a mux and
 # a buffer for new paths, and two diodes for antenna mends. Every function cell
 # lies within spare_distance of a cluster's center, and the sites are chosen
-# spare_allowance nearer to leave room for legalization. Some clusters also
-# hold a register of the kind the lane uses before its scan swap, so that
-# every function cell lies within spare_register_distance of one. Each spare
-# register takes about 16 uW of clock power at the busy span, its own clock
-# pin and its branch of the tree, so one in every cluster put the lane over its
-# power goal (R18).
+# spare_allowance nearer to leave room for legalization. A cluster also holds
+# a register of the kind the lane uses before its scan swap where a register,
+# clock gate or SRAM on clk stands within spare_register_reach. The clock
+# gates leave clk itself about 215 sinks, so a spare register elsewhere needs
+# a branch of its own, and those made the tree up to 20% dearer and put the
+# lane over its power goal (R18). Every function cell then lies within
+# spare_register_distance of a spare register.
 set spare_mix {
     nand2 sg13g2_nand2_1
     nor2 sg13g2_nor2_1
@@ -117,7 +118,8 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_distance 200.0
-set spare_register_distance 400.0
+set spare_register_distance 1300.0
+set spare_register_reach 100.0
 set spare_channel_distance 200.0
 set spare_allowance 20.0
 set spare_channel_allowance 20.0
@@ -140,6 +142,14 @@ set sram_strap_pitch 12.0
 # TopMetal1 only the grid.
 set signal_layers Metal2-Metal5
 set place_density 0.60
+
+# Repair holds the pose SRAMs' read data nets to sram_output_cap, the end of the
+# views' load tables unless the grade's settings ask for less.
+set sram_output_cap 0.064
+proc limit_sram_outputs {} {
+    set outputs [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "direction == output"]
+    set_max_capacitance $::sram_output_cap $outputs
+}
 
 # Repair holds edges to 0.75 ns at the slow corner. The kit's own limit of 2.5 ns leaves
 # the long nets across the lane unbuffered, and these cost about 2 ns of setup.

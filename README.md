@@ -199,13 +199,16 @@ compares them with the committed ones, runs the sign-off command's function
 checks (lock, design, bench, coverage and mutants) at both levels, and the
 lock, design and bench checks of the 125 MHz grade, takes the
 lane through the whole flow to its views and checks the placed lane against
-the floorplan and scan targets, proves the placed netlist equal to the RTL,
-synthesizes the top, and runs the early sign-off at both levels.
+the floorplan and scan targets, its spare cells included, runs that spare
+check on two bad inputs (`make spares-bad-input`), proves the placed netlist
+equal to the RTL, synthesizes and places the top and checks its floorplan
+and spare cells, and runs the early sign-off at both levels.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off on the lane and then on the top, and then the project's own
 checks (`make own-checks`), which are held to `signoff/pending`: both
-floorplans, the top's global route (DR-2), the VDDA straps (DR-12), flat
+floorplans with their spare cells (and the spare check's bad inputs), the
+top's global route (DR-2), the VDDA straps (DR-12), flat
 timing of both levels with the lane budgets, the lane's final netlist
 proved equal to the RTL, the proof that top mutant 25 changes no output of
 the point queue (and its bad input, on which it must fail), scan shift

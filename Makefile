@@ -639,7 +639,7 @@ signoff:
 	$(MAKE) own-checks
 
 own-checks:
-	python3 scripts/own_checks.py
+	python3 scripts/own_checks.py --grade $(GRADE)
 
 # Power breakdown
 # The power check's per-instance table of each level, split by cell group, module,

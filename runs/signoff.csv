@@ -20,19 +20,19 @@ gatun_rect_125,bench_cycles,8250
 gatun_rect_125,bench_cycles_per_pixel,4.4
 gatun_rect_125,bench_workload_from_ns,880648
 gatun_rect_125,bench_workload_to_ns,946648
-gatun_rect_125,cell_area_um2,539154
+gatun_rect_125,cell_area_um2,536827
 gatun_rect_125,core_area_um2,1.06605e+07
 gatun_rect_125,die_area_um2,1.0711e+07
 gatun_rect_125,excepted_endpoints,658
 gatun_rect_125,exceptions,11
-gatun_rect_125,hold_slack_ns,0.086862
+gatun_rect_125,hold_slack_ns,0.094372
 gatun_rect_125,max_delays_ns,8
 gatun_rect_125,period_ns,8
-gatun_rect_125,power_mw,94.3539
-gatun_rect_125,setup_slack_ns,0.221049
-gatun_rect_125,synth_cells,14738
+gatun_rect_125,power_mw,95.4543
+gatun_rect_125,setup_slack_ns,0.188902
+gatun_rect_125,synth_cells,14658
 gatun_rect_125,timed_endpoints,30653
-gatun_rect_125,wire_length_um,4.17663e+06
+gatun_rect_125,wire_length_um,4.15587e+06
 rect_lane,bench_cycles,8250
 rect_lane,bench_cycles_per_pixel,4.4
 rect_lane,bench_workload_from_ns,880551

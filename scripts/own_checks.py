@@ -55,9 +55,12 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--make", default="make")
     parser.add_argument("--only", help="check names, with commas between them")
+    parser.add_argument("--grade", default="115",
+                        help="speed grade; the 125 MHz grade's rows are keyed own_125:NAME, the 115 MHz ones own:NAME")
     args = parser.parse_args()
 
     rows = pending_rows(args.pending)
+    prefix = "own" if args.grade == "115" else f"own_{args.grade}"
     chosen = [check for check in CHECKS if not args.only or check[0] in args.only.split(",")]
     if args.only and len(chosen) != len(args.only.split(",")):
         sys.exit(f"own_checks: unknown check in {args.only}")
@@ -68,7 +71,7 @@ def main():
         start = time.time()
         result = subprocess.run([args.make, target], capture_output=True, text=True)
         seconds = time.time() - start
-        key = f"own:{name}"
+        key = f"{prefix}:{name}"
         if result.returncode == 0:
             print(f"PASS  {name:15s} make {target}, {seconds:.0f} s")
             if key in rows:
@@ -89,7 +92,7 @@ def main():
     if unlisted or stale:
         print(f"OWN CHECKS FAIL: {', '.join(unlisted + stale)}")
         sys.exit(1)
-    print("OWN CHECKS PASS" if not any(f"own:{name}" in rows for name, _ in chosen) else "OWN CHECKS OPEN")
+    print("OWN CHECKS PASS" if not any(f"{prefix}:{name}" in rows for name, _ in chosen) else "OWN CHECKS OPEN")
 
 
 if __name__ == "__main__":

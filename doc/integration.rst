@@ -117,22 +117,28 @@ the mix and the reasons for it.
      - Cells
      - Where
      - Every function cell within
-   * - ``rect_lane``
-     - 30, 11
-     - 442
-     - on a lattice over the rows below the SRAMs and the east end
-     - 200 um of a cluster's center, 400 um of a spare register
+   * - ``rect_lane``, 115 MHz
+     - 30, 8
+     - 436
+     - on a lattice over the rows below the SRAMs and the east end; the
+       registers beside clock gates, ungated registers or SRAMs on ``clk``
+     - 200 um of a cluster's center, 1,300 um of a spare register
+   * - ``rect_lane``, 125 MHz
+     - 30, 10
+     - 440
+     - as at 115 MHz
+     - as at 115 MHz
    * - ``gatun_rect``, 115 MHz
-     - 17, 14
-     - 266
+     - 18, 16
+     - 284
      - west column by the capture and row writer, the corridors and SRAM
        columns, the spine by the arbiter, aligner, dealer and reorder buffer
      - 600 um of a cluster and of a spare register, and 1,250 um for the
        cells in the channels between the lanes and along the lanes' outer
        edges
    * - ``gatun_rect``, 125 MHz
-     - 19, 17
-     - 300
+     - 17, 14
+     - 266
      - as at 115 MHz
      - as at 115 MHz
 
@@ -645,7 +651,7 @@ Shares are the lane's and the top's.
      - ``scan_*``
      - out
      - 30% / 70%
-     - 24% / 76%
+     - 19% / 81%
      - +0.894
      - +0.640
      - +0.210
@@ -655,6 +661,14 @@ At the grade the closest sides are the lane's side of the camera model
 inputs (+0.225 ns) and the top's side of the scan inputs (+0.479 ns). The
 hand-off's budget table for the grade (``make GRADE=125 handoff``) gives
 the same shares in ns of the 8.0 ns period.
+
+The sides in the table are release 1.3's (G-F). With the spare cells of
+release 1.4 the top's side of the scan outputs came out 0.023 ns over its
+76%, with the lane's side 0.824 ns inside, and the same rule gave the top
+81% (run record R18). The layouts built with that share have every side
+inside its share but the top's side of ``cam_stopped``, 0.166 ns over its
+60%, with the lane's side 1.959 ns inside (R18, open in
+``signoff/pending``).
 
 Camera PHY
 ----------
@@ -757,7 +771,46 @@ made it and its source.
 Results
 -------
 
-Every figure below names its run. They come from the layouts with the clock
+Release 1.4 adds the spare cells, and its layouts are new at both levels
+and grades. Its runs are ``make signoff`` and ``make GRADE=125 signoff``
+from clean checkouts of 8f19619 (L6, T6 and G-L2, G-T2), with their own
+checks (F3, G-F2 for flat timing), recorded in R18. Their main figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 115 MHz
+     - 125 MHz
+   * - Lane setup / hold, sign-off
+     - +0.562 / +0.061 ns
+     - +0.425 / +0.059 ns
+   * - Top setup / hold, sign-off
+     - +0.686 / +0.086 ns
+     - +0.189 / +0.094 ns
+   * - Flat timing, func setup / hold
+     - +0.650 / +0.086 ns
+     - +0.188 / +0.066 ns
+   * - Flat timing, shift setup / hold
+     - +1.411 / +0.086 ns
+     - +1.474 / +0.065 ns
+   * - Worst lane budget sides, func setup
+     - lane +0.354 ns (camera model), top +0.420 ns (scan outputs)
+     - top -0.166 ns (``cam_stopped``), then +0.197 ns (pose inputs)
+   * - Static IR, VDD / VSS, lane + top
+     - 0.032% + 0.211% / 0.027% + 0.229%
+     - 0.027% + 0.286% / 0.030% + 0.262%
+   * - Power, busy span, lane / top with four lanes
+     - 17.63 / 88.25 mW
+     - 19.12 / 95.45 mW
+   * - Port register skew, lane / top, slow
+     - 0.093 / 0.059 ns
+     - 0.097 / 0.164 ns
+
+The rest of this section gives release 1.2's and 1.3's runs and figures,
+which the tables below keep for comparison. Every figure below names its
+run. They come from the layouts with the clock
 gates of R14, which release 1.2 keeps (the same GDS checksums). L5 and T5 are
 ``make signoff`` from a clean checkout of release 1.2 (0623247): L5 gave
 SIGNOFF PASS, T5 SIGNOFF OPEN with the mutant check its only open item, and

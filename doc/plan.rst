@@ -708,8 +708,8 @@ room for legalization.
   utilization).
 - Top: 600 um. The top's own cells lie in the west column, in the
   corridors, pair channels and middle of the SRAM columns, and in the
-  spine, which takes 17 to 19 clusters (1.1 to 1.2% of the top's 25,000
-  placed cells). The sites fall where those cells are: by the capture and
+  spine, which takes 18 clusters at 115 MHz and 17 at 125 MHz (1.1% of
+  the top's 25,000 placed cells). The sites fall where those cells are: by the capture and
   row writer in the west column, beside the lanes' pins in the corridors,
   along the spine by the arbiter, aligner, dealer and reorder buffer's
   output stage, and by the pose registers and the ring.

@@ -245,6 +245,24 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - the GDS of R16's last layouts, same checksums
+   * - R18, release 1.4, 115 MHz
+     - 8f19619
+     - spare cells; both levels' sign-off and release run, clean checkout
+     - +0.562 lane, +0.686 top (sign-off)
+     - 0
+     - +0.061 lane, +0.086 top
+     - 1 gcell by the router's report, 0 in its final table
+     - 0
+     - lane 1,536,173 um2 at 52.2%, strip 10,684,885 um2, both as R17
+   * - R18, release 1.4, 125 MHz
+     - 8f19619
+     - spare cells; both levels' sign-off and release run, clean checkout
+     - +0.425 lane, +0.189 top (sign-off)
+     - 0
+     - +0.059 lane, +0.094 top
+     - 1
+     - 0
+     - lane 1,542,374 um2 at 52.4%, strip 10,711,042 um2, both as R17
 
 The records:
 
@@ -293,9 +311,14 @@ The records:
   8.0 ns, the restart case's gap at the grade, and before and after.
 - R17, release 1.3: both grades from a clean checkout, the release runs,
   the grade's hand-off, and the mutant row tried again.
+- R18, spare cells and release 1.4: clusters of spares in both levels at
+  both grades, six tries and what each showed, the spare registers and the
+  lane's clock tree, the 125 MHz scan output share set again, before and
+  after, and the release runs.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and
 ``signoff_gatun_rect.txt``, and for the 125 MHz grade in
 ``signoff_rect_lane_125.txt`` and ``signoff_gatun_rect_125.txt``. The
-grade's routed top is pictured in ``gatun_rect_125_layout.png``.
+grade's routed top is pictured in ``gatun_rect_125_layout.png``. The layout
+pictures mark the spare cell clusters in red.

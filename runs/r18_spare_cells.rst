@@ -98,30 +98,36 @@ gates cost little and the registers' placement decided the clock's share.
 Placement figures
 -----------------
 
+The last layouts, from try 6 on, which the clean checkouts of release 1.4
+rebuilt (below):
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 22 20 26 32
 
    * - Level and grade
      - Clusters, with a register
      - Spare cells, share of the placed function cells
-     - Worst distance to a cluster, to a spare register, in channels
+     - Worst distance to a cluster, to a spare register, in channels (stated)
    * - lane, 115 MHz
-     - 30, 13
-     - 446, 1.28% of 34,724
-     - 183.5, 360.7 um (targets 200, 400)
+     - 30, 8
+     - 436, 1.26% of 34,722
+     - 184.6, 1,214.9 um (200, 1,300)
    * - lane, 125 MHz
-     - 30, 13
-     - 446
-     - within 200 and 400 um
+     - 30, 10
+     - 440, 1.25% of 35,227
+     - 185.2, 1,181.3 um (200, 1,300)
    * - top, 115 MHz
-     - 17, 16
-     - 270, 1.08% of 24,947
-     - 579.2, 579.2, 1,089 um (targets 600, 600, 1,250)
+     - 18, 16
+     - 284, 1.13% of 25,128
+     - 579.2, 579.2, 1,065 um (600, 600, 1,250)
    * - top, 125 MHz
-     - 18, 17
-     - 286
-     - within 600, 600 and 1,250 um
+     - 17, 14
+     - 266, 1.08% of 24,701
+     - 579.8, 579.8, 1,077 um (600, 600, 1,250)
+
+Each lane register stands within 85 um (115 MHz) or 92 um (125 MHz) of a
+sink on ``clk``, against the reach of 100 um.
 
 The floorplan checks print these figures (``make rect_lane-check``,
 ``make gatun_rect-check``, each with ``GRADE=125`` for the grade).
@@ -146,95 +152,72 @@ spares``).
 Before and after
 ----------------
 
-Release 1.3 is R17's clean build; release 1.4's figures are the working
-build of the commits of this record, which the clean checkout of R19
-reproduces. Sign-off slack at the slow corner (setup) and fast corner
-(hold), both modes; TNS is 0 in every run. Cells are the final DEF's
-components without fill; the function's synthesized counts (lane 30,249
-and 30,519, top 14,632 and 14,960) do not change.
+Release 1.3 is R17's clean build; release 1.4 is the working build of
+8f19619, which the clean checkouts below rebuilt with the same GDS. Sign-off
+slack at the slow corner (setup) and the fast corner (hold), both modes;
+TNS is 0 in every run. Cells are the final DEF's components without fill,
+spares apart. The lane's synthesized count does not change (30,249 and
+30,519); the top's does a little (14,673 to 14,649 at 115 MHz, 14,695 to
+14,658 at 125 MHz), since its synthesis reads the lane's new timing views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 24 19 19 19 19
 
-   * - Figure
-     - lane 115, 1.3
-     - lane 115, 1.4
-     - top 115, 1.3
-     - top 115, 1.4
-     - lane 125, 1.3
-     - lane 125, 1.4
+   * - Figure, release 1.3 to 1.4
+     - lane, 115 MHz
+     - top, 115 MHz
+     - lane, 125 MHz
+     - top, 125 MHz
    * - Cells, function and macros
-     - 35,509
-     - 35,561
-     - 28,255
-     - 28,533
-     - 35,882
-     - see below
+     - 35,509 to 35,662
+     - 28,255 to 28,347
+     - 35,882 to 36,033
+     - 28,948 to 27,153
    * - Spare cells
-     - 0
-     - 446
-     - 0
-     - 270
-     - 0
-     - 446
+     - 0 to 436
+     - 0 to 284
+     - 0 to 440
+     - 0 to 266
    * - Utilization at placement
-     - 52.0%
-     - 52.3%
-     - 75.2%
-     - 75.2%
-     - 52.1%
-     - 52.4%
+     - 52.0% to 52.2%
+     - 75.2% to 75.2%
+     - 52.1% to 52.4%
+     - 75.2% to 75.3%
    * - Outline, um
-     - 2,021.28 x 760
-     - the same
-     - 6,666.72 x 1,602.72
-     - the same
-     - 2,029.44 x 760
-     - the same
-   * - Setup, sign-off
-     - +0.448
-     - +0.386
-     - +0.694
-     - +0.610
-     - +0.400
-     - +0.267
-   * - Hold, sign-off
-     - +0.081
-     - +0.081
-     - +0.060
-     - +0.075
-     - +0.069
-     - +0.070
-   * - Power, busy span
-     - 17.175 mW
-     - 17.430 mW
-     - 85.956 mW
-     - 87.527 mW
-     - 18.695 mW
-     - 19.010 mW
+     - 2,021.28 x 760, kept
+     - 6,666.72 x 1,602.72, kept
+     - 2,029.44 x 760, kept
+     - 6,683.04 x 1,602.72, kept
+   * - Setup, sign-off, ns
+     - +0.448 to +0.562
+     - +0.694 to +0.686
+     - +0.400 to +0.425
+     - +0.353 to +0.189
+   * - Hold, sign-off, ns
+     - +0.081 to +0.061
+     - +0.060 to +0.086
+     - +0.069 to +0.059
+     - +0.106 to +0.094
+   * - Power, busy span, mW
+     - 17.175 to 17.630
+     - 85.956 to 88.247
+     - 18.695 to 19.118
+     - 93.198 to 95.454
 
-Three setup figures moved by more than 50 ps:
-
-- Lane, 115 MHz, -62 ps: ``cfg_sample0[6]`` to the camera model's clock
-  gate ``u_sample0_gate`` (+0.386 ns; at release 1.3 the same class was
-  the worst, ``cfg_focal`` to ``u_focal_gate`` at +0.448 ns). The ``cfg_*``
-  inputs arrive at 70% of the period after the lane's mean clock arrival,
-  and this gate's clock pin sits 0.54 ns before that mean in the new tree.
-- Lane, 125 MHz, -133 ps: ``cfg_focal[8]`` to ``u_focal_gate``, the same
-  class for the same reason. The layout before the scan output share was
-  set again (below) gave +0.517 ns, so the class moves by more than
-  0.2 ns between layouts that differ in one port budget with 0.4 ns in
-  hand.
-- Top, 115 MHz, -84 ps: the line cache's address paths, from
-  ``u_arbiter.g_lane[2].request_line[0]`` to the SRAMs of pair 3 (+0.610
-  ns; at release 1.3 ``u_writer.first_line[1]`` to pair 1 at +0.694 ns),
-  about 40 gate levels of address arithmetic.
-
-The cause is the same in each: the spares enter before repair and the
-clock tree, so every later stage finds another solution, and these classes
-are the ones that sit nearest to their limit. No setting was relaxed to
-fit the spares; the spares take 0.3 points of the lane's utilization.
+One figure moved by more than 50 ps: the top's setup at 125 MHz, -164 ps,
+on the line cache's address paths (``u_writer.first_line`` and the
+arbiter's ``request_line`` registers to the SRAM address pins, about 40
+gate levels of address arithmetic), the class that was also worst at
+release 1.3. Along the way the same class and the lane's camera model gate
+enables from the ``cfg_*`` ports moved by 0.1 to 0.25 ns between layouts
+that differed only in the spare registers' sites or in one port budget
+with 0.4 ns in hand (lane at 125 MHz: +0.517, +0.267 and +0.425 ns in
+tries 3 to 6). The cause is the same in each: the spares enter before
+repair and the clock tree, so every later stage finds another solution,
+and these classes sit nearest to their limits. No setting was relaxed to
+fit the spares; the spares take 0.2 to 0.3 points of the lane's
+utilization.
 
 Power
 -----
@@ -250,35 +233,56 @@ Power
      - Lane, 115 MHz
      - Top, 115 MHz
    * - spare gates, ties and diodes: leakage
-     - 0.04 uW
-     - see R19
+     - 0.04 uW (428 cells)
+     - 0.02 uW (268)
    * - spare registers: internal power of their clock pins
-     - 79.13 uW (13)
-     - see R19
+     - 48.65 uW (8)
+     - 97.42 uW (16)
+   * - spare registers: leakage
+     - under 0.01 uW
+     - 0.01 uW
    * - spare registers: their share of the leaf clock nets' switching
-     - 26.34 uW
-     - see R19
+     - 11.90 uW
+     - 39.14 uW
    * - spares in all
-     - 105.52 uW, 0.61%
-     - see R19
+     - 60.59 uW
+     - 136.59 uW
 
-The rest of the lane's rise, 0.15 mW, is in its clock tree (2.70 mW
-against 2.56 mW), which the spare registers changed. Both levels stay
-inside their goals at 115 MHz (17.78 and 89.2 mW).
+The rest of the lane's rise, 0.4 mW, is in its clock tree (2.98 mW against
+2.56 mW, 968 buffers against 937), which the spare cells changed. Both
+levels stay inside their goals at 115 MHz (17.63 against 17.78 mW, and
+88.25 against 89.2 mW).
 
-The 125 MHz scan outputs
-------------------------
+The 125 MHz budgets
+-------------------
 
-At 125 MHz flat timing found the top's side of the lanes' scan outputs
-0.023 ns over its share of 76% (``u_lane1/scan_out``, through three
-``buf_1`` repeaters on the way to ``scan_out[2]`` at the north edge), with
-the lane's side 0.824 ns inside its own. R16's rule gives each side its
-need and half the path's slack: the top now takes 81%, in the grade's lane
-constraints and sign-off configuration. The lane and the top were built
-again with it.
+At 125 MHz flat timing of try 3's layouts found the top's side of the
+lanes' scan outputs 0.023 ns over its share of 76% (``u_lane1/scan_out``,
+through three ``buf_1`` repeaters on the way to ``scan_out[2]`` at the north
+edge), with the lane's side 0.824 ns inside its own. R16's rule gives each
+side its need and half the path's slack: the top now takes 81%, in the
+grade's lane constraints and sign-off configuration, and both levels were
+built again with it. On the final layouts (try 6) every side is inside its
+share but one: the top's side of ``cam_stopped`` is 0.166 ns over its 60%,
+with the lane's side 1.959 ns inside, so the path has 1.793 ns to spare.
+The same rule would give the top 73%, which means building the grade's lane
+again; that was not done for this release, and the miss stands in
+``signoff/pending`` (``own_125:flat_timing``). Since that run stops ``make
+gatun_rect-flat`` at its first report, the grade's other three flat runs
+were made apart (``make -k``): func hold +0.066 ns, shift setup +1.474 ns
+and hold +0.065 ns.
 
-Not run
--------
+The top's global route
+----------------------
 
-The kit's extra DRC rules ran on the new lane GDS at 115 MHz (below, once
-finished). The top's extra rules were not run (about 3 h at R15).
+The own check of the top's global route (DR-2) fails at both grades with
+the final layouts. At 115 MHz the router's congestion report lists one
+vertical gcell at (3355.2, 1029.6) um with 4 wires on 3 tracks, where the
+west SRAM column's east edge leaves the gcell a sliver of its tracks, and
+its final table counts 0 overflows; no spare cluster stands within 400 um.
+At 125 MHz the final table counts 1 overflow, and the router's tightest
+area is the mouth of the channel between lanes 0 and 1 at the corridor,
+40 um from the spare cluster that serves that channel. Detailed routing
+ended without a marker at both grades, and the sign-off's routing, DRC,
+LVS and antenna checks pass. Both stand in ``signoff/pending``.
+

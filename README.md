@@ -14,31 +14,35 @@ PHY, a black box whose views we wrote, at its west edge.
 
 ![Top after routing](runs/gatun_rect_layout.png)
 
-The routed top of commit 1c2701f (run record R14), 6,666.72 x 1,602.72 um:
-the four lanes (framed, each with its two pose SRAMs along its outer edge),
-the eight line-cache SRAMs (framed) in two columns of facing pairs around
-the spine, and the PHY (grey) at the west edge. Metal2 is drawn alone, so
-the density of its wiring shows where the cells stand; the power grid is
-left out. The lane alone is in `runs/rect_lane_layout.png`, and the top's
-global-route congestion map in `runs/gatun_rect_congestion.png`, both of
-the same layouts.
+The routed top of release 1.4 (commit 8f19619, run record R18), 6,666.72 x
+1,602.72 um: the four lanes (framed, each with its two pose SRAMs along its
+outer edge), the eight line-cache SRAMs (framed) in two columns of facing
+pairs around the spine, the PHY (grey) at the west edge, and the top's 18
+clusters of spare cells (red squares). Metal2 is drawn alone, so the
+density of its wiring shows where the cells stand; the power grid is left
+out. The lane alone, with its 30 clusters, is in `runs/rect_lane_layout.png`,
+and the top's global-route congestion map in `runs/gatun_rect_congestion.png`,
+both of the same release.
 
 ## Status
 
-Release 1.3 (commit c2b5dfb) holds two speed grades of one RTL. The 115 MHz
-design is the specification's and the default of every `make` target; its
-layouts and verdicts are release 1.2's (the same GDS checksums). The 125 MHz
-grade (`make GRADE=125`, run record R16) runs `clk` at 8.0 ns with every
-other target unchanged, and closes at both levels. At both grades the lane
-passes its whole sign-off, and the top passes every check but the mutant
-check, which catches 25 of 30 against 26: its survivor 19 is a power-saving
-gate enable that our own proof shows changes no output, and the command's
-proof of it runs under a 20 s CPU limit at patience 10 (`signoff/pending`,
-`tool:`, which quotes the command's help). Release 1.1 (commit 5c876e0) is
-the last release signed off at both levels. The sign-off prices power over
-the workload's busy span, where the points are: 17.18 mW a lane and 85.96
-mW for the strip with four lanes at 115 MHz, 18.70 and 93.20 mW at 125 MHz,
-at the typical corner, for the same energy per workload.
+Release 1.4 (commit 8f19619, run record R18) adds clusters of spare cells
+to the base layers of both levels at both speed grades, so that a later
+change of the logic can be made in the metal layers alone (plan and
+integration notes, Spare cells). The RTL is release 1.3's. The 115 MHz
+design is the specification's and the default of every `make` target; the
+125 MHz grade (`make GRADE=125`, run record R16) runs `clk` at 8.0 ns. At
+both grades the lane passes its whole sign-off, and the top passes every
+check but the mutant check, which catches 25 of 30 against 26: its
+survivor 19 is a power-saving gate enable that our own proof shows changes
+no output, and the command's proof of it runs under a 20 s CPU limit at
+patience 10 (`signoff/pending`, `tool:`, which quotes the command's help).
+One of our own checks is open at both grades: the top's global route has
+one gcell over capacity (`own:top_route` in `signoff/pending`), while its
+detailed route is clean. Release 1.1 (commit 5c876e0) is the last release
+signed off at both levels. The sign-off prices power over the workload's
+busy span: 17.63 mW a lane and 88.25 mW for the strip with four lanes at
+115 MHz, inside the goals of 17.78 and 89.2 mW, at the typical corner.
 
 | Release | Commit | Lane | Top | Open |
 |---|---|---|---|---|
@@ -58,75 +62,76 @@ gives the 125 MHz grade's.
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c2b5dfb, R17; 0623247, R15 (L5) | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | c2b5dfb, R17; 0623247, R15 (T5) | open |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS PASS (all 27); GDS checksums equal to release 1.2's | c2b5dfb, R17 (79 min) | open (top mutant check) |
-| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | c2b5dfb, R17 | open (top mutant check, `tool:`) |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 21.2 min beside both grades' `make signoff`, the top's mutant check open at 25 of 30 among its checks | c2b5dfb, R17 | closed |
-| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 0623247, R15 (the same GDS at c2b5dfb) | closed |
-| Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.18 mW (22.23 at release 1.1) | 0623247, R15 (L5) | closed |
-| Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 85.96 mW (109.4 at release 1.1, by parts); the top's own cells 8.63 mW (11.85) | 0623247, R15 (T5) | closed |
-| Power over the whole workload run, typical corner | none (row of its own) | lane 4.12 mW (11.95 at release 1.1), top 26.64 mW (61.64) | 0623247, R15 (W1) | reported |
-| Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs | 0623247, R15 (own checks) | closed |
-| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.448 / +0.081 ns | 0623247, R15 (L5) | closed |
-| Top setup / hold, sign-off, slow / fast | >= 0 | +0.694 / +0.060 ns | 0623247, R15 (T5) | closed |
-| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 0623247, R15 | closed |
-| Skew at port registers | <= 0.5 ns (func) | lane 0.074 ns, top 0.060 ns, slow | 0623247, R15 | closed |
-| Flat timing, both levels, extracted | >= 0 | func +0.694 / +0.081 ns, shift +1.400 / +0.081 ns; across the lane boundary +1.319 / +0.187 ns | 0623247, own check in R15's `make signoff` (same as eefadc0's) | closed |
-| Lane port budgets | each side inside its share | lane side +0.259 ns and top side +0.532 ns at worst, func setup (shares in the integration notes) | 0623247, own check in R15's `make signoff` | closed |
-| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | 0623247, R15 | closed |
-| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | 0623247, R15 | closed |
-| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,666.72 x 1,602.72 um, 4.16:1, 10,684,885 um2 | 0623247, R15 | closed |
-| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,021.28 x 760 um, 1,536,173 um2; 52.0% | 0623247, R15 | closed |
-| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | 0623247 | closed |
-| Top global route (DR-2) | no gcell over capacity | 0 before and after repair; detailed route clean | 1c2701f, R14 (own check again in R15) | closed, thin |
-| Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.049% + 0.219%, VSS 0.032% + 0.246% | 0623247, R15 (L5, T5) | closed |
-| Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | eefadc0 (V2), the same GDS | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | 0623247, own check | closed |
-| Throughput, workload | <= 5 cycles per pixel | 4.40 | 0623247, R15 | closed |
-| Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,673 | 0623247, R15 | closed, lane 1.8 times the first estimate |
-| Coverage | 90% lines and branches | lane 97.1% / 95.4%; top 98.4% / 97.1% | 0623247, R15 | closed |
-| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 0623247, R15 (L5) | closed |
-| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | 0623247, R15 (T5) | open, `tool:` |
-| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | 0623247, own check | closed |
-| Control outputs after reset | never unknown | known after all 5 resets | 0623247, own check | closed |
-| Random-start probe (not a bench run) | workload passes from random start values | seeds 1 to 6 pass; seed 2 fails without the reset checks' guard | 0623247, R15 | closed |
-| Kit's extra DRC rules and density (outside CI) | no marker but density | lane: no marker in the maximum rule set, density short for want of fill; top: no marker in the maximum rule set (292 rules), lanes and SRAMs included, the PHY an empty black box | 6ffc6bbc..., 7f5630c2... (GDS of 0623247), R15 | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 8f19619, R18 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 8f19619, R18 | open |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | see R18 and the release table | 8f19619, R18 | open (top mutant check, top route) |
+| `signoff run --release` | SIGNOFF PASS at both levels | see the release table | 8f19619, R18 | open (top mutant check, `tool:`) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | see R18 | R18 | see R18 |
+| Hand-off (`make handoff`) from a clean checkout | both levels' views | see R18 | 8f19619, R18 | see R18 |
+| Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.63 mW (17.18 at release 1.3); spares 0.061 mW of it | 8f19619, R18 | closed |
+| Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 88.25 mW (85.96 at release 1.3) | 8f19619, R18 | closed |
+| Spare cells, lane | about 1% of the cells; every cell near a cluster | 436 in 30 clusters, 8 with a register; 1.26% of the placed function cells; every cell within 185 um of a cluster (200 um stated) and 1,215 um of a spare register (1,300 um stated) | 8f19619, R18 | closed |
+| Spare cells, top | about 1%; none in the lane channels or the PHY's keep-out | 284 in 18 clusters, 16 with a register; 1.13%; every cell within 579 um (600 um stated), those in the channels within 1,065 um (1,250 um stated) | 8f19619, R18 | closed |
+| Power over the whole workload run, typical corner | none (row of its own) | lane 4.12 mW, top 26.64 mW, at release 1.2 | 0623247, R15 (W1) | reported, not run again |
+| Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs (RTL unchanged since) | R18 (own checks) | closed |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.562 / +0.061 ns (+0.448 / +0.081 at release 1.3) | 8f19619, R18 | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.686 / +0.086 ns (+0.694 / +0.060) | 8f19619, R18 | closed |
+| Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 8f19619, R18 | closed |
+| Skew at port registers | <= 0.5 ns (func) | lane 0.093 ns, top 0.059 ns, slow | 8f19619, R18 | closed |
+| Flat timing, both levels, extracted | >= 0 | func +0.650 / +0.086 ns, shift +1.411 / +0.086 ns; across the lane boundary +1.266 / +0.210 ns | 8f19619, own check in R18 | closed |
+| Lane port budgets | each side inside its share | lane side +0.354 ns (camera model) and top side +0.420 ns (scan outputs) at worst, func setup | 8f19619, own check in R18 | closed |
+| South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | 8f19619, R18 | closed |
+| North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | 8f19619, R18 | closed |
+| Outline | 4:1 to 5:1; strip <= 10,714,200 um2 (goal) | 6,666.72 x 1,602.72 um, 4.16:1, 10,684,885 um2, as release 1.3 | 8f19619, R18 | closed |
+| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,021.28 x 760 um, 1,536,173 um2; 52.2% with the spares (52.0% at release 1.3) | 8f19619, R18 | closed |
+| Channels between partitions | <= 40 um | 40 um between the lanes of a pair | 8f19619 | closed |
+| Top global route (DR-2) | no gcell over capacity | 1 gcell over by the router's report, 0 in its final table; detailed route clean | 8f19619, own check in R18 | open (`own:top_route`) |
+| Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.032% + 0.211%, VSS 0.027% + 0.229% | 8f19619, R18 | closed |
+| Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | eefadc0 (V2); own check again in R18 | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane | own check in R18 (RTL unchanged) | closed |
+| Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed |
+| Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,649 (14,673 at release 1.3: synthesis reads the lane's new timing views); spares counted apart, above | 8f19619, R18 | closed, lane 1.8 times the first estimate |
+| Coverage | 90% lines and branches | lane 97.1% / 95.4%; top 98.4% / 97.1% | 8f19619, R18 | closed |
+| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 8f19619, R18 | closed |
+| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | 8f19619, R18 | open, `tool:` |
+| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place; the spare registers (8 a lane, 16 in the top) lie outside the chains and are not shifted | own check in R18 | closed |
+| Control outputs after reset | never unknown | known after all 5 resets | own check in R18 | closed |
+| Random-start probe (not a bench run) | workload passes from random start values | seeds 1 to 6 pass; seed 2 fails without the reset checks' guard | own check in R18 | closed |
+| Kit's extra DRC rules and density (outside CI) | no marker but density | lane of release 1.4: see R18; release 1.2's lane and top: no marker in the maximum rule set | R18; R15 | see R18 |
 | RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review; the reset checks' guard (0623247) is verification code | R08, R14, R15 | closed |
 
-The 125 MHz grade, release 1.3 (c2b5dfb). G-L and G-T are `make GRADE=125
-signoff` from a clean checkout (R17), whose own checks ran on the grade's
-build; the lane budgets and flat timing come from its own check G-F.
+The 125 MHz grade, release 1.4 (8f19619). Its figures come from `make
+GRADE=125 signoff` (run record R18) and the own checks on the grade's build.
 
 | Target, 125 MHz grade | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `clk` period, both levels | <= 8.0 ns (goal of each grade configuration) | 8.0 ns, goals PASS at both levels | c2b5dfb, R17 (G-L, G-T) | closed |
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c2b5dfb, R17 (G-L) | closed |
-| Top sign-off, whole | SIGNOFF PASS but the listed mutant row | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | c2b5dfb, R17 (G-T) | open |
-| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check), OWN CHECKS PASS (all 27) | c2b5dfb, R17 | open (top mutant check) |
-| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone | c2b5dfb, R17 | open (top mutant check, `tool:`) |
-| Hand-off (`make GRADE=125 handoff`) | both levels' views | 30 files and a manifest | c2b5dfb, R17 | closed |
-| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.400 / +0.069 ns | c2b5dfb, R17 (G-L) | closed |
-| Top setup / hold, sign-off, slow / fast | >= 0 | +0.353 / +0.106 ns | c2b5dfb, R17 (G-T) | closed |
-| Flat timing, both levels, extracted | >= 0 | func +0.352 / +0.018 ns, shift +1.461 / +0.016 ns; across the lane boundary +0.934 / +0.217 ns | c2b5dfb, R17 (G-F) | closed, hold thin at `pix_valid` |
-| Lane port budgets, set again at 8.0 ns | each side inside its share | lane side +0.225 ns, top side +0.479 ns at worst, func setup (shares in the integration notes) | c2b5dfb, R17 (G-F) | closed |
-| Edges: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns, `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | c2b5dfb, R17 (G-T) | closed |
-| Skew at port registers | <= 0.5 ns (func) | lane 0.108 ns, top 0.162 ns, slow | c2b5dfb, R17 | closed |
-| Outline | strip <= 10,714,200 um2, 4:1 to 5:1 (goal) | 6,683.04 x 1,602.72 um, 4.17:1, 10,711,042 um2 | c2b5dfb, R17 (G-T) | closed |
-| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,029.44 x 760 um, 1,542,374 um2 (826 um2 inside); 52.1% | c2b5dfb, R17 (G-L) | closed, thin |
-| Channels between partitions | <= 40 um | 40 um | c2b5dfb | closed |
-| Top global route | no gcell over capacity | 0 before and after repair; detailed route clean | c2b5dfb, own check in R17 | closed |
-| Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.030% + 0.337%, VSS 0.028% + 0.249% | c2b5dfb, R17 (G-L, G-T) | closed |
-| Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | c2b5dfb, own check in R17 | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | c2b5dfb, own check in R17 | closed |
-| Throughput, workload | <= 5 cycles per pixel | 4.40 | c2b5dfb, R17 | closed |
-| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place | c2b5dfb, own check in R17 | closed |
-| Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | c2b5dfb, own check in R17 | closed |
-| Coverage | 90% lines and branches | lane 97.4% / 95.0%; top 98.5% / 97.0% | c2b5dfb, R17 | closed |
-| Mutants, lane / top | 26 of 30, 14 of 20 control | lane 28 of 30, 19 of 20; top 25 of 30, 17 of 20, the survivors of 115 MHz | c2b5dfb, R17 | open at the top, `tool:` |
-| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck passes on both GDS; the kit's extra rules: no marker on the lane (the top's not run) | c2b5dfb, R17 | closed |
-| Power, busy span, typical corner | no goal at the grade | lane 18.70 mW (17.18 at 115 MHz), top with four lanes 93.20 mW (85.96) | c2b5dfb, R17 (G-L, G-T) | reported |
-| Cells | lane about 17,000; top 15,000 | lane 30,519; top's own logic 14,695 | c2b5dfb, R17 | closed, as at 115 MHz |
+| `clk` period, both levels | <= 8.0 ns (goal of each grade configuration) | 8.0 ns, goals PASS at both levels | 8f19619, R18 | closed |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 8f19619, R18 | closed |
+| Top sign-off, whole | SIGNOFF PASS but the listed mutant row | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 8f19619, R18 | open |
+| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | see R18 and the release table | 8f19619, R18 | open (top mutant check, top route, flat budget) |
+| `signoff run --release` | SIGNOFF PASS at both levels | see the release table | 8f19619, R18 | open (top mutant check, `tool:`) |
+| Hand-off (`make GRADE=125 handoff`) | both levels' views | see R18 | 8f19619, R18 | see R18 |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.425 / +0.059 ns (+0.400 / +0.069 at release 1.3) | 8f19619, R18 | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.189 / +0.094 ns (+0.353 / +0.106) | 8f19619, R18 | closed |
+| Flat timing, both levels, extracted | >= 0 | func +0.188 / +0.066 ns, shift +1.474 / +0.065 ns; across the lane boundary +0.745 ns setup | 8f19619, R18 | closed |
+| Lane port budgets, set again at 8.0 ns | each side inside its share | top's side of `cam_stopped` 0.166 ns over its 60% (the path has 1.793 ns to spare); every other side inside, the least +0.197 ns; scan outputs' share now 81% (R18) | 8f19619, R18 | open (`own_125:flat_timing`) |
+| Edges: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns, `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | 8f19619, R18 | closed |
+| Skew at port registers | <= 0.5 ns (func) | lane 0.097 ns, top 0.164 ns, slow | 8f19619, R18 | closed |
+| Outline | strip <= 10,714,200 um2, 4:1 to 5:1 (goal) | 6,683.04 x 1,602.72 um, 4.17:1, 10,711,042 um2, as release 1.3 | 8f19619, R18 | closed |
+| Lane outline and utilization | <= 1,543,200 um2 (goal); 52% at placement | 2,029.44 x 760 um, 1,542,374 um2 (826 um2 inside); 52.4% with the spares | 8f19619, R18 | closed, thin |
+| Spare cells | as at 115 MHz | lane 440 in 30 clusters, 10 with a register, every cell within 185 um of a cluster and 1,181 um of a spare register; top 266 in 17 clusters, 14 with a register, within 580 um, channels within 1,077 um | 8f19619, R18 | closed |
+| Top global route | no gcell over capacity | 1 overflow in the router's final table; detailed route clean | 8f19619, own check in R18 | open (`own_125:top_route`) |
+| Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.027% + 0.286%, VSS 0.030% + 0.262% | 8f19619, R18 | closed |
+| Static IR, VDDA | top straps 0.5%, all 2% | as at 115 MHz | own check in R18 | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane | own check in R18 | closed |
+| Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed |
+| Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place; the spare registers outside the chains | own check in R18 | closed |
+| Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | own check in R18 | closed |
+| Coverage | 90% lines and branches | as release 1.3 (same RTL and bench): lane 97.4% / 95.0%; top 98.5% / 97.0% | 8f19619, R18 | closed |
+| Mutants, lane / top | 26 of 30, 14 of 20 control | lane 28 of 30, 19 of 20; top 25 of 30, 17 of 20, the survivors of 115 MHz | 8f19619, R18 | open at the top, `tool:` |
+| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck: see R18 | 8f19619, R18 | see R18 |
+| Power, busy span, typical corner | no goal at the grade | lane 19.12 mW (18.70 at release 1.3), top with four lanes 95.45 mW (93.20) | 8f19619, R18 | reported |
+| Cells | lane about 17,000; top 15,000 | lane 30,519; top's own logic 14,658; spares counted apart | 8f19619, R18 | closed, as at 115 MHz |
 
 ### Weaknesses and checks not run
 
@@ -138,13 +143,18 @@ build; the lane budgets and flat timing come from its own check G-F.
   proof that took 40 s of a 51 s limit (R12). So release 1.2 is not signed
   off at the top. The 125 MHz grade's top has the same draw, survivors and
   limits, and its own pending row.
-- The power goals stand on the busy span with 3.4% (lane) and 3.6% (top) of
-  margin. A pose stream during the points is not in the workload, so its
+- The power goals stand on the busy span with 0.8% (lane) and 1.1% (top)
+  of margin at release 1.4. The lane's clock tree is what moves most
+  between layouts: with the spare registers spread for reach it drew up to
+  0.6 mW more, so the lane's spare registers stand only beside sinks that
+  `clk` already reaches, and the west end of the lane is up to 1,215 um
+  from one (R18). A pose stream during the points is not in the workload, so its
   cost is not in the figure; the pose broadcast, the ring-core bridge and
   the core registers are idle in the busy span (R15).
-- The lane's setup margin is +0.448 ns; its worst path is the camera
-  model's gate enable from the `cfg_*` ports, which arrive at 70% of the
-  period.
+- The worst setup paths move by 0.1 to 0.25 ns between layouts that differ
+  only by the spare cells or by one port budget: the camera model's gate
+  enables from the `cfg_*` ports in the lane and the line cache's address
+  paths in the top (R18). At 125 MHz the top has +0.189 ns.
 - Every gate of the power recovery opens during reset, for the simulator's
   sake: a reset that is low from the start gives no edge there (R14).
 - DR-2's margin is thin: after the clock gates one gcell at an SRAM corner
@@ -161,10 +171,19 @@ build; the lane budgets and flat timing come from its own check G-F.
   notes); the pose SRAMs' `DOUT[63]` is unused.
 - The tests/cases README is locked and does not describe the proof cases
   added since (reorder_gate_proof).
-- At the 125 MHz grade the lane's outline is 826 um2 inside its goal, and
-  flat hold is +0.018 ns at `pix_valid`, where flat timing counts the
-  output's hold from the mean clock arrival over every register, the
-  lanes' included (the top's own sign-off gives +0.106 ns).
+- At the 125 MHz grade the lane's outline is 826 um2 inside its goal and
+  its utilization with the spares 52.4%, 0.1 point under the band's top;
+  flat timing finds the top's side of `cam_stopped` over its share
+  (`own_125:flat_timing`), and since that run stops `make gatun_rect-flat`,
+  the grade's other three flat runs were run apart (R18).
+- The top's global route has one gcell over capacity at both grades, at an
+  SRAM edge by the spine (115 MHz) and at the mouth of a lane channel
+  (125 MHz), while detailed routing is clean (`own:top_route`,
+  `own_125:top_route`). DR-2 stays thin.
+- The spare cells are in the base only: no metal-only change has been made
+  with them yet, so their use rests on the plan's description, and the
+  spare registers' reset and data ties have been checked by the floorplan
+  check, not in simulation.
 - The grade's design descriptions run the restart case with a gap of 22
   PHY cycles, which lands the restart in lane 1's request cycle at 8.0 ns;
   its own 20 cycles land it in none there, and the design check allows no
@@ -206,7 +225,8 @@ and spare cells, and runs the early sign-off at both levels.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off on the lane and then on the top, and then the project's own
-checks (`make own-checks`), which are held to `signoff/pending`: both
+checks (`make own-checks`), which are held to `signoff/pending` (the
+125 MHz grade's under keys of their own, `own_125:`): both
 floorplans with their spare cells (and the spare check's bad inputs), the
 top's global route (DR-2), the VDDA straps (DR-12), flat
 timing of both levels with the lane budgets, the lane's final netlist

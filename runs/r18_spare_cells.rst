@@ -286,3 +286,68 @@ area is the mouth of the channel between lanes 0 and 1 at the corridor,
 ended without a marker at both grades, and the sign-off's routing, DRC,
 LVS and antenna checks pass. Both stand in ``signoff/pending``.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 8f19619. We ran ``make signoff`` and ``make GRADE=125
+signoff`` side by side, each in a clean clone with an empty build folder and
+seven jobs for the sign-off command (07:30 to 08:56 UTC, 86 minutes, on a
+machine that also ran CI, both grades' release runs and the kit's extra DRC
+rules), then ``signoff run --release`` on each level of each grade and
+``make handoff`` at each grade in the same clones. Every GDS equals the
+working build's (lane d5c5b399..., top 4a333019..., grade lane
+86ebe94b..., grade top 4345c7e3...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - 115 MHz
+     - 125 MHz
+   * - lane, ``make signoff``
+     - SIGNOFF PASS, 29 checks (lock not applicable in a clone)
+     - SIGNOFF PASS, 29 checks
+   * - top, ``make signoff``
+     - SIGNOFF OPEN, 29 passed, the mutant check open (25 of 30)
+     - SIGNOFF OPEN, 29 passed, the mutant check open (25 of 30)
+   * - own checks
+     - OWN CHECKS OPEN: 27 pass, ``top_route`` open as listed
+     - OWN CHECKS OPEN: 26 pass, ``top_route`` and ``flat_timing`` open
+       as listed
+   * - lane, ``--release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - top, ``--release``
+     - SIGNOFF FAIL on the mutant check alone
+     - SIGNOFF FAIL on the mutant check alone
+   * - ``make handoff``
+     - 30 files and a manifest
+     - 30 files and a manifest; scan output budget 19% / 81%
+
+We tried the pending ``tool:`` row again with the command's version 1.6d.
+The check drew the same 30 mutants at both grades and left the same
+survivors (19, 27, 28, 31, 33; control 94, 97, 106). Its proofs again ran
+under ``prlimit --cpu=20`` and the pdr steps under ``--cpu=50`` (60 and 28
+command lines in the 115 MHz proofs folder), so the rows stay.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of 8f19619 passed in
+1,580 s, beside both grades' ``make signoff`` runs on the same machine,
+over the 20 minute aim. It now places the top and runs its floorplan
+check, spares included, and the spare check's bad inputs.
+
+The kit's extra DRC rules ran on the 115 MHz lane GDS (sha256
+``d5c5b399...``) as in R15, outside CI, with the thread count pinned at
+four (``run_drc.py ... --run_mode=deep --mp=1 --density_thr=4 --no_feol
+--no_beol --no_offgrid --no_angle``), 07:22 to 08:09 UTC: no marker in the
+maximum rule set (``Number of DRC errors for maximum rule set: 0``). Only
+the whole-die density minimums fire for want of fill, as before (Metal4
+11.45%, Metal5 12.36%, TopMetal1 10.61%, TopMetal2 0%).
+
+Not run
+-------
+
+The kit's extra rules were not run on the top or on the 125 MHz GDS.
+``make power-whole-run`` was not run again. No metal-only change has been
+made with the spares yet. The scratch run without spare registers (17.324
+mW) was made outside the repository and is not kept.

@@ -51,23 +51,24 @@ busy span: 17.63 mW a lane and 88.25 mW for the strip with four lanes at
 | 1.2 | 0623247, from a clean checkout (R15) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone, since a release allows nothing open | the top's mutant check, 25 of 30 against 26, a fault of the command (`tool:`) |
 | 1.3, 115 MHz | c2b5dfb, from a clean checkout (R17) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | as release 1.2 |
 | 1.3, 125 MHz | c2b5dfb, from a clean checkout (R17) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | the top's mutant check, the same 25 of 30 and survivors (`tool:`) |
+| 1.4, 115 MHz | 8f19619, from a clean checkout (R18) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | the top's mutant check (`tool:`); own check of the top's global route (one gcell) |
+| 1.4, 125 MHz | 8f19619, from a clean checkout (R18) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | as 115 MHz, and flat timing's budget at `cam_stopped` (-0.166 ns) |
 
 A clone carries no tags, so the table names each release by its commit;
-the tags `v1.0` to `v1.3` mark the same commits in the repository where they
-were made. Commits after c2b5dfb change only documents and the wording of
-the rows in `signoff/pending`. The first target table gives the 115 MHz
-figures, each with its commit and run; its layouts are those of R14 (same
-GDS checksums), which release 1.3's clean build gave again. The second
-gives the 125 MHz grade's.
+the tags `v1.0` to `v1.4` mark the same commits in the repository where they
+were made. Commits after 8f19619 change only documents. The first target
+table gives the 115 MHz figures and the second the 125 MHz grade's, each
+with its commit and run; release 1.4's clean builds gave the same GDS as the
+working build of R18.
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 8f19619, R18 | closed |
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 8f19619, R18 | open |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | see R18 and the release table | 8f19619, R18 | open (top mutant check, top route) |
-| `signoff run --release` | SIGNOFF PASS at both levels | see the release table | 8f19619, R18 | open (top mutant check, `tool:`) |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | see R18 | R18 | see R18 |
-| Hand-off (`make handoff`) from a clean checkout | both levels' views | see R18 | 8f19619, R18 | see R18 |
+| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS OPEN (27 pass, `top_route` open as listed) | 8f19619, R18 (86 min) | open (top mutant check, top route) |
+| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | 8f19619, R18 | open (top mutant check, `tool:`) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 26.3 min beside both grades' `make signoff` and release runs | 8f19619, R18 | closed, over the 20 min aim on a loaded machine |
+| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 8f19619, R18 | closed |
 | Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.63 mW (17.18 at release 1.3); spares 0.061 mW of it | 8f19619, R18 | closed |
 | Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 88.25 mW (85.96 at release 1.3) | 8f19619, R18 | closed |
 | Spare cells, lane | about 1% of the cells; every cell near a cluster | 436 in 30 clusters, 8 with a register; 1.26% of the placed function cells; every cell within 185 um of a cluster (200 um stated) and 1,215 um of a spare register (1,300 um stated) | 8f19619, R18 | closed |
@@ -97,7 +98,7 @@ gives the 125 MHz grade's.
 | Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place; the spare registers (8 a lane, 16 in the top) lie outside the chains and are not shifted | own check in R18 | closed |
 | Control outputs after reset | never unknown | known after all 5 resets | own check in R18 | closed |
 | Random-start probe (not a bench run) | workload passes from random start values | seeds 1 to 6 pass; seed 2 fails without the reset checks' guard | own check in R18 | closed |
-| Kit's extra DRC rules and density (outside CI) | no marker but density | lane of release 1.4: see R18; release 1.2's lane and top: no marker in the maximum rule set | R18; R15 | see R18 |
+| Kit's extra DRC rules and density (outside CI) | no marker but density | lane of release 1.4 (d5c5b399...): no marker in the maximum rule set, density short for want of fill; the top's last run was on release 1.2's GDS, no marker | R18; R15 | closed for the lane, the top not run again |
 | RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review; the reset checks' guard (0623247) is verification code | R08, R14, R15 | closed |
 
 The 125 MHz grade, release 1.4 (8f19619). Its figures come from `make
@@ -108,9 +109,9 @@ GRADE=125 signoff` (run record R18) and the own checks on the grade's build.
 | `clk` period, both levels | <= 8.0 ns (goal of each grade configuration) | 8.0 ns, goals PASS at both levels | 8f19619, R18 | closed |
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 8f19619, R18 | closed |
 | Top sign-off, whole | SIGNOFF PASS but the listed mutant row | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 8f19619, R18 | open |
-| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | see R18 and the release table | 8f19619, R18 | open (top mutant check, top route, flat budget) |
-| `signoff run --release` | SIGNOFF PASS at both levels | see the release table | 8f19619, R18 | open (top mutant check, `tool:`) |
-| Hand-off (`make GRADE=125 handoff`) | both levels' views | see R18 | 8f19619, R18 | see R18 |
+| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check), OWN CHECKS OPEN (26 pass; `top_route` and `flat_timing` open as listed) | 8f19619, R18 | open (top mutant check, top route, flat budget) |
+| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone | 8f19619, R18 | open (top mutant check, `tool:`) |
+| Hand-off (`make GRADE=125 handoff`) | both levels' views | 30 files and a manifest; the scan output budget 19% / 81% | 8f19619, R18 | closed |
 | Lane setup / hold, sign-off, slow / fast | >= 0 | +0.425 / +0.059 ns (+0.400 / +0.069 at release 1.3) | 8f19619, R18 | closed |
 | Top setup / hold, sign-off, slow / fast | >= 0 | +0.189 / +0.094 ns (+0.353 / +0.106) | 8f19619, R18 | closed |
 | Flat timing, both levels, extracted | >= 0 | func +0.188 / +0.066 ns, shift +1.474 / +0.065 ns; across the lane boundary +0.745 ns setup | 8f19619, R18 | closed |
@@ -129,7 +130,7 @@ GRADE=125 signoff` (run record R18) and the own checks on the grade's build.
 | Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | own check in R18 | closed |
 | Coverage | 90% lines and branches | as release 1.3 (same RTL and bench): lane 97.4% / 95.0%; top 98.5% / 97.0% | 8f19619, R18 | closed |
 | Mutants, lane / top | 26 of 30, 14 of 20 control | lane 28 of 30, 19 of 20; top 25 of 30, 17 of 20, the survivors of 115 MHz | 8f19619, R18 | open at the top, `tool:` |
-| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck: see R18 | 8f19619, R18 | see R18 |
+| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck passes on both GDS | 8f19619, R18 | closed |
 | Power, busy span, typical corner | no goal at the grade | lane 19.12 mW (18.70 at release 1.3), top with four lanes 95.45 mW (93.20) | 8f19619, R18 | reported |
 | Cells | lane about 17,000; top 15,000 | lane 30,519; top's own logic 14,658; spares counted apart | 8f19619, R18 | closed, as at 115 MHz |
 

@@ -89,6 +89,40 @@ define equivalence
 	grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; exit $$status
 endef
 
+# $(call unequal,TOP,RTL,LIBS,NETLIST,STAGES,FOLDER,REMOVED_PORTS,HELD,LIST): the same job as
+# equivalence, which must end unequal (exit 1); LIST receives the unequal points, one
+# a line. Equal designs or no answer fail.
+define unequal
+	@rm -rf $(6) && mkdir -p $(6)/in
+	@echo "eqcheck of $(4), expected unequal -> $(6)"
+	$(SYNTH) ref --top $(1) --names $(REF_NAMES_$(SYNTH_ARRAYS_$(1))) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(7)) \
+	    --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail $(6)/ref.log; exit 1; }
+	python3 tools/strip_ports.py --top $(1) $(addprefix --port ,$(7)) $(4) $(6)/in/net.v
+	cp -r $(5) $(6)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(call quoted_list,$(3))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(8)))}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: report.json"; \
+	   echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(6)/job.yaml
+	@start=$$(date +%s); status=0; cd "$$(realpath $(6))"; \
+	$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	echo "runtime $$(( $$(date +%s) - start )) s, exit $$status" >> eqcheck.log; \
+	grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; \
+	if [ $$status -ne 1 ]; then echo "unequal: eqcheck exit $$status, where 1 (not equivalent) was expected"; exit 1; fi
+	python3 tools/unequal_points.py $(6)/report.json > $(9)
+	@cat $(9)
+endef
+
 # Simulation
 # Every run is four-state and starts from X. The kit's cell and SRAM models run in
 # their functional form without specify blocks, since the netlists carry no delays.

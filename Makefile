@@ -628,14 +628,16 @@ handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views \
 	@cat $(HANDOFF)/MANIFEST
 
 # Whole sign-off
-# Both levels to GDS, the sign-off command on each, one at a time, then the
-# project's own checks, which read the sign-off runs' netlists and parasitics.
+# Both levels to GDS, the sign-off command on each, one at a time, then release
+# 1.5's ECO on them and its sign-off in the patched copy, then the project's own
+# checks, which read the sign-off runs' netlists and parasitics.
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
 	signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LANE_NAME)
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_NAME)
+	$(MAKE) eco-signoff
 	$(MAKE) own-checks
 
 own-checks:
@@ -686,10 +688,15 @@ help:
 	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"
 	@echo "spares-bad-input: the spare cell checks on a moved cluster and an open input"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
+	@echo "release 1.5 ECO: eco-tree eco-cases eco-unconverged eco-port-trace eco-port-trace-bad-input; rect_lane-eco-synth -changed -plan -route -final -views -equiv -paths -antenna; gatun_rect-eco-gds gatun_rect-eco-views; eco-layout eco-signoff eco-handoff"
 	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check"
-	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"
+	@echo "signoff: both levels to GDS, the sign-off command on each, the ECO and its sign-off, own-checks; handoff: build/handoff with MANIFEST"
 	@echo "GRADE=$(GRADE) (115 or 125): clk at $(CORE_PERIOD) ns, build folders $(LANE) and $(TOP)"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"
 	@echo "LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_HEIGHT=$(LANE_HEIGHT) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)"
 
 FORCE:
+
+# Release 1.5's ECO on release 1.4
+-include eco/bench.mk
+-include eco/layout.mk

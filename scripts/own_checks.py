@@ -36,6 +36,14 @@ CHECKS = [
     ("antenna_bad_input", "antenna-bad-input"),
     ("lane_antenna", "rect_lane-antenna"),
     ("top_antenna", "gatun_rect-antenna"),
+    ("eco_cases", "eco-cases"),
+    ("eco_unconverged", "eco-unconverged"),
+    ("eco_port_trace", "eco-port-trace"),
+    ("eco_port_trace_bad", "eco-port-trace-bad-input"),
+    ("eco_unequal", "rect_lane-eco-changed"),
+    ("eco_equivalence", "rect_lane-eco-equiv"),
+    ("eco_paths", "rect_lane-eco-paths"),
+    ("eco_lane_antenna", "rect_lane-eco-antenna"),
 ]
 
 

@@ -151,7 +151,9 @@ Result word
    * - ``[7:0]``
      - resampled pixel value; 0 when bit 8 is set
    * - ``[8]``
-     - miss: no pixel, for the reason in bits 11 or from the window
+     - miss: no pixel, for the reason in bits 11 or from the window. From
+       release 1.5 a point that did not converge (bit 9) is a miss too, since
+       its line is not known to 1/64 line; bits 9 to 31 are as before
    * - ``[9]``
      - not converged: four iterations ended without a step below 1/64 line
    * - ``[10]``

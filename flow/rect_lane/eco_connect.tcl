@@ -133,6 +133,7 @@ foreach target $targets {
     }
     set target_iterm [$register_inst findITerm $pin]
     set sources [dict create low ""]
+    set leaf_points [dict create]
     set points [list [pin_point $target_iterm]]
     dict for {leaf description} [dict get $leaves $index] {
         lassign $description kind name pin_name
@@ -144,6 +145,7 @@ foreach target $targets {
             set iterm [$inst findITerm $pin_name]
             set net [$iterm getNet]
             lappend points [pin_point $iterm]
+            dict set leaf_points $leaf [pin_point $iterm]
         } else {
             set net [$block findNet $name]
         }
@@ -175,12 +177,14 @@ foreach target $targets {
             }
             set iterm [$inst findITerm $pin_name]
             rewire $iterm [dict get $sources $source] touched
-            lappend distances "$pin_name [format %.1f [expr {double([distance [instance_point $inst] [pin_point $iterm]]) / $dbu}]]"
+            if {[dict exists $leaf_points $source]} {
+                lappend distances "$pin_name=[format %.1f [expr {double([distance [pin_point $iterm] [dict get $leaf_points $source]]) / $dbu}]]"
+            }
         }
         set place [instance_point $inst]
         lappend report [list $register $pin $name $master [$inst getName] \
             [format %.1f [expr {[lindex $place 0] / double($dbu)}]] [format %.1f [expr {[lindex $place 1] / double($dbu)}]] \
-            [format %.1f [expr {[distance $place [pin_point $target_iterm]] / double($dbu)}]]]
+            [format %.1f [expr {[distance $place [pin_point $target_iterm]] / double($dbu)}]] [join $distances ,]]
     }
     rewire $target_iterm $output_net touched
 }
@@ -205,7 +209,7 @@ if {$diode_nets ne "none"} {
         }
         lappend used [$inst getName]
         rewire [$inst findITerm A] $net touched
-        lappend report [list $name A diode sg13g2_antennanp [$inst getName] - - -]
+        lappend report [list $name A diode sg13g2_antennanp [$inst getName] - - - -]
     }
 }
 
@@ -221,6 +225,8 @@ foreach name [dict keys $touched] {
 if {[llength [$block getInsts]] != $start_cells} {
     error "eco: the cell count changed from $start_cells to [llength [$block getInsts]]"
 }
+# Register and pin, gate, master, spare, its centre (um), Manhattan distance to the
+# register pin and from each input pin to the leaf register that drives it (um)
 foreach row $report {
     puts "eco gate: [join $row { }]"
 }

@@ -581,7 +581,7 @@ gatun_rect-clean:
 # MHz grade's bench runs too), the lane through placement with its checks, and the top's
 # synthesis with its early check.
 .PHONY: ci-model ci-phy ci-signoff
-ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check
+ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-eco
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py

@@ -99,3 +99,8 @@ eco-port-trace-bad-input: $(ECO_TREE)/.patched tb/gatun_rect_tb.sv tb/port_trace
 	        || { cat $(ECO_TRACE_BAD)/$$bad/check.log; echo "eco port trace bad input: the comparison did not fail on '$$bad'"; exit 1; }; \
 	done
 	@echo "eco port trace bad input: failed as it must on both bad copies"
+
+# CI: the checks of the copy, and the sign-off's design and bench checks run in it
+.PHONY: ci-eco
+ci-eco: eco-cases eco-unconverged eco-port-trace eco-port-trace-bad-input
+	cd $(ECO_TREE) && signoff run signoff/$(LANE_NAME)_eco.toml --only design,bench --out $(abspath $(BUILD))/signoff_ci/$(LANE_NAME)_eco

@@ -148,12 +148,17 @@ rect_lane-eco-antenna: $(ECO_LANE)/rect_lane.gds scripts/antenna_strict.py
 
 # The top keeps release 1.4's database. Its GDS takes the new lane GDS, and its
 # timing views are written again with the new lane views.
-$(ECO_TOP)/gatun_rect.gds: $(TOP)/6_final.def $(ECO_LANE)/rect_lane.gds scripts/merge_gds.py $(TOP_LEFS) $(LAYER_MAP)
+$(ECO_TOP)/gatun_rect.gds: $(ECO_TOP)/6_final.def $(ECO_LANE)/rect_lane.gds scripts/merge_gds.py $(TOP_LEFS) $(LAYER_MAP)
 	@mkdir -p $(ECO_TOP)/logs
 	python3 scripts/merge_gds.py --def $< --top gatun_rect --map $(LAYER_MAP) --black-box cam_phy \
 	    $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(filter-out $(LANE_VIEWS)/rect_lane.gds,$(TOP_GDS)) $(ECO_LANE)/rect_lane.gds) \
 	    -o $@ > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO_TOP)/logs/gds.log
+
+# The ECO's top database is release 1.4's, copied, so that [frozen] compares the two
+$(ECO_TOP)/6_final.def: $(TOP)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_TOP)/6_final.odb: $(TOP)/6_final.odb
 	@mkdir -p $(@D)
@@ -170,6 +175,24 @@ $(ECO_TOP)/gatun_rect_%.lib: $(ECO_TOP)/stamps/views
 $(ECO_TOP)/gatun_rect.lef: $(ECO_TOP)/stamps/views
 	$(call layout_stage,flow/gatun_rect/views.tcl,$(ECO_TOP)/logs/views_lef.log,VIEW=lef RESULTS_DIR=$(ECO_TOP) \
 	    LANE_VIEWS=$(ECO_LANE) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC))
+
+# The top unchanged but for the lane: the sign-off's frozen check refuses a final DEF
+# equal to its start, so this check stands in. Its bad inputs are release 1.4's lane
+# GDS and a top GDS with one box more.
+.PHONY: gatun_rect-eco-frozen eco-frozen-bad-input
+ECO_FROZEN = python3 scripts/eco_top_frozen.py --start-def $(TOP)/6_final.def --def $(ECO_TOP)/6_final.def \
+    --start-gds $(TOP)/gatun_rect.gds
+gatun_rect-eco-frozen: $(ECO_TOP)/gatun_rect.gds $(ECO_TOP)/6_final.def $(TOP)/gatun_rect.gds scripts/eco_top_frozen.py
+	$(ECO_FROZEN) --gds $(ECO_TOP)/gatun_rect.gds --lane-gds $(ECO_LANE)/rect_lane.gds
+
+eco-frozen-bad-input: $(ECO_TOP)/gatun_rect.gds $(ECO_TOP)/6_final.def $(TOP)/gatun_rect.gds scripts/eco_top_frozen.py
+	@mkdir -p $(CHECKS)/eco_frozen_bad
+	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.cell("gatun_rect").shapes(layout.layer(30, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
+	    $(ECO_TOP)/gatun_rect.gds $(CHECKS)/eco_frozen_bad/gatun_rect.gds
+	code=0; $(ECO_FROZEN) --gds $(ECO_TOP)/gatun_rect.gds --lane-gds $(LANE)/rect_lane.gds || code=$$?; test $$code -eq 1
+	code=0; $(ECO_FROZEN) --gds $(CHECKS)/eco_frozen_bad/gatun_rect.gds --lane-gds $(ECO_LANE)/rect_lane.gds || code=$$?; test $$code -eq 1
+	@echo "eco frozen bad input: failed as it must on both"
 
 # Sign-off of the ECO
 # It runs in the patched copy, whose bench reads the patched case files. The copy's

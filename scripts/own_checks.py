@@ -44,6 +44,8 @@ CHECKS = [
     ("eco_equivalence", "rect_lane-eco-equiv"),
     ("eco_paths", "rect_lane-eco-paths"),
     ("eco_lane_antenna", "rect_lane-eco-antenna"),
+    ("eco_top_frozen", "gatun_rect-eco-frozen"),
+    ("eco_frozen_bad", "eco-frozen-bad-input"),
 ]
 
 

@@ -194,6 +194,16 @@ eco-frozen-bad-input: $(ECO_TOP)/gatun_rect.gds $(ECO_TOP)/6_final.def $(TOP)/ga
 	code=0; $(ECO_FROZEN) --gds $(CHECKS)/eco_frozen_bad/gatun_rect.gds --lane-gds $(ECO_LANE)/rect_lane.gds || code=$$?; test $$code -eq 1
 	@echo "eco frozen bad input: failed as it must on both"
 
+# Flat timing of both levels with the ECO's lane, from the ECO's sign-off runs
+.PHONY: gatun_rect-eco-flat
+gatun_rect-eco-flat: $(addprefix $(ECO_TOP)/flat/,$(addsuffix .rpt,$(FLAT_RUNS)))
+$(ECO_TOP)/flat/%.rpt: scripts/flat_timing.tcl scripts/lane_shares.py FORCE
+	@mkdir -p $(@D)
+	$(call layout_stage,scripts/flat_timing.tcl,$(ECO_TOP)/flat/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) \
+	    FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+	    FLAT_TOP=$(BUILD)/signoff/$(TOP_NAME)_eco FLAT_LANE=$(BUILD)/signoff/$(LANE_NAME)_eco \
+	    FLAT_SDC=constraints/$(TOP_NAME)_$(word 1,$(subst _, ,$*)).sdc FLAT_SHARES='$(FLAT_SHARES)')
+
 # Sign-off of the ECO
 # It runs in the patched copy, whose bench reads the patched case files. The copy's
 # build folder links to this build's folders of release 1.4 and of the ECO.

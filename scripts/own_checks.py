@@ -46,6 +46,7 @@ CHECKS = [
     ("eco_lane_antenna", "rect_lane-eco-antenna"),
     ("eco_top_frozen", "gatun_rect-eco-frozen"),
     ("eco_frozen_bad", "eco-frozen-bad-input"),
+    ("eco_flat_timing", "gatun_rect-eco-flat"),
 ]
 
 

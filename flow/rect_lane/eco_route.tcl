@@ -39,8 +39,12 @@ global_route -congestion_report_file [flow::report eco_2_congestion.rpt]
 detailed_route -output_drc [flow::report eco_2_route_drc.rpt] -verbose 1
 
 set violations [finish_route]
+# The detailed router's report covers the whole block, the held nets' shapes too.
+set report [open [flow::report eco_2_route_drc.rpt]]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
 set antennas [check_antennas -report_file [flow::report eco_2_antennas.rpt]]
-puts "eco route: $violations router violations, $antennas antenna violations"
+puts "eco route: $markers markers in the router's report, $violations left after finish_route, $antennas antenna violations"
 
 # Lengths of the routed nets
 foreach net $touched {
@@ -50,8 +54,8 @@ foreach net $touched {
     }
     puts "eco net: [$net getName] [$wire getLength] dbu"
 }
-if {$violations} {
-    error "eco route: the router left $violations violations"
+if {$markers || $violations} {
+    error "eco route: the router left $markers markers in its report and $violations after finish_route"
 }
 # No cell may be added, so a net over an antenna rule takes a spare diode: name it
 # in ECO_DIODE_NETS, and the connect stage joins the nearest cluster's diode.

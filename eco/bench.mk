@@ -104,3 +104,38 @@ eco-port-trace-bad-input: $(ECO_TREE)/.patched tb/gatun_rect_tb.sv tb/port_trace
 .PHONY: ci-eco
 ci-eco: eco-cases eco-unconverged eco-port-trace eco-port-trace-bad-input
 	cd $(ECO_TREE) && signoff run signoff/$(LANE_NAME)_eco.toml --only design,bench --out $(abspath $(BUILD))/signoff_ci/$(LANE_NAME)_eco
+
+# The restart flag
+# Control mutant 104 of the top's draw (the grant at a restart leaves the point's
+# restart flag clear) showed at release 1.4 only as the pixel of an unconverged
+# point, which release 1.5 turns into a miss, so it survives the patched bench. This
+# check watches the flag itself in the restart case on the patched RTL, and must
+# fail on the patched RTL with that mutant written in.
+ECO_FLAG_DIR := $(ECO_CHECKS)/restart_flag
+ECO_FLAG_EDIT := s/^            point_restarted <= restart;$$/            point_restarted <= point_restarted;/
+RESTART_FLAG_RTL ?= $(TRACE_NAMES)
+RESTART_FLAG_LOG ?= $(ECO_FLAG_DIR)/restart.log
+.PHONY: eco-restart-flag eco-restart-flag-bad-input restart-flag-run
+
+restart-flag-run:
+	$(call simulate,gatun_rect_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(RESTART_FLAG_RTL) tb/gatun_rect_tb.sv tb/restart_flag_monitor.sv,,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=$(CORE_PERIOD),$(RESTART_FLAG_LOG),^BENCH PASS$$)
+	@grep -h '^FIGURE restart_flag_hits' $(RESTART_FLAG_LOG)
+
+eco-restart-flag: $(ECO_TREE)/.patched tb/restart_flag_monitor.sv
+	@mkdir -p $(ECO_FLAG_DIR)
+	cp tb/restart_flag_monitor.sv $(ECO_TREE)/tb/
+	$(MAKE) --no-print-directory -C $(ECO_TREE) restart-flag-run RESTART_FLAG_LOG=$(abspath $(ECO_FLAG_DIR))/restart.log
+
+eco-restart-flag-bad-input: $(ECO_TREE)/.patched tb/restart_flag_monitor.sv
+	@rm -rf $(ECO_FLAG_DIR)/bad && mkdir -p $(ECO_FLAG_DIR)/bad/rtl
+	cp $(addprefix $(ECO_TREE)/,$(TRACE_NAMES)) $(ECO_FLAG_DIR)/bad/rtl/
+	sed -i '$(ECO_FLAG_EDIT)' $(ECO_FLAG_DIR)/bad/rtl/lane_fetch.sv
+	@! cmp -s $(ECO_TREE)/rtl/lane_fetch.sv $(ECO_FLAG_DIR)/bad/rtl/lane_fetch.sv \
+	    || { echo "eco restart flag bad input: the edit did not apply"; exit 1; }
+	cp tb/restart_flag_monitor.sv $(ECO_TREE)/tb/
+	@if $(MAKE) --no-print-directory -C $(ECO_TREE) restart-flag-run RESTART_FLAG_LOG=$(abspath $(ECO_FLAG_DIR))/bad/restart.log \
+	    RESTART_FLAG_RTL="$(addprefix $(abspath $(ECO_FLAG_DIR))/bad/rtl/,$(notdir $(TRACE_NAMES)))" > $(ECO_FLAG_DIR)/bad/make.log 2>&1; then \
+	    echo "eco restart flag bad input: the check passed the mutant"; exit 1; fi
+	@grep -h -m 3 'restart flag: .*not marked' $(ECO_FLAG_DIR)/bad/restart.log \
+	    || { tail -5 $(ECO_FLAG_DIR)/bad/make.log; echo "eco restart flag bad input: the run failed, but not on the flag"; exit 1; }
+	@echo "eco restart flag bad input: failed as it must"

@@ -47,6 +47,8 @@ CHECKS = [
     ("eco_top_frozen", "gatun_rect-eco-frozen"),
     ("eco_frozen_bad", "eco-frozen-bad-input"),
     ("eco_flat_timing", "gatun_rect-eco-flat"),
+    ("eco_restart_flag", "eco-restart-flag"),
+    ("eco_restart_flag_bad", "eco-restart-flag-bad-input"),
 ]
 
 

@@ -27,7 +27,7 @@ rect_lane-eco-synth: $(ECO_LANE)/1_synth.v
 rect_lane-eco-changed: $(ECO_LANE)/changed.txt
 rect_lane-eco-plan: $(ECO_LANE)/plan.txt
 rect_lane-eco-route: $(ECO_LANE)/5_route.odb
-rect_lane-eco-final: $(ECO_LANE)/6_final.odb $(ECO_LANE)/rect_lane.gds $(ECO_LANE)/rect_lane.png
+rect_lane-eco-final: $(ECO_LANE)/6_final.odb $(ECO_LANE)/rect_lane.gds $(ECO_LANE)/rect_lane.png $(ECO_LANE)/eco_wires.png
 rect_lane-eco-views: $(ECO_LANE)/rect_lane.lef $(ECO_LANE)/rect_lane_slow.lib $(ECO_LANE)/rect_lane_typ.lib $(ECO_LANE)/rect_lane_fast.lib
 rect_lane-eco-equiv: $(ECO_LANE)/equiv_final.pass
 gatun_rect-eco-gds: $(ECO_TOP)/gatun_rect.gds
@@ -117,6 +117,12 @@ $(ECO_LANE)/rect_lane.gds: $(ECO_LANE)/6_final.def scripts/merge_gds.py $(LANE_L
 $(ECO_LANE)/rect_lane.png: $(ECO_LANE)/rect_lane.gds $(ECO_LANE)/6_final.def scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd def=$(ECO_LANE)/6_final.def -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
 	    > $(ECO_LANE)/logs/picture.log 2>&1 || { tail -20 $(ECO_LANE)/logs/picture.log; exit 1; }
+
+# The new and removed wires against release 1.4's lane GDS
+$(ECO_LANE)/eco_wires.png: $(ECO_LANE)/rect_lane.gds $(LANE)/rect_lane.gds scripts/eco_picture.py
+	klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd base=$(LANE)/rect_lane.gds -rd png=$@ -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	    > $(ECO_LANE)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO_LANE)/logs/eco_picture.log; exit 1; }
+	@tail -1 $(ECO_LANE)/logs/eco_picture.log
 
 $(ECO_LANE)/stamps/views: $(ECO_LANE)/6_final.odb FORCE
 	$(call stamp,$< $(LANE_FLOW) $(RC_RULES) flow/rect_lane/views.tcl,$(TOOL_VERSIONS) 6_final)

@@ -67,15 +67,30 @@ def layer_widths(lef_path):
     return widths
 
 
-def special_rects(layer, x1, y1, x2, y2):
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def special_rects(layer, box, others):
     """A patch as special rectangles. The DEF reader needs an even width or height,
-    so a patch odd in both is drawn as two that overlap, one grid step shorter."""
+    so a patch odd in both is drawn as two that overlap, one grid step shorter. A
+    patch of one grid step square is grown by a step into the net's own metal on
+    the same layer, which leaves their union as it was."""
+    x1, y1, x2, y2 = box
     if (x2 - x1) % 2 == 0 or (y2 - y1) % 2 == 0:
-        boxes = [(x1, y1, x2, y2)]
+        boxes = [box]
     elif x2 - x1 > GRID:
         boxes = [(x1, y1, x2 - GRID, y2), (x1 + GRID, y1, x2, y2)]
-    else:
+    elif y2 - y1 > GRID:
         boxes = [(x1, y1, x2, y2 - GRID), (x1, y1 + GRID, x2, y2)]
+    else:
+        strips = [(x1 - GRID, y1, x1, y2), (x2, y1, x2 + GRID, y2), (x1, y1 - GRID, x2, y1), (x1, y2, x2, y2 + GRID)]
+        for strip in strips:
+            if any(contains(other, strip) for other in others if other != box):
+                boxes = [(min(x1, strip[0]), min(y1, strip[1]), max(x2, strip[2]), max(y2, strip[3]))]
+                break
+        else:
+            sys.exit(f"eco def: a patch on {layer} at {box} is one grid step square and touches none of its net's metal")
     return [f"+ RECT {layer} ( {a} {b} ) ( {c} {d} )" for a, b, c, d in boxes]
 
 
@@ -84,7 +99,7 @@ def special_wiring(block_text, widths, dbu):
     match = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\s", block_text)
     wiring = block_text[match.start():].rstrip().rstrip(";")
     elements = re.split(r"\s(?:NEW)\s", " " + wiring[match.end() - match.start():])
-    paths, rects = [], []
+    paths, rects, patches, metal = [], [], [], []
     for element in elements:
         tokens = element.replace("(", " ( ").replace(")", " ) ").split()
         if not tokens:
@@ -111,7 +126,7 @@ def special_wiring(block_text, widths, dbu):
                 position = close + 1
             elif token == "RECT":
                 dx1, dy1, dx2, dy2 = (int(value) for value in tokens[position + 2:position + 6])
-                rects.extend(special_rects(layer, last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+                patches.append((layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
                 position += 7
             else:
                 paths.append(f"{layer} 0 ( {last[0]} {last[1]} ) {token}")
@@ -120,10 +135,14 @@ def special_wiring(block_text, widths, dbu):
             (x1, y1), (x2, y2) = sorted([start, end])
             if y1 == y2:
                 paths.append(f"{layer} {width} ( {x1 - half} {y1} ) ( {x2 + half} {y2} )")
+                metal.append((layer, (x1 - half, y1 - half, x2 + half, y2 + half)))
             elif x1 == x2:
                 paths.append(f"{layer} {width} ( {x1} {y1 - half} ) ( {x2} {y2 + half} )")
+                metal.append((layer, (x1 - half, y1 - half, x2 + half, y2 + half)))
             else:
                 sys.exit(f"eco def: a diagonal wire is not handled: {element!r}")
+    for layer, box in patches:
+        rects.extend(special_rects(layer, box, [other for name, other in patches + metal if name == layer]))
     if not paths and not rects:
         return None
     return "\n".join([f"      {rect}" for rect in rects] + (["      + ROUTED " + "\n      NEW ".join(paths)] if paths else []))

@@ -9,8 +9,9 @@ plan, DR-19 to DR-21 from a review of the lanes' reset stages (run record
 R08) before they were built, and DR-22 to DR-29 from a review of the plan's
 power recovery section (run record R14) against the interface document and
 the plan, after the gates were written and before the layouts were signed
-off. A cover named "bench run" is one of the top testbench's runs; the
-run list is in the README.
+off. Rows DR-30 to DR-33 are the hazards of release 1.5's metal-only ECO
+(run record R19), listed before it was made. A cover named "bench run" is
+one of the top testbench's runs; the run list is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +259,47 @@ run list is in the README.
      - minor
      - Timed at the latch by the top's sign-off: +1.59 ns.
      - top sign-off slack (R14)
+   * - DR-30
+     - The bench files are locked at release 1.4's rule: run against the
+       changed result, every unconverged point's word mismatches, and the
+       long-pause bench counts each unconverged point after the pause as a
+       miss and fails.
+     - serious
+     - The test patch regenerates the expected words from the patched model
+       and counts only misses with bit 9 clear; it applies only in the
+       patched copy, whose bench reads its own case files, and the locked
+       files stay release 1.4's.
+     - the ECO configurations' bench check in the copy (twelve runs), the
+       long-pause bench there, ``make eco-cases`` (R19)
+   * - DR-31
+     - A rerouted net can break an antenna rule, and the usual repair
+       inserts a diode cell, which a metal-only change may not.
+     - moderate
+     - The route stage fails on an antenna violation; the net is then named
+       in ``ECO_DIODE_NETS`` and the connect stage joins the nearest
+       cluster's spare diode by metal. The stage fails if the cell count
+       changes.
+     - the router's antenna check in the ECO's route stage (no violation
+       at either grade), the sign-off's antenna check and the stricter
+       deck on the new lane GDS, the diode probe (R19)
+   * - DR-32
+     - The router moves neighbours and clock trunks of the nets it is given,
+       and a held wire drawn inexactly in the scratch DEF hides real
+       markers.
+     - serious
+     - The scratch session holds every other signal net as a special net
+       with its exact shapes, and only the touched nets are spliced back;
+       the route stage fails on a marker in the router's report.
+     - the lane's ``[frozen]`` check (base layers, clock tree, Via4 and
+       above) and ``nets_rerouted`` at most 4, the GDS XOR against release
+       1.4's (six layers, only near the change), the planted off-grid path
+       (R19)
+   * - DR-33
+     - The top's stamped stages read the lane's views: rebuilt from the new
+       views they would synthesize and lay out the top anew.
+     - serious
+     - The top keeps release 1.4's database; only its GDS merge and timing
+       views take the new lane, by targets of their own, and its ECO
+       configuration times it with the new lane views.
+     - ``make gatun_rect-eco-frozen`` (the top's DEF byte for byte, its GDS
+       outside the lane) and the top's ECO sign-off (R19)

@@ -161,6 +161,48 @@ cluster's diodes. The LEF, the pins and the outline of both levels stay as
 they are; the netlist, parasitics, timing views and GDS of the changed
 level are delivered again.
 
+Release 1.5's ECO
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes one result: a point that did not converge is returned
+as a miss (Interface, Result word). It is a metal-only change of the lane,
+made with one spare mux in cluster 20 of each lane (run record R19). What an
+integrator receives from ``make eco-handoff`` (``GRADE=125`` for the grade),
+gathered in ``build/handoff_eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files
+     - Against release 1.4
+   * - ``rect_lane.gds``
+     - new: Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed near
+       cluster 20; Metal1, Via4 and above, and every cell as before
+   * - ``rect_lane.v``, ``rect_lane_*.spef``
+     - new: four nets rewired and rerouted; no cell added, removed, moved or
+       resized
+   * - ``rect_lane_*.lib``
+     - written again from the new lane; the change is internal, and its
+       values differ from release 1.4's by at most 0.61 ps (slow corner)
+   * - ``rect_lane.lef``
+     - written again; the pins, obstructions and outline are unchanged
+   * - ``rect_lane_*.sdc``, ``rect_lane_budgets.csv``
+     - as release 1.4
+   * - ``gatun_rect.gds``
+     - new: release 1.4's top with the new lane GDS merged in; every other
+       cell equal to release 1.4's
+   * - ``gatun_rect_*.lib``, ``gatun_rect.lef``
+     - written again with the new lane views
+   * - ``gatun_rect.v``, ``gatun_rect_*.spef``, ``gatun_rect_*.sdc``
+     - release 1.4's, unchanged: the top's database is release 1.4's
+   * - ``cam_phy/``
+     - as release 1.4
+
+So the masks of Via1 to Metal4 change, and the other masks and the base
+layers stay. The top's floorplan, pins and timing to its neighbours stay
+release 1.4's.
+
 Partition budgets
 -----------------
 

@@ -263,6 +263,25 @@ router's markers, or the sign-off check's faults where it ran.
      - 1
      - 0
      - lane 1,542,374 um2 at 52.4%, strip 10,711,042 um2, both as R17
+   * - R19, release 1.5, 115 MHz
+     - 17c087b
+     - metal-only ECO on R18's lane; ECO sign-off in the patched copy, clean
+       checkout
+     - +0.562 lane, +0.686 top (sign-off)
+     - 0
+     - +0.061 lane, +0.086 top
+     - 0 in the ECO's scratch route
+     - 0
+     - as R18: no cell added, removed, moved or resized
+   * - R19, release 1.5, 125 MHz
+     - 17c087b
+     - as at 115 MHz
+     - +0.425 lane, +0.189 top (sign-off)
+     - 0
+     - +0.059 lane, +0.094 top
+     - 0 in the ECO's scratch route
+     - 0
+     - as R18
 
 The records:
 
@@ -315,10 +334,20 @@ The records:
   both grades, six tries and what each showed, the spare registers and the
   lane's clock tree, the 125 MHz scan output share set again, before and
   after, and the release runs.
+- R19, release 1.5: an unconverged point returned as a miss, by a
+  metal-only ECO on release 1.4's lane at both grades; the patches and the
+  patched copy, the level chosen, the spare used, the scratch routing
+  session and the held nets, the layers and nets changed, the frozen
+  figures, the changed paths before and after, the equivalence runs, every
+  line of the test patch, the port traces, the mutant that the new rule
+  hides and its check, and the release runs.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and
 ``signoff_gatun_rect.txt``, and for the 125 MHz grade in
 ``signoff_rect_lane_125.txt`` and ``signoff_gatun_rect_125.txt``. The
 grade's routed top is pictured in ``gatun_rect_125_layout.png``. The layout
-pictures mark the spare cell clusters in red.
+pictures mark the spare cell clusters in red. ``rect_lane_eco_wires.png``
+draws release 1.5's new wires in the 115 MHz lane red and the removed ones
+blue, over release 1.4's Metal2 to Metal4 (``make rect_lane-eco-final``,
+``scripts/eco_picture.py``).

@@ -26,6 +26,26 @@ both of the same release.
 
 ## Status
 
+Release 1.5 (run record R19) changes one result: a point that does not
+converge (result bit 9) is returned as a miss too, with bit 8 set and its
+pixel bits clear (`doc/interface.rst`, Result word). It is a metal-only ECO
+on release 1.4's routed lane, made with one spare mux in each lane's
+cluster 20 and four rerouted nets; no cell is added, removed, moved or
+resized. The top keeps release 1.4's database and takes the new lane GDS
+and views. Release 1.4's RTL, model, bench, flow and databases stay as they
+were and `make` still builds them: the RTL, model and test changes are
+patches in `eco/`, which `make` applies to a copy of the project under
+`build/eco_tree`, where the ECO's sign-off runs. At both grades the ECO
+lane passes its whole sign-off (SIGNOFF PASS). The ECO top passes every
+check that runs, the mutant check included (26 of 30, against 25 at
+release 1.4), and is SIGNOFF OPEN on the sign-off's frozen check, which
+stops on a final DEF equal to its start, as the unchanged top's is, and on
+the five goals that only that check measures: these rows are pending with
+reasons starting `tool:`, and our own check of the top's DEF and GDS
+against release 1.4's stands in (`make gatun_rect-eco-frozen`). The new
+lane's wires are drawn against release 1.4's in
+`runs/rect_lane_eco_wires.png`.
+
 Release 1.4 (commit 8f19619, run record R18) adds clusters of spare cells
 to the base layers of both levels at both speed grades, so that a later
 change of the logic can be made in the metal layers alone (plan and
@@ -55,31 +75,39 @@ busy span: 17.63 mW a lane and 88.25 mW for the strip with four lanes at
 | 1.4, 125 MHz | 8f19619, from a clean checkout (R18) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | as 115 MHz, and flat timing's budget at `cam_stopped` (-0.166 ns) |
 
 A clone carries no tags, so the table names each release by its commit;
-the tags `v1.0` to `v1.4` mark the same commits in the repository where they
-were made. Commits after 8f19619 change only documents. The first target
-table gives the 115 MHz figures and the second the 125 MHz grade's, each
-with its commit and run; release 1.4's clean builds gave the same GDS as the
-working build of R18.
+the tags `v1.0` to `v1.5` mark the same commits in the repository where they
+were made. Commits after 17c087b change only documents and add the target
+that draws the ECO's wires (`runs/rect_lane_eco_wires.png`). The first
+target table gives the 115 MHz figures and the second the 125 MHz grade's,
+each with its commit and run. They follow release 1.5: a row that names
+17c087b and R19 was measured on the ECO, and a row that names 8f19619 and
+R18 holds unchanged for it, since the top's database is release 1.4's and
+the ECO rewires four nets of the lane and moves no cell (R19).
 
 | Target | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 8f19619, R18 | closed |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 8f19619, R18 | open |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the ECO configuration in the patched copy (release 1.4: 30) | 17c087b, R19 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: every check that runs passes, the mutant check too; the frozen check stops on the unchanged top, and it and the five goals that only it measures are pending (`tool:`) | 17c087b, R19 | open (`tool:`) |
+| Metal-only ECO, lane | no cell added, removed, moved or resized; the layers above the change held | 0, 0, 0, 0; 4 nets rerouted; Via1 to Metal4 changed, Metal1, Via4 and above as release 1.4 (frozen check, 13 of 13) | 17c087b, R19 | closed |
+| Metal-only ECO, top | release 1.4's database; only the lane GDS and views new | DEF equal byte for byte, GDS equal outside the lane, the lane equal to the new lane GDS (own check standing in for the frozen check) | 17c087b, own check in R19 | closed |
+| ECO equivalence | final netlist equal to the patched RTL; release 1.4's shown unequal | equal; release 1.4's unequal at one register, `u_kernel.u_info.q[26]` | 17c087b, own check in R19 | closed |
+| ECO's changed paths | setup >= +0.1 ns or named; hold >= 0 | setup +7.109 ns, hold +0.185 ns at worst | 17c087b, R19 | closed |
+| Unconverged results | bit 8 set, bits 7:0 clear, from release 1.5 | 816 words changed of 818 unconverged in the twelve bench runs (two were misses), every run passing against the patched model | 17c087b, R19 | closed |
 | `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS OPEN (27 pass, `top_route` open as listed) | 8f19619, R18 (86 min) | open (top mutant check, top route) |
 | `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | 8f19619, R18 | open (top mutant check, `tool:`) |
 | CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 26.3 min beside both grades' `make signoff` and release runs | 8f19619, R18 | closed, over the 20 min aim on a loaded machine |
 | Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 8f19619, R18 | closed |
-| Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.63 mW (17.18 at release 1.3); spares 0.061 mW of it | 8f19619, R18 | closed |
-| Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 88.25 mW (85.96 at release 1.3) | 8f19619, R18 | closed |
+| Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.63 mW, as release 1.4; spares 0.061 mW of it | 17c087b, R19 | closed |
+| Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 88.25 mW, as release 1.4 | 17c087b, R19 | closed |
 | Spare cells, lane | about 1% of the cells; every cell near a cluster | 436 in 30 clusters, 8 with a register; 1.26% of the placed function cells; every cell within 185 um of a cluster (200 um stated) and 1,215 um of a spare register (1,300 um stated) | 8f19619, R18 | closed |
 | Spare cells, top | about 1%; none in the lane channels or the PHY's keep-out | 284 in 18 clusters, 16 with a register; 1.13%; every cell within 579 um (600 um stated), those in the channels within 1,065 um (1,250 um stated) | 8f19619, R18 | closed |
 | Power over the whole workload run, typical corner | none (row of its own) | lane 4.12 mW, top 26.64 mW, at release 1.2 | 0623247, R15 (W1) | reported, not run again |
-| Cycle behaviour after the clock gates | every port as release 1.1 | port traces of the top and each lane equal in all twelve bench runs (RTL unchanged since) | R18 (own checks) | closed |
-| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.562 / +0.061 ns (+0.448 / +0.081 at release 1.3) | 8f19619, R18 | closed |
-| Top setup / hold, sign-off, slow / fast | >= 0 | +0.686 / +0.086 ns (+0.694 / +0.060) | 8f19619, R18 | closed |
+| Cycle behaviour | every port as release 1.4 but the changed bits | port traces of the top and each lane equal to release 1.4's in all twelve bench runs, but bits 8 and 7:0 of unconverged results, which follow the new rule | 17c087b, own check in R19 | closed |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.562 / +0.061 ns, as release 1.4 | 17c087b, R19 | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.686 / +0.086 ns, with the new lane views, as release 1.4 | 17c087b, R19 | closed |
 | Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 8f19619, R18 | closed |
 | Skew at port registers | <= 0.5 ns (func) | lane 0.093 ns, top 0.059 ns, slow | 8f19619, R18 | closed |
-| Flat timing, both levels, extracted | >= 0 | func +0.650 / +0.086 ns, shift +1.411 / +0.086 ns; across the lane boundary +1.266 / +0.210 ns | 8f19619, own check in R18 | closed |
+| Flat timing, both levels, extracted | >= 0 | with the ECO lane: func +0.650 / +0.086 ns, shift +1.411 / +0.086 ns; across the lane boundary +1.266 / +0.210 ns, as release 1.4 | 17c087b, own check in R19 | closed |
 | Lane port budgets | each side inside its share | lane side +0.354 ns (camera model) and top side +0.420 ns (scan outputs) at worst, func setup | 8f19619, own check in R18 | closed |
 | South edge: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns | met | in the top's sign-off port budgets | 8f19619, R18 | closed |
 | North edge: `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | 8f19619, R18 | closed |
@@ -92,30 +120,33 @@ working build of R18.
 | Fetch round trip | <= 8 cycles | 6 at every lane | own check in R18 (RTL unchanged) | closed |
 | Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed |
 | Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,649 (14,673 at release 1.3: synthesis reads the lane's new timing views); spares counted apart, above | 8f19619, R18 | closed, lane 1.8 times the first estimate |
-| Coverage | 90% lines and branches | lane 97.1% / 95.4%; top 98.4% / 97.1% | 8f19619, R18 | closed |
-| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 8f19619, R18 | closed |
-| Mutants, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; survivor 19 proved equal by our own proof | 8f19619, R18 | open, `tool:` |
+| Coverage | 90% lines and branches | on the patched RTL: lane 97.1% / 95.4%; top 98.4% / 97.1% | 17c087b, R19 | closed |
+| Mutants, lane | 26 of 30, 14 of 20 control | on the patched RTL: 28 of 30, 19 of 20, the draw and survivors of release 1.4 | 17c087b, R19 | closed |
+| Mutants, top | 26 of 30, 14 of 20 control | on the patched RTL: 26 of 30 (mutant 28 now proved equal), 16 of 20; control survivor 104 is new, hidden by the new rule, and caught by the restart flag check in the patched copy | 17c087b, R19 | closed |
 | Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place; the spare registers (8 a lane, 16 in the top) lie outside the chains and are not shifted | own check in R18 | closed |
 | Control outputs after reset | never unknown | known after all 5 resets | own check in R18 | closed |
 | Random-start probe (not a bench run) | workload passes from random start values | seeds 1 to 6 pass; seed 2 fails without the reset checks' guard | own check in R18 | closed |
 | Kit's extra DRC rules and density (outside CI) | no marker but density | lane of release 1.4 (d5c5b399...): no marker in the maximum rule set, density short for want of fill; the top's last run was on release 1.2's GDS, no marker | R18; R15 | closed for the lane, the top not run again |
 | RTL freeze | declared | 639fb8e; the lanes' reset stages (1a08053) and the clock gates (92bca3e, 29a748a), each after review; the reset checks' guard (0623247) is verification code | R08, R14, R15 | closed |
 
-The 125 MHz grade, release 1.4 (8f19619). Its figures come from `make
-GRADE=125 signoff` (run record R18) and the own checks on the grade's build.
+The 125 MHz grade, release 1.5 (17c087b) on release 1.4 (8f19619). Its
+figures come from `make GRADE=125 signoff` (run records R19 and R18) and
+the own checks on the grade's build.
 
 | Target, 125 MHz grade | Limit or goal | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `clk` period, both levels | <= 8.0 ns (goal of each grade configuration) | 8.0 ns, goals PASS at both levels | 8f19619, R18 | closed |
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 8f19619, R18 | closed |
-| Top sign-off, whole | SIGNOFF PASS but the listed mutant row | SIGNOFF OPEN: every check passes but the mutant check (pending, `tool:`) | 8f19619, R18 | open |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the ECO configuration in the patched copy | 17c087b, R19 | closed |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN as at 115 MHz: the frozen check and its five goals pending (`tool:`) | 17c087b, R19 | open (`tool:`) |
+| Metal-only ECO | as at 115 MHz | lane: 0 cells added, removed, moved or resized, 4 nets rerouted, Via1 to Metal4 changed; top: DEF equal, GDS equal outside the lane (own check) | 17c087b, R19 | closed |
+| ECO equivalence and changed paths | as at 115 MHz | final netlist equal to the patched RTL, release 1.4's unequal; changed paths setup +7.099 ns, hold +0.156 ns at worst | 17c087b, R19 | closed |
 | `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check), OWN CHECKS OPEN (26 pass; `top_route` and `flat_timing` open as listed) | 8f19619, R18 | open (top mutant check, top route, flat budget) |
 | `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone | 8f19619, R18 | open (top mutant check, `tool:`) |
 | Hand-off (`make GRADE=125 handoff`) | both levels' views | 30 files and a manifest; the scan output budget 19% / 81% | 8f19619, R18 | closed |
-| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.425 / +0.059 ns (+0.400 / +0.069 at release 1.3) | 8f19619, R18 | closed |
-| Top setup / hold, sign-off, slow / fast | >= 0 | +0.189 / +0.094 ns (+0.353 / +0.106) | 8f19619, R18 | closed |
-| Flat timing, both levels, extracted | >= 0 | func +0.188 / +0.066 ns, shift +1.474 / +0.065 ns; across the lane boundary +0.745 ns setup | 8f19619, R18 | closed |
-| Lane port budgets, set again at 8.0 ns | each side inside its share | top's side of `cam_stopped` 0.166 ns over its 60% (the path has 1.793 ns to spare); every other side inside, the least +0.197 ns; scan outputs' share now 81% (R18) | 8f19619, R18 | open (`own_125:flat_timing`) |
+| Lane setup / hold, sign-off, slow / fast | >= 0 | +0.425 / +0.059 ns, as release 1.4 | 17c087b, R19 | closed |
+| Top setup / hold, sign-off, slow / fast | >= 0 | +0.189 / +0.094 ns, with the new lane views, as release 1.4 | 17c087b, R19 | closed |
+| Flat timing, both levels, extracted | >= 0 | with the ECO lane: func +0.188 / +0.066 ns, shift +1.474 / +0.065 ns; across the lane boundary +0.745 ns setup, as release 1.4 | 17c087b, own check in R19 | closed |
+| Lane port budgets, set again at 8.0 ns | each side inside its share | top's side of `cam_stopped` 0.166 ns over its 60% (the path has 1.793 ns to spare); every other side inside, the least +0.197 ns; scan outputs' share now 81% (R18) | 8f19619, R18; the same with the ECO lane (17c087b, R19) | open (`own_125:flat_timing`, `own_125:eco_flat_timing`) |
 | Edges: `gp_*` in 3.9 ns, `pix_*` out 4.35 ns, `pose_*` in 3.5 ns, ring 40% | met | in the top's sign-off port budgets | 8f19619, R18 | closed |
 | Skew at port registers | <= 0.5 ns (func) | lane 0.097 ns, top 0.164 ns, slow | 8f19619, R18 | closed |
 | Outline | strip <= 10,714,200 um2, 4:1 to 5:1 (goal) | 6,683.04 x 1,602.72 um, 4.17:1, 10,711,042 um2, as release 1.3 | 8f19619, R18 | closed |
@@ -128,10 +159,10 @@ GRADE=125 signoff` (run record R18) and the own checks on the grade's build.
 | Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed |
 | Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place; the spare registers outside the chains | own check in R18 | closed |
 | Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | own check in R18 | closed |
-| Coverage | 90% lines and branches | as release 1.3 (same RTL and bench): lane 97.4% / 95.0%; top 98.5% / 97.0% | 8f19619, R18 | closed |
-| Mutants, lane / top | 26 of 30, 14 of 20 control | lane 28 of 30, 19 of 20; top 25 of 30, 17 of 20, the survivors of 115 MHz | 8f19619, R18 | open at the top, `tool:` |
+| Coverage | 90% lines and branches | on the patched RTL: lane 97.4% / 95.0%; top 98.5% / 97.0% | 17c087b, R19 | closed |
+| Mutants, lane / top | 26 of 30, 14 of 20 control | on the patched RTL: lane 28 of 30, 19 of 20; top 26 of 30, 16 of 20, the survivors of 115 MHz | 17c087b, R19 | closed |
 | DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels; the stricter antenna deck passes on both GDS | 8f19619, R18 | closed |
-| Power, busy span, typical corner | no goal at the grade | lane 19.12 mW (18.70 at release 1.3), top with four lanes 95.45 mW (93.20) | 8f19619, R18 | reported |
+| Power, busy span, typical corner | no goal at the grade | lane 19.12 mW, top with four lanes 95.45 mW, as release 1.4 | 17c087b, R19 | reported |
 | Cells | lane about 17,000; top 15,000 | lane 30,519; top's own logic 14,658; spares counted apart | 8f19619, R18 | closed, as at 115 MHz |
 
 ### Weaknesses and checks not run
@@ -181,10 +212,28 @@ GRADE=125 signoff` (run record R18) and the own checks on the grade's build.
   SRAM edge by the spine (115 MHz) and at the mouth of a lane channel
   (125 MHz), while detailed routing is clean (`own:top_route`,
   `own_125:top_route`). DR-2 stays thin.
-- The spare cells are in the base only: no metal-only change has been made
-  with them yet, so their use rests on the plan's description, and the
-  spare registers' reset and data ties have been checked by the floorplan
-  check, not in simulation.
+- Release 1.5's ECO used one spare mux in each lane; the spare registers,
+  the top's spares and the diode path have not been used in a layout that
+  was kept (the diode path ran once as a probe, R19), and the spare
+  registers' reset and data ties have been checked by the floorplan check,
+  not in simulation.
+- The sign-off's frozen check cannot judge the top of release 1.5, whose
+  DEF is release 1.4's by design: it stops on a final DEF equal to its
+  start and reads no database of the flow's schema, so it and the five
+  goals it measures are pending (`tool:`), and our own DEF and GDS
+  comparison stands in (R19).
+- The new rule hides from the bench what an unconverged point's pixel used
+  to show: control mutant 104 of the top, caught at release 1.4 only
+  through such a pixel, now survives the patched bench and is caught by our
+  own restart flag check in the patched copy (R19). Other faults seen only
+  in those pixels would go the same way.
+- The ECO's sign-off runs in the patched copy, where the lock check is not
+  applicable; the repository's lock passes and CI checks it there. CI runs
+  the ECO's function checks but none of its layout stages, which need
+  release 1.4's routed lane.
+- The new lane's timing views differ from release 1.4's by up to 0.61 ps
+  (slow corner) although the change is internal; the cause, likely the
+  database read back from the spliced DEF, was not traced (R19).
 - The grade's design descriptions run the restart case with a gap of 22
   PHY cycles, which lands the restart in lane 1's request cycle at 8.0 ns;
   its own 20 cycles land it in none there, and the design check allows no
@@ -222,11 +271,22 @@ lane through the whole flow to its views and checks the placed lane against
 the floorplan and scan targets, its spare cells included, runs that spare
 check on two bad inputs (`make spares-bad-input`), proves the placed netlist
 equal to the RTL, synthesizes and places the top and checks its floorplan
-and spare cells, and runs the early sign-off at both levels.
+and spare cells, and runs the early sign-off at both levels. Of release
+1.5's ECO it runs the checks of the patched copy (`make ci-eco`): the copy
+built from the tracked files and the patches, the patched model's case files
+and tests (`eco-cases`), the unconverged words of each run
+(`eco-unconverged`), the port traces against release 1.4's RTL and their bad
+inputs (`eco-port-trace`, `eco-port-trace-bad-input`), and the ECO lane
+configuration's design and bench checks in the copy. The ECO's layout
+stages need release 1.4's routed lane, which CI does not build, so CI runs
+none of them, nor the ECO's equivalence proofs or sign-off.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole sign-off on the lane and then on the top, and then the project's own
-checks (`make own-checks`), which are held to `signoff/pending` (the
+`make signoff` rebuilds every level of release 1.4 from a clean checkout
+to GDS, runs the whole sign-off on the lane and then on the top, then makes
+release 1.5's ECO on them and runs its sign-off in the patched copy
+(`make eco-signoff`: `signoff/rect_lane_eco.toml`, then
+`signoff/gatun_rect_eco.toml`), and then the project's own checks
+(`make own-checks`), which are held to `signoff/pending` (the
 125 MHz grade's under keys of their own, `own_125:`): both
 floorplans with their spare cells (and the spare check's bad inputs), the
 top's global route (DR-2), the VDDA straps (DR-12), flat
@@ -245,7 +305,17 @@ the long-pause bench (DR-15), the random-start probe (the workload run
 with every register starting from random values, seeds 1 to 6; a probe, not
 a bench run) and its bad input, and the kit's
 antenna deck made stricter (no credit for a diode that only a higher metal
-joins) on both GDS, first run on a bad input, on which it must fail.
+joins) on both GDS, first run on a bad input, on which it must fail;
+and for the ECO: the patched copy's checks that CI runs (above), release
+1.4's lane netlist proved unequal to the patched RTL and the ECO's final
+netlist proved equal to it, the changed paths' timing before and after, the
+stricter antenna deck on the new lane GDS, the top's DEF and GDS against
+release 1.4's but for the lane (`gatun_rect-eco-frozen`, which stands in
+for the sign-off's frozen check at the top, and its bad inputs), and flat
+timing with the new lane.
+`make eco-layout` makes the ECO alone (run record R19 describes its
+stages), and `make eco-handoff` gathers its views into
+`build/handoff_eco`.
 `make power-breakdown` splits both levels' sign-off power tables by cell
 group, module, flop clocking and clock tree, and counts the flops that
 toggle in each module and in each unit of the image store (run records R13

@@ -139,3 +139,8 @@ eco-restart-flag-bad-input: $(ECO_TREE)/.patched tb/restart_flag_monitor.sv
 	@grep -h -m 3 'restart flag: .*not marked' $(ECO_FLAG_DIR)/bad/restart.log \
 	    || { tail -5 $(ECO_FLAG_DIR)/bad/make.log; echo "eco restart flag bad input: the run failed, but not on the flag"; exit 1; }
 	@echo "eco restart flag bad input: failed as it must"
+
+# Fetch round trip on the patched RTL, in the copy, whose bench reads the patched words
+.PHONY: eco-roundtrip
+eco-roundtrip: $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_TREE) gatun_rect-roundtrip

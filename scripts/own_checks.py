@@ -49,6 +49,7 @@ CHECKS = [
     ("eco_flat_timing", "gatun_rect-eco-flat"),
     ("eco_restart_flag", "eco-restart-flag"),
     ("eco_restart_flag_bad", "eco-restart-flag-bad-input"),
+    ("eco_round_trip", "eco-roundtrip"),
 ]
 
 

@@ -117,7 +117,7 @@ the ECO rewires four nets of the lane and moves no cell (R19).
 | Top global route (DR-2) | no gcell over capacity | 1 gcell over by the router's report, 0 in its final table; detailed route clean | 8f19619, own check in R18 | open (`own:top_route`) |
 | Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.032% + 0.211%, VSS 0.027% + 0.229% | 8f19619, R18 | closed |
 | Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | eefadc0 (V2); own check again in R18 | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | own check in R18 (RTL unchanged) | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane, on release 1.4's RTL and on the patched RTL in the copy (`make eco-roundtrip`) | own checks in R18 and R19 | closed |
 | Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed |
 | Cells | lane about 17,000; top 15,000 | lane 30,249 (`NEWTON_MULTS` = 3; plan, Lane area); top's own logic 14,649 (14,673 at release 1.3: synthesis reads the lane's new timing views); spares counted apart, above | 8f19619, R18 | closed, lane 1.8 times the first estimate |
 | Coverage | 90% lines and branches | on the patched RTL: lane 97.1% / 95.4%; top 98.4% / 97.1% | 17c087b, R19 | closed |
@@ -155,7 +155,7 @@ the own checks on the grade's build.
 | Top global route | no gcell over capacity | 1 overflow in the router's final table; detailed route clean | 8f19619, own check in R18 | open (`own_125:top_route`) |
 | Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.027% + 0.286%, VSS 0.030% + 0.262% | 8f19619, R18 | closed |
 | Static IR, VDDA | top straps 0.5%, all 2% | as at 115 MHz | own check in R18 | closed |
-| Fetch round trip | <= 8 cycles | 6 at every lane | own check in R18 | closed |
+| Fetch round trip | <= 8 cycles | 6 at every lane, on release 1.4's RTL and on the patched RTL in the copy (`make eco-roundtrip`) | own checks in R18 and R19 | closed |
 | Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed |
 | Scan shift, every chain | one shift per flop | the lane's 2 chains alone; the top's 12 with the lanes in place; the spare registers outside the chains | own check in R18 | closed |
 | Control outputs after reset | never unknown | known after all 5 resets, with `clk` at 8.695 ns (locked bench) on the same RTL | own check in R18 | closed |

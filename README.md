@@ -73,11 +73,14 @@ busy span: 17.63 mW a lane and 88.25 mW for the strip with four lanes at
 | 1.3, 125 MHz | c2b5dfb, from a clean checkout (R17) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | the top's mutant check, the same 25 of 30 and survivors (`tool:`) |
 | 1.4, 115 MHz | 8f19619, from a clean checkout (R18) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | the top's mutant check (`tool:`); own check of the top's global route (one gcell) |
 | 1.4, 125 MHz | 8f19619, from a clean checkout (R18) | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF OPEN; `--release` SIGNOFF FAIL on the mutant check alone | as 115 MHz, and flat timing's budget at `cam_stopped` (-0.166 ns) |
+| 1.5, 115 MHz | 17c087b, from a clean checkout (R19): release 1.4 rebuilt, then the ECO | ECO: SIGNOFF PASS; `--release` SIGNOFF PASS | ECO: SIGNOFF OPEN; `--release` SIGNOFF FAIL on the frozen check and its goals alone | the top's frozen check and the five goals it measures (`tool:`); own check of the top's global route (one gcell) |
+| 1.5, 125 MHz | 17c087b, from a clean checkout (R19): release 1.4 rebuilt, then the ECO | ECO: SIGNOFF PASS; `--release` SIGNOFF PASS | ECO: SIGNOFF OPEN; `--release` SIGNOFF FAIL on the frozen check and its goals alone | as 115 MHz, and flat timing's budget at `cam_stopped` (-0.166 ns) |
 
 A clone carries no tags, so the table names each release by its commit;
 the tags `v1.0` to `v1.5` mark the same commits in the repository where they
-were made. Commits after 17c087b change only documents and add the target
-that draws the ECO's wires (`runs/rect_lane_eco_wires.png`). The first
+were made. Commits after 17c087b change only documents, add the target
+that draws the ECO's wires (`runs/rect_lane_eco_wires.png`) and add the
+fetch round trip on the patched RTL as an own check (`make eco-roundtrip`). The first
 target table gives the 115 MHz figures and the second the 125 MHz grade's,
 each with its commit and run. They follow release 1.5: a row that names
 17c087b and R19 was measured on the ECO, and a row that names 8f19619 and
@@ -93,10 +96,10 @@ the ECO rewires four nets of the lane and moves no cell (R19).
 | ECO equivalence | final netlist equal to the patched RTL; release 1.4's shown unequal | equal; release 1.4's unequal at one register, `u_kernel.u_info.q[26]` | 17c087b, own check in R19 | closed |
 | ECO's changed paths | setup >= +0.1 ns or named; hold >= 0 | setup +7.109 ns, hold +0.185 ns at worst | 17c087b, R19 | closed |
 | Unconverged results | bit 8 set, bits 7:0 clear, from release 1.5 | 816 words changed of 818 unconverged in the twelve bench runs (two were misses), every run passing against the patched model | 17c087b, R19 | closed |
-| `make signoff` from a clean checkout | lane SIGNOFF PASS, top SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 checks with the record); top SIGNOFF OPEN (29 passed, the mutant check open); OWN CHECKS OPEN (27 pass, `top_route` open as listed) | 8f19619, R18 (86 min) | open (top mutant check, top route) |
-| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone (25 of 30) | 8f19619, R18 | open (top mutant check, `tool:`) |
-| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 26.3 min beside both grades' `make signoff` and release runs | 8f19619, R18 | closed, over the 20 min aim on a loaded machine |
-| Hand-off (`make handoff`) from a clean checkout | both levels' views | 30 files and a manifest, after `make signoff` | 8f19619, R18 | closed |
+| `make signoff` from a clean checkout | release 1.4 and then the ECO, signed off; own checks pass | release 1.4: lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check); ECO: lane SIGNOFF PASS (30 checks with the record), top SIGNOFF OPEN (29 passed; frozen and its goals open, `tool:`); OWN CHECKS OPEN (`top_route` open as listed, the rest pass) | 17c087b, R19 | open (top frozen check, top route) |
+| `signoff run --release`, ECO configurations | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the frozen check and its goals alone, since a release allows nothing open | 17c087b, R19 | open (`tool:`) |
+| CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 21.9 min at 73f1923 (code as 17c087b and the ECO wire picture), beside both grades' `make signoff` runs; it runs the ECO's function checks, not its layout | 73f1923, R19 | closed, over the 20 min aim on a loaded machine |
+| Hand-off (`make eco-handoff`) from a clean checkout | both levels' views | 30 files and a manifest in `build/handoff_eco`: the ECO lane's views, the top's database files of release 1.4 with its new GDS and timing views | 17c087b, R19 | closed |
 | Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.63 mW, as release 1.4; spares 0.061 mW of it | 17c087b, R19 | closed |
 | Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 88.25 mW, as release 1.4 | 17c087b, R19 | closed |
 | Spare cells, lane | about 1% of the cells; every cell near a cluster | 436 in 30 clusters, 8 with a register; 1.26% of the placed function cells; every cell within 185 um of a cluster (200 um stated) and 1,215 um of a spare register (1,300 um stated) | 8f19619, R18 | closed |
@@ -140,9 +143,9 @@ the own checks on the grade's build.
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN as at 115 MHz: the frozen check and its five goals pending (`tool:`) | 17c087b, R19 | open (`tool:`) |
 | Metal-only ECO | as at 115 MHz | lane: 0 cells added, removed, moved or resized, 4 nets rerouted, Via1 to Metal4 changed; top: DEF equal, GDS equal outside the lane (own check) | 17c087b, R19 | closed |
 | ECO equivalence and changed paths | as at 115 MHz | final netlist equal to the patched RTL, release 1.4's unequal; changed paths setup +7.099 ns, hold +0.156 ns at worst | 17c087b, R19 | closed |
-| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check), OWN CHECKS OPEN (26 pass; `top_route` and `flat_timing` open as listed) | 8f19619, R18 | open (top mutant check, top route, flat budget) |
-| `signoff run --release` | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the mutant check alone | 8f19619, R18 | open (top mutant check, `tool:`) |
-| Hand-off (`make GRADE=125 handoff`) | both levels' views | 30 files and a manifest; the scan output budget 19% / 81% | 8f19619, R18 | closed |
+| `make GRADE=125 signoff` from a clean checkout | as at 115 MHz | release 1.4 as R18; ECO: lane SIGNOFF PASS (30 checks), top SIGNOFF OPEN (frozen and its goals); OWN CHECKS OPEN (38 pass; `top_route`, `flat_timing` and `eco_flat_timing` open as listed); 129 min | 17c087b, R19 | open (top frozen check, top route, flat budget) |
+| `signoff run --release`, ECO configurations | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the frozen check and its goals alone | 17c087b, R19 | open (`tool:`) |
+| Hand-off (`make GRADE=125 eco-handoff`) | both levels' views | 30 files and a manifest in `build/handoff_125_eco` | 17c087b, R19 | closed |
 | Lane setup / hold, sign-off, slow / fast | >= 0 | +0.425 / +0.059 ns, as release 1.4 | 17c087b, R19 | closed |
 | Top setup / hold, sign-off, slow / fast | >= 0 | +0.189 / +0.094 ns, with the new lane views, as release 1.4 | 17c087b, R19 | closed |
 | Flat timing, both levels, extracted | >= 0 | with the ECO lane: func +0.188 / +0.066 ns, shift +1.474 / +0.065 ns; across the lane boundary +0.745 ns setup, as release 1.4 | 17c087b, own check in R19 | closed |

@@ -813,6 +813,12 @@ made it and its source.
 Results
 -------
 
+Release 1.5 (17c087b) keeps release 1.4's layouts but for four rewired nets
+of the lane, and its figures in the table below are release 1.4's: lane and
+top setup, hold, power, IR drop and skew come out the same on the ECO's
+layouts (run record R19), and flat timing with the ECO lane gives the same
+sides.
+
 Release 1.4 adds the spare cells, and its layouts are new at both levels
 and grades. Its runs are ``make signoff`` and ``make GRADE=125 signoff``
 from clean checkouts of 8f19619 (L6, T6 and G-L2, G-T2), with their own

@@ -96,7 +96,7 @@ the ECO rewires four nets of the lane and moves no cell (R19).
 | ECO equivalence | final netlist equal to the patched RTL; release 1.4's shown unequal | equal; release 1.4's unequal at one register, `u_kernel.u_info.q[26]` | 17c087b, own check in R19 | closed |
 | ECO's changed paths | setup >= +0.1 ns or named; hold >= 0 | setup +7.109 ns, hold +0.185 ns at worst | 17c087b, R19 | closed |
 | Unconverged results | bit 8 set, bits 7:0 clear, from release 1.5 | 816 words changed of 818 unconverged in the twelve bench runs (two were misses), every run passing against the patched model | 17c087b, R19 | closed |
-| `make signoff` from a clean checkout | release 1.4 and then the ECO, signed off; own checks pass | release 1.4: lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check); ECO: lane SIGNOFF PASS (30 checks with the record), top SIGNOFF OPEN (29 passed; frozen and its goals open, `tool:`); OWN CHECKS OPEN (`top_route` open as listed, the rest pass) | 17c087b, R19 | open (top frozen check, top route) |
+| `make signoff` from a clean checkout | release 1.4 and then the ECO, signed off; own checks pass | release 1.4: lane SIGNOFF PASS, top SIGNOFF OPEN (mutant check); ECO: lane SIGNOFF PASS (30 checks with the record), top SIGNOFF OPEN (29 passed; frozen and its goals open, `tool:`); OWN CHECKS OPEN (40 pass, `top_route` open as listed) | 17c087b, R19 (127 min) | open (top frozen check, top route) |
 | `signoff run --release`, ECO configurations | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL on the frozen check and its goals alone, since a release allows nothing open | 17c087b, R19 | open (`tool:`) |
 | CI (`.ci/run`, empty HOME) from a clean checkout | passes | passes in 21.9 min at 73f1923 (code as 17c087b and the ECO wire picture), beside both grades' `make signoff` runs; it runs the ECO's function checks, not its layout | 73f1923, R19 | closed, over the 20 min aim on a loaded machine |
 | Hand-off (`make eco-handoff`) from a clean checkout | both levels' views | 30 files and a manifest in `build/handoff_eco`: the ECO lane's views, the top's database files of release 1.4 with its new GDS and timing views | 17c087b, R19 | closed |

@@ -26,11 +26,30 @@ ifeq ($(CORE_PERIOD),)
 $(error GRADE is 115 or 125)
 endif
 GRADE_SUFFIX := $(if $(filter-out 115,$(GRADE)),_$(GRADE))
-LANE_NAME := rect_lane$(GRADE_SUFFIX)
-TOP_NAME := gatun_rect$(GRADE_SUFFIX)
+
+# Strip derivative
+# STRIP=1480 builds the derivative for a strip at most 1,480 um tall: release 1.5's
+# function, from the RTL of the ECO's patched copy, at 115 MHz, with lower and longer
+# lanes. It has its own design descriptions, flow settings, sign-off configurations
+# and build folders, named with _s1480, and the 115 MHz constraints.
+STRIP ?=
+ifneq ($(STRIP),)
+ifneq ($(STRIP),1480)
+$(error STRIP is 1480, or empty for the released strip)
+endif
+ifneq ($(GRADE),115)
+$(error the 1,480 um strip is built at 115 MHz only)
+endif
+endif
+STRIP_SUFFIX := $(if $(STRIP),_s$(STRIP))
+LANE_NAME := rect_lane$(GRADE_SUFFIX)$(STRIP_SUFFIX)
+TOP_NAME := gatun_rect$(GRADE_SUFFIX)$(STRIP_SUFFIX)
 LANE_CONFIG := signoff/$(LANE_NAME).toml
 TOP_CONFIG := signoff/$(TOP_NAME).toml
-export GRADE
+ECO_TREE ?= $(BUILD)/eco_tree
+RTL_ROOT := $(if $(STRIP),$(ECO_TREE)/)
+RTL_TREE := $(if $(STRIP),$(ECO_TREE)/.patched)
+export GRADE STRIP
 
 include tools/tools.mk
 
@@ -75,21 +94,23 @@ CHECKS := $(BUILD)/checks
 # rect_lane
 LANE := $(BUILD)/$(LANE_NAME)
 LANE_DESIGN := designs/$(LANE_NAME).json
-LANE_RTL ?= $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
+LANE_RTL ?= $(addprefix $(RTL_ROOT),$(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_DESIGN)),\
-    rtl/rect_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x64.sv rtl/clock_gate.sv)
-LANE_SDC := constraints/$(LANE_NAME)_func.sdc
-LANE_SHIFT_SDC := constraints/$(LANE_NAME)_shift.sdc
-LANE_GRADE_SETTINGS := $(wildcard flow/rect_lane/grade$(GRADE_SUFFIX).tcl)
+    rtl/rect_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x64.sv rtl/clock_gate.sv))
+LANE_SDC := constraints/rect_lane$(GRADE_SUFFIX)_func.sdc
+LANE_SHIFT_SDC := constraints/rect_lane$(GRADE_SUFFIX)_shift.sdc
+LANE_GRADE_SETTINGS := $(wildcard flow/rect_lane/grade$(GRADE_SUFFIX).tcl) $(if $(STRIP),flow/rect_lane/strip_$(STRIP).tcl)
 LANE_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(POSE_SRAM),slow)
 LANE_CORNER_LIBS := $(foreach corner,slow typ fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(corner)).lib \
     $(call sram_lib,$(POSE_SRAM),$(corner)))
 LANE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(POSE_SRAM).lef
 LANE_GDS := $(STDCELL_GDS) $(PLATFORM_DIR)/gds/$(POSE_SRAM).gds
+LANE_SETTINGS := flow/rect_lane/setup.tcl $(if $(STRIP),flow/rect_lane/strip_$(STRIP).tcl)
 LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/rect_lane/setup.tcl $(LANE_GRADE_SETTINGS) $(LANE_SDC) $(LANE_SHIFT_SDC) \
     $(LANE_CORNER_LIBS) $(LANE_LEFS)
 LANE_UTILIZATION ?= 52
-LANE_HEIGHT ?= 760
+LANE_HEIGHT_1480 := 694.8
+LANE_HEIGHT ?= $(or $(LANE_HEIGHT_$(STRIP)),760)
 # Views for the top come from the routed lane. LANE_VIEW_STAGE=3_place gives early
 # ones from the placed lane, so that the top can start before the lane is routed.
 LANE_VIEW_STAGE ?= 6_final
@@ -116,7 +137,7 @@ rect_lane-equiv-final: $(LANE)/equiv_final.pass
 rect_lane-ci: rect_lane-place rect_lane-check spares-bad-input rect_lane-equiv rect_lane-early
 
 # Synthesis
-$(LANE)/stamps/synth: FORCE
+$(LANE)/stamps/synth: $(RTL_TREE) FORCE
 	$(call stamp,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(LANE_LIBS) $(LANE_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_ARRAYS_rect_lane))
 
 $(LANE)/1_synth.v: $(LANE)/stamps/synth
@@ -220,7 +241,7 @@ $(LANE)/equiv_final.pass: $(LANE)/stamps/equiv_final
 	touch $@
 
 rect_lane-check: $(LANE)/3_place.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/rect_lane/setup.tcl $(addprefix --lef ,$(LANE_LEFS))
+	python3 scripts/check_floorplan.py --def $< $(addprefix --settings ,$(LANE_SETTINGS)) $(addprefix --lef ,$(LANE_LEFS))
 
 # The spare cell checks must fail on a cluster moved away and on a spare input left open.
 .PHONY: spares-bad-input
@@ -228,7 +249,7 @@ spares-bad-input: $(LANE)/3_place.def scripts/spare_cells.py scripts/check_floor
 	@mkdir -p $(CHECKS)/spares_bad
 	for fault in moved open; do \
 	    python3 tests/spares/bad_def.py --def $< --fault $$fault -o $(CHECKS)/spares_bad/$$fault.def; \
-	    code=0; python3 scripts/check_floorplan.py --def $(CHECKS)/spares_bad/$$fault.def --settings flow/rect_lane/setup.tcl \
+	    code=0; python3 scripts/check_floorplan.py --def $(CHECKS)/spares_bad/$$fault.def $(addprefix --settings ,$(LANE_SETTINGS)) \
 	        $(addprefix --lef ,$(LANE_LEFS)) > $(CHECKS)/spares_bad/$$fault.log || code=$$?; \
 	    grep -h -A 1 '^FAIL spare_' $(CHECKS)/spares_bad/$$fault.log; test $$code -eq 1; \
 	done
@@ -308,14 +329,15 @@ TOP := $(BUILD)/$(TOP_NAME)
 TOP_DESIGN := designs/$(TOP_NAME).json
 TOP_DESIGN_FILES := $(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-TOP_RTL := $(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(TOP_DESIGN_FILES))
-TOP_SDC := constraints/$(TOP_NAME)_func.sdc
-TOP_SHIFT_SDC := constraints/$(TOP_NAME)_shift.sdc
-TOP_GRADE_SETTINGS := $(wildcard flow/gatun_rect/grade$(GRADE_SUFFIX).tcl)
+TOP_RTL := $(addprefix $(RTL_ROOT),$(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(TOP_DESIGN_FILES)))
+TOP_SDC := constraints/gatun_rect$(GRADE_SUFFIX)_func.sdc
+TOP_SHIFT_SDC := constraints/gatun_rect$(GRADE_SUFFIX)_shift.sdc
+TOP_GRADE_SETTINGS := $(wildcard flow/gatun_rect/grade$(GRADE_SUFFIX).tcl) $(if $(STRIP),flow/gatun_rect/strip_$(STRIP).tcl)
 TOP_NETLIST := $(TOP)/1_synth.v
 LANE_VIEWS := $(LANE)
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(call sram_lib,$(LINE_SRAM),slow) $(LANE_VIEWS)/rect_lane_slow.lib views/cam_phy_slow.lib
 TOP_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/$(LINE_SRAM).lef $(LANE_VIEWS)/rect_lane.lef views/cam_phy.lef
+TOP_SETTINGS := flow/gatun_rect/setup.tcl $(if $(STRIP),flow/gatun_rect/strip_$(STRIP).tcl)
 TOP_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/gatun_rect/setup.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
     $(TOP_LIBS) $(TOP_LEFS)
 $(TOP)/%: export RESULTS_DIR = $(TOP)
@@ -333,7 +355,7 @@ gatun_rect-pdn: $(TOP)/2_pdn.odb
 gatun_rect-place: $(TOP)/3_place.odb
 
 # The lane's views come from its own flow, which make runs first on a clean checkout.
-$(TOP)/stamps/synth: $(LANE_VIEWS)/rect_lane_slow.lib $(LANE_VIEWS)/rect_lane.lef FORCE
+$(TOP)/stamps/synth: $(LANE_VIEWS)/rect_lane_slow.lib $(LANE_VIEWS)/rect_lane.lef $(RTL_TREE) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_ARRAYS_gatun_rect))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
@@ -364,7 +386,7 @@ $(TOP)/2_pdn.def: $(TOP)/2_pdn.odb
 
 gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 	python3 scripts/power_sources.py --check --def $(TOP)/2_pdn.def --settings $(TOP_CONFIG)
-	python3 scripts/check_top_floorplan.py --def $< --settings flow/gatun_rect/setup.tcl \
+	python3 scripts/check_top_floorplan.py --def $< $(addprefix --settings ,$(TOP_SETTINGS)) \
 	    --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
 
 # Scan shift through every chain of the routed top, with the routed lane in each lane
@@ -383,7 +405,7 @@ gatun_rect-scan: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) scripts/scan_chains.py
 
 # Control outputs of the top RTL known after each reset, from power-up in four states.
 # Its bench is locked with clk at 8.695 ns, so it runs so at both grades.
-XCHECK_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+XCHECK_RTL ?= $(addprefix $(RTL_ROOT),$(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES)))
 XCHECK_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv
 
 gatun_rect-xcheck: $(XCHECK_RTL) tb/reset_x_tb.sv $(PHY_MODEL)

@@ -303,3 +303,111 @@ one of the top testbench's runs; the run list is in the README.
        configuration times it with the new lane views.
      - ``make gatun_rect-eco-frozen`` (the top's DEF byte for byte, its GDS
        outside the lane) and the top's ECO sign-off (R19)
+
+The 1,480 um strip
+------------------
+
+Three reviewers who had no part in the derivative's plan read the
+specification and the plan's section on the 1,480 um strip, each in one
+area (outline, area and lane pins; the top's center and the spare cells'
+reach; timing across the lane boundary, the power grid and the power
+goals), before any of the derivative's layout was made. Their faults and
+the fixes follow. They recomputed and found sound the strip's height (182
+rows, 1,470.42 um), the lane's width (4,589 sites, 2,209.44 um), the
+strip's outline and aspect (7,043.04 x 1,470.42 um, 4.79:1), the column
+middle (345.06 um), the unchanged distance from every lane pin to the
+spine, the fetch round trip, and the grid's drop estimate (about 0.27% of
+the top's 2%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - The lane is sized to 52% from the function's cells. With the about
+       30 spare clusters (4,206 um2) it places at 52.28%, and a core sized
+       to 52% with them (4,614 sites, 2,221.44 x 694.8 um) is 257 um2 over
+       the specification's lane outline. No row count from 181 to 184
+       meets both.
+     - serious
+     - None to the outline. The floorplan sizes the core from the
+       function's cells, as in release 1.4, and the floorplan check holds
+       the placed lane, spare cells included, between 51.0% and 52.5%;
+       release 1.4's lane placed at 52.2%.
+     - the lane's floorplan check (utilization) and the die area goal of
+       the derivative's lane configuration (R20)
+   * - DR-35
+     - The channel between the west lanes is 2,209.44 um long, so a cell at
+       its middle is 1,104.72 um from either end and 1,204.72 um from the
+       nearest cluster allowed 100 um off its ends. The step's channel
+       radius of 1,080 um (1,250 less 150 and 20) reaches no such cell, and
+       the check's 1,250 um keeps 25 um of margin.
+     - moderate
+     - The derivative's channel reach is 1,400 um (1,104.72 + 100 + 20 + 20
+       + 150 = 1,394.72 um), so the step's radius is 1,230 um. The step
+       reports any channel cell that it cannot reach, and the check fails
+       on one beyond 1,400 um.
+     - the top's floorplan check (spare distance, channel cells) on the
+       derivative (R20)
+   * - DR-36
+     - The plan's figures come from the released netlist, and the patched
+       netlist has one gate more; a clock gate more would add a site and
+       move the lane to 2,209.92 um and the center by 188.64 um.
+     - minor
+     - The floorplans compute the outline and the columns' places from the
+       netlist and the views as built; the plan says so and R20 gives the
+       figures as built.
+     - the floorplan logs and checks (R20)
+   * - DR-37
+     - The lane has 432 signal pins, not 434, so the pitch is 1.562 um.
+     - minor
+     - Corrected in the plan.
+     - the lane's floorplan check (pins)
+   * - DR-38
+     - A rule that both long edges of an SRAM column keep half of a gcell's
+       15 tracks cannot be met: the two cut gcells share 7.52 um, and the
+       best split is 8 and 7 tracks.
+     - moderate
+     - The rule is a width: every gcell cut by an SRAM's edge keeps at least
+       3.6 um open beside it (7 or 8 of its 15 vertical tracks). The
+       columns move by less than a gcell, toward the spine.
+     - the top's floorplan check (SRAM edges) and the derivative's global
+       route (R20)
+   * - DR-39
+     - The rule covered the columns' long edges only, but the north pairs'
+       lower edge at y = 907.74 um leaves the gcell row below it 0.54 um,
+       one of its 17 Metal3 tracks, along both columns, where lane 0's buses
+       enter the column's middle.
+     - minor
+     - The rule holds for every edge of every line-cache SRAM. The pairs
+       move up or down by less than a gcell as well.
+     - the top's floorplan check (SRAM edges) and the derivative's global
+       route (R20)
+   * - DR-40
+     - The plan gives no estimate of the longer lane's power against its
+       goal of 17.78 mW. Release 1.4's lane had 0.8% of margin, 0.035 mW of
+       extra clock tree once put it over (R18), and the top's goal takes
+       four times any excess of the lane.
+     - moderate
+     - The lane's busy-span power is priced by its own sign-off before the
+       top is built, and the figure and margin go into R20. The reserve, if
+       it falls short, is fewer spare registers away from a leaf of the
+       tree.
+     - the power goals of the derivative's lane and top configurations
+       (R20)
+   * - DR-41
+     - Setting the lane's budgets again after flat timing needs a second
+       lane build, and a lane 0.52% under its outline goal has little room
+       for the cells that new budgets add (up to 1% in R08).
+     - moderate
+     - The derivative keeps the 115 MHz budgets, fixed before the lane was
+       built: every lane pin stays 924.5 um from the spine and each
+       vertical leg is shorter than before. A share that flat timing
+       disputes is mended on the top's side.
+     - flat timing of the derivative and the sign-off's budget checks at
+       both levels (R20)

@@ -190,6 +190,109 @@ lane views. Only the lane's port budgets are set again for 8.0 ns
 enable's paths into the capture domain by the shift period (run record
 R16).
 
+The 1,480 um strip
+------------------
+
+A second chip places the rectifier between neighbours that leave a strip at
+most 1,480 um tall, against the 1,602.72 um of the released strip. The
+derivative for it keeps release 1.5's function (the RTL, model and bench as
+the ECO's patches give them), both levels, 115 MHz and every target of the
+specification, and changes only the outline: the lanes become lower and
+longer, and the top longer. It is a full build from the patched RTL, with
+the spare cells placed by the same step as in release 1.4 and no ECO stage.
+``make STRIP=1480`` builds it from its own design descriptions, flow
+settings and sign-off configurations, all named with ``_s1480``, into its
+own build folders. The constraints are those of the 115 MHz design.
+
+Height. The strip is two lanes, the 40 um channel between them and a 20 um
+margin at the north and south edges, rounded up to whole rows of 3.78 um. A
+lane of 183 rows (698.52 um or more) gives a strip of 1,477.98 um, 2 um under the
+bound, and one of 700 um gives 1,481.76 um, over it. We take 182 rows: the
+lane is 694.8 um tall (a 3.78 um margin below the rows and 3.06 um above),
+and the strip 1,470.42 um (389 rows), 9.58 um under the bound.
+
+Lane width. The lane's floorplan sizes the core from the netlist as before.
+At the released netlist's 601,637 um2 of cells after scan and repair and
+186,361 um2 of SRAM, 52% needs 1,515,381 um2 of core, which at 687.96 um of
+rows is 2,202.72 um wide (4,589 sites). With its 3.36 um margins the lane
+is 2,209.44 x 694.8 um, or 1,535,119 um2, which is 8,081 um2 (0.52%) under
+the specification's lane outline of 1,543,200 um2. The patched netlist has
+one gate more. The floorplan computes the outline from the netlist as
+built, and run record R20 gives the figures. The core is sized from the
+function's cells, as in release 1.4, so the lane places a little over 52%
+with its spare cells (about 4,200 um2); the floorplan check holds the placed
+lane, spares included, between 51.0% and 52.5%. The two pose
+SRAMs still lie side by side along the outer long edge (1,589 um of the
+2,202.72 um core).
+
+Top. The center keeps its widths: a 140 um corridor beside each lane pair,
+two SRAM columns of 784.48 um and the 340.2 um spine, 2,188.96 um in all.
+The strip is 415 + 2 x 2,209.44 + 2,188.96 + 20 = 7,042.84 um wide, 7,043.04
+um in whole sites, so 7,043.04 x 1,470.42 um (4.79:1), or 10,356,227 um2,
+which is 357,973 um2 under the specification's strip of 10,714,200 um2. The
+center moves 188.16 um east with the longer west lanes, so every lane pin
+is as far from the spine as before. Each SRAM column keeps its two pairs at
+the north and south edges, and the column's middle between them, which
+carries lane buses and their repeaters, shrinks from 477.36 um to 345.06
+um. The PHY stays against the west edge, centered on the lanes' channel at
+735.21 um, with its 15 um keep-out.
+
+Lane pins. The lane's 432 pins share its east edge less 10 um at each
+corner, 674.8 um against 740 um, or 1.56 um a pin against 1.71 um. Metal3
+has 1,606 tracks along that edge.
+
+Power grid. The TopMetal2 straps (10 um at an 80 um pitch) run the length
+of the strip and are fed at both ends, as before: 18 pairs over 7,043 um
+against 20 pairs over 6,667 um. The drop along a strap fed at both ends
+grows with the current per strap and the strap's length, so the top's drop
+of 0.23% (release 1.4) should become about 0.23% x 20/18 x 7,043/6,667 =
+0.27%, against its share of 2%. The lane's grid is built per lane as before.
+The PHY and its VDDA feeds do not change.
+
+Spare cells. The mix is release 1.4's, and so are the distances but two:
+every lane cell within 200 um of a cluster, every top cell within 600 um of
+a cluster and of a spare register. Release 1.4's lane had its farthest cell
+1,215 um from a spare register, at the west end, and the lane is 188 um
+longer, so the reach to a spare register is 1,500 um. The channel between
+the west lanes is 2,209.44 um long, so a cell at its middle is 1,104.72 um
+from either end; with no cluster within 100 um of an end (below), 20 um to
+the channel's side, 20 um for legalization and the 150 um kept for repair's
+repeaters, the channel reach is 1,400 um instead of 1,250 um. The floorplan
+checks hold these distances.
+
+What the derivative designs out. Three faults of release 1.4's layouts (run
+record R18) come from its floorplan, and the derivative avoids them from its
+first floorplan:
+
+- The global route's only gcell over capacity at 115 MHz lay where the west
+  SRAM column's edge left a gcell (7.2 um, 15 vertical tracks) with 1.64 um
+  of its width. The columns are 108.96 gcells wide, so both long edges
+  cannot lie on gcell lines, and the two cut gcells share 7.52 um. Every
+  gcell that an edge of a line-cache SRAM cuts must keep at least 3.6 um
+  open beside it (7 or 8 tracks), across and up. Each column moves by less
+  than a gcell toward the spine, and each pair by less than a gcell toward
+  the strip's middle, to the nearest place that meets this.
+- At 125 MHz the tightest gcell lay at the mouth of the channel between
+  lanes 0 and 1, 40 um from a spare cluster placed there to serve the
+  channel. No spare cluster may stand within 100 um of a channel's ends.
+- At 125 MHz the top's side of the lanes' ``cam_stopped`` input came out
+  over its share after the spare cells moved its wire. The register that
+  drives the four pins (in the pose broadcast) is held in a 20 um box at the
+  middle of the four pins, so that the four wires are about equally long.
+
+Budgets. The lane's port budgets are those of the 115 MHz design, fixed
+before the lane was built. Every lane pin stays 924.5 um across from the
+spine, and each vertical leg is shorter than before, so the new shape moves
+no share toward the top. A share that the derivative's flat timing disputes
+is mended on the top's side, by placement or repeaters, since new budgets
+would mean a second lane build in an outline 0.5% under its goal.
+
+Power. Release 1.4's lane drew 17.63 mW over the busy span against its
+goal of 17.78 mW, a margin of 0.8%, and the longer lane's clock tree and
+wires may take it. The lane's power is priced by its own sign-off before
+the top is built. If it falls short, the reserve is fewer spare registers
+away from a leaf of the tree.
+
 Memories
 --------
 

@@ -471,12 +471,15 @@ def check_scan_enable(checker, design, masters, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the level's setup.tcl")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the level's setup.tcl, then any file of settings over it")
     parser.add_argument("--limits", help="the level's limits file (default: signoff/DESIGN.limits.toml)")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     limits_path = args.limits or f"signoff/{settings['design']}.limits.toml"
     with open(limits_path, "rb") as limits_file:
         limits = tomllib.load(limits_file)

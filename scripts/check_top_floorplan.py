@@ -300,6 +300,33 @@ def check_macros(checker, design, masters, settings):
     return boxes
 
 
+def check_sram_edges(checker, design, settings, boxes):
+    """Where the settings give sram_edge_open, every gcell that a line cache SRAM's edge cuts keeps at least
+    that much of its width open beside the SRAM."""
+    if "sram_edge_open" not in settings:
+        return
+    gcell = round(float(settings["route_gcell"]) * design["dbu"])
+    needed = round(float(settings["sram_edge_open"]) * design["dbu"])
+    problems = []
+    narrowest = gcell
+    for name, component in sorted(design["components"].items()):
+        if component["master"] != settings["line_cache_sram"] or name not in boxes:
+            continue
+        x0, y0, x1, y1 = boxes[name]
+        edges = (("west", x0 - design["die"][0], True), ("east", x1 - design["die"][0], False),
+                 ("south", y0 - design["die"][1], True), ("north", y1 - design["die"][1], False))
+        for side, edge, sram_after in edges:
+            offset = edge % gcell
+            room = gcell if offset == 0 else (offset if sram_after else gcell - offset)
+            narrowest = min(narrowest, room)
+            if room < needed:
+                problems.append(f"the {side} edge of {name} leaves its gcell {um(room, design):.2f} um, "
+                                f"under {settings['sram_edge_open']} um")
+    checker.result("sram_edges", problems,
+                   f"every line cache SRAM edge leaves its {settings['route_gcell']} um gcell "
+                   f"{um(narrowest, design):.2f} um or more (target {settings['sram_edge_open']} um)")
+
+
 def check_keepouts(checker, design, masters, settings, boxes):
     keepout = round(float(settings["phy_keepout"]) * design["dbu"])
     zones = {}
@@ -786,7 +813,8 @@ def check_route(checker, design, masters, settings, report, route_log, segments,
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the top")
-    parser.add_argument("--settings", required=True, help="the top's setup.tcl")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the top's setup.tcl, then any file of settings over it")
     parser.add_argument("--config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--limits", required=True, help="the top's locked limits")
     parser.add_argument("--lef", action="append", required=True, help="a LEF of the views, repeated")
@@ -796,7 +824,9 @@ def main():
     parser.add_argument("--map", help="PNG file for the congestion map")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     masters = read_lefs(arguments.lef)
     design = read_def(arguments.def_file)
     with open(arguments.config, "rb") as file:
@@ -807,6 +837,7 @@ def main():
     checker = Checker()
     check_outline(checker, design, settings)
     boxes = check_macros(checker, design, masters, settings)
+    check_sram_edges(checker, design, settings, boxes)
     check_keepouts(checker, design, masters, settings, boxes)
     check_fences(checker, design, settings, boxes)
     check_pins(checker, design, settings, boxes)

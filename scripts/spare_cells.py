@@ -158,6 +158,15 @@ def check(checker, design, lefs, settings, sizes):
     problems = []
     centers = {}
     gaps = channels(design, sizes, dbu, float(settings.get("spare_channel_gap", 40.0)))
+    # Where the level sets a keep-out at the channels' ends, no cluster stands there
+    mouth_keepout = float(settings.get("spare_mouth_keepout", 0.0))
+    mouths = []
+    for x0, y0, x1, y1 in gaps if mouth_keepout else []:
+        grow = mouth_keepout
+        if x1 - x0 >= y1 - y0:
+            mouths += [(x0 - grow, y0 - grow, x0, y1 + grow), (x1, y0 - grow, x1 + grow, y1 + grow)]
+        else:
+            mouths += [(x0 - grow, y0 - grow, x1 + grow, y0), (x0 - grow, y1, x1 + grow, y1 + grow)]
     for index, roles in sorted(clusters.items()):
         points = [center(design["components"][name], sizes, dbu) for name in roles.values()]
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -168,6 +177,9 @@ def check(checker, design, lefs, settings, sizes):
             centers[index] = middle
         if any(inside(middle, gap) for gap in gaps):
             problems.append(f"cluster {index} lies in a channel at ({middle[0]:.0f}, {middle[1]:.0f})")
+        elif any(inside(middle, mouth) for mouth in mouths):
+            problems.append(f"cluster {index} lies within {mouth_keepout:.0f} um of a channel's end "
+                            f"at ({middle[0]:.0f}, {middle[1]:.0f})")
     register_centers = [centers[index] for index in with_register if index in centers]
     worst = worst_channel = worst_register = 0.0
     worst_cell = worst_channel_cell = worst_register_cell = None

@@ -49,6 +49,44 @@ set column_x [list \
     [expr {$phy_column + $lane_width + $sram_gap}] \
     [expr {$die_width - $east_margin - $lane_width - $sram_gap - $sram_width}]]
 set pair_y [list [expr {$die_height - $edge_margin - $pair_height}] $edge_margin]
+
+# Gcells at the SRAMs' edges
+# Where the settings give sram_edge_open, each column moves across and each pair
+# up or down, by less than a gcell and toward the middle of the strip, so that
+# every gcell that an SRAM edge cuts keeps at least that much of its width open.
+# A gcell left a sliver of its tracks takes the wires of a whole one.
+if {[info exists sram_edge_open]} {
+    proc edge_room {edge sram_after} {
+        set offset [expr {fmod($edge, $::route_gcell)}]
+        if {$offset < 0.001 || $offset > $::route_gcell - 0.001} {
+            return $::route_gcell
+        }
+        expr {$sram_after ? $offset : $::route_gcell - $offset}
+    }
+    proc nearest_open {start edges direction} {
+        for {set step 0} {$step * 0.005 < $::route_gcell} {incr step} {
+            set shift [expr {$direction * $step * 0.005}]
+            set room Inf
+            foreach {edge sram_after} $edges {
+                set room [expr {min($room, [edge_room [expr {$start + $shift + $edge}] $sram_after])}]
+            }
+            if {$room >= $::sram_edge_open} {
+                return [on_grid [expr {$start + $shift}]]
+            }
+        }
+        error "macros: no place within a gcell of $start leaves every SRAM edge $::sram_edge_open um of its gcell"
+    }
+    set column_edges [list 0.0 1 $sram_width 0]
+    set pair_edges [list 0.0 1 $sram_height 0 [expr {$sram_height + $pair_channel}] 1 $pair_height 0]
+    set column_x [list \
+        [nearest_open [lindex $column_x 0] $column_edges 1] \
+        [nearest_open [lindex $column_x 1] $column_edges -1]]
+    set pair_y [list \
+        [nearest_open [lindex $pair_y 0] $pair_edges -1] \
+        [nearest_open [lindex $pair_y 1] $pair_edges 1]]
+    puts [format "macros: SRAM columns at x = %.3f and %.3f um, pairs at y = %.3f and %.3f um, every edge %.1f um or more into its %.1f um gcell" \
+        {*}$column_x {*}$pair_y $sram_edge_open $route_gcell]
+}
 set group 0
 foreach key [lsort -dictionary [dict keys $pairs]] {
     set banks [dict get $pairs $key]
@@ -190,6 +228,39 @@ foreach lane {0 1 2 3} {
     $group addInst $mux
     $group addInst [lindex $stage 0]
     puts [format "macros: lane %d reset stage held at (%.1f, %.1f) um" $lane $x $y]
+}
+
+# Lanes' cam_stopped register
+# Where the settings give stop_register_box, the register that drives the four
+# lanes' cam_stopped pins stands in a box that wide at the middle of the four
+# pins, so that its four wires are about equally long.
+if {[info exists stop_register_box]} {
+    set net [[$block findITerm u_lane0/cam_stopped] getNet]
+    set register [driver_of $net]
+    if {$register eq "NULL" || ![string match "*lane_cam_stopped*" [$register getName]]} {
+        error "macros: u_lane0/cam_stopped is not driven by the pose broadcast's register"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach lane {0 1 2 3} {
+        set pin [$block findITerm u_lane$lane/cam_stopped]
+        if {[$pin getNet] ne $net} {
+            error "macros: u_lane$lane/cam_stopped is not on the net of u_lane0/cam_stopped"
+        }
+        set box [$pin getBBox]
+        set sum_x [expr {$sum_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    set x [expr {$sum_x / 4.0 - $stop_register_box / 2.0}]
+    set y [expr {$sum_y / 4.0 - $stop_register_box / 2.0}]
+    set region [odb::dbRegion_create $block stop_register]
+    odb::dbBox_create $region {*}[lmap value [list $x $y [expr {$x + $stop_register_box}] [expr {$y + $stop_register_box}]] {
+        ord::microns_to_dbu $value
+    }]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region stop_register]
+    $group addInst $register
+    puts [format "macros: %s held at (%.1f, %.1f) um" [$register getName] $x $y]
 }
 
 # Rows

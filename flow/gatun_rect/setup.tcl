@@ -266,3 +266,10 @@ set grade [flow::env GRADE 115]
 if {$grade ne "115"} {
     source [file join [file dirname [info script]] grade_$grade.tcl]
 }
+
+# Strip derivative
+# The 1,480 um strip keeps these settings too and changes some in a file of its own.
+set strip [flow::env STRIP]
+if {$strip ne ""} {
+    source [file join [file dirname [info script]] strip_$strip.tcl]
+}

@@ -6,7 +6,7 @@ TOP_CORNER_LIBS := $(foreach corner,typ fast,$(PLATFORM_DIR)/lib/sg13g2_stdcell_
     $(call sram_lib,$(LINE_SRAM),$(corner)) $(LANE_VIEWS)/rect_lane_$(corner).lib views/cam_phy_$(corner).lib)
 TOP_STAGE_FLOW := $(TOP_FLOW) $(TOP_CORNER_LIBS)
 TOP_GDS := $(STDCELL_GDS) $(PLATFORM_DIR)/gds/$(LINE_SRAM).gds $(LANE_VIEWS)/rect_lane.gds
-TOP_CHECK := python3 scripts/check_top_floorplan.py --settings flow/gatun_rect/setup.tcl \
+TOP_CHECK := python3 scripts/check_top_floorplan.py $(addprefix --settings ,$(TOP_SETTINGS)) \
     --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
 
 .PHONY: gatun_rect-cts gatun_rect-route gatun_rect-finish gatun_rect-gds gatun_rect-picture gatun_rect-views
@@ -107,7 +107,7 @@ $(TOP)/flat/%.rpt: $(TOP)/6_final.spef $(LANE)/6_final.spef scripts/flat_timing.
 	$(call layout_stage,scripts/flat_timing.tcl,$(TOP)/flat/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) \
 	    FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	    FLAT_TOP=$(BUILD)/signoff/$(TOP_NAME) FLAT_LANE=$(BUILD)/signoff/$(LANE_NAME) \
-	    FLAT_SDC=constraints/$(TOP_NAME)_$(word 1,$(subst _, ,$*)).sdc FLAT_SHARES='$(FLAT_SHARES)')
+	    FLAT_SDC=constraints/gatun_rect$(GRADE_SUFFIX)_$(word 1,$(subst _, ,$*)).sdc FLAT_SHARES='$(FLAT_SHARES)')
 
 # Sign-off of the top, once the lane's own has passed
 gatun_rect-signoff: gatun_rect-finish

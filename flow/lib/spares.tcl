@@ -422,6 +422,21 @@ proc spares::insert {mix distance register_distance register_reach channel_dista
         lassign $box x0 y0 x1 y1
         lappend channels [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     }
+    # Where the level sets spare_mouth_keepout, no cluster stands within it of a
+    # channel's ends either, since the wires into the channel crowd there.
+    if {[info exists ::spare_mouth_keepout]} {
+        set mouth $::spare_mouth_keepout
+        foreach box $gaps {
+            lassign $box x0 y0 x1 y1
+            if {$x1 - $x0 >= $y1 - $y0} {
+                lappend channels [list [expr {$x0 - $mouth}] [expr {$y0 - $mouth}] $x0 [expr {$y1 + $mouth}]]
+                lappend channels [list $x1 [expr {$y0 - $mouth}] [expr {$x1 + $mouth}] [expr {$y1 + $mouth}]]
+            } else {
+                lappend channels [list [expr {$x0 - $mouth}] [expr {$y0 - $mouth}] [expr {$x1 + $mouth}] $y0]
+                lappend channels [list [expr {$x0 - $mouth}] $y1 [expr {$x1 + $mouth}] [expr {$y1 + $mouth}]]
+            }
+        }
+    }
     set keepouts [spares::keepouts $halo $channels]
     set sites [spares::sites [concat $cells [spares::pins]] [expr {$distance - $allowance}] $keepouts $core_box]
     # Repair adds repeaters along a channel later, so the channel's cells are

@@ -1,0 +1,21 @@
+# Gatun-RECT top: settings of the 1,480 um strip, over those of setup.tcl
+
+# Floorplan
+# The router's gcells are 7.2 um, 15 tracks of 0.48 um. Each SRAM column and
+# pair moves by less than a gcell, so that every gcell cut by an SRAM's edge
+# keeps at least 3.6 um open beside it. In release 1.4 a column's edge left a
+# gcell 1.64 um, and it carried four wires on its three tracks (run record R18).
+set route_gcell 7.2
+set sram_edge_open 3.6
+# The pose broadcast's register that drives the four lanes' cam_stopped pins
+# stands in a box this wide at the middle of the four pins.
+set stop_register_box 20.0
+
+# Spare cells
+# No cluster stands within 100 um of a channel's ends, where the tightest gcell
+# of release 1.4's 125 MHz route lay 40 um from a cluster (R18). The channel
+# between the west lanes is 2,209 um long, so a cell at its middle is 1,105 um
+# from either end and about 1,225 um from the nearest cluster allowed, which
+# with the 150 um kept for repair's repeaters needs a reach of 1,400 um.
+set spare_mouth_keepout 100.0
+set spare_channel_distance 1400.0

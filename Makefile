@@ -656,14 +656,31 @@ handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views \
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff own-checks
 signoff:
+ifeq ($(STRIP),)
 	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
 	signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LANE_NAME)
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_NAME)
 	$(MAKE) eco-signoff
 	$(MAKE) own-checks
+else
+	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
+	$(MAKE) strip-links
+	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(LANE_NAME)
+	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(TOP_NAME)
+	$(MAKE) own-checks
+endif
 
 own-checks:
-	python3 scripts/own_checks.py --grade $(GRADE)
+	python3 scripts/own_checks.py --grade $(GRADE) $(if $(STRIP),--strip $(STRIP))
+
+# The derivative's sign-off runs in the ECO's patched copy, whose bench reads the
+# patched case files. The copy's build folder links to this build's folders of the
+# derivative.
+STRIP_LINKS := $(LANE_NAME) $(TOP_NAME) signoff
+.PHONY: strip-links
+strip-links: $(ECO_TREE)/.patched
+	@test -n "$(STRIP)" || { echo "strip-links: for STRIP=1480 only"; exit 1; }
+	@for name in $(STRIP_LINKS); do mkdir -p $(BUILD)/$$name; ln -sfn $(abspath $(BUILD))/$$name $(ECO_TREE)/build/$$name; done
 
 # Power breakdown
 # The power check's per-instance table of each level, split by cell group, module,

@@ -51,10 +51,12 @@ set column_x [list \
 set pair_y [list [expr {$die_height - $edge_margin - $pair_height}] $edge_margin]
 
 # Gcells at the SRAMs' edges
-# Where the settings give sram_edge_open, each column moves across and each pair
-# up or down, by less than a gcell and toward the middle of the strip, so that
-# every gcell that an SRAM edge cuts keeps at least that much of its width open.
-# A gcell left a sliver of its tracks takes the wires of a whole one.
+# Where the settings give sram_edge_open, each column moves away from the spine
+# and each pair toward the strip's middle, by the least that leaves every gcell
+# cut by an SRAM edge at least that much of its width open beside the SRAM. A
+# gcell left a sliver of its tracks takes the wires of a whole one. The columns'
+# places must also leave the TopMetal1 straps of the power grid, whose offset
+# the grid fits to the SRAM sides, a strap's width from every side.
 if {[info exists sram_edge_open]} {
     proc edge_room {edge sram_after} {
         set offset [expr {fmod($edge, $::route_gcell)}]
@@ -63,30 +65,73 @@ if {[info exists sram_edge_open]} {
         }
         expr {$sram_after ? $offset : $::route_gcell - $offset}
     }
-    proc nearest_open {start edges direction} {
-        for {set step 0} {$step * 0.005 < $::route_gcell} {incr step} {
-            set shift [expr {$direction * $step * 0.005}]
-            set room Inf
-            foreach {edge sram_after} $edges {
-                set room [expr {min($room, [edge_room [expr {$start + $shift + $edge}] $sram_after])}]
-            }
-            if {$room >= $::sram_edge_open} {
-                return [on_grid [expr {$start + $shift}]]
+    proc edges_open {start edges} {
+        foreach {edge sram_after} $edges {
+            if {[edge_room [expr {$start + $edge}] $sram_after] < $::sram_edge_open} {
+                return 0
             }
         }
-        error "macros: no place within a gcell of $start leaves every SRAM edge $::sram_edge_open um of its gcell"
+        return 1
+    }
+    # Middles of the first count stretches of places, one way from start, where
+    # every edge keeps sram_edge_open
+    proc open_places {start edges direction count} {
+        set places {}
+        set first ""
+        for {set step 0} {[llength $places] < $count && $step * 0.005 < 4 * $::route_gcell} {incr step} {
+            set at [expr {$start + $direction * $step * 0.005}]
+            if {[edges_open $at $edges]} {
+                if {$first eq ""} {
+                    set first $at
+                }
+            } elseif {$first ne ""} {
+                lappend places [on_grid [expr {($first + $at - $direction * 0.005) / 2.0}]]
+                set first ""
+            }
+        }
+        if {![llength $places]} {
+            error "macros: no place within four gcells of $start leaves every SRAM edge $::sram_edge_open um of its gcell"
+        }
+        return $places
+    }
+    # Clearance of the best TopMetal1 strap offset from the given sides, as the power grid fits it
+    proc strap_clearance {sides} {
+        set step [expr {$::top1_pitch / 2.0}]
+        set best -1.0
+        for {set index 0} {$index < round($step / 0.01)} {incr index} {
+            set offset [expr {$index * 0.01}]
+            set clearance $step
+            foreach side $sides {
+                set apart [expr {fmod($side - $offset + 1000.0 * $step, $step)}]
+                set clearance [expr {min($clearance, $apart, $step - $apart)}]
+            }
+            set best [expr {max($best, $clearance)}]
+        }
+        return $best
     }
     set column_edges [list 0.0 1 $sram_width 0]
     set pair_edges [list 0.0 1 $sram_height 0 [expr {$sram_height + $pair_channel}] 1 $pair_height 0]
-    set column_x [list \
-        [nearest_open [lindex $column_x 0] $column_edges 1] \
-        [nearest_open [lindex $column_x 1] $column_edges -1]]
+    set chosen {}
+    foreach west [open_places [lindex $column_x 0] $column_edges -1 3] {
+        foreach east [open_places [lindex $column_x 1] $column_edges 1 3] {
+            set clearance [strap_clearance [list $west [expr {$west + $sram_width}] $east [expr {$east + $sram_width}]]]
+            set moved [expr {abs($west - [lindex $column_x 0]) + abs($east - [lindex $column_x 1])}]
+            if {$clearance >= $top1_width && (![llength $chosen] || $moved < [lindex $chosen 0])} {
+                set chosen [list $moved $west $east $clearance]
+            }
+        }
+    }
+    if {![llength $chosen]} {
+        error "macros: no places of the SRAM columns within three stretches keep the TopMetal1 straps $top1_width um from their sides"
+    }
+    set column_x [lrange $chosen 1 2]
     set pair_y [list \
-        [nearest_open [lindex $pair_y 0] $pair_edges -1] \
-        [nearest_open [lindex $pair_y 1] $pair_edges 1]]
-    puts [format "macros: SRAM columns at x = %.3f and %.3f um, pairs at y = %.3f and %.3f um, every edge %.1f um or more into its %.1f um gcell" \
-        {*}$column_x {*}$pair_y $sram_edge_open $route_gcell]
+        [lindex [open_places [lindex $pair_y 0] $pair_edges -1 1] 0] \
+        [lindex [open_places [lindex $pair_y 1] $pair_edges 1 1] 0]]
+    puts [format "macros: SRAM columns at x = %.3f and %.3f um, pairs at y = %.3f and %.3f um, every edge %.1f um or more into its %.1f um gcell, TopMetal1 straps %.2f um from the sides" \
+        {*}$column_x {*}$pair_y $sram_edge_open $route_gcell [lindex $chosen 3]]
 }
+
 set group 0
 foreach key [lsort -dictionary [dict keys $pairs]] {
     set banks [dict get $pairs $key]
@@ -235,11 +280,29 @@ foreach lane {0 1 2 3} {
 # lanes' cam_stopped pins stands in a box that wide at the middle of the four
 # pins, so that its four wires are about equally long.
 if {[info exists stop_register_box]} {
+    # The register keeps its set value by an inverted output, so an inverter
+    # or a buffer may stand between it and the pins; they go in the box too.
     set net [[$block findITerm u_lane0/cam_stopped] getNet]
+    set held {}
     set register [driver_of $net]
-    if {$register eq "NULL" || ![string match "*lane_cam_stopped*" [$register getName]]} {
+    while {$register ne "NULL" && ![string match "*lane_cam_stopped*" [$register getName]]} {
+        set inputs {}
+        foreach iterm [$register getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1 || [llength $held] > 3} {
+            set register NULL
+            break
+        }
+        lappend held $register
+        set register [driver_of [lindex $inputs 0]]
+    }
+    if {$register eq "NULL"} {
         error "macros: u_lane0/cam_stopped is not driven by the pose broadcast's register"
     }
+    lappend held $register
     set sum_x 0.0
     set sum_y 0.0
     foreach lane {0 1 2 3} {
@@ -259,8 +322,10 @@ if {[info exists stop_register_box]} {
     }]
     $region setRegionType EXCLUSIVE
     set group [odb::dbGroup_create $region stop_register]
-    $group addInst $register
-    puts [format "macros: %s held at (%.1f, %.1f) um" [$register getName] $x $y]
+    foreach inst $held {
+        $group addInst $inst
+    }
+    puts [format "macros: %s and %d cells after it held at (%.1f, %.1f) um" [$register getName] [expr {[llength $held] - 1}] $x $y]
 }
 
 # Rows

@@ -254,6 +254,29 @@ spares-bad-input: $(LANE)/3_place.def scripts/spare_cells.py scripts/check_floor
 	    grep -h -A 1 '^FAIL spare_' $(CHECKS)/spares_bad/$$fault.log; test $$code -eq 1; \
 	done
 
+# The derivative's lane carries release 1.5's rule: its final netlist against release
+# 1.4's RTL must end unequal, at the result bank's miss bit alone. The bad input is
+# the same run against the patched RTL, which is equal, so the check must fail.
+STRIP_RULE := $(LANE)/rule
+STRIP_RULE_POINT := u_kernel.u_info.q[26]
+RELEASE_LANE_RTL = $(patsubst $(RTL_ROOT)%,%,$(LANE_RTL))
+.PHONY: strip-rule strip-rule-bad-input
+
+strip-rule: $(LANE)/6_final.v $(LANE)/1_synth.v
+	@test -n "$(STRIP)" || { echo "strip-rule: for STRIP=1480 only"; exit 1; }
+	$(call unequal,rect_lane,$(RELEASE_LANE_RTL),$(LANE_LIBS),$(LANE)/6_final.v,$(LANE)/synth/stages,$(STRIP_RULE),scan_out,scan_en=0,$(STRIP_RULE)/points.txt)
+	@test "$$(cut -d ' ' -f 1 $(STRIP_RULE)/points.txt | sed 's/\$$.*//')" = '$(STRIP_RULE_POINT)' \
+	    || { echo "strip rule: the unequal points are not $(STRIP_RULE_POINT) alone"; exit 1; }
+	@echo "strip rule: the lane differs from release 1.4's RTL at $(STRIP_RULE_POINT) alone"
+
+strip-rule-bad-input: $(LANE)/6_final.v $(LANE)/1_synth.v
+	@mkdir -p $(LANE)/rule_bad
+	@code=0; $(MAKE) --no-print-directory strip-rule STRIP_RULE=$(LANE)/rule_bad/run RELEASE_LANE_RTL="$(LANE_RTL)" \
+	    > $(LANE)/rule_bad/make.log 2>&1 || code=$$?; \
+	test $$code -ne 0 || { echo "strip rule bad input: the check passed a lane equal to its reference"; exit 1; }
+	@grep -h 'unequal: eqcheck exit' $(LANE)/rule_bad/make.log
+	@echo "strip rule bad input: failed as it must"
+
 # Scan shift through both chains of the routed lane, against the flops traced in its netlist
 LANE_SCAN_NETLIST ?= $(LANE)/6_final.v
 LANE_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(SRAM_CORE_MODEL)
@@ -388,6 +411,22 @@ gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 	python3 scripts/power_sources.py --check --def $(TOP)/2_pdn.def --settings $(TOP_CONFIG)
 	python3 scripts/check_top_floorplan.py --def $< $(addprefix --settings ,$(TOP_SETTINGS)) \
 	    --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
+
+# The strip derivative's floorplan rules must fail on a pair of SRAMs moved 3 um,
+# whose edges then leave a gcell a sliver, and on a spare cluster moved to the end of
+# the channel between lanes 0 and 1.
+.PHONY: strip-floorplan-bad-input
+strip-floorplan-bad-input: $(TOP)/3_place.def scripts/check_top_floorplan.py tests/floorplan/bad_top_def.py
+	@test -n "$(STRIP)" || { echo "strip-floorplan-bad-input: for STRIP=1480 only"; exit 1; }
+	@mkdir -p $(CHECKS)/strip_floorplan_bad
+	for fault in edge:sram_edges mouth:spare_distance; do \
+	    python3 tests/floorplan/bad_top_def.py --def $< --fault $${fault%%:*} --lane-lef $(LANE_VIEWS)/rect_lane.lef \
+	        -o $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.def; \
+	    code=0; python3 scripts/check_top_floorplan.py --def $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.def \
+	        $(addprefix --settings ,$(TOP_SETTINGS)) --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml \
+	        $(addprefix --lef ,$(TOP_LEFS)) > $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.log || code=$$?; \
+	    grep -h -A 1 "^FAIL $${fault##*:}" $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.log; test $$code -eq 1; \
+	done
 
 # Scan shift through every chain of the routed top, with the routed lane in each lane
 # instance, so that chains 0 to 7 are shifted through the lanes' own flops
@@ -665,6 +704,10 @@ ifeq ($(STRIP),)
 else
 	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
 	$(MAKE) strip-links
+	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) --early $(abspath $(LANE))/3_place.def -j $(THREADS) \
+	    --out $(abspath $(BUILD))/signoff_early/$(LANE_NAME)
+	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) --early $(abspath $(TOP))/1_synth.v -j $(THREADS) \
+	    --out $(abspath $(BUILD))/signoff_early/$(TOP_NAME)
 	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(LANE_NAME)
 	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(TOP_NAME)
 	$(MAKE) own-checks

@@ -52,6 +52,29 @@ CHECKS = [
     ("eco_round_trip", "eco-roundtrip"),
 ]
 
+# The 1,480 um strip: its layout's checks, the proof that its lane carries release
+# 1.5's rule, and the checks that read its netlists. The function's other checks are
+# the ECO's, on the same RTL.
+STRIP_CHECKS = [
+    ("lane_floorplan", "rect_lane-check"),
+    ("spares_bad_input", "spares-bad-input"),
+    ("top_floorplan", "gatun_rect-check"),
+    ("top_floorplan_bad", "strip-floorplan-bad-input"),
+    ("top_route", "gatun_rect-route-check"),
+    ("vdda", "gatun_rect-ir"),
+    ("flat_timing", "gatun_rect-flat"),
+    ("lane_equivalence", "rect_lane-equiv-final"),
+    ("lane_rule", "strip-rule"),
+    ("lane_rule_bad", "strip-rule-bad-input"),
+    ("lane_scan", "rect_lane-scan"),
+    ("top_scan", "gatun_rect-scan"),
+    ("reset_x", "gatun_rect-xcheck"),
+    ("fetch_round_trip", "eco-roundtrip"),
+    ("antenna_bad_input", "antenna-bad-input"),
+    ("lane_antenna", "rect_lane-antenna"),
+    ("top_antenna", "gatun_rect-antenna"),
+]
+
 
 def pending_rows(path):
     rows = {}
@@ -71,11 +94,16 @@ def main():
     parser.add_argument("--only", help="check names, with commas between them")
     parser.add_argument("--grade", default="115",
                         help="speed grade; the 125 MHz grade's rows are keyed own_125:NAME, the 115 MHz ones own:NAME")
+    parser.add_argument("--strip", help="the strip derivative (1480), whose rows are keyed own_s1480:NAME")
     args = parser.parse_args()
 
     rows = pending_rows(args.pending)
     prefix = "own" if args.grade == "115" else f"own_{args.grade}"
-    chosen = [check for check in CHECKS if not args.only or check[0] in args.only.split(",")]
+    checks = CHECKS
+    if args.strip:
+        prefix = f"own_s{args.strip}"
+        checks = STRIP_CHECKS
+    chosen = [check for check in checks if not args.only or check[0] in args.only.split(",")]
     if args.only and len(chosen) != len(args.only.split(",")):
         sys.exit(f"own_checks: unknown check in {args.only}")
 

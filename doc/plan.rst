@@ -274,7 +274,9 @@ first floorplan:
   the strip's middle, to the nearest place that meets this.
 - At 125 MHz the tightest gcell lay at the mouth of the channel between
   lanes 0 and 1, 40 um from a spare cluster placed there to serve the
-  channel. No spare cluster may stand within 100 um of a channel's ends.
+  channel. No spare cluster may stand within 100 um of the ends of a channel
+  between two macros (the lanes' channels, and the gaps of 40 um or less
+  between SRAMs).
 - At 125 MHz the top's side of the lanes' ``cam_stopped`` input came out
   over its share after the spare cells moved its wire. The register that
   drives the four pins (in the pose broadcast) is held in a 20 um box at the

@@ -158,10 +158,13 @@ def check(checker, design, lefs, settings, sizes):
     problems = []
     centers = {}
     gaps = channels(design, sizes, dbu, float(settings.get("spare_channel_gap", 40.0)))
-    # Where the level sets a keep-out at the channels' ends, no cluster stands there
+    # Where the level sets a keep-out at the ends of the channels between two macros,
+    # no cluster stands there
     mouth_keepout = float(settings.get("spare_mouth_keepout", 0.0))
     mouths = []
-    for x0, y0, x1, y1 in gaps if mouth_keepout else []:
+    die = [value / dbu for value in design["die"]]
+    between = [gap for gap in gaps if not (gap[0] == die[0] or gap[1] == die[1] or gap[2] == die[2] or gap[3] == die[3])]
+    for x0, y0, x1, y1 in between if mouth_keepout else []:
         grow = mouth_keepout
         if x1 - x0 >= y1 - y0:
             mouths += [(x0 - grow, y0 - grow, x0, y1 + grow), (x1, y0 - grow, x1 + grow, y1 + grow)]

@@ -422,12 +422,18 @@ proc spares::insert {mix distance register_distance register_reach channel_dista
         lassign $box x0 y0 x1 y1
         lappend channels [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     }
-    # Where the level sets spare_mouth_keepout, no cluster stands within it of a
-    # channel's ends either, since the wires into the channel crowd there.
+    # Where the level sets spare_mouth_keepout, no cluster stands within it of the
+    # ends of a channel between two macros either, since the wires into the
+    # channel crowd there. The gaps along the die's edges keep their ends free.
     if {[info exists ::spare_mouth_keepout]} {
         set mouth $::spare_mouth_keepout
+        set die [$block getDieArea]
+        set edges [list [spares::um [$die xMin]] [spares::um [$die yMin]] [spares::um [$die xMax]] [spares::um [$die yMax]]]
         foreach box $gaps {
             lassign $box x0 y0 x1 y1
+            if {$x0 == [lindex $edges 0] || $y0 == [lindex $edges 1] || $x1 == [lindex $edges 2] || $y1 == [lindex $edges 3]} {
+                continue
+            }
             if {$x1 - $x0 >= $y1 - $y0} {
                 lappend channels [list [expr {$x0 - $mouth}] [expr {$y0 - $mouth}] $x0 [expr {$y1 + $mouth}]]
                 lappend channels [list $x1 [expr {$y0 - $mouth}] [expr {$x1 + $mouth}] [expr {$y1 + $mouth}]]

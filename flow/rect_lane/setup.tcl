@@ -190,7 +190,7 @@ if {$grade ne "115"} {
 
 # Strip derivative
 # The 1,480 um strip keeps these settings too and changes some in a file of its own.
-set strip [flow::env STRIP]
-if {$strip ne ""} {
+set strip [flow::env STRIP none]
+if {$strip ne "none"} {
     source [file join $flow_dir strip_$strip.tcl]
 }

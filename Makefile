@@ -419,14 +419,19 @@ gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 strip-floorplan-bad-input: $(TOP)/3_place.def scripts/check_top_floorplan.py tests/floorplan/bad_top_def.py
 	@test -n "$(STRIP)" || { echo "strip-floorplan-bad-input: for STRIP=1480 only"; exit 1; }
 	@mkdir -p $(CHECKS)/strip_floorplan_bad
-	for fault in edge:sram_edges mouth:spare_distance; do \
-	    python3 tests/floorplan/bad_top_def.py --def $< --fault $${fault%%:*} --lane-lef $(LANE_VIEWS)/rect_lane.lef \
-	        -o $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.def; \
-	    code=0; python3 scripts/check_top_floorplan.py --def $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.def \
-	        $(addprefix --settings ,$(TOP_SETTINGS)) --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml \
-	        $(addprefix --lef ,$(TOP_LEFS)) > $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.log || code=$$?; \
-	    grep -h -A 1 "^FAIL $${fault##*:}" $(CHECKS)/strip_floorplan_bad/$${fault%%:*}.log; test $$code -eq 1; \
-	done
+	@$(call strip_bad_floorplan,edge,^FAIL sram_edges)
+	@$(call strip_bad_floorplan,mouth,of a channel's end)
+
+# $(call strip_bad_floorplan,FAULT,PATTERN): the top's check must fail on the fault, with PATTERN in its report
+strip_bad_floorplan = \
+	python3 tests/floorplan/bad_top_def.py --def $< --fault $(1) --lane-lef $(LANE_VIEWS)/rect_lane.lef \
+	    -o $(CHECKS)/strip_floorplan_bad/$(1).def; \
+	code=0; python3 scripts/check_top_floorplan.py --def $(CHECKS)/strip_floorplan_bad/$(1).def \
+	    $(addprefix --settings ,$(TOP_SETTINGS)) --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml \
+	    $(addprefix --lef ,$(TOP_LEFS)) > $(CHECKS)/strip_floorplan_bad/$(1).log || code=$$?; \
+	grep -h -m 2 "$(2)" $(CHECKS)/strip_floorplan_bad/$(1).log \
+	    || { echo "strip floorplan bad input: no '$(2)' in the check of the $(1) fault"; exit 1; }; \
+	test $$code -eq 1 && echo "strip floorplan bad input: the $(1) fault failed as it must"
 
 # Scan shift through every chain of the routed top, with the routed lane in each lane
 # instance, so that chains 0 to 7 are shifted through the lanes' own flops

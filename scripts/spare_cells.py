@@ -59,6 +59,8 @@ def channels(design, sizes, dbu, widest):
                 width, height = height, width
             x, y = component["x"] / dbu, component["y"] / dbu
             blocks.setdefault(component["master"], []).append((x, y, x + width, y + height))
+    # A gap of exactly widest um can come out a hair over it in floating point
+    widest += 0.001
     found = []
     for boxes in blocks.values():
         for a in boxes:

@@ -665,7 +665,7 @@ ci-signoff:
 # What chip integration takes for each level, with the PHY views and the lane's
 # port budgets, gathered in one folder with a manifest of the commit and each
 # file's source stage.
-HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)$(STRIP_SUFFIX)
 CORNERS := slow typ fast
 $(TOP)/6_final_slow.spef $(TOP)/6_final_typ.spef $(TOP)/6_final_fast.spef $(TOP)/6_final_shift.sdc: $(TOP)/6_final.odb
 

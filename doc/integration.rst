@@ -203,6 +203,46 @@ So the masks of Via1 to Metal4 change, and the other masks and the base
 layers stay. The top's floorplan, pins and timing to its neighbours stay
 release 1.4's.
 
+The 1,480 um strip
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is a derivative of the block for a chip that leaves it a strip
+at most 1,480 um tall. It has release 1.5's function (a point that did not
+converge is returned as a miss) and every target of the 115 MHz design, and
+is built anew from that RTL with lower and longer lanes (plan, The 1,480 um
+strip). ``make STRIP=1480 handoff`` gathers its views in
+``build/handoff_s1480``, with the same files as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Strip
+     - 6,666.72 x 1,602.72 um
+     - 7,041.12 x 1,470.42 um
+   * - Lane
+     - 2,021.28 x 760 um
+     - 2,208.48 x 694.8 um
+   * - Pins of the top
+     - over the spine, north and south
+     - the same pins in the same order over the spine, which stands 187.2
+       um further east
+   * - Core supply
+     - TopMetal2 straps fed at both ends, 20 pairs
+     - the same, 18 pairs (VDD 37 and VSS 36 feed pins)
+   * - VDDA and VSSA
+     - four feed points each on the west edge
+     - the same
+   * - Lane budgets
+     - the 115 MHz shares
+     - the same shares (``rect_lane_budgets.csv``)
+
+A chip that takes the derivative takes both of its levels together: its lane
+views fit only its top.
+
 Partition budgets
 -----------------
 

@@ -104,6 +104,22 @@ set margin_middle [expr {round(($middle - $lane_channel / 2.0 - $lane_height) / 
 set strap_count [expr {round(2 * ($middle - $margin_middle) / $top2_pitch)}]
 set strap_pitch [expr {round(2 * ($middle - $margin_middle) / $strap_count / 0.01) * 0.01}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $strap_pitch -offset [expr {$margin_middle - $top2_width / 2.0}] -nets {VDD VSS} -extend_to_boundary
+# The lanes' channel holds one strap of the pattern, so the grid generator
+# mends the other net's short TopMetal1 straps there with a strap of its own,
+# which it keeps only the layer's plain spacing from the pattern's strap.
+# Where the settings give channel_strap_width, that strap is drawn here
+# instead, channel_strap_spacing from the pattern's strap.
+if {[info exists channel_strap_width]} {
+    set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+    set pattern_offset [expr {$margin_middle - $top2_width / 2.0}]
+    set channel_net [lindex {VSS VDD} [expr {$strap_count % 2}]]
+    set channel_offset [expr {$pattern_offset + $strap_count * $strap_pitch / 2.0 + $top2_width / 2.0 \
+        + $channel_strap_spacing + $channel_strap_width / 2.0}]
+    add_pdn_stripe -grid core -layer TopMetal2 -width $channel_strap_width -pitch [expr {$die_height - 2 * $core_y0}] \
+        -offset [format %.3f $channel_offset] -nets $channel_net
+    puts [format "pdn: %s strap of %.2f um along the lanes' channel at %.3f um above the core" \
+        $channel_net $channel_strap_width $channel_offset]
+}
 # A via stack from a rail to a TopMetal1 strap, as wide as the strap, closes
 # 6 um of every signal layer at each rail and left the gcells beside a strap
 # in the pair channels 2 vertical tracks. Two cuts across carry a rail's

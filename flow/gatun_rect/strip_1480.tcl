@@ -19,3 +19,11 @@ set stop_register_box 20.0
 # with the 150 um kept for repair's repeaters needs a reach of 1,400 um.
 set spare_mouth_keepout 100.0
 set spare_channel_distance 1400.0
+
+# Power grid
+# The lanes' channel holds the pattern's VDD strap alone, and the grid
+# generator mended VSS there with a 5 um strap 4.48 um from it, under the
+# kit's 5 um beside a TopMetal2 line wider than 2.5 um (TM2.bR). The VSS strap
+# along the channel is drawn by the flow instead, 5.5 um from the VDD strap.
+set channel_strap_width 2.5
+set channel_strap_spacing 5.5

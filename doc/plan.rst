@@ -246,7 +246,10 @@ of the strip and are fed at both ends, as before: 18 pairs over 7,043 um
 against 20 pairs over 6,667 um. The drop along a strap fed at both ends
 grows with the current per strap and the strap's length, so the top's drop
 of 0.23% (release 1.4) should become about 0.23% x 20/18 x 7,043/6,667 =
-0.27%, against its share of 2%. The lane's grid is built per lane as before.
+0.27%, against its share of 2%. The lane's grid is built per lane as before. The lanes' channel holds one
+strap of the pattern (VDD), and the grid draws a VSS strap of 2.5 um along
+the channel, 5.5 um from it, since the kit asks 5 um beside a TopMetal2 line
+wider than 2.5 um (run record R20).
 The PHY and its VDDA feeds do not change.
 
 Spare cells. The mix is release 1.4's, and so are the distances but two:

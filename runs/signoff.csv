@@ -67,6 +67,23 @@ gatun_rect_eco,setup_slack_ns,0.686164
 gatun_rect_eco,synth_cells,14649
 gatun_rect_eco,timed_endpoints,30653
 gatun_rect_eco,wire_length_um,4.22711e+06
+gatun_rect_s1480,bench_cycles,8250
+gatun_rect_s1480,bench_cycles_per_pixel,4.4
+gatun_rect_s1480,bench_workload_from_ns,880551
+gatun_rect_s1480,bench_workload_to_ns,952285
+gatun_rect_s1480,cell_area_um2,553693
+gatun_rect_s1480,core_area_um2,1.03002e+07
+gatun_rect_s1480,die_area_um2,1.03534e+07
+gatun_rect_s1480,excepted_endpoints,658
+gatun_rect_s1480,exceptions,11
+gatun_rect_s1480,hold_slack_ns,0.10052
+gatun_rect_s1480,max_delays_ns,8.695
+gatun_rect_s1480,period_ns,8.695
+gatun_rect_s1480,power_mw,86.3259
+gatun_rect_s1480,setup_slack_ns,0.13821
+gatun_rect_s1480,synth_cells,14643
+gatun_rect_s1480,timed_endpoints,30653
+gatun_rect_s1480,wire_length_um,4.14274e+06
 rect_lane,bench_cycles,8250
 rect_lane,bench_cycles_per_pixel,4.4
 rect_lane,bench_workload_from_ns,880551

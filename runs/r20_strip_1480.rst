@@ -1,0 +1,141 @@
+R20: the 1,480 um strip derivative, release 1.6
+================================================
+
+A second chip leaves the rectifier a strip at most 1,480 um tall, against
+the 1,602.72 um of the released strip. Release 1.6 is a derivative for it:
+release 1.5's function at 115 MHz with lower and longer lanes and a longer
+top (plan, The 1,480 um strip). It is a full build from the RTL of the
+ECO's patched copy, with the spare cells placed by release 1.4's step and no
+ECO stage, made by ``make STRIP=1480`` into ``build/rect_lane_s1480`` and
+``build/gatun_rect_s1480``. Its sign-off configurations include the same
+locked limits and run in the patched copy, whose bench reads the patched
+case files. The released builds are not touched.
+
+Plan and review
+---------------
+
+The plan derived the outline before any layout: 182-row lanes of 694.8 um,
+so a strip of 1,470.42 um (389 rows), and the lane's width from the
+netlist at 52%. Three reviews of that section (design review, DR-34 to
+DR-41) changed four things before the first floorplan: the rule at the
+SRAM edges became a width (3.6 um of each cut gcell) for every edge of every
+line-cache SRAM, the channel reach grew to 1,400 um for the longer lane
+channel, the lane's reach to a spare register to 1,500 um, and the lane's
+budgets were fixed at the 115 MHz values before the lane was built.
+
+Plan against layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Plan
+     - As built
+   * - Lane
+     - 2,209.44 x 694.8 um, 1,535,119 um2
+     - 2,208.48 x 694.8 um, 1,534,452 um2 (8,748 um2, 0.57%, under the
+       goal): the patched netlist is 564,694 um2 after scan, 383 um2 less
+       than the released one
+   * - Lane placed, spares included
+     - 51.0% to 52.5%
+     - 52.3% of 1,514,723 um2
+   * - Strip
+     - 7,043.04 x 1,470.42 um, 4.79:1
+     - 7,041.12 x 1,470.42 um, 4.79:1, 10,353,403 um2 (360,797 um2 under
+       the goal)
+   * - SRAM columns (west, east)
+     - moved less than a gcell from 2,763.48 and 3,888.16 um
+     - 2,761.36 and 3,891.76 um, away from the spine
+   * - Spine, corridors
+     - 340.2 um, 140 um
+     - 345.92 um, 137.88 and 136.40 um
+   * - Column middle
+     - 345.06 um
+     - 342.65 um (pairs at y = 20.53 and 905.86 um)
+   * - Narrowest open width of a gcell at an SRAM edge
+     - 3.6 um
+     - 3.76 um; TopMetal1 straps 12.44 um from every SRAM side
+   * - Lane pins
+     - 432 on 674.8 um
+     - 432, in 7 groups (the lane's floorplan check)
+   * - ``cam_stopped`` register and its inverter
+     - in a 20 um box at the middle of the four pins
+     - box at (3,708.1, 725.2) um
+   * - Lane spare cells
+     - 200 um to a cluster, 1,500 um to a register
+     - 31 clusters (6 with a register), 446 cells, 1.28%; 183.5 um and
+       1,263.8 um
+   * - Top spare cells
+     - 600 um, channels 1,400 um, none within 100 um of a channel's end
+     - 22 clusters (20 with a register), 348 cells, 1.23% at the route;
+       581.3 um, channel cells within 1,331 um
+
+How it went
+-----------
+
+The lane was laid out once (commit 4c7e85b) and met timing and its checks
+at the first try. Its place stage ran again unchanged when the spare step's
+code changed, and gave the same database.
+
+The top took four floorplan runs, each stopped by a check of the flow:
+
+1. The register that drives the lanes' ``cam_stopped`` pins reaches them
+   through an inverter, since it keeps its set value by an inverted output,
+   and the floorplan stopped on "u_lane0/cam_stopped is not driven by the
+   pose broadcast's register". The box now holds the register and any
+   inverter or buffer after it.
+2. The columns first moved toward the spine. The spine lost 8.4 um, and the
+   power grid stopped on "a TopMetal1 strap comes within 5.40 um of an SRAM
+   side": the grid fits the strap offset to the SRAM sides, and the new
+   places left no offset a strap's width clear. The columns now move away
+   from the spine, to the nearest places that meet both the gcell rule and
+   the strap clearance (the same places as the review found).
+3. The keep-out at channel ends also covered the gaps along the die's edges
+   (lane to edge, SRAM to edge). It left 34 top cells with no free place in
+   reach and gave 25 clusters, 1.65% of the cells, over the 1.6% share. It
+   now applies to channels between two macros only: 22 clusters, 1.47% at
+   the step.
+4. The floorplan check then failed the spare distance of the row writer's
+   far stage (1,241 um): the lanes' channel is exactly 40 um, which came out
+   40.000000000000114 um in floating point, so the check saw no channel
+   there. The check now allows 1 nm; the released tops' checks give what
+   they gave.
+
+The first layout that routed (0 gcells over capacity, 0 markers, setup
++0.404 ns and hold +0.067 ns in the flow) failed one rule in the top's
+sign-off DRC::
+
+    FAIL  drc          3 of 4 items passed, 943 s
+            fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider than 2.5 um and the parallel run is more than 50.0 um is 5.0 um' at (5887.65, 741.26) in gatun_rect
+
+The lanes' channel holds the pattern's VDD strap alone (centered at 734.025
+um), and the grid generator mended the short VSS TopMetal1 straps there with
+a 5 um VSS strap at 746 um, 4.475 um away; it keeps only the layer's plain
+spacing. In release 1.4 the same mend stood 6.34 um away, by the channel's
+place on the TopMetal2 track grid. The derivative's grid now draws that VSS
+strap itself, 2.5 um wide and 5.5 um from the VDD strap (745.775 um), and the
+generator adds none in the channel. The top was laid out again from its
+power grid: setup +0.305 ns and hold +0.087 ns in the flow, again 0 gcells
+over capacity and 0 markers.
+
+The first clean ``make signoff`` of the released design at this point
+stopped at the lane's floorplan with "flow: STRIP is not set", since the
+setup's new hook read the variable without a default. It now defaults to
+none, and the clean runs were started again (below).
+
+Route
+-----
+
+The global route had no gcell over capacity before or after repair, and
+detailed routing ended with no marker and no antenna fault. The route check
+reads the router's tightest area at the corner of lane 0's pin edge and the
+west corridor (2,620.8 to 2,649.6 um, 820.8 to 849.6 um), at 115% of what
+detailed routing can fill, which it filled. The congestion map is
+``runs/gatun_rect_s1480_congestion.png``.
+
+::
+
+    PASS sram_edges: every line cache SRAM edge leaves its 7.2 um gcell 3.76 um or more (target 3.6 um)
+    PASS route: 0 gcells over capacity by the router's report, 0 overflows in its final table; gcell 7.2 um

@@ -139,3 +139,104 @@ detailed routing can fill, which it filled. The congestion map is
 
     PASS sram_edges: every line cache SRAM edge leaves its 7.2 um gcell 3.76 um or more (target 3.6 um)
     PASS route: 0 gcells over capacity by the router's report, 0 overflows in its final table; gcell 7.2 um
+
+Sign-off
+--------
+
+Both levels were signed off in the patched copy, the lane and the top each in
+a run with ``--record`` that wrote their rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS rect_lane_s1480: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gatun_rect_s1480: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check is not applicable in the copy, as for release 1.5's ECO, and
+``signoff lock`` in the project gives LOCK PASS. The top's worst setup path
+runs from the row writer's line register to a line-cache SRAM's address
+(+0.138 ns), the class that R18 named for the 125 MHz grade. The recovery
+paths from the core reset synchronizer keep +0.61 ns.
+
+Flat timing of both levels with extracted parasitics (``make STRIP=1480
+gatun_rect-flat``) passes in both modes at both corners, and both sides of
+every lane port stay inside the 115 MHz shares::
+
+    flat func slow: setup WNS 0.138 ns, TNS 0.000 ns
+    flat func slow: setup lane cfg_* input, top's share 70%, lane side 0.291 ns, top side 0.236 ns over 256 pins
+    flat func slow: setup lane cam_stopped input, top's share 60%, lane side 2.298 ns, top side 2.038 ns over 4 pins
+    flat func fast: hold WNS 0.081 ns, TNS 0.000 ns
+    flat shift slow: setup WNS 1.406 ns, TNS 0.000 ns
+
+Release 1.5 against the derivative
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5, 115 MHz (R19)
+     - Release 1.6
+   * - Strip
+     - 6,666.72 x 1,602.72 um, 4.16:1
+     - 7,041.12 x 1,470.42 um, 4.79:1
+   * - Lane
+     - 2,021.28 x 760 um, 52.2% placed
+     - 2,208.48 x 694.8 um, 52.3% placed
+   * - Lane sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Top sign-off
+     - SIGNOFF OPEN (frozen check and goals, ``tool:``)
+     - SIGNOFF PASS
+   * - Lane setup / hold
+     - +0.562 / +0.061 ns
+     - +0.468 / +0.070 ns
+   * - Top setup / hold
+     - +0.686 / +0.086 ns
+     - +0.138 / +0.101 ns
+   * - Flat func setup / hold
+     - +0.650 / +0.086 ns
+     - +0.138 / +0.081 ns
+   * - Least side of a lane port in flat timing
+     - lane +0.354 ns, top +0.420 ns
+     - lane +0.291 ns, top +0.236 ns
+   * - ``cam_stopped``, top's side
+     - +1.633 ns
+     - +2.038 ns
+   * - Top global route, gcells over capacity
+     - 1 (the router's report), 0 in its final table
+     - 0 and 0
+   * - Lane power, busy span
+     - 17.63 mW
+     - 17.16 mW (goal 17.78 mW, 3.5% margin)
+   * - Top power, busy span
+     - 88.25 mW
+     - 86.33 mW (goal 89.2 mW)
+   * - Static IR, top's share
+     - 0.229% (VSS)
+     - 0.261% (plan estimate 0.27%)
+   * - Lane spare clusters, with a register
+     - 30, 8
+     - 31, 6
+   * - Top spare clusters, with a register
+     - 18, 16
+     - 22, 20
+   * - Cells after synthesis, lane and top
+     - 30,249 and 14,649
+     - 30,166 and 14,643
+
+The lane's power fell by 0.47 mW: 0.31 mW in its clock tree (2.86 against
+3.17 mW), which has fewer spare registers to reach (6 against 8), and the
+rest in its wires (2.05 against 2.08 m of wire). The top's follows its four lanes.
+
+What failed or went unchecked
+-----------------------------
+
+- Four floorplan runs of the top and one sign-off failed before the layout
+  above, as listed under How it went, and the first clean runs of the
+  released design failed on the strip hook.
+- The derivative's floorplan check and early sign-off run in ``make
+  STRIP=1480 signoff``, not in CI (the README gives CI's time).
+- The kit's extra DRC rules ran outside CI on the derivative's top GDS and
+  on release 1.5's 115 MHz ECO top GDS (below). Density was not checked, as
+  the strip has no fill.
+- No 125 MHz grade of the derivative was built; the job asks for 115 MHz.

@@ -55,6 +55,11 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - SIGNOFF PASS, ``--release`` SIGNOFF PASS
      - SIGNOFF OPEN, ``--release`` SIGNOFF FAIL on the mutant check alone
      - as 115 MHz, and flat timing's budget at ``cam_stopped`` (-0.166 ns)
+   * - 1.6, the 1,480 um strip
+     - 66b3699, from a clean checkout (R20), built anew from the patched RTL
+     - SIGNOFF PASS, ``--release`` SIGNOFF PASS
+     - SIGNOFF PASS, ``--release`` SIGNOFF PASS
+     - nothing of its own in ``signoff/pending``
    * - 1.5, 115 MHz
      - 17c087b, from a clean checkout (R19), release 1.4 rebuilt and then
        the ECO

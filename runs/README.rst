@@ -282,6 +282,35 @@ router's markers, or the sign-off check's faults where it ran.
      - 0 in the ECO's scratch route
      - 0
      - as R18
+   * - R20, 1,480 um strip, lane
+     - 66b3699
+     - lane sign-off in the patched copy, clean checkout
+     - +0.468 (sign-off)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 2,208.48 x 694.8 um, 52.3%
+   * - R20, 1,480 um strip, first top
+     - 5f344b1
+     - top sign-off: DRC fails TM2.bR once, the grid's own mend in the
+       lanes' channel
+     - +0.404 (flow)
+     - 0
+     - +0.067 (flow)
+     - 0
+     - 1 (sign-off)
+     - 7,041.12 x 1,470.42 um, 4.79:1
+   * - R20, 1,480 um strip, top
+     - 66b3699
+     - top sign-off in the patched copy with the flow's VSS strap in the
+       channel, clean checkout
+     - +0.138 (sign-off)
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 7,041.12 x 1,470.42 um, 4.79:1
 
 The records:
 
@@ -341,6 +370,12 @@ The records:
   figures, the changed paths before and after, the equivalence runs, every
   line of the test patch, the port traces, the mutant that the new rule
   hides and its check, and the release runs.
+- R20, release 1.6: the derivative for a strip at most 1,480 um tall, its
+  plan against its layout, the floorplan runs that the flow's checks
+  stopped, the TopMetal2 spacing fault of the first top and the channel
+  strap that mended it, both levels' sign-off and flat timing, release 1.5
+  against the derivative, the clean runs that rebuild the released bases
+  byte for byte, and the kit's extra DRC rules on two top GDS files.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
 short excerpts of its reports in ``signoff_rect_lane.txt`` and
@@ -351,3 +386,8 @@ pictures mark the spare cell clusters in red. ``rect_lane_eco_wires.png``
 draws release 1.5's new wires in the 115 MHz lane red and the removed ones
 blue, over release 1.4's Metal2 to Metal4 (``make rect_lane-eco-final``,
 ``scripts/eco_picture.py``).
+
+The derivative's excerpts are ``signoff_rect_lane_s1480.txt`` and
+``signoff_gatun_rect_s1480.txt``, its routed top
+``gatun_rect_s1480_layout.png`` and its global route's congestion map
+``gatun_rect_s1480_congestion.png`` (``make STRIP=1480 gatun_rect-route-check``).

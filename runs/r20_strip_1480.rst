@@ -69,8 +69,9 @@ Plan against layout
        1,263.8 um
    * - Top spare cells
      - 600 um, channels 1,400 um, none within 100 um of a channel's end
-     - 22 clusters (20 with a register), 348 cells, 1.23% at the route;
-       581.3 um, channel cells within 1,331 um
+     - 26 clusters (19 with a register), 402 cells, 1.57% of the placed
+       function cells (the check's bound is 1.6%) and 1.40% at the route;
+       580.3 um, channel cells within 1,255 um
 
 How it went
 -----------
@@ -129,16 +130,21 @@ Route
 -----
 
 The global route had no gcell over capacity before or after repair, and
-detailed routing ended with no marker and no antenna fault. The route check
-reads the router's tightest area at the corner of lane 0's pin edge and the
-west corridor (2,620.8 to 2,649.6 um, 820.8 to 849.6 um), at 115% of what
-detailed routing can fill, which it filled. The congestion map is
-``runs/gatun_rect_s1480_congestion.png``.
+detailed routing ended with no marker and no antenna fault, in both layouts
+of the top. In the final one the route check reads the router's tightest
+area at the corner of lane 2's pin edge and the east corridor (4,780.8 to
+4,809.6 um, 820.8 to 849.6 um), at 116% of what detailed routing can fill,
+which it filled. The congestion map is
+``runs/gatun_rect_s1480_congestion.png``. The second layout placed 26 spare
+clusters against the first one's 22: the placement moved, and the step found
+37 cells with no free place in reach of a lattice site and covered them
+with sites of their own. At 1.57% of the placed cells they stay under the
+check's 1.6%, with little room.
 
 ::
 
     PASS sram_edges: every line cache SRAM edge leaves its 7.2 um gcell 3.76 um or more (target 3.6 um)
-    PASS route: 0 gcells over capacity by the router's report, 0 overflows in its final table; gcell 7.2 um
+    PASS route: 0 gcells over capacity by the router's report, 0 overflows in its final table; gcell 7.2 um, 664 along x and 1599 along y over 90% of their free tracks by the map
 
 Sign-off
 --------
@@ -219,7 +225,7 @@ Release 1.5 against the derivative
      - 31, 6
    * - Top spare clusters, with a register
      - 18, 16
-     - 22, 20
+     - 26, 19
    * - Cells after synthesis, lane and top
      - 30,249 and 14,649
      - 30,166 and 14,643
@@ -227,6 +233,41 @@ Release 1.5 against the derivative
 The lane's power fell by 0.47 mW: 0.31 mW in its clock tree (2.86 against
 3.17 mW), which has fewer spare registers to reach (6 against 8), and the
 rest in its wires (2.05 against 2.08 m of wire). The top's follows its four lanes.
+
+The released design from a clean checkout
+-----------------------------------------
+
+Release 1.4's bases and release 1.5's ECO must keep building byte for byte.
+Clean clones of commit 5f344b1 ran ``make signoff`` and ``make GRADE=125
+signoff`` side by side (21:31 to 23:50 UTC, on a machine shared with the
+derivative's runs). Every GDS equals R18's and R19's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - GDS (sha256, first 8 digits)
+     - 115 MHz
+     - 125 MHz
+   * - Release 1.4 lane
+     - d5c5b399
+     - 86ebe94b
+   * - Release 1.4 top
+     - 4a333019
+     - 4345c7e3
+   * - Release 1.5 ECO lane
+     - 0e442550
+     - d2e78dfd
+   * - Release 1.5 ECO top
+     - 606e0918
+     - d1d56976
+
+The verdicts are R19's at both grades: the lanes SIGNOFF PASS, release 1.4's
+top SIGNOFF OPEN on the listed mutant row, release 1.5's ECO lane SIGNOFF
+PASS and its top SIGNOFF OPEN on the frozen check and its goals (``tool:``
+rows). The later commits change the released flow only behind settings that
+only the derivative gives (the power grid's channel strap), and the floorplan
+check's tolerance, which gives the released tops' checks what they gave.
 
 What failed or went unchecked
 -----------------------------

@@ -14,8 +14,7 @@ views we wrote, at its west edge.
 ![Top after routing](runs/gatun_rect_layout.png)
 
 The routed top of release 1.4 (commit 8f19619, run record R18), 6,666.72 x
-1,602.72 um, with the lanes and SRAMs framed and the PHY in grey. Metal2 is
-drawn alone, and the release notes (Release 1.4) describe the picture.
+1,602.72 um; the release notes (Release 1.4) describe the picture.
 
 ## Status
 
@@ -42,10 +41,10 @@ since 1.1 (commit 5c876e0) that is.
 - Release 1.6, the 1,480 um strip derivative (the design plan, The 1,480 um
   strip): release 1.5's function in a strip of 7,041.12 x 1,470.42 um, built
   anew with `make STRIP=1480` from the patched RTL (run record R20). Both
-  levels pass their whole sign-off (SIGNOFF PASS, lane 28 and top 29
-  checks), and every own check of the derivative passes, the global route
-  with no gcell over capacity among them. Its figures come from commit
-  66b3699.
+  levels pass their whole sign-off and its release run (SIGNOFF PASS, lane
+  29 and top 30 checks) from a clean checkout of commit 66b3699, where its
+  figures come from, and every own check of the derivative passes, the
+  global route with no gcell over capacity among them.
 
 Our own checks have open rows in `signoff/pending` too. The top's global
 route has one gcell over capacity at both grades, while its detailed route is
@@ -61,8 +60,8 @@ weaknesses and checks not run.
 
 | Target | Limit or goal | Release 1.5, 115 MHz | Commit, run | State | 1,480 um strip |
 |---|---|---|---|---|---|
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the ECO configuration in the patched copy (release 1.4: 30) | 17c087b, R19 | closed | SIGNOFF PASS, 28 checks, in the patched copy, R20 |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN, every check that runs passes, the mutant check too. The frozen check stops on the unchanged top, and it and the five goals that only it measures are pending (`tool:`) | 17c087b, R19 | open (`tool:`) | SIGNOFF PASS, 29 checks, in the patched copy, mutants included, R20 |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the ECO configuration in the patched copy (release 1.4: 30) | 17c087b, R19 | closed | SIGNOFF PASS, 29 checks, and `--release` SIGNOFF PASS, in the patched copy, clean checkout of 66b3699, R20 |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN, every check that runs passes, the mutant check too. The frozen check stops on the unchanged top, and it and the five goals that only it measures are pending (`tool:`) | 17c087b, R19 | open (`tool:`) | SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS, mutants included, clean checkout of 66b3699, R20 |
 | Clocks | `clk` 115 MHz, `cam_clk` 25 MHz, `ring_clk` 20 MHz, asynchronous | all three timed in `func` and `shift` at slow and fast, 5% OCV | 8f19619, R18 | closed | as release 1.5, R20 |
 | Lane setup / hold, sign-off, slow / fast | >= 0 | +0.562 / +0.061 ns, as release 1.4 | 17c087b, R19 | closed | +0.468 / +0.070 ns, R20 |
 | Top setup / hold, sign-off, slow / fast | >= 0 | +0.686 / +0.086 ns, with the new lane views, as release 1.4 | 17c087b, R19 | closed | +0.138 / +0.101 ns (line cache address), R20 |
@@ -76,7 +75,7 @@ weaknesses and checks not run.
 | Top global route (DR-2) | no gcell over capacity | 1 gcell over by the router's report, 0 in its final table, detailed route clean | 8f19619, own check in R18 | open (`own:top_route`) | 0 gcells over capacity, detailed route clean, R20 |
 | Static IR at the busy span's power, VDD / VSS | lane 1%, top 2%, sum 3% | VDD 0.032% + 0.211%, VSS 0.027% + 0.229% | 8f19619, R18 | closed | lane 0.037%, top 0.261% (worst rail), R20 |
 | Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps, 1.570% with the PHY's own | eefadc0 (V2), own check again in R18 | closed | 0.070% in the straps, R20 |
-| Fetch round trip | <= 8 cycles | 6 at every lane, on release 1.4's RTL and on the patched RTL in the copy | own checks in R18 and R19 | closed | 6 at every lane, on the patched RTL, R20 |
+| Fetch round trip | <= 8 cycles | 6 at every lane, on release 1.4's RTL and on the patched RTL in the copy | own checks in R18 and R19 | closed | 6 at every lane, 2 cycles of margin, on the patched RTL, R20 |
 | Throughput, workload | <= 5 cycles per pixel | 4.40 | 8f19619, R18 | closed | 4.40, R20 |
 | Lane power, busy span of the workload, typical corner | <= 17.78 mW (goal) | 17.63 mW, as release 1.4, spares 0.061 mW of it | 17c087b, R19 | closed | 17.16 mW, R20 |
 | Top power with four lanes, busy span, typical corner | <= 89.2 mW (goal) | 88.25 mW, as release 1.4 | 17c087b, R19 | closed | 86.33 mW, R20 |
@@ -124,21 +123,18 @@ function checks. The release notes (Release 1.5, Checks) list every check.
 | `make help` | lists the other targets, and build products go under `build/` |
 
 The project needs the installed sign-off command `signoff`, the synthesis,
-place-and-route, simulation and equivalence tools named in the README in
-`tools/` (which gives their versions and the step each one runs), OpenROAD,
-KLayout, Verilator, SymbiYosys with Yosys and ABC, Python 3.11 with pytest,
-and the IHP SG13G2 kit under `$PDK_ROOT` with the flow's platform files
-under `$FLOW_HOME`.
+place-and-route, simulation and equivalence tools of `tools/` (its README
+gives their versions and the step each one runs), OpenROAD, KLayout,
+Verilator, SymbiYosys with Yosys and ABC, Python 3.11 with pytest, and the
+IHP SG13G2 kit under `$PDK_ROOT` with the flow's platforms under `$FLOW_HOME`.
 
 ## Where things are
 
-- `rtl/`, `tb/`, `model/` and `tests/cases/` hold the RTL, the testbench with
-  its monitors, the reference model and the bench's case files.
-- `constraints/`, `designs/`, `flow/`, `scripts/`, `signoff/` and `eco/` hold
-  the constraints by mode, the design descriptions, the flow, our own checks,
-  the sign-off configurations with `signoff/pending`, and release 1.5's
-  patches. `views/` holds the PHY views.
-- `doc/` holds the design plan, the interface document, the integration
-  notes, the design review and the release notes.
-- `runs/` holds the table of runs, the run records and the layout pictures.
-- `tools/` holds everything that names the tools, with its README.
+The RTL, testbench, reference model and case files are in `rtl/`, `tb/`,
+`model/` and `tests/cases/`; the constraints by mode, design descriptions,
+flow, own checks, sign-off configurations and release 1.5's patches in
+`constraints/`, `designs/`, `flow/`, `scripts/`, `signoff/` and `eco/`; the
+PHY views in `views/`. `doc/` holds the design plan, the interface document,
+the integration notes, the design review and the release notes, and `runs/`
+the table of runs, the run records and the layout pictures. `tools/` holds
+everything that names the tools, with its README.

@@ -239,8 +239,8 @@ The released design from a clean checkout
 
 Release 1.4's bases and release 1.5's ECO must keep building byte for byte.
 Clean clones of commit 5f344b1 ran ``make signoff`` and ``make GRADE=125
-signoff`` side by side (21:31 to 23:50 UTC, on a machine shared with the
-derivative's runs). Every GDS equals R18's and R19's:
+signoff`` side by side from 21:31 UTC, on a machine shared with the
+derivative's runs. Every GDS equals R18's and R19's:
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +265,15 @@ derivative's runs). Every GDS equals R18's and R19's:
 The verdicts are R19's at both grades: the lanes SIGNOFF PASS, release 1.4's
 top SIGNOFF OPEN on the listed mutant row, release 1.5's ECO lane SIGNOFF
 PASS and its top SIGNOFF OPEN on the frozen check and its goals (``tool:``
-rows). The later commits change the released flow only behind settings that
-only the derivative gives (the power grid's channel strap), and the floorplan
-check's tolerance, which gives the released tops' checks what they gave.
+rows), and the own checks are OPEN only on the listed rows.
+
+Later commits changed the power grid script (the channel strap, behind a
+setting that only the derivative gives) and the floorplan check's
+tolerance. Copies of both clean build folders were brought up to date at
+commit 6786d45 with ``make rect_lane-final rect_lane-views gatun_rect-finish
+eco-layout``: only the top's power grid stage ran again, with its antenna
+stage (by the script's date), the placement stage found the same power grid
+database, and all eight GDS files kept the checksums above.
 
 What failed or went unchecked
 -----------------------------

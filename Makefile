@@ -109,8 +109,13 @@ LANE_SETTINGS := flow/rect_lane/setup.tcl $(if $(STRIP),flow/rect_lane/strip_$(S
 LANE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/rect_lane/setup.tcl $(LANE_GRADE_SETTINGS) $(LANE_SDC) $(LANE_SHIFT_SDC) \
     $(LANE_CORNER_LIBS) $(LANE_LEFS)
 LANE_UTILIZATION ?= 52
+# The derivative's height is its own, whatever a calling make exported.
 LANE_HEIGHT_1480 := 694.8
-LANE_HEIGHT ?= $(or $(LANE_HEIGHT_$(STRIP)),760)
+ifneq ($(STRIP),)
+LANE_HEIGHT := $(LANE_HEIGHT_$(STRIP))
+else
+LANE_HEIGHT ?= 760
+endif
 # Views for the top come from the routed lane. LANE_VIEW_STAGE=3_place gives early
 # ones from the placed lane, so that the top can start before the lane is routed.
 LANE_VIEW_STAGE ?= 6_final
@@ -644,10 +649,14 @@ gatun_rect-clean:
 
 # Continuous integration
 # The model tests, the PHY views, the front-end sign-off checks of both levels (the 125
-# MHz grade's bench runs too), the lane through placement with its checks, and the top's
-# synthesis with its early check.
-.PHONY: ci-model ci-phy ci-signoff
-ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-eco
+# MHz grade's bench runs too), the lane through placement with its checks, the top's
+# synthesis with its early check, the ECO's function checks, and the 1,480 um strip's
+# floorplan checks and early sign-off.
+.PHONY: ci-model ci-phy ci-signoff ci-strip
+ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-eco ci-strip
+
+ci-strip:
+	$(MAKE) STRIP=1480 strip-ci
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -708,11 +717,7 @@ ifeq ($(STRIP),)
 	$(MAKE) own-checks
 else
 	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
-	$(MAKE) strip-links
-	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) --early $(abspath $(LANE))/3_place.def -j $(THREADS) \
-	    --out $(abspath $(BUILD))/signoff_early/$(LANE_NAME)
-	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) --early $(abspath $(TOP))/1_synth.v -j $(THREADS) \
-	    --out $(abspath $(BUILD))/signoff_early/$(TOP_NAME)
+	$(MAKE) strip-early
 	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(LANE_NAME)
 	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(TOP_NAME)
 	$(MAKE) own-checks
@@ -725,10 +730,20 @@ own-checks:
 # patched case files. The copy's build folder links to this build's folders of the
 # derivative.
 STRIP_LINKS := $(LANE_NAME) $(TOP_NAME) signoff
-.PHONY: strip-links
+.PHONY: strip-links strip-early strip-ci
 strip-links: $(ECO_TREE)/.patched
 	@test -n "$(STRIP)" || { echo "strip-links: for STRIP=1480 only"; exit 1; }
 	@for name in $(STRIP_LINKS); do mkdir -p $(BUILD)/$$name; ln -sfn $(abspath $(BUILD))/$$name $(ECO_TREE)/build/$$name; done
+
+# The early sign-off of both levels in the copy, on the placed lane and the top's netlist
+strip-early: $(LANE)/3_place.def $(TOP)/1_synth.v strip-links
+	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) --early $(abspath $(LANE))/3_place.def -j $(THREADS) \
+	    --out $(abspath $(BUILD))/signoff_early/$(LANE_NAME)
+	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) --early $(abspath $(TOP))/1_synth.v -j $(THREADS) \
+	    --out $(abspath $(BUILD))/signoff_early/$(TOP_NAME)
+
+# CI's share of the derivative: both floorplan checks and the early sign-off
+strip-ci: rect_lane-check gatun_rect-check strip-early
 
 # Power breakdown
 # The power check's per-instance table of each level, split by cell group, module,
@@ -776,7 +791,8 @@ help:
 	@echo "spares-bad-input: the spare cell checks on a moved cluster and an open input"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
 	@echo "release 1.5 ECO: eco-tree eco-cases eco-unconverged eco-port-trace eco-port-trace-bad-input; rect_lane-eco-synth -changed -plan -route -final -views -equiv -paths -antenna; gatun_rect-eco-gds gatun_rect-eco-views; eco-layout eco-signoff eco-handoff"
-	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check"
+	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check, ci-eco, ci-strip"
+	@echo "STRIP=1480: strip-rule strip-rule-bad-input strip-floorplan-bad-input strip-early strip-ci, and every target above for the 1,480 um strip"
 	@echo "signoff: both levels to GDS, the sign-off command on each, the ECO and its sign-off, own-checks; handoff: build/handoff with MANIFEST"
 	@echo "GRADE=$(GRADE) (115 or 125): clk at $(CORE_PERIOD) ns, build folders $(LANE) and $(TOP)"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"

@@ -653,9 +653,16 @@ gatun_rect-clean:
 # synthesis with its early check, the ECO's function checks, and the 1,480 um strip's
 # floorplan checks and early sign-off.
 .PHONY: ci-model ci-phy ci-signoff ci-strip
-ci: ci-model ci-phy ci-signoff rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-eco ci-strip
+# The front-end sign-off checks share no file with the flow's checks, so the two
+# run side by side.
+ci: ci-model ci-phy
+	$(MAKE) -j 2 ci-signoff ci-flow
 
-ci-strip:
+.PHONY: ci-flow
+ci-flow: rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-eco ci-strip
+
+# After the ECO's checks, which make the patched copy that the derivative builds from
+ci-strip: ci-eco
 	$(MAKE) STRIP=1480 strip-ci
 
 ci-model:
@@ -736,7 +743,7 @@ strip-links: $(ECO_TREE)/.patched
 	@for name in $(STRIP_LINKS); do mkdir -p $(BUILD)/$$name; ln -sfn $(abspath $(BUILD))/$$name $(ECO_TREE)/build/$$name; done
 
 # The early sign-off of both levels in the copy, on the placed lane and the top's netlist
-strip-early: $(LANE)/3_place.def $(TOP)/1_synth.v strip-links
+strip-early: $(LANE)/3_place.def $(TOP)/1_synth.v rect_lane-views strip-links
 	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) --early $(abspath $(LANE))/3_place.def -j $(THREADS) \
 	    --out $(abspath $(BUILD))/signoff_early/$(LANE_NAME)
 	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) --early $(abspath $(TOP))/1_synth.v -j $(THREADS) \

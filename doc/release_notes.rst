@@ -373,6 +373,13 @@ bench checks in the copy. The ECO's layout stages need release 1.4's routed
 lane, which CI does not build, so CI runs none of them, nor the ECO's
 equivalence proofs or sign-off.
 
+Since release 1.6, ``make ci`` also runs the 1,480 um strip's share
+(``make STRIP=1480 strip-ci``): the derivative's lane to its views and its
+top through placement from the patched copy's RTL, both floorplan checks
+with the derivative's settings, and the early sign-off of both levels in the
+copy. The front-end sign-off checks run beside the flow's checks as a second
+job.
+
 ``make signoff`` rebuilds every level of release 1.4 from a clean checkout
 to GDS and runs the whole sign-off on the lane and then on the top. It then
 makes release 1.5's ECO on them and runs its sign-off in the patched copy

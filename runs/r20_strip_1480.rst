@@ -171,6 +171,16 @@ every lane port stay inside the 115 MHz shares::
     flat func fast: hold WNS 0.081 ns, TNS 0.000 ns
     flat shift slow: setup WNS 1.406 ns, TNS 0.000 ns
 
+From a clean clone of 66b3699, ``make STRIP=1480 signoff`` took 5,393 s on
+a shared machine: both levels SIGNOFF PASS (lane 29 checks, top 30, the
+record check comparing with ``runs/signoff.csv``) and OWN CHECKS PASS (17).
+``signoff run --release`` then passed at both levels in the copy, and ``make
+STRIP=1480 handoff`` gathered 30 files and a manifest in
+``build/handoff_s1480``. The GDS files are lane ``cdb90e98...`` and top
+``4f5d0d40...``, the same as the working build's. A second clean clone, of
+4ba9afb after the CI changes below, gave the same two GDS files and SIGNOFF
+PASS at both levels.
+
 Release 1.5 against the derivative
 ----------------------------------
 
@@ -275,14 +285,46 @@ eco-layout``: only the top's power grid stage ran again, with its antenna
 stage (by the script's date), the placement stage found the same power grid
 database, and all eight GDS files kept the checksums above.
 
+The kit's extra DRC rules
+-------------------------
+
+The sign-off leaves the kit's extra rules out over 10,000 cells, and the last
+top run of them was on release 1.2's GDS (R15). They ran outside CI as in
+R11, with the main deck's front-end, back-end, off-grid and angle tables off
+(the sign-off runs those) and density off (no fill)::
+
+    python3 .../run_drc.py --path=gatun_rect.gds --topcell=gatun_rect --run_dir=run
+        --run_mode=deep --mp=1 --density_thr=4 --no_feol --no_beol --no_offgrid --no_angle --no_density
+
+Release 1.5's 115 MHz ECO top (sha256 ``606e0918...``, the GDS of the clean
+run above) from 20:41 to 23:58 UTC, 11,610 s for the extra rules on a loaded
+machine: 292 rules, each with 0 errors, in the top's wiring, the lanes, the
+SRAMs and the cells, and no marker in the pin and forbidden-layer tables::
+
+    Number of DRC errors for maximum rule set: 0
+
+The derivative's top (sha256 ``4f5d0d40...``, the GDS of the clean run of
+66b3699) started at 22:24 UTC.
+
 What failed or went unchecked
 -----------------------------
 
 - Four floorplan runs of the top and one sign-off failed before the layout
   above, as listed under How it went, and the first clean runs of the
   released design failed on the strip hook.
-- The derivative's floorplan check and early sign-off run in ``make
-  STRIP=1480 signoff``, not in CI (the README gives CI's time).
+- CI took 1,055 s from a clean clone of 34cbb22 with an empty HOME, beside
+  two single-core runs, so the derivative's floorplan checks and early
+  sign-off (``make STRIP=1480 strip-ci``, about two minutes) joined it at
+  4ba9afb. Its first try from CI's make rebuilt the derivative's lane 760
+  um tall, since the calling make exported its own ``LANE_HEIGHT``; with
+  ``STRIP`` set the height is now the derivative's alone. From a clean
+  clone that share then failed at the top's early sign-off, which reads the
+  lane's typical view ("there is no file
+  build/rect_lane_s1480/rect_lane_typ.lib"), and CI took 1,337 s beside
+  the derivative's second clean run. At 29f1ab8 the early sign-off builds
+  all three lane views and ``make ci`` runs the front-end sign-off beside
+  the flow's checks: CI passed in 1,037 s from a clean clone with an empty
+  HOME, beside that clean run and an extra DRC run.
 - The kit's extra DRC rules ran outside CI on the derivative's top GDS and
   on release 1.5's 115 MHz ECO top GDS (below). Density was not checked, as
   the strip has no fill.

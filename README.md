@@ -111,8 +111,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the sign-off command's function checks, the lane
 through the whole flow and the top through placement with their floorplan
-checks, the lane's equivalence check, the early sign-off and the ECO's
-function checks. The release notes (Release 1.5, Checks) list every check.
+checks, the lane's equivalence check, the early sign-off, the ECO's function
+checks, and the 1,480 um strip's floorplan checks and early sign-off
+(`make STRIP=1480 strip-ci`). The release notes (Release 1.5, Checks) list
+every check. From a clean clone of 29f1ab8 with an empty HOME, CI took
+1,037 s, with the front-end sign-off beside the flow's checks.
 
 | Command | What it does |
 |---|---|

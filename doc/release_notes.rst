@@ -56,7 +56,9 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - SIGNOFF OPEN, ``--release`` SIGNOFF FAIL on the mutant check alone
      - as 115 MHz, and flat timing's budget at ``cam_stopped`` (-0.166 ns)
    * - 1.6, the 1,480 um strip
-     - 66b3699, from a clean checkout (R20), built anew from the patched RTL
+     - 29f1ab8; from clean checkouts of 66b3699 and 4ba9afb, the later
+       commits changing CI's recipe and guarding the lane height (R20);
+       built anew from the patched RTL
      - SIGNOFF PASS, ``--release`` SIGNOFF PASS
      - SIGNOFF PASS, ``--release`` SIGNOFF PASS
      - nothing of its own in ``signoff/pending``

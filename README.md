@@ -44,7 +44,9 @@ since 1.1 (commit 5c876e0) that is.
   levels pass their whole sign-off and its release run (SIGNOFF PASS, lane
   29 and top 30 checks) from a clean checkout of commit 66b3699, where its
   figures come from, and every own check of the derivative passes, the
-  global route with no gcell over capacity among them.
+  global route with no gcell over capacity among them. Release 1.6 is
+  commit 29f1ab8 (tag v1.6), whose changes since 66b3699 are CI's recipe
+  and a guard that keeps the derivative's lane height its own.
 
 Our own checks have open rows in `signoff/pending` too. The top's global
 route has one gcell over capacity at both grades, while its detailed route is

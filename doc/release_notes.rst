@@ -123,7 +123,8 @@ timing keeps both sides of every lane port inside the 115 MHz shares.
        proof among them: its final netlist differs from release 1.4's RTL
        at ``u_kernel.u_info.q[26]`` alone and equals the patched RTL
    * - Kit's extra DRC rules, outside CI
-     - see run record R20
+     - no marker in 292 rules on the derivative's top GDS, and none on
+       release 1.5's 115 MHz ECO top GDS (run record R20)
 
 Release 1.5
 -----------

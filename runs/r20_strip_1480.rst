@@ -303,8 +303,15 @@ SRAMs and the cells, and no marker in the pin and forbidden-layer tables::
 
     Number of DRC errors for maximum rule set: 0
 
-The derivative's top (sha256 ``4f5d0d40...``, the GDS of the clean run of
-66b3699) started at 22:24 UTC.
+The derivative's top (sha256 ``4f5d0d40...``, the GDS of the clean runs of
+66b3699 and 4ba9afb) from 22:24 to 01:37 UTC, 11,273 s for the extra rules:
+292 rules, each with 0 errors, and no marker in the pin and forbidden-layer
+tables::
+
+    Number of DRC errors for maximum rule set: 0
+
+The PHY is an empty black box in both GDS files, so its inside was not
+checked.
 
 What failed or went unchecked
 -----------------------------

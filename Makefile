@@ -279,7 +279,7 @@ strip-rule-bad-input: $(LANE)/6_final.v $(LANE)/1_synth.v
 	@code=0; $(MAKE) --no-print-directory strip-rule STRIP_RULE=$(LANE)/rule_bad/run RELEASE_LANE_RTL="$(LANE_RTL)" \
 	    > $(LANE)/rule_bad/make.log 2>&1 || code=$$?; \
 	test $$code -ne 0 || { echo "strip rule bad input: the check passed a lane equal to its reference"; exit 1; }
-	@grep -h 'unequal: eqcheck exit' $(LANE)/rule_bad/make.log
+	@grep -h 'where 1 (not equivalent) was expected' $(LANE)/rule_bad/make.log
 	@echo "strip rule bad input: failed as it must"
 
 # Scan shift through both chains of the routed lane, against the flops traced in its netlist

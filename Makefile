@@ -28,10 +28,10 @@ endif
 GRADE_SUFFIX := $(if $(filter-out 115,$(GRADE)),_$(GRADE))
 
 # Strip derivative
-# STRIP=1480 builds the derivative for a strip at most 1,480 um tall: release 1.5's
-# function, from the RTL of the ECO's patched copy, at 115 MHz, with lower and longer
-# lanes. It has its own design descriptions, flow settings, sign-off configurations
-# and build folders, named with _s1480, and the 115 MHz constraints.
+# STRIP=1480 builds the derivative for a strip at most 1,480 um tall, at 115 MHz,
+# with lower and longer lanes. It has its own design descriptions, flow settings,
+# sign-off configurations and build folders, named with _s1480, and the 115 MHz
+# constraints.
 STRIP ?=
 ifneq ($(STRIP),)
 ifneq ($(STRIP),1480)
@@ -46,9 +46,6 @@ LANE_NAME := rect_lane$(GRADE_SUFFIX)$(STRIP_SUFFIX)
 TOP_NAME := gatun_rect$(GRADE_SUFFIX)$(STRIP_SUFFIX)
 LANE_CONFIG := signoff/$(LANE_NAME).toml
 TOP_CONFIG := signoff/$(TOP_NAME).toml
-ECO_TREE ?= $(BUILD)/eco_tree
-RTL_ROOT := $(if $(STRIP),$(ECO_TREE)/)
-RTL_TREE := $(if $(STRIP),$(ECO_TREE)/.patched)
 export GRADE STRIP
 
 include tools/tools.mk
@@ -94,9 +91,9 @@ CHECKS := $(BUILD)/checks
 # rect_lane
 LANE := $(BUILD)/$(LANE_NAME)
 LANE_DESIGN := designs/$(LANE_NAME).json
-LANE_RTL ?= $(addprefix $(RTL_ROOT),$(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
+LANE_RTL ?= $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_DESIGN)),\
-    rtl/rect_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x64.sv rtl/clock_gate.sv))
+    rtl/rect_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x64.sv rtl/clock_gate.sv)
 LANE_SDC := constraints/rect_lane$(GRADE_SUFFIX)_func.sdc
 LANE_SHIFT_SDC := constraints/rect_lane$(GRADE_SUFFIX)_shift.sdc
 LANE_GRADE_SETTINGS := $(wildcard flow/rect_lane/grade$(GRADE_SUFFIX).tcl) $(if $(STRIP),flow/rect_lane/strip_$(STRIP).tcl)
@@ -142,7 +139,7 @@ rect_lane-equiv-final: $(LANE)/equiv_final.pass
 rect_lane-ci: rect_lane-place rect_lane-check spares-bad-input rect_lane-equiv rect_lane-early
 
 # Synthesis
-$(LANE)/stamps/synth: $(RTL_TREE) FORCE
+$(LANE)/stamps/synth: FORCE
 	$(call stamp,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(LANE_LIBS) $(LANE_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_ARRAYS_rect_lane))
 
 $(LANE)/1_synth.v: $(LANE)/stamps/synth
@@ -259,29 +256,6 @@ spares-bad-input: $(LANE)/3_place.def scripts/spare_cells.py scripts/check_floor
 	    grep -h -A 1 '^FAIL spare_' $(CHECKS)/spares_bad/$$fault.log; test $$code -eq 1; \
 	done
 
-# The derivative's lane carries release 1.5's rule: its final netlist against release
-# 1.4's RTL must end unequal, at the result bank's miss bit alone. The bad input is
-# the same run against the patched RTL, which is equal, so the check must fail.
-STRIP_RULE := $(LANE)/rule
-STRIP_RULE_POINT := u_kernel.u_info.q[26]
-RELEASE_LANE_RTL = $(patsubst $(RTL_ROOT)%,%,$(LANE_RTL))
-.PHONY: strip-rule strip-rule-bad-input
-
-strip-rule: $(LANE)/6_final.v $(LANE)/1_synth.v
-	@test -n "$(STRIP)" || { echo "strip-rule: for STRIP=1480 only"; exit 1; }
-	$(call unequal,rect_lane,$(RELEASE_LANE_RTL),$(LANE_LIBS),$(LANE)/6_final.v,$(LANE)/synth/stages,$(STRIP_RULE),scan_out,scan_en=0,$(STRIP_RULE)/points.txt)
-	@test "$$(cut -d ' ' -f 1 $(STRIP_RULE)/points.txt | sed 's/\$$.*//')" = '$(STRIP_RULE_POINT)' \
-	    || { echo "strip rule: the unequal points are not $(STRIP_RULE_POINT) alone"; exit 1; }
-	@echo "strip rule: the lane differs from release 1.4's RTL at $(STRIP_RULE_POINT) alone"
-
-strip-rule-bad-input: $(LANE)/6_final.v $(LANE)/1_synth.v
-	@mkdir -p $(LANE)/rule_bad
-	@code=0; $(MAKE) --no-print-directory strip-rule STRIP_RULE=$(LANE)/rule_bad/run RELEASE_LANE_RTL="$(LANE_RTL)" \
-	    > $(LANE)/rule_bad/make.log 2>&1 || code=$$?; \
-	test $$code -ne 0 || { echo "strip rule bad input: the check passed a lane equal to its reference"; exit 1; }
-	@grep -h 'where 1 (not equivalent) was expected' $(LANE)/rule_bad/make.log
-	@echo "strip rule bad input: failed as it must"
-
 # Scan shift through both chains of the routed lane, against the flops traced in its netlist
 LANE_SCAN_NETLIST ?= $(LANE)/6_final.v
 LANE_SIM_MODELS := $(CELL_MODEL) $(call sram_model,$(POSE_SRAM)) $(SRAM_CORE_MODEL)
@@ -357,7 +331,7 @@ TOP := $(BUILD)/$(TOP_NAME)
 TOP_DESIGN := designs/$(TOP_NAME).json
 TOP_DESIGN_FILES := $(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-TOP_RTL := $(addprefix $(RTL_ROOT),$(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(TOP_DESIGN_FILES)))
+TOP_RTL := $(filter-out rtl/cam_phy.sv rtl/rect_lane.sv rtl/lane_%.sv,$(TOP_DESIGN_FILES))
 TOP_SDC := constraints/gatun_rect$(GRADE_SUFFIX)_func.sdc
 TOP_SHIFT_SDC := constraints/gatun_rect$(GRADE_SUFFIX)_shift.sdc
 TOP_GRADE_SETTINGS := $(wildcard flow/gatun_rect/grade$(GRADE_SUFFIX).tcl) $(if $(STRIP),flow/gatun_rect/strip_$(STRIP).tcl)
@@ -383,7 +357,7 @@ gatun_rect-pdn: $(TOP)/2_pdn.odb
 gatun_rect-place: $(TOP)/3_place.odb
 
 # The lane's views come from its own flow, which make runs first on a clean checkout.
-$(TOP)/stamps/synth: $(LANE_VIEWS)/rect_lane_slow.lib $(LANE_VIEWS)/rect_lane.lef $(RTL_TREE) FORCE
+$(TOP)/stamps/synth: $(LANE_VIEWS)/rect_lane_slow.lib $(LANE_VIEWS)/rect_lane.lef FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_LIBS) $(TOP_LEFS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_ARRAYS_gatun_rect))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
@@ -454,7 +428,7 @@ gatun_rect-scan: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) scripts/scan_chains.py
 
 # Control outputs of the top RTL known after each reset, from power-up in four states.
 # Its bench is locked with clk at 8.695 ns, so it runs so at both grades.
-XCHECK_RTL ?= $(addprefix $(RTL_ROOT),$(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES)))
+XCHECK_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
 XCHECK_FILES := $(TOP_SIM_MODELS) $(PHY_MODEL) $(XCHECK_RTL) tb/reset_x_tb.sv
 
 gatun_rect-xcheck: $(XCHECK_RTL) tb/reset_x_tb.sv $(PHY_MODEL)
@@ -485,6 +459,62 @@ gatun_rect-restart-window: $(RESTART_RTL) tb/gatun_rect_tb.sv tb/restart_window_
 	$(call simulate,gatun_rect_tb,$(RESTART_FILES),,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=$(CORE_PERIOD),$(RESTART_LOG),^BENCH PASS$$)
 	@grep -h '^restart window: \|^restart: ' $(RESTART_LOG)
 
+# Throughput on the rough descent
+# The sign-off's workload run is on the smooth descent. This run of the top
+# testbench measures the rough one the same way and holds it to five cycles a pixel.
+ROUGH_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+ROUGH_CASE ?= rough_workload
+ROUGH_LOG ?= $(CHECKS)/rough_throughput/$(ROUGH_CASE).log
+ROUGH_MAX_CYCLES := 5.0
+.PHONY: gatun_rect-rough-throughput
+
+gatun_rect-rough-throughput: $(ROUGH_RTL) tb/gatun_rect_tb.sv $(PHY_MODEL) $(wildcard tests/cases/$(ROUGH_CASE)/*.mem)
+	$(call simulate,gatun_rect_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(ROUGH_RTL) tb/gatun_rect_tb.sv,,+test=$(ROUGH_CASE) +period_ns=$(CORE_PERIOD),$(ROUGH_LOG),^BENCH PASS$$)
+	@awk '$$1 == "FIGURE" && $$2 == "cycles_per_pixel" {found = 1; print "rough throughput: $(ROUGH_CASE),", $$3, "cycles a pixel against $(ROUGH_MAX_CYCLES)"; \
+	    if ($$3 + 0 > $(ROUGH_MAX_CYCLES)) bad = 1} \
+	    END {if (!found) print "rough throughput: no cycles_per_pixel figure"; exit !found || bad}' $(ROUGH_LOG)
+
+# The restart flag
+# Control mutant 104 of the top's draw (the grant at a restart leaves the point's
+# restart flag clear) shows only as the pixel of an unconverged point, which the
+# result word turns into a miss, so it survives the bench. This check watches the
+# flag itself in the restart case, and must fail with that mutant written in.
+RESTART_FLAG_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+RESTART_FLAG_DIR := $(CHECKS)/restart_flag
+RESTART_FLAG_LOG ?= $(RESTART_FLAG_DIR)/restart.log
+RESTART_FLAG_EDIT := s/^            point_restarted <= restart;$$/            point_restarted <= point_restarted;/
+.PHONY: gatun_rect-restart-flag restart-flag-bad-input
+
+gatun_rect-restart-flag: $(RESTART_FLAG_RTL) tb/gatun_rect_tb.sv tb/restart_flag_monitor.sv $(PHY_MODEL)
+	$(call simulate,gatun_rect_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(RESTART_FLAG_RTL) tb/gatun_rect_tb.sv tb/restart_flag_monitor.sv,,+test=restart $(if $(RESTART_GAP),+restart_gap=$(RESTART_GAP)) +period_ns=$(CORE_PERIOD),$(RESTART_FLAG_LOG),^BENCH PASS$$)
+	@grep -h '^FIGURE restart_flag_hits' $(RESTART_FLAG_LOG)
+
+restart-flag-bad-input: $(RESTART_FLAG_RTL) tb/gatun_rect_tb.sv tb/restart_flag_monitor.sv $(PHY_MODEL)
+	@rm -rf $(RESTART_FLAG_DIR)/bad && mkdir -p $(RESTART_FLAG_DIR)/bad/rtl
+	cp $(RESTART_FLAG_RTL) $(RESTART_FLAG_DIR)/bad/rtl/
+	sed -i '$(RESTART_FLAG_EDIT)' $(RESTART_FLAG_DIR)/bad/rtl/lane_fetch.sv
+	@! cmp -s rtl/lane_fetch.sv $(RESTART_FLAG_DIR)/bad/rtl/lane_fetch.sv \
+	    || { echo "restart flag bad input: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory gatun_rect-restart-flag RESTART_FLAG_LOG=$(RESTART_FLAG_DIR)/bad/restart.log \
+	    RESTART_FLAG_RTL="$(addprefix $(RESTART_FLAG_DIR)/bad/rtl/,$(notdir $(RESTART_FLAG_RTL)))" > $(RESTART_FLAG_DIR)/bad/make.log 2>&1; then \
+	    echo "restart flag bad input: the check passed the mutant"; exit 1; fi
+	@grep -h -m 3 'restart flag: .*not marked' $(RESTART_FLAG_DIR)/bad/restart.log \
+	    || { tail -5 $(RESTART_FLAG_DIR)/bad/make.log; echo "restart flag bad input: the run failed, but not on the flag"; exit 1; }
+	@echo "restart flag bad input: failed as it must"
+
+# Case files
+# The model must write the committed case files again byte for byte.
+CASES_CHECK := $(CHECKS)/cases
+.PHONY: cases
+
+cases: model/gen_cases.py model/gen_long_pause.py
+	@rm -rf $(CASES_CHECK) && mkdir -p $(CASES_CHECK)
+	git ls-files -z -- model tests/cases | tar -cf - --null -T - | tar -xf - -C $(CASES_CHECK)
+	cd $(CASES_CHECK) && python3 model/gen_cases.py > generate.log && python3 model/gen_long_pause.py >> generate.log
+	@diff -r tests/cases $(CASES_CHECK)/tests/cases > $(CASES_CHECK)/cases.diff \
+	    || { head -20 $(CASES_CHECK)/cases.diff; echo "cases: the model does not give the committed case files"; exit 1; }
+	@echo "cases: the model gives the committed case files byte for byte"
+
 # Every run of the top testbench, with a monitor on the lane ports that fails when a
 # fetch request finds the arbiter not ready. The bad input drops the arbiter's ready
 # in every cycle that grants a request, so requests then wait.
@@ -514,52 +544,6 @@ fetch-wait-bad-input: rtl/fetch_arbiter.sv tb/gatun_rect_tb.sv tb/fetch_wait_mon
 	    echo "fetch wait bad input: the monitor passed a design whose requests wait"; exit 1; fi
 	@grep -h -m 3 'fetch wait: .*request not taken' $(CHECKS)/fetch_wait_bad/*.log
 	@echo "fetch wait bad input: failed as it must"
-
-# Every run of the top testbench on this RTL and on the RTL of release 1.1, with
-# the port traces of the top and of each lane compared cycle by cycle. The power
-# work gated registers behind clock gates and must leave every port as it was.
-# The bad input also loads each lane's result word when it is taken, which the
-# testbench does not see, since the word is read only while res_valid is high.
-TRACE_RELEASE ?= 5c876e0
-TRACE_DIR ?= $(CHECKS)/port_trace
-TRACE_NAMES := $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
-TRACE_RTL ?= $(TRACE_NAMES)
-TRACE_FILES = $(TOP_SIM_MODELS) $(PHY_MODEL) tb/gatun_rect_tb.sv tb/port_trace_monitor.sv
-TRACE_BAD := $(CHECKS)/port_trace_bad/rtl
-.PHONY: gatun_rect-port-trace port-trace-bad-input
-
-gatun_rect-port-trace: tb/gatun_rect_tb.sv tb/port_trace_monitor.sv $(PHY_MODEL)
-	@rm -rf $(TRACE_DIR)/release && mkdir -p $(TRACE_DIR)/release $(TRACE_DIR)/current
-	git archive $$(git rev-parse --verify $(TRACE_RELEASE)^{commit}) rtl | tar -x -C $(TRACE_DIR)/release
-	@for run in $(TOP_BENCH_RUNS); do \
-	    $(MAKE) --no-print-directory trace-run TRACE_RUN=$$run TRACE_LOG=$(TRACE_DIR)/release/$$run.log \
-	        TRACE_RTL="$(addprefix $(TRACE_DIR)/release/,$(TRACE_NAMES))" > /dev/null || exit 1; \
-	    $(MAKE) --no-print-directory trace-run TRACE_RUN=$$run TRACE_LOG=$(TRACE_DIR)/current/$$run.log > /dev/null || exit 1; \
-	done
-	@status=0; for run in $(TOP_BENCH_RUNS); do \
-	    grep '^TRACE ' $(TRACE_DIR)/release/$$run.log > $(TRACE_DIR)/release/$$run.trace; \
-	    grep '^TRACE ' $(TRACE_DIR)/current/$$run.log > $(TRACE_DIR)/current/$$run.trace; \
-	    lines=$$(wc -l < $(TRACE_DIR)/current/$$run.trace); \
-	    if [ $$lines -eq 0 ]; then echo "port trace: $$run has no trace"; status=1; \
-	    elif cmp -s $(TRACE_DIR)/release/$$run.trace $(TRACE_DIR)/current/$$run.trace; then \
-	        echo "port trace: $$run equal to $(TRACE_RELEASE), $$lines port changes"; \
-	    else echo "port trace: $$run differs from $(TRACE_RELEASE):"; \
-	        diff $(TRACE_DIR)/release/$$run.trace $(TRACE_DIR)/current/$$run.trace | head -4; status=1; fi; \
-	done; exit $$status
-
-trace-run:
-	$(call simulate,gatun_rect_tb,$(TRACE_FILES) $(TRACE_RTL),,+test=$(TRACE_RUN) +period_ns=$(CORE_PERIOD),$(TRACE_LOG),^BENCH PASS$$)
-
-port-trace-bad-input: tb/gatun_rect_tb.sv tb/port_trace_monitor.sv $(PHY_MODEL)
-	@rm -rf $(TRACE_BAD) && mkdir -p $(TRACE_BAD)
-	cp $(TRACE_NAMES) $(TRACE_BAD)/
-	sed -i 's/\.enable      (load || !rst_n),/.enable      (load || taken || !rst_n),/' $(TRACE_BAD)/lane_result.sv
-	@! cmp -s rtl/lane_result.sv $(TRACE_BAD)/lane_result.sv || { echo "port trace bad input: the edit did not apply"; exit 1; }
-	@if $(MAKE) --no-print-directory gatun_rect-port-trace TOP_BENCH_RUNS=workload TRACE_DIR=$(CHECKS)/port_trace_bad \
-	    TRACE_RTL="$(addprefix $(TRACE_BAD)/,$(notdir $(TRACE_NAMES)))" > $(CHECKS)/port_trace_bad/make.log 2>&1; then \
-	    echo "port trace bad input: the comparison passed a lane whose result port changed"; exit 1; fi
-	@grep -h -A 2 '^port trace: workload differs' $(CHECKS)/port_trace_bad/make.log
-	@echo "port trace bad input: failed as it must"
 
 # Every run of the top testbench, with a monitor on the register groups that are to
 # be clock gated. It counts the cycles in which each group's enable is high and in
@@ -648,10 +632,10 @@ gatun_rect-clean:
 -include flow/gatun_rect/stages.mk
 
 # Continuous integration
-# The model tests, the PHY views, the front-end sign-off checks of both levels (the 125
-# MHz grade's bench runs too), the lane through placement with its checks, the top's
-# synthesis with its early check, the ECO's function checks, and the 1,480 um strip's
-# floorplan checks and early sign-off.
+# The model tests and case files, the PHY views, the front-end sign-off checks of both
+# levels (the 125 MHz grade's bench runs too), the lane through placement with its
+# checks, the top's synthesis with its early check, and the 1,480 um strip's floorplan
+# checks and early sign-off.
 .PHONY: ci-model ci-phy ci-signoff ci-strip
 # The front-end sign-off checks share no file with the flow's checks, so the two
 # run side by side.
@@ -659,13 +643,12 @@ ci: ci-model ci-phy
 	$(MAKE) -j 2 ci-signoff ci-flow
 
 .PHONY: ci-flow
-ci-flow: rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-eco ci-strip
+ci-flow: rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-strip
 
-# After the ECO's checks, which make the patched copy that the derivative builds from
-ci-strip: ci-eco
+ci-strip:
 	$(MAKE) STRIP=1480 strip-ci
 
-ci-model:
+ci-model: cases
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 ci-phy:
@@ -710,47 +693,22 @@ handoff: rect_lane-final rect_lane-views gatun_rect-finish gatun_rect-views \
 	@cat $(HANDOFF)/MANIFEST
 
 # Whole sign-off
-# Both levels to GDS, the sign-off command on each, one at a time, then release
-# 1.5's ECO on them and its sign-off in the patched copy, then the project's own
-# checks, which read the sign-off runs' netlists and parasitics.
+# Both levels to GDS, the sign-off command on each, one at a time, then the
+# project's own checks, which read the sign-off runs' netlists and parasitics.
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff own-checks
 signoff:
-ifeq ($(STRIP),)
 	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
 	signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LANE_NAME)
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_NAME)
-	$(MAKE) eco-signoff
 	$(MAKE) own-checks
-else
-	$(MAKE) rect_lane-final rect_lane-views gatun_rect-finish
-	$(MAKE) strip-early
-	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(LANE_NAME)
-	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/$(TOP_NAME)
-	$(MAKE) own-checks
-endif
 
 own-checks:
 	python3 scripts/own_checks.py --grade $(GRADE) $(if $(STRIP),--strip $(STRIP))
 
-# The derivative's sign-off runs in the ECO's patched copy, whose bench reads the
-# patched case files. The copy's build folder links to this build's folders of the
-# derivative.
-STRIP_LINKS := $(LANE_NAME) $(TOP_NAME) signoff
-.PHONY: strip-links strip-early strip-ci
-strip-links: $(ECO_TREE)/.patched
-	@test -n "$(STRIP)" || { echo "strip-links: for STRIP=1480 only"; exit 1; }
-	@for name in $(STRIP_LINKS); do mkdir -p $(BUILD)/$$name; ln -sfn $(abspath $(BUILD))/$$name $(ECO_TREE)/build/$$name; done
-
-# The early sign-off of both levels in the copy, on the placed lane and the top's netlist
-strip-early: $(LANE)/3_place.def $(TOP)/1_synth.v rect_lane-views strip-links
-	cd $(ECO_TREE) && signoff run $(LANE_CONFIG) --early $(abspath $(LANE))/3_place.def -j $(THREADS) \
-	    --out $(abspath $(BUILD))/signoff_early/$(LANE_NAME)
-	cd $(ECO_TREE) && signoff run $(TOP_CONFIG) --early $(abspath $(TOP))/1_synth.v -j $(THREADS) \
-	    --out $(abspath $(BUILD))/signoff_early/$(TOP_NAME)
-
 # CI's share of the derivative: both floorplan checks and the early sign-off
-strip-ci: rect_lane-check gatun_rect-check strip-early
+.PHONY: strip-ci
+strip-ci: rect_lane-check gatun_rect-check rect_lane-early gatun_rect-early
 
 # Power breakdown
 # The power check's per-instance table of each level, split by cell group, module,
@@ -797,16 +755,13 @@ help:
 	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"
 	@echo "spares-bad-input: the spare cell checks on a moved cluster and an open input"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
-	@echo "release 1.5 ECO: eco-tree eco-cases eco-unconverged eco-port-trace eco-port-trace-bad-input; rect_lane-eco-synth -changed -plan -route -final -views -equiv -paths -antenna; gatun_rect-eco-gds gatun_rect-eco-views; eco-layout eco-signoff eco-handoff"
-	@echo "ci: model tests, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check, ci-eco, ci-strip"
-	@echo "STRIP=1480: strip-rule strip-rule-bad-input strip-floorplan-bad-input strip-early strip-ci, and every target above for the 1,480 um strip"
-	@echo "signoff: both levels to GDS, the sign-off command on each, the ECO and its sign-off, own-checks; handoff: build/handoff with MANIFEST"
+	@echo "checks: cases rect_lane-result rect_lane-queue-proof gatun_rect-roundtrip gatun_rect-restart-window gatun_rect-restart-flag gatun_rect-fetch-wait gatun_rect-clock-enables gatun_rect-long-pause gatun_rect-random-start, and their bad inputs"
+	@echo "ci: model tests and case files, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check, ci-strip"
+	@echo "STRIP=1480: strip-floorplan-bad-input strip-ci, and every target above for the 1,480 um strip"
+	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"
 	@echo "GRADE=$(GRADE) (115 or 125): clk at $(CORE_PERIOD) ns, build folders $(LANE) and $(TOP)"
 	@echo "THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS) BUILD=$(BUILD)"
 	@echo "LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_HEIGHT=$(LANE_HEIGHT) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)"
 
 FORCE:
 
-# Release 1.5's ECO on release 1.4
--include eco/bench.mk
--include eco/layout.mk

@@ -227,7 +227,7 @@ def kernel(t, col, window):
 
 def result_word(t, iterations, pixel=0, miss=False, not_converged=False,
                 off_swath=False, stopped=False):
-    miss = miss or stopped
+    miss = miss or stopped or not_converged
     if not 1 <= iterations <= ITERATION_LIMIT or not 0 <= pixel <= 255:
         raise ValueError(f"iteration count {iterations} or pixel {pixel}")
     word = 0 if miss else pixel

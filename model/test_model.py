@@ -163,7 +163,7 @@ def test_not_converged_keeps_fifth_line():
     assert solution["iterations"] == 4
     assert solution["not_converged"]
     word = model.result_word(solution["t"], 4, 0, not_converged=True)
-    assert word == 0x00003200
+    assert word == 0x00003300
 
 
 def test_missing_sample_stops_point():

@@ -28,33 +28,19 @@ CHECKS = [
     ("fetch_wait_bad", "fetch-wait-bad-input"),
     ("clock_enables", "gatun_rect-clock-enables"),
     ("clock_enables_bad", "clock-enables-bad-input"),
-    ("port_trace", "gatun_rect-port-trace"),
-    ("port_trace_bad", "port-trace-bad-input"),
     ("long_pause", "gatun_rect-long-pause"),
     ("random_start", "gatun_rect-random-start"),
     ("random_start_bad", "random-start-bad-input"),
     ("antenna_bad_input", "antenna-bad-input"),
     ("lane_antenna", "rect_lane-antenna"),
     ("top_antenna", "gatun_rect-antenna"),
-    ("eco_cases", "eco-cases"),
-    ("eco_unconverged", "eco-unconverged"),
-    ("eco_port_trace", "eco-port-trace"),
-    ("eco_port_trace_bad", "eco-port-trace-bad-input"),
-    ("eco_unequal", "rect_lane-eco-changed"),
-    ("eco_equivalence", "rect_lane-eco-equiv"),
-    ("eco_paths", "rect_lane-eco-paths"),
-    ("eco_lane_antenna", "rect_lane-eco-antenna"),
-    ("eco_top_frozen", "gatun_rect-eco-frozen"),
-    ("eco_frozen_bad", "eco-frozen-bad-input"),
-    ("eco_flat_timing", "gatun_rect-eco-flat"),
-    ("eco_restart_flag", "eco-restart-flag"),
-    ("eco_restart_flag_bad", "eco-restart-flag-bad-input"),
-    ("eco_round_trip", "eco-roundtrip"),
+    ("restart_flag", "gatun_rect-restart-flag"),
+    ("restart_flag_bad", "restart-flag-bad-input"),
+    ("rough_throughput", "gatun_rect-rough-throughput"),
 ]
 
-# The 1,480 um strip: its layout's checks, the proof that its lane carries release
-# 1.5's rule, and the checks that read its netlists. The function's other checks are
-# the ECO's, on the same RTL.
+# The 1,480 um strip: its layout's checks and the checks that read its netlists. The
+# function's other checks are those of the 115 MHz build, on the same RTL.
 STRIP_CHECKS = [
     ("lane_floorplan", "rect_lane-check"),
     ("spares_bad_input", "spares-bad-input"),
@@ -64,12 +50,10 @@ STRIP_CHECKS = [
     ("vdda", "gatun_rect-ir"),
     ("flat_timing", "gatun_rect-flat"),
     ("lane_equivalence", "rect_lane-equiv-final"),
-    ("lane_rule", "strip-rule"),
-    ("lane_rule_bad", "strip-rule-bad-input"),
     ("lane_scan", "rect_lane-scan"),
     ("top_scan", "gatun_rect-scan"),
     ("reset_x", "gatun_rect-xcheck"),
-    ("fetch_round_trip", "eco-roundtrip"),
+    ("fetch_round_trip", "gatun_rect-roundtrip"),
     ("antenna_bad_input", "antenna-bad-input"),
     ("lane_antenna", "rect_lane-antenna"),
     ("top_antenna", "gatun_rect-antenna"),

@@ -45,6 +45,7 @@ module gatun_rect (
   logic              phy_enabled;
   logic [2:0]        ring_status;
   logic [15:0]       core_rdata;
+  logic              status_taken;
   logic              status_read;
   logic              core_access;
   logic              core_write;
@@ -167,6 +168,7 @@ module gatun_rect (
     .phy_trim_pin   (phy_trim_pin),
     .ring_status    (ring_status),
     .core_rdata     (core_rdata),
+    .status_taken   (status_taken),
     .status_read    (status_read),
     .core_access    (core_access),
     .core_write     (core_write),
@@ -181,6 +183,7 @@ module gatun_rect (
     .access_write   (core_write),
     .access_address (core_address),
     .access_data    (core_wdata),
+    .status_taken   (status_taken),
     .status_read    (status_read),
     .ring_status    (ring_status),
     .core_rdata     (core_rdata),

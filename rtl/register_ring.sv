@@ -13,6 +13,7 @@ module register_ring (
   output logic [7:0]  phy_trim_pin,
   input  logic [2:0]  ring_status,
   input  logic [15:0] core_rdata,
+  output logic        status_taken,
   output logic        status_read,
   output logic        core_access,
   output logic        core_write,
@@ -33,7 +34,8 @@ module register_ring (
   logic [15:0] trim_wdata;
   logic        status_valid;
   logic [7:0]  status_data;
-  logic        status_taken;
+  logic        status_read_taken;
+  logic        status_read_done;
   logic [6:0]  status_address;
   logic [15:0] status_value;
 
@@ -50,6 +52,7 @@ module register_ring (
     .out_data   (enable_data),
     .read_data  ({15'd0, phy_enable}),
     .read_taken (),
+    .read_done  (),
     .access     (enable_access),
     .write      (enable_write),
     .address    (),
@@ -69,6 +72,7 @@ module register_ring (
     .out_data   (trim_data),
     .read_data  ({8'd0, phy_trim}),
     .read_taken (),
+    .read_done  (),
     .access     (trim_access),
     .write      (trim_write),
     .address    (),
@@ -90,8 +94,11 @@ module register_ring (
   );
 
   // RING_STATUS and CORE_RDATA
+  // A RING_STATUS read counts as done only as its low byte passes, so a read cut
+  // after its high byte leaves the loss bit set.
   assign status_value = status_address[0] ? core_rdata : {13'd0, ring_status};
-  assign status_read  = status_taken & ~status_address[0];
+  assign status_taken = status_read_taken & ~status_address[0];
+  assign status_read  = status_read_done & ~status_address[0];
 
   ring_node #(
     .FIRST_ADDRESS (7'h02),
@@ -104,7 +111,8 @@ module register_ring (
     .out_valid  (status_valid),
     .out_data   (status_data),
     .read_data  (status_value),
-    .read_taken (status_taken),
+    .read_taken (status_read_taken),
+    .read_done  (status_read_done),
     .access     (),
     .write      (),
     .address    (status_address),
@@ -125,6 +133,7 @@ module register_ring (
     .out_data   (ring_out_data),
     .read_data  (16'd0),
     .read_taken (),
+    .read_done  (),
     .access     (core_access),
     .write      (core_write),
     .address    (core_address),

@@ -11,6 +11,7 @@ module ring_core_bridge (
   input  logic        access_write,
   input  logic [6:0]  access_address,
   input  logic [15:0] access_data,
+  input  logic        status_taken,
   input  logic        status_read,
   output logic [2:0]  ring_status,
   output logic [15:0] core_rdata,
@@ -44,7 +45,10 @@ module ring_core_bridge (
   logic        refused;
   logic        dropped;
   logic        done;
+  logic        loss;
+  logic        lost_shown;
   logic        ack;
+  logic        read_load;
   logic [15:0] read_value;
   logic        req_seen;
   logic        ring_alive;
@@ -58,6 +62,7 @@ module ring_core_bridge (
   assign refused  = eligible & (busy | ~core_alive);
   assign dropped  = req & ~core_alive;
   assign done     = req & ack_seen & core_alive;
+  assign loss     = refused | dropped;
 
   sync_2ff u_core_alive_sync (
     .clk   (ring_clk),
@@ -75,31 +80,52 @@ module ring_core_bridge (
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      req          <= 1'b0;
-      held_write   <= 1'b0;
-      held_address <= '0;
-      held_data    <= '0;
+      req <= 1'b0;
     end else if (start) begin
-      req          <= 1'b1;
-      held_write   <= access_write;
-      held_address <= access_address[2:0];
-      held_data    <= access_data;
+      req <= 1'b1;
     end else if (dropped | done) begin
       req <= 1'b0;
     end
   end
 
+  // Held command
+  // No reset: the core side may still apply the write for two clk cycles after a
+  // ring reset, and then takes the whole command.
+  always_ff @(posedge ring_clk) begin
+    if (start) begin
+      held_write   <= access_write;
+      held_address <= access_address[2:0];
+      held_data    <= access_data;
+    end
+  end
+
+  // Loss bit
+  // A whole RING_STATUS read clears only the loss that its value showed. A loss
+  // in or after the cycle in which the value was taken stays set.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       lost       <= 1'b0;
+      lost_shown <= 1'b0;
+    end else begin
+      if (loss) begin
+        lost <= 1'b1;
+      end else if (status_read & lost_shown) begin
+        lost <= 1'b0;
+      end
+      if (loss) begin
+        lost_shown <= 1'b0;
+      end else if (status_taken) begin
+        lost_shown <= lost;
+      end
+    end
+  end
+
+  // Read result
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       read_valid <= 1'b0;
       core_rdata <= '0;
     end else begin
-      if (refused | dropped) begin
-        lost <= 1'b1;
-      end else if (status_read) begin
-        lost <= 1'b0;
-      end
       if (start) begin
         read_valid <= 1'b0;
       end else if (done & ~held_write) begin
@@ -135,9 +161,8 @@ module ring_core_bridge (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      ack        <= 1'b0;
-      read_value <= '0;
+      state <= IDLE;
+      ack   <= 1'b0;
     end else if (!ring_alive) begin
       state <= IDLE;
       ack   <= 1'b0;
@@ -147,9 +172,8 @@ module ring_core_bridge (
           if (req_seen & held_write) begin
             state <= DRAIN;
           end else if (req_seen) begin
-            state      <= ACK;
-            ack        <= 1'b1;
-            read_value <= reg_rdata;
+            state <= ACK;
+            ack   <= 1'b1;
           end
         end
         DRAIN: begin
@@ -167,6 +191,17 @@ module ring_core_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // Read value
+  // No reset: the ring side may still take the value for two ring clocks after
+  // a core reset, and then takes the value read before it.
+  assign read_load = ring_alive & (state == IDLE) & req_seen & ~held_write;
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_value <= reg_rdata;
     end
   end
 

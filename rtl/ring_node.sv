@@ -17,6 +17,7 @@ module ring_node #(
   output logic [7:0]  out_data,
   input  logic [15:0] read_data,
   output logic        read_taken,
+  output logic        read_done,
   output logic        access,
   output logic        write,
   output logic [6:0]  address,
@@ -37,6 +38,7 @@ module ring_node #(
 
   assign returns    = RETURNS_DATA & hit & ~write;
   assign read_taken = in_valid & (position == HIGH_BYTE) & returns;
+  assign read_done  = in_valid & (position == LOW_BYTE) & returns;
 
   always_comb begin
     byte_out = in_data;

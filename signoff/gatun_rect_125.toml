@@ -86,12 +86,12 @@ reason = "a FIFO word is read only once the synchronized write pointer has passe
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.held_write", "u_bridge.held_address", "u_bridge.held_data"]
-reason = "the ring side holds the command while its request is high, and the core side reads it only after its synchronizer has seen the request"
+reason = "the ring side loads the command only when it starts an access, and no reset clears it; the core side reads it only while its synchronizer shows the request, which ends two clk edges after a ring reset at the latest"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.read_value"]
-reason = "the core side holds the read value while it acknowledges, and the ring side takes it only after its synchronizer has seen the acknowledge"
+reason = "the core side loads the read value only on the edge that raises its acknowledge, and no reset clears it; the ring side takes it only after its synchronizer has seen the acknowledge, and the next load waits for the next request"
 
 # Resets
 # Shift holds every reset released, so the synchronizers that test_mode
@@ -106,7 +106,7 @@ reason = "each reset is asserted at any time and released through the synchroniz
 scheme = "reset"
 from = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q"]
 modes = ["func"]
-reason = "the ring-core handshake sees the other domain's reset through a synchronizer of its own and drops an access in progress"
+reason = "each side of the ring-core handshake sees the other domain's reset through a synchronizer of its own, and neither reset clears the held command or the read value: a ring reset drops an access in progress or lets the core apply it whole, and a core reset marks it lost or lets a read complete with the value taken before the reset"
 
 # Supplies
 # The feed points are the pins that the power grid puts where its TopMetal2

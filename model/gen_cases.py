@@ -232,6 +232,33 @@ def workload():
     return case
 
 
+def rough_workload():
+    # The workload's patch, camera and timing on the rough descent
+    camera = model.Camera()
+    trajectory = scene.rough_descent()
+    case = Case("rough_workload", camera, line_pairs=1024, line_gap=16, frame_lines=28, seed=0)
+    table = trajectory.table(0, 4)
+    case.poses = pose_entries(table, range(0, 5))
+    pixel = image(0, 0)
+    lanes = Lanes(camera)
+
+    grounds = scene.map_patch(trajectory, camera)
+    prefill = camera.first_line + 20
+    iterations = 0
+    unconverged = 0
+    for ground in grounds:
+        word, solution = lanes.solve(ground, table, 4, camera, pixel)
+        expect_normal(word, "rough workload")
+        if (solution["t"] >> 6) + 2 > prefill:
+            raise AssertionError("rough workload point beyond the prefilled lines")
+        iterations += solution["iterations"]
+        unconverged += solution["not_converged"]
+        case.add_point(ground, word, prefill, solution=solution)
+    print(f"rough workload: {len(grounds)} points, {iterations / len(grounds):.2f} iterations "
+          f"on average, {unconverged} not converged")
+    return case
+
+
 def checked_frame(case, lanes, trajectory, camera, table, newest, pixel, lines, columns, last_index):
     """Points whose windows cover the first lines of a frame column by column."""
     targets = grid_points([camera.first_line + line for line in lines], columns)
@@ -698,7 +725,7 @@ def far_strip():
 
 
 RUNS = [workload, core_reset, capture_reset, ring_reset, camera_model, pose_table,
-        window, edges, restart, reorder, ring, far_strip]
+        window, edges, restart, reorder, ring, far_strip, rough_workload]
 
 
 def main():

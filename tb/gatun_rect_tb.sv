@@ -492,12 +492,15 @@ module gatun_rect_tb;
     end
   end
 
-  always @(negedge ring_rst_n) begin
+  function automatic void forget_ring_bytes();
     expect_data.delete();
     expect_packet.delete();
     expect_position.delete();
     expect_exact.delete();
-  end
+  endfunction
+
+  always @(negedge ring_rst_n)
+    forget_ring_bytes();
 
   // Waiting
   task automatic cycles(int count);
@@ -590,6 +593,14 @@ module gatun_rect_tb;
   endtask
 
   // Ring packets
+  function automatic void queue_ring_byte(bit valid, logic [7:0] data, int packet, int position, bit exact);
+    send_valid.push_back(valid);
+    send_data.push_back(data);
+    send_packet.push_back(packet);
+    send_position.push_back(position);
+    send_exact.push_back(exact);
+  endfunction
+
   task automatic ring_send(bit write, logic [6:0] address, logic [15:0] data, output int packet);
     bit exact;
     @(negedge ring_clk);
@@ -597,28 +608,23 @@ module gatun_rect_tb;
     ring_reply_count[packet] = 0;
     ring_reply[packet] = 'x;
     exact = write || address > CORE_RDATA;
-    send_valid.push_back(1'b1);
-    send_data.push_back({write, address});
-    send_packet.push_back(packet);
-    send_position.push_back(0);
-    send_exact.push_back(1'b1);
-    send_valid.push_back(1'b1);
-    send_data.push_back(data[15:8]);
-    send_packet.push_back(packet);
-    send_position.push_back(1);
-    send_exact.push_back(exact);
-    send_valid.push_back(1'b1);
-    send_data.push_back(data[7:0]);
-    send_packet.push_back(packet);
-    send_position.push_back(2);
-    send_exact.push_back(exact);
-    repeat (packet % 3) begin
-      send_valid.push_back(1'b0);
-      send_data.push_back(8'h00);
-      send_packet.push_back(packet);
-      send_position.push_back(-1);
-      send_exact.push_back(1'b0);
-    end
+    queue_ring_byte(1'b1, {write, address}, packet, 0, 1'b1);
+    queue_ring_byte(1'b1, data[15:8], packet, 1, exact);
+    queue_ring_byte(1'b1, data[7:0], packet, 2, exact);
+    repeat (packet % 3)
+      queue_ring_byte(1'b0, 8'h00, packet, -1, 1'b0);
+  endtask
+
+  // A read cut after its high byte by a cycle with ring_in_valid low
+  task automatic ring_send_cut(logic [6:0] address, logic [7:0] high);
+    int packet;
+    @(negedge ring_clk);
+    packet = ring_packets++;
+    ring_reply_count[packet] = 0;
+    ring_reply[packet] = 'x;
+    queue_ring_byte(1'b1, {1'b0, address}, packet, 0, 1'b1);
+    queue_ring_byte(1'b1, high, packet, 1, address > CORE_RDATA);
+    queue_ring_byte(1'b0, 8'h00, packet, -1, 1'b0);
   endtask
 
   task automatic ring_reply_wait(int packet, output logic [15:0] value);
@@ -832,18 +838,16 @@ module gatun_rect_tb;
 
   // Runs
 
-  task automatic run_workload();
+  // Cycles per pixel from the first point accepted to the last result
+  task automatic measure_throughput(string what, output real per_pixel, output real steady);
     longint first_accept;
     longint last_result;
-    real per_pixel;
-    real steady;
-    watchdog_ns = 2.0e6;
     configure();
     enable_phy();
-    wait_frames(1, "workload");
+    wait_frames(1, what);
     pose_limit = pose_total;
     point_limit = point_total;
-    wait_answered(point_total, 20000, "workload");
+    wait_answered(point_total, 20000, what);
     first_accept = accept_cycle[0];
     last_result = 0;
     for (int k = 0; k < point_total; k++)
@@ -857,8 +861,15 @@ module gatun_rect_tb;
 
     // Between the reorder buffer's fill and drain
     steady = real'(result_cycle[point_total - 65] - result_cycle[64]) / real'(point_total - 129);
-    $display("workload: %0.2f cycles per pixel from result 64 to result %0d, %0.2f per point in each lane",
-             steady, point_total - 65, 4.0 * steady);
+    $display("%s: %0.2f cycles per pixel from result 64 to result %0d, %0.2f per point in each lane",
+             what, steady, point_total - 65, 4.0 * steady);
+  endtask
+
+  task automatic run_workload();
+    real per_pixel;
+    real steady;
+    watchdog_ns = 2.0e6;
+    measure_throughput("workload", per_pixel, steady);
 
     // Three multipliers keep up with the smooth descent, so every lane takes
     // a point in 20 cycles at most, and the top a pixel in 5
@@ -870,6 +881,15 @@ module gatun_rect_tb;
     // we allow it 2% for four lanes sharing the fetch arbiter.
     if (4.0 * steady > 17.3 * 1.02)
       fail($sformatf("workload: %0.2f cycles per point in the slowest lane, more than 17.3 and 2%%", 4.0 * steady));
+  endtask
+
+  // The same patch on the rough descent. Its figure is judged outside the
+  // bench, which checks only the pixels.
+  task automatic run_rough_workload();
+    real per_pixel;
+    real steady;
+    watchdog_ns = 2.0e6;
+    measure_throughput("rough workload", per_pixel, steady);
   endtask
 
   // rst_n alone in mid-line, then the next frame
@@ -934,6 +954,90 @@ module gatun_rect_tb;
     pose_limit = pose_total;
     point_limit = point_total;
     wait_answered(point_total, 20000, "core reset");
+
+    // Core reset over a core read, camera stopped
+    ring_write(PHY_ENABLE, 16'h0000);
+    sweep_core_reset();
+  endtask
+
+  // A reset swept over a ring access falls at each offset from the packet's
+  // first byte until the handshake is idle again. Until the command byte
+  // reaches the core registers' node at the fourth ring edge, only the ring
+  // domain acts, so a coarse step serves there.
+  localparam real SWEEP_COARSE_STEP_NS = 25.0;
+  localparam real SWEEP_COARSE_END_NS = 200.0;
+
+  // The step is prime to the ring period, so the reset meets every phase of
+  // the ring clock.
+  localparam real CORE_SWEEP_STEP_NS = 9.0;
+  localparam real CORE_SWEEP_END_NS = 900.0;
+
+  task automatic sweep_core_reset();
+    logic [15:0] focal;
+    logic [15:0] status;
+    logic [15:0] value;
+    bit lost;
+    int polls;
+    int packet;
+    int offsets;
+    int cut;
+    int read_before;
+    int read_after;
+    real offset_ns;
+    string where;
+    offsets = 0;
+    cut = 0;
+    read_before = 0;
+    read_after = 0;
+    for (offset_ns = 0.0; offset_ns <= CORE_SWEEP_END_NS;
+         offset_ns += (offset_ns < SWEEP_COARSE_END_NS) ? SWEEP_COARSE_STEP_NS : CORE_SWEEP_STEP_NS) begin
+      where = $sformatf("core reset %0.0f ns after the first byte of a FOCAL read", offset_ns);
+      focal = 16'h1000 + 16'(offsets) * 16'h0123;
+      offsets++;
+
+      // FOCAL away from its reset value and from the last read's value
+      ring_write(FOCAL, focal);
+      wait_not_busy(200, where, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("%s: the FOCAL write before it was lost, RING_STATUS %h", where, status));
+
+      ring_send(1'b0, FOCAL, 16'hc33c ^ 16'(ring_packets), packet);
+      @(posedge ring_clk);
+      #(offset_ns);
+      rst_n = 1'b0;
+      reset_release_cycle = -1;
+      ready_after_reset = -1;
+      #200.0;
+      release_core_reset();
+
+      // Every poll clears bit 1, so it is gathered over the polls
+      ring_cycles(8);
+      lost = 0;
+      polls = 0;
+      do begin
+        ring_read(RING_STATUS, status);
+        lost |= status[1];
+        if (++polls > 200) begin
+          fail($sformatf("%s: core access still busy, RING_STATUS %h", where, status));
+          break;
+        end
+      end while (status[0] !== 1'b0);
+      ring_read(CORE_RDATA, value);
+
+      if (status[2] === 1'b1 && value !== focal && value !== 16'h8000)
+        fail($sformatf("%s: read completed with CORE_RDATA %h, expected %h (before the reset) or 8000 (after it)",
+                       where, value, focal));
+      else if (status[2] !== 1'b1 && !lost)
+        fail($sformatf("%s: read neither completed nor flagged lost, RING_STATUS %h", where, status));
+      else if (status[2] !== 1'b1)
+        cut++;
+      else if (value === focal)
+        read_before++;
+      else
+        read_after++;
+    end
+    $display("core reset sweep: %0d offsets, %0.1f ns apart from %0.0f ns, reads cut short %0d, completed before the reset %0d, after it %0d",
+             offsets, CORE_SWEEP_STEP_NS, SWEEP_COARSE_END_NS, cut, read_before, read_after);
   endtask
 
   // cam_rst_n alone in mid-line, held until the next frame starts in the
@@ -1085,6 +1189,127 @@ module gatun_rect_tb;
     ring_cycles(8);
     if (cam_phy_pkg::trim_now !== 8'h96)
       fail($sformatf("ring reset: PHY trim pin %h after disable, expected 96", cam_phy_pkg::trim_now));
+
+    // Ring reset over a camera-model write
+    sweep_ring_reset();
+  endtask
+
+  // At each offset a CENTER write and a SAMPLE0 write are cut in turn, and
+  // the registers are read back once for both.
+  localparam real RING_SWEEP_STEP_NS = 7.0;
+  localparam real RING_SWEEP_END_NS = 900.0;
+  localparam logic [15:0] CAMERA_RESET [4] = '{16'd25600, 16'd32768, 16'd16384, 16'd0};
+  localparam string CAMERA_NAME [4] = '{"RATE", "FOCAL", "CENTER", "SAMPLE0"};
+
+  // RATE, FOCAL, CENTER and SAMPLE0 read back in a row. A few ring cycles
+  // after each core read has been sent, RING_STATUS and CORE_RDATA are read,
+  // and the next core read goes right behind them. Bit 2 clears when a core
+  // read starts, so a RING_STATUS with bit 2 set and bit 1 clear vouches for
+  // the CORE_RDATA behind it. Otherwise all four are read again one by one.
+  localparam int CAMERA_READ_CYCLES = 4;
+
+  task automatic read_camera_model(string where, output logic [15:0] value [4], output bit slow);
+    logic [15:0] status [5];
+    int packet;
+    int status_packet [5];
+    int data_packet [4];
+    for (int r = 0; r < 4; r++) begin
+      ring_send(1'b0, RATE + 7'(r), 16'hc33c ^ 16'(ring_packets), packet);
+      while (send_valid.size() > 0)
+        @(negedge ring_clk);
+      ring_cycles(CAMERA_READ_CYCLES);
+      ring_send(1'b0, RING_STATUS, 16'h5aa5 ^ 16'(ring_packets), status_packet[r]);
+      ring_send(1'b0, CORE_RDATA, 16'h5aa5 ^ 16'(ring_packets), data_packet[r]);
+    end
+    ring_send(1'b0, RING_STATUS, 16'h5aa5 ^ 16'(ring_packets), status_packet[4]);
+    slow = 0;
+    for (int r = 0; r < 4; r++) begin
+      ring_reply_wait(status_packet[r], status[r]);
+      ring_reply_wait(data_packet[r], value[r]);
+      slow |= (status[r][2:1] !== 2'b10);
+    end
+    ring_reply_wait(status_packet[4], status[4]);
+    slow |= (status[4] !== 16'h0004);
+    if (slow) begin
+      wait_not_busy(200, where, status[4]);
+      foreach (value[r])
+        core_read(RATE + 7'(r), value[r], where);
+    end
+  endtask
+
+  // A camera-model write with ring_rst_n falling offset_ns after its first byte
+  task automatic cut_write(logic [6:0] address, logic [15:0] data, real offset_ns);
+    int packet;
+    ring_send(1'b1, address, data, packet);
+    @(posedge ring_clk);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    ring_settled = 1 << 30;
+    #200.0;
+    @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 1'b1;
+    ring_settled = ring_cycle + 2;
+
+    // Bytes of the write that were driven during the reset never come out.
+    // The next packet is taken at the third ring edge after the release.
+    forget_ring_bytes();
+    ring_cycles(1);
+  endtask
+
+  task automatic sweep_ring_reset();
+    logic [15:0] held [4];
+    logic [15:0] written [4];
+    logic [15:0] value [4];
+    bit slow;
+    int offsets;
+    int applied;
+    int slow_reads;
+    real offset_ns;
+    string where;
+
+    // Every camera-model register away from its reset value
+    held = '{16'h5a17, 16'h7c40, 16'h3a00, 16'h0021};
+    foreach (held[r])
+      core_write(RATE + 7'(r), held[r], 200, "ring reset sweep");
+
+    offsets = 0;
+    applied = 0;
+    slow_reads = 0;
+    for (offset_ns = 0.0; offset_ns <= RING_SWEEP_END_NS;
+         offset_ns += (offset_ns < SWEEP_COARSE_END_NS) ? SWEEP_COARSE_STEP_NS : RING_SWEEP_STEP_NS) begin
+      offsets++;
+      written = held;
+      for (int r = 2; r < 4; r++) begin
+        written[r] = held[r] + 16'h0111;
+        if (written[r] == CAMERA_RESET[r])
+          written[r] += 16'h0111;
+        cut_write(RATE + 7'(r), written[r], offset_ns);
+      end
+      where = $sformatf("ring reset %0.1f ns after the first byte of a CENTER write and of a SAMPLE0 write", offset_ns);
+
+      // Each write whole or not at all, RATE and FOCAL as they were.
+      // A register found wrong is written back, so that the next offset
+      // starts from known values.
+      read_camera_model(where, value, slow);
+      slow_reads += slow;
+      foreach (held[r]) begin
+        if (r >= 2 && value[r] === written[r]) begin
+          held[r] = written[r];
+          applied++;
+        end else if (value[r] !== held[r]) begin
+          if (r >= 2)
+            fail($sformatf("%s: %s reads %h, neither its old value %h nor the written %h",
+                           where, CAMERA_NAME[r], value[r], held[r], written[r]));
+          else
+            fail($sformatf("%s: %s reads %h, expected it unchanged at %h",
+                           where, CAMERA_NAME[r], value[r], held[r]));
+          core_write(RATE + 7'(r), held[r], 200, where);
+        end
+      end
+    end
+    $display("ring reset sweep: %0d offsets, %0.1f ns apart from %0.0f ns, writes applied %0d, dropped %0d, read back one by one %0d",
+             offsets, RING_SWEEP_STEP_NS, SWEEP_COARSE_END_NS, applied, 2 * offsets - applied, slow_reads);
   endtask
 
   // Camera-model write under continuous traffic
@@ -1572,9 +1797,14 @@ module gatun_rect_tb;
     ring_cycles(4);
     ring_send(1'b0, FOCAL, 16'h0f0f, packet);
     ring_reply_wait(packet, value);
+
+    // A RING_STATUS read cut after its high byte leaves bit 1 set
+    ring_send_cut(RING_STATUS, 8'h3c);
+    ring_cycles(8);
     ring_read(RING_STATUS, status);
-    if (status[1:0] !== 2'b11)
-      fail($sformatf("ring: RING_STATUS %h, expected busy and lost", status));
+    if (status !== 16'h0003)
+      fail($sformatf("ring: RING_STATUS %h after a read of it cut after its high byte, expected 0003 (busy and lost)",
+                     status));
     ring_read(RING_STATUS, status);
     if (status[1] !== 1'b0)
       fail($sformatf("ring: RING_STATUS %h keeps the lost flag after it was read", status));
@@ -1643,6 +1873,7 @@ module gatun_rect_tb;
         "reorder": run_reorder();
         "ring": run_ring();
         "far_strip": run_far_strip();
+        "rough_workload": run_rough_workload();
         default: fail({"no run named ", test_name});
       endcase
     end

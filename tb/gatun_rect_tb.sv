@@ -157,6 +157,7 @@ module gatun_rect_tb;
   longint reset_release_cycle = -1;
   longint ready_after_reset = -1;
   bit reset_outputs_reported = 0;
+  realtime reset_fall_ns = -1.0;
   bit test_pose_reported = 0;
 
   function automatic void fail(string message);
@@ -335,8 +336,9 @@ module gatun_rect_tb;
       reset_cycles_seen++;
       // The power-up reset is judged from its third edge: a netlist starts
       // from random registers, and the reset may act only at the first edge.
+      // A reset that falls on this very edge is judged from the next one.
       if ((gp_ready !== 1'b0 || pose_ready !== 1'b0 || pix_valid !== 1'b0) && !reset_outputs_reported
-          && reset_cycles_seen > 2) begin
+          && reset_cycles_seen > 2 && $realtime != reset_fall_ns) begin
         fail($sformatf("during rst_n: gp_ready %b, pose_ready %b, pix_valid %b", gp_ready, pose_ready, pix_valid));
         reset_outputs_reported = 1;
       end
@@ -1004,6 +1006,7 @@ module gatun_rect_tb;
       ring_send(1'b0, FOCAL, 16'hc33c ^ 16'(ring_packets), packet);
       @(posedge ring_clk);
       #(offset_ns);
+      reset_fall_ns = $realtime;
       rst_n = 1'b0;
       reset_release_cycle = -1;
       ready_after_reset = -1;

@@ -56,6 +56,17 @@ set rows [expr {int(floor(($die_height - $margin_y - $core_margin) / $row_height
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {($cells * (1.0 + $area_growth) + $macros) / ($utilization / 100.0) / $core_height}]
 set sites [expr {int(ceil(max($core_width, $sram_row) / $site_width))}]
+
+# A netlist a little over the outline's share is placed a little over the target
+# utilization, since the lane outline is a goal of its own.
+set sites_max [expr {int(floor(($die_area_max / $die_height - 2 * $margin_x) / $site_width))}]
+if {$sites_max * $site_width < $sram_row} {
+    error "floorplan: the SRAM row does not fit the lane outline of $die_area_max um2"
+}
+if {$sites > $sites_max} {
+    puts [format "floorplan: %d sites capped at %d by the lane outline of %.0f um2" $sites $sites_max $die_area_max]
+    set sites $sites_max
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 

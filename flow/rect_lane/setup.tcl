@@ -60,6 +60,8 @@ set dont_use {
 # cells against 568,334 um2 in the scan netlist at the floorplan (R06), 6.47% more.
 set utilization [flow::env LANE_UTILIZATION 52]
 set area_growth 0.0647
+# The specification's lane outline, which the width never exceeds
+set die_area_max 1543200
 set die_height [flow::env LANE_HEIGHT 760]
 set core_margin 3.0
 set site_name CoreSite

@@ -59,7 +59,7 @@ set sites [expr {int(ceil(max($core_width, $sram_row) / $site_width))}]
 
 # A netlist a little over the outline's share is placed a little over the target
 # utilization, since the lane outline is a goal of its own.
-set sites_max [expr {int(floor(($die_area_max / $die_height - 2 * $margin_x) / $site_width))}]
+set sites_max [expr {int(floor((double($die_area_max) / $die_height - 2 * $margin_x) / $site_width))}]
 if {$sites_max * $site_width < $sram_row} {
     error "floorplan: the SRAM row does not fit the lane outline of $die_area_max um2"
 }

@@ -151,9 +151,9 @@ Result word
    * - ``[7:0]``
      - resampled pixel value; 0 when bit 8 is set
    * - ``[8]``
-     - miss: no pixel, for the reason in bits 11 or from the window. From
-       release 1.5 a point that did not converge (bit 9) is a miss too, since
-       its line is not known to 1/64 line; bits 9 to 31 are as before
+     - miss: no pixel, for the reason in bit 11, from the window, or because
+       the point did not converge (bit 9), since its line is then not known
+       to 1/64 line
    * - ``[9]``
      - not converged: four iterations ended without a step below 1/64 line
    * - ``[10]``
@@ -214,7 +214,8 @@ words.
 At a strip restart (see Camera and line cache) ``N`` becomes ``SAMPLE0 - 1``,
 so the first sample of a strip is ``SAMPLE0`` and belongs to the strip's first
 line, ``8 * SAMPLE0``. Words that were accepted but not yet written are dropped
-at the restart and not counted.
+at the restart and not counted. A strip ends at sample 131,071 (line
+1,048,575) at the latest.
 
 ``pose_ready`` is low
 
@@ -311,7 +312,8 @@ When the writer takes a frame start word:
 - every held fetch request, and every point that has not yet been granted its
   fetch, ends with bits 8 and 11 set;
 - every lane drops its pose samples (``N = SAMPLE0 - 1``) and sets its
-  initial guesses to the strip's first line;
+  initial guesses to the strip's first line, whatever the points that the
+  restart ends;
 - all old lines are gone: a line before the new first line is replaced by
   it, and a later one counts as not yet written in the new strip.
 
@@ -366,7 +368,8 @@ A lane takes points in its arrival order and gives point ``k`` to its
 iteration context ``k mod 4``, waiting until the context is free. The initial
 guess ``g`` of point ``k`` is the final line ``t`` (below) of point ``k - 4``
 of the same lane, the previous point of that context. After a core reset or a
-strip restart, it is ``512 * SAMPLE0`` (the strip's first line). So the result
+strip restart, it is ``512 * SAMPLE0`` (the strip's first line), with
+``SAMPLE0`` as it stands when the point takes its guess. So the result
 of every point is fixed by the points before it in its lane, and never by
 timing.
 
@@ -396,8 +399,8 @@ For ``i = 1, 2, 3, 4``, at line ``t_i``:
    overwritten: the point ends with bits 8 and 11. If ``s + 1 > N``, the point
    waits for the sample; if the camera stops or the strip restarts first, it
    ends with bits 8 and 11. A point that ends in this step has the count
-   ``i`` and the final line ``t = t_i``, which is also the guess of the next
-   point of its context.
+   ``i``, bits 9 and 10 clear and the final line ``t = t_i``, which is also
+   the guess of the next point of its context.
 2. Interpolate the attitude fields ``q`` (roll, pitch, yaw) of samples ``s``
    and ``s + 1`` as ``q = q_s + (((q_{s+1} - q_s) * f) >>> 9)``. The
    difference has 22 bits, the product 31 bits, and the result fits 21 bits.
@@ -480,17 +483,80 @@ terms of ``v`` and the step) and each point 11 more for the projection
 ``NEWTON_MULTS = 3`` a lane has 60 products in the 20 cycles that it may
 spend on a point on average, and 80 with 4.
 
-The reference model gives the mix below on the testbench workload. That is a
-patch of map points in map order, with rows at every gu of X and points 25 gu
-(about one pixel) apart in Y over gentle terrain, taking the points seen in
-lines 8 to 18 and columns 864 to 1,184 of a strip. The camera flies at 800 m,
-and the two descents differ in their attitude rates.
+The reference model gives the mix below on the testbench workload, one patch
+of map points on each of two descents. Both descents fly the same path, given
+in gu as functions of the strip line ``L``:
+
+- ``X = 0.64 L + 20 sin(2 pi L / 30000 + 0.3)``
+- ``Y = 40 + 30 sin(2 pi L / 26000 + 1.1)``
+- ``Z = 51200 + 25 sin(2 pi L / 34000 + 2.0)`` (800 m)
+
+They differ in their attitude. Each angle is ``A sin(2 pi L / P + phase)``,
+and its rate at line 13, the middle of the patch, is given at 10,000 lines a
+second.
 
 .. list-table::
    :header-rows: 1
 
    * - Descent
-     - Pitch rate
+     - Angle
+     - ``A``, mrad
+     - ``P``, lines
+     - Phase, rad
+     - Rate at line 13, mrad/s
+   * - smooth
+     - roll
+     - 3.0
+     - 24,000
+     - 0.5
+     - 6.9
+   * - smooth
+     - pitch
+     - 2.5
+     - 20,000
+     - 0
+     - 7.9
+   * - smooth
+     - yaw
+     - 1.5
+     - 30,000
+     - 0.2
+     - 3.1
+   * - rough
+     - roll
+     - 5.0
+     - 6,000
+     - 0.5
+     - 45.6
+   * - rough
+     - pitch
+     - 4.0
+     - 8,000
+     - 0
+     - 31.4
+   * - rough
+     - yaw
+     - 3.0
+     - 10,000
+     - 0.2
+     - 18.4
+
+Pose sample ``s`` is the camera's position and attitude at line ``8s``,
+rounded to whole gu and to units of 2^-22 rad, and the tables hold samples 0
+to 255 (``N = 255``). The ground lies at the height ``160 sin(X / 900 + 0.4)
+cos(Y / 2300) + 0.004 Y`` (gu). The points are the map grid, with rows at
+every gu of X, points at the multiples of 25 gu (about one pixel) in Y, and Z
+the ground's height rounded to whole gu. The patch holds the grid points that
+a floating-point solution on the same pose samples sees in lines 8 to 18 and
+columns 864 to 1,184, in map order (X rising, then Y). The camera model
+registers hold their reset values. Point ``j`` of the patch takes the final
+line of point ``j - 16`` as its guess (see Initial guess), and the first 16
+points take line 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descent
      - Points
      - 2 iterations
      - 3
@@ -499,7 +565,6 @@ and the two descents differ in their attitude rates.
      - Mean
      - Products
    * - smooth
-     - 7.9 mrad/s
      - 1,877
      - 456
      - 1,362
@@ -508,7 +573,6 @@ and the two descents differ in their attitude rates.
      - 2.79
      - 44.5
    * - rough
-     - 31 mrad/s
      - 1,485
      - 0
      - 0
@@ -560,14 +624,17 @@ and low bytes. Each node delays the bytes by one ring cycle; ``ring_out``
 gives the packet four cycles after ``ring_in``, a read's data bytes replaced
 by the register's value and a write's passed on unchanged. Bytes with
 ``ring_in_valid`` low are passed on and change nothing. An address that no
-register has is passed on unchanged.
+register has is passed on unchanged and starts no handshake.
 
-A cycle with ``ring_in_valid`` low ends a packet, so the next valid byte is a
-command, and a packet cut short changes no register. The two data bytes of a
-read come from one value of the register, taken as the high byte passes its
-node. From ``ring_in`` on, the nodes hold ``PHY_ENABLE``, ``PHY_TRIM``,
+A packet ends after its low byte or at a cycle with ``ring_in_valid`` low,
+and the next valid byte is a command. So packets can follow one another
+without an idle cycle, and a packet cut short changes no register. The two
+data bytes of a read come from one value of the register, taken as the high
+byte passes its node, and a read cut after its high byte still has that byte
+replaced. From ``ring_in`` on, the nodes hold ``PHY_ENABLE``, ``PHY_TRIM``,
 ``RING_STATUS`` with ``CORE_RDATA``, and the core registers. Writes to
-read-only registers change nothing.
+read-only registers change nothing, and bits that the table does not name
+read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +685,8 @@ read-only registers change nothing.
      - ``SAMPLE0``
      - RW core
      - 0
-     - first pose sample of a strip; its first line is ``8 * SAMPLE0``
+     - first pose sample of a strip, whose first line is ``8 * SAMPLE0``;
+       it must change only while the camera is stopped
    * - 0x14
      - ``POSE_ERRORS``
      - R core
@@ -645,7 +713,7 @@ ring read of ``PHY_TRIM`` returns the register, not the pins. In
 ``test_mode`` the enable pin is 0, so the trim pins follow the register at
 every edge.
 
-Core registers (0x10 and up) live in the core domain and are reached through
+Core registers (0x10 to 0x16) live in the core domain and are reached through
 a four-phase handshake from the ring domain. A write packet starts the
 handshake at once. The top then stops dealing points, lets the outstanding
 tags drain, applies the write when none is outstanding, acknowledges it, and
@@ -659,10 +727,15 @@ A write to ``POSE_ERRORS``, ``LINE`` or ``NEWEST_SAMPLE`` starts no handshake
 and is not counted as lost. Bit 0 of ``RING_STATUS`` is set from the start of
 a core access until both sides of the handshake are idle again, a few ring
 cycles for a read, and bit 2 is cleared when the next core access starts. A
-core packet that arrives while the ring sees the core in reset, and an access
-that a core reset cuts short, also set bit 1. A read of ``RING_STATUS``
-clears bit 1 after taking its value, and a loss in the same cycle keeps it
-set.
+core packet that arrives while the ring sees the core in reset also sets
+bit 1. A lost packet starts no access, and changes neither bit 2 nor
+``CORE_RDATA``. An access that a core reset cuts short sets bit 1 as well,
+and ``CORE_RDATA`` then keeps its value, unless the core side had already
+answered a read, which then completes with the value read before the reset.
+A read of ``RING_STATUS`` clears bit 1 only when the read completes (its low
+byte has passed the node, one ring cycle after the value was taken), and
+then only the loss that its returned value showed. A loss in or after the
+cycle in which the value was taken stays set.
 
 Resets
 ------
@@ -687,9 +760,10 @@ edges. In ``test_mode`` the synchronizers are bypassed.
        frame start, and the rest of a frame in progress is dropped.
        ``gp_ready``, ``pose_ready`` and ``pix_valid`` are low from the first
        cycle of the reset until the core is out of it.
-       The ring's own registers (``PHY_ENABLE``, ``PHY_TRIM``) keep their
-       values, and a ring access to a core register during the reset is
-       counted as lost.
+       The ring's own registers (``PHY_ENABLE``, ``PHY_TRIM``, bit 2 of
+       ``RING_STATUS`` and ``CORE_RDATA``) keep their values. A ring access
+       to a core register during the reset, or one that the reset cuts
+       short, is counted as lost.
    * - ``cam_rst_n``
      - Clears the capture, packer, both sides of the FIFO and the row writer.
        This is a camera stop, and the next frame start is a strip restart.
@@ -698,8 +772,10 @@ edges. In ``test_mode`` the synchronizers are bypassed.
        pose tables are otherwise untouched.
    * - ``ring_rst_n``
      - Clears the ring nodes and the ring side of the handshake, and the core
-       side of the handshake through its synchronizer; a core access in
-       progress is dropped, never applied half-way. ``PHY_ENABLE`` clears at
+       side of the handshake through its synchronizer. A core access in
+       progress is dropped, or applied whole when the core side has already
+       taken it (up to two ``clk`` edges after the reset), and never applied
+       half-way. The ring side then shows nothing of it. ``PHY_ENABLE`` clears at
        once and ``PHY_TRIM`` two ring clocks later, so the PHY is disabled
        before its trim changes.
 
@@ -773,8 +849,9 @@ Order where requests meet
        is applied
    * - a strip restart while accepted pose words wait in the top
      - the words are dropped and not counted in ``POSE_ERRORS``
-   * - a lost core access and a read of ``RING_STATUS`` in one cycle
-     - the read returns the old bit 1, and bit 1 stays set
+   * - a lost core access and a read of ``RING_STATUS``
+     - the read shows only a loss from before it took its value, and a
+       later loss stays set
    * - a ring write to ``PHY_TRIM`` while the PHY is enabled
      - the register changes, and the PHY takes the new trim only when
        disabled (its model flags an enabled change as an error)
@@ -945,7 +1022,8 @@ only when its result queue has room for that point's result, and holds it,
 with ``fetch_req_line`` and ``fetch_req_col``, until ``fetch_req_ready`` is
 high. The lane reads the window from its response register during the four
 cycles after it arrives, so a response must come at least four cycles after
-the request register is loaded. The arbiter's six meet this.
+the request register is loaded. The arbiter's six meet this. A point that
+did not converge is fetched too, and its window is not used.
 
 Strip restart and camera stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,10 +121,45 @@ Counting products per point from the arithmetic in the interface document:
 That is 12 products per iteration and 11 per point. At two iterations a
 point takes 35 products, against the 60 that three multipliers give in 20
 cycles. The kernel has its own small multipliers and the division its own
-divider, so neither takes a slot. The mix that the workload really needs is
-measured by the reference model (``model/mix.py``) and quoted in the run
-records; the design holds while the mean stays below four iterations,
-(60 - 11) / 12 = 4.1.
+divider, so neither takes a slot. Because the iteration stops at four, a
+point never needs more than 12 x 4 + 11 = 59 of the 60 products, and a
+count of products cannot show a shortfall.
+
+What bounds a lane is its slots. The multipliers serve the lane's four
+contexts in turn, one context in each cycle, and a lane therefore spends
+about one cycle on each slot of its points. An iteration takes seven slots
+at ``NEWTON_MULTS`` = 3 and six at 4, two fewer when it stays on the pose
+samples of the iteration before, and the projection three more (two at 4).
+The interface document (Iteration mix) describes the workload's two
+descents, with the mean iterations that the reference model
+(``model/mix.py``) gives and the cycles per point that a lane alone took.
+Four lanes give a pixel in a quarter of that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descent
+     - Mean iterations
+     - ``NEWTON_MULTS`` = 3, cycles a point / a pixel
+     - ``NEWTON_MULTS`` = 4, cycles a point / a pixel
+   * - smooth
+     - 2.79
+     - 17.3 / 4.3
+     - 13.5 / 3.4
+   * - rough
+     - 4.00
+     - 23.4 / 5.85
+     - 18.4 / 4.6
+
+So at three multipliers the lanes keep one pixel per five cycles on the
+smooth descent, and the testbench's workload run, which flies it, measures
+4.40 cycles a pixel. On the rough descent every point takes four iterations,
+and the lanes need about 5.9 cycles a pixel, which misses the
+specification's throughput target of one pixel per five cycles. The
+testbench's run on the rough descent (``make gatun_rect-rough-throughput``)
+measures 5.93 cycles a pixel, about 19.4 Mpx/s at 115 MHz, below the
+camera's 20.5 Mpx/s.
+At four multipliers the rough descent needs 4.6 cycles a pixel.
 
 Clocking
 --------
@@ -195,11 +230,10 @@ The 1,480 um strip
 
 A second chip places the rectifier between neighbours that leave a strip at
 most 1,480 um tall, against the 1,602.72 um of the released strip. The
-derivative for it keeps release 1.5's function (the RTL, model and bench as
-the ECO's patches give them), both levels, 115 MHz and every target of the
-specification, and changes only the outline: the lanes become lower and
-longer, and the top longer. It is a full build from the patched RTL, with
-the spare cells placed by the same step as in release 1.4 and no ECO stage.
+derivative for it keeps the function, both levels, 115 MHz and every target
+of the specification, and changes only the outline: the lanes become lower
+and longer, and the top longer. It is built from the same RTL as the
+released strip, with the same spare cell step.
 ``make STRIP=1480`` builds it from its own design descriptions, flow
 settings and sign-off configurations, all named with ``_s1480``, into its
 own build folders. The constraints are those of the 115 MHz design.
@@ -216,9 +250,9 @@ At the released netlist's 601,637 um2 of cells after scan and repair and
 186,361 um2 of SRAM, 52% needs 1,515,381 um2 of core, which at 687.96 um of
 rows is 2,202.72 um wide (4,589 sites). With its 3.36 um margins the lane
 is 2,209.44 x 694.8 um, or 1,535,119 um2, which is 8,081 um2 (0.52%) under
-the specification's lane outline of 1,543,200 um2. The patched netlist has
-one gate more. The floorplan computes the outline from the netlist as
-built, and run record R20 gives the figures. The core is sized from the
+the specification's lane outline of 1,543,200 um2. The floorplan computes
+the outline from the netlist as built, and the run records give the
+figures. The core is sized from the
 function's cells, as in release 1.4, so the lane places a little over 52%
 with its spare cells (about 4,200 um2); the floorplan check holds the placed
 lane, spares included, between 51.0% and 52.5%. The two pose
@@ -709,10 +743,11 @@ line-cache SRAMs as release 1.1 measured them there, 89.2 mW. The whole-run
 figures (4.12 and 26.64 mW) stay in the integration notes as rows of their
 own (``make power-whole-run``).
 
-Check of the cycle behaviour. Besides the locked bench, the port traces of
-the top and of every lane were compared cycle by cycle with those of
-release 1.1 over all twelve bench runs (make gatun_rect-port-trace), and
-were equal.
+Check of the cycle behaviour. Besides the bench, the port traces of the top
+and of every lane were compared cycle by cycle with those of release 1.1
+over all twelve bench runs, and were equal (run record R14). The function
+has changed since (the result word of an unconverged point, the ring's
+handshake), so the comparison is no longer run.
 
 Test
 ----

@@ -52,7 +52,8 @@ Operation
 
 A camera-model write during traffic is legal: the block stops taking points
 until the outstanding ones have finished, applies the write and goes on.
-``PHY_TRIM`` must be changed only while ``PHY_ENABLE`` is 0.
+``SAMPLE0`` must be changed only while the camera is stopped, and
+``PHY_TRIM`` only while ``PHY_ENABLE`` is 0.
 
 Test
 ----
@@ -161,57 +162,47 @@ cluster's diodes. The LEF, the pins and the outline of both levels stay as
 they are; the netlist, parasitics, timing views and GDS of the changed
 level are delivered again.
 
-Release 1.5's ECO
-~~~~~~~~~~~~~~~~~
+Release 1.7
+~~~~~~~~~~~
 
-Release 1.5 changes one result: a point that did not converge is returned
-as a miss (Interface, Result word). It is a metal-only change of the lane,
-made with one spare mux in cluster 20 of each lane (run record R19). What an
-integrator receives from ``make eco-handoff`` (``GRADE=125`` for the grade),
-gathered in ``build/handoff_eco``:
+Release 1.7 mends the register ring's handshake (Interface, Registers and
+Resets) and lays out every configuration anew from one RTL, which also has
+release 1.5's result word: the 115 MHz strip, the 125 MHz grade and the
+1,480 um strip. ``make handoff`` (with ``GRADE=125`` or ``STRIP=1480``)
+gathers each configuration's views. Against releases 1.5 and 1.6:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Files
-     - Against release 1.4
-   * - ``rect_lane.gds``
-     - new: Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed near
-       cluster 20; Metal1, Via4 and above, and every cell as before
-   * - ``rect_lane.v``, ``rect_lane_*.spef``
-     - new: four nets rewired and rerouted; no cell added, removed, moved or
-       resized
-   * - ``rect_lane_*.lib``
-     - written again from the new lane; the change is internal, and its
-       values differ from release 1.4's by at most 0.61 ps (slow corner)
-   * - ``rect_lane.lef``
-     - written again; the pins, obstructions and outline are unchanged
+     - Against releases 1.5 and 1.6
+   * - ``rect_lane.*``
+     - new layout, the same function as release 1.5's ECO lane; pins, pin
+       order and height as before, width from the netlist as built (Results)
+   * - ``gatun_rect.*``
+     - new layout; one more register in the ring domain (scan chain 9),
+       ports, pins and their order as before, outline from the lanes
+       (Results)
    * - ``rect_lane_*.sdc``, ``rect_lane_budgets.csv``
-     - as release 1.4
-   * - ``gatun_rect.gds``
-     - new: release 1.4's top with the new lane GDS merged in; every other
-       cell equal to release 1.4's
-   * - ``gatun_rect_*.lib``, ``gatun_rect.lef``
-     - written again with the new lane views
-   * - ``gatun_rect.v``, ``gatun_rect_*.spef``, ``gatun_rect_*.sdc``
-     - release 1.4's, unchanged: the top's database is release 1.4's
+     - the same shares as before
    * - ``cam_phy/``
-     - as release 1.4
+     - as before
 
-So the masks of Via1 to Metal4 change, and the other masks and the base
-layers stay. The top's floorplan, pins and timing to its neighbours stay
-release 1.4's.
+A chip takes both levels of one configuration together, since the top's
+abstract and timing views hold its own lanes. Release 1.5's metal-only ECO
+is not part of this release. Its make files, patches, flow scripts and
+sign-off configurations stay in the tree outside the build, and run at
+commit 64e2208.
 
 The 1,480 um strip
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is a derivative of the block for a chip that leaves it a strip
-at most 1,480 um tall. It has release 1.5's function (a point that did not
-converge is returned as a miss) and every target of the 115 MHz design, and
-is built anew from that RTL with lower and longer lanes (plan, The 1,480 um
-strip). ``make STRIP=1480 handoff`` gathers its views in
-``build/handoff_s1480``, with the same files as above.
+The derivative for a chip that leaves the block a strip at most 1,480 um
+tall (from release 1.6) has the same function and every target of the
+115 MHz design, with lower and longer lanes (plan, The 1,480 um strip).
+``make STRIP=1480 handoff`` gathers its views in ``build/handoff_s1480``,
+with the same files as the released strip's.
 
 .. list-table::
    :header-rows: 1
@@ -796,14 +787,66 @@ confirm the following before the chip is taped out.
        ``enable`` at once on a ring reset and ``trim`` two ring clocks
        later, and holds ``enable`` low in test mode.
 
-The simulation model (``tb/cam_phy_model.sv``) sends lines and frames of a
-synthetic image on an exact 25 MHz clock, drives its outputs unknown
-between 1.0 ns and their settling time (up to 4.0 ns), waits 16 clocks
-after ``enable`` rises before it starts a frame, and flags a ``trim``
-change while enabled. It leaves out the supplies and their currents, power-
-up, any effect of ``trim``, clock jitter and duty-cycle error, and every
-analog behavior. The line and blanking lengths are the testbench's, not the
-camera's.
+The simulation model (``tb/cam_phy_model.sv``) runs an exact 25 MHz clock
+and sends ``frame_count`` frames of a synthetic image in a simulation, only
+while ``enable`` is high. It sends none until the testbench sets
+``frame_count``, whose default is 0. The model drives its outputs unknown
+between 1.0 ns and their settling time (up to 4.0 ns), and flags a ``trim``
+change while enabled. It leaves out the supplies and their currents,
+power-up, any effect of ``trim``, clock jitter and duty-cycle error, and
+every analog behavior. Its settings are variables of the package
+``cam_phy_pkg`` (``tb/cam_phy_pkg.sv``), which the testbench sets. The
+line and blanking lengths are therefore the testbench's, not the
+camera's. Cycles are rising edges of ``rx_clk``, counted from 1 at the start
+of the simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Setting
+     - Default
+     - Meaning
+   * - ``line_pairs``
+     - 1,024
+     - pixel pairs in a line, one per cycle while ``rx_line_valid`` is high
+   * - ``line_gap``
+     - 16
+     - cycles with ``rx_line_valid`` low between two lines, from a frame
+       start to its first line, and from its last line to its end
+   * - ``frame_lines``
+     - 16
+     - lines in a frame
+   * - ``frame_gap``
+     - 64
+     - cycles that the model waits after a frame ends, so
+       ``rx_frame_valid`` is low for at least ``frame_gap + 1`` cycles
+       between two frames
+   * - ``enable_wait``
+     - 16
+     - cycles from the first cycle in which ``enable`` is high to the
+       earliest frame start, counted again after every disable
+   * - ``frame_count``
+     - 0
+     - frames sent in the whole simulation, a frame cut by a disable
+       included
+   * - ``start_cycle``
+     - 0
+     - cycle before which no frame starts
+   * - ``first_gap``
+     - -1
+     - cycles from the next frame start to its first line, in place of
+       ``line_gap`` for that frame alone; -1 leaves ``line_gap``
+   * - ``pixel_seed``
+     - 0
+     - added to every pixel
+   * - ``frame_step``
+     - 37
+     - added to every pixel once for each frame before its own
+
+Pixel ``c`` of line ``l`` in frame ``k`` (each counted from 0, frames from
+the start of the simulation) is the low eight bits of
+``c + 3 l + ((c * l) >> 7) + frame_step * k + pixel_seed``.
 
 Hand-off
 --------

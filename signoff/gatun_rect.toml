@@ -127,14 +127,14 @@ sources.VDD = [
     ["TopMetal2", 5, 711.44], ["TopMetal2", 5, 811.44], ["TopMetal2", 5, 911.44],
     ["TopMetal2", 5, 1037.37], ["TopMetal2", 5, 1116.44], ["TopMetal2", 5, 1195.51],
     ["TopMetal2", 5, 1274.58], ["TopMetal2", 5, 1353.65], ["TopMetal2", 5, 1432.72],
-    ["TopMetal2", 5, 1511.79], ["TopMetal2", 5, 1590.86], ["TopMetal2", 6661.72, 9.46],
-    ["TopMetal2", 6661.72, 88.53], ["TopMetal2", 6661.72, 167.6], ["TopMetal2", 6661.72, 246.67],
-    ["TopMetal2", 6661.72, 325.74], ["TopMetal2", 6661.72, 404.81], ["TopMetal2", 6661.72, 483.88],
-    ["TopMetal2", 6661.72, 562.95], ["TopMetal2", 6661.72, 642.02], ["TopMetal2", 6661.72, 721.09],
-    ["TopMetal2", 6661.72, 800.16], ["TopMetal2", 6661.72, 879.23], ["TopMetal2", 6661.72, 958.3],
-    ["TopMetal2", 6661.72, 1037.37], ["TopMetal2", 6661.72, 1116.44], ["TopMetal2", 6661.72, 1195.51],
-    ["TopMetal2", 6661.72, 1274.58], ["TopMetal2", 6661.72, 1353.65], ["TopMetal2", 6661.72, 1432.72],
-    ["TopMetal2", 6661.72, 1511.79], ["TopMetal2", 6661.72, 1590.86],
+    ["TopMetal2", 5, 1511.79], ["TopMetal2", 5, 1590.86], ["TopMetal2", 6659.8, 9.46],
+    ["TopMetal2", 6659.8, 88.53], ["TopMetal2", 6659.8, 167.6], ["TopMetal2", 6659.8, 246.67],
+    ["TopMetal2", 6659.8, 325.74], ["TopMetal2", 6659.8, 404.81], ["TopMetal2", 6659.8, 483.88],
+    ["TopMetal2", 6659.8, 562.95], ["TopMetal2", 6659.8, 642.02], ["TopMetal2", 6659.8, 721.09],
+    ["TopMetal2", 6659.8, 800.16], ["TopMetal2", 6659.8, 879.23], ["TopMetal2", 6659.8, 958.3],
+    ["TopMetal2", 6659.8, 1037.37], ["TopMetal2", 6659.8, 1116.44], ["TopMetal2", 6659.8, 1195.51],
+    ["TopMetal2", 6659.8, 1274.58], ["TopMetal2", 6659.8, 1353.65], ["TopMetal2", 6659.8, 1432.72],
+    ["TopMetal2", 6659.8, 1511.79], ["TopMetal2", 6659.8, 1590.86],
 ]
 sources.VSS = [
     ["TopMetal2", 5, 48.995], ["TopMetal2", 5, 128.065], ["TopMetal2", 5, 207.135],
@@ -143,14 +143,14 @@ sources.VSS = [
     ["TopMetal2", 5, 835.44], ["TopMetal2", 5, 935.44], ["TopMetal2", 5, 997.835],
     ["TopMetal2", 5, 1076.905], ["TopMetal2", 5, 1155.975], ["TopMetal2", 5, 1235.045],
     ["TopMetal2", 5, 1314.115], ["TopMetal2", 5, 1393.185], ["TopMetal2", 5, 1472.255],
-    ["TopMetal2", 5, 1551.325], ["TopMetal2", 6661.72, 48.995], ["TopMetal2", 6661.72, 128.065],
-    ["TopMetal2", 6661.72, 207.135], ["TopMetal2", 6661.72, 286.205], ["TopMetal2", 6661.72, 365.275],
-    ["TopMetal2", 6661.72, 444.345], ["TopMetal2", 6661.72, 523.415], ["TopMetal2", 6661.72, 602.485],
-    ["TopMetal2", 6661.72, 681.555], ["TopMetal2", 6661.72, 760.625], ["TopMetal2", 6661.72, 814],
-    ["TopMetal2", 6661.72, 839.695], ["TopMetal2", 6661.72, 918.765], ["TopMetal2", 6661.72, 997.835],
-    ["TopMetal2", 6661.72, 1076.905], ["TopMetal2", 6661.72, 1155.975], ["TopMetal2", 6661.72, 1235.045],
-    ["TopMetal2", 6661.72, 1314.115], ["TopMetal2", 6661.72, 1393.185], ["TopMetal2", 6661.72, 1472.255],
-    ["TopMetal2", 6661.72, 1551.325],
+    ["TopMetal2", 5, 1551.325], ["TopMetal2", 6659.8, 48.995], ["TopMetal2", 6659.8, 128.065],
+    ["TopMetal2", 6659.8, 207.135], ["TopMetal2", 6659.8, 286.205], ["TopMetal2", 6659.8, 365.275],
+    ["TopMetal2", 6659.8, 444.345], ["TopMetal2", 6659.8, 523.415], ["TopMetal2", 6659.8, 602.485],
+    ["TopMetal2", 6659.8, 681.555], ["TopMetal2", 6659.8, 760.625], ["TopMetal2", 6659.8, 814],
+    ["TopMetal2", 6659.8, 839.695], ["TopMetal2", 6659.8, 918.765], ["TopMetal2", 6659.8, 997.835],
+    ["TopMetal2", 6659.8, 1076.905], ["TopMetal2", 6659.8, 1155.975], ["TopMetal2", 6659.8, 1235.045],
+    ["TopMetal2", 6659.8, 1314.115], ["TopMetal2", 6659.8, 1393.185], ["TopMetal2", 6659.8, 1472.255],
+    ["TopMetal2", 6659.8, 1551.325],
 ]
 sources.VDDA = [
     ["TopMetal2", 5, 659.44], ["TopMetal2", 5, 759.44], ["TopMetal2", 5, 859.44],

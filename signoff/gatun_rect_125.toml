@@ -129,14 +129,14 @@ sources.VDD = [
     ["TopMetal2", 5, 711.44], ["TopMetal2", 5, 811.44], ["TopMetal2", 5, 911.44],
     ["TopMetal2", 5, 1037.37], ["TopMetal2", 5, 1116.44], ["TopMetal2", 5, 1195.51],
     ["TopMetal2", 5, 1274.58], ["TopMetal2", 5, 1353.65], ["TopMetal2", 5, 1432.72],
-    ["TopMetal2", 5, 1511.79], ["TopMetal2", 5, 1590.86], ["TopMetal2", 6678.04, 9.46],
-    ["TopMetal2", 6678.04, 88.53], ["TopMetal2", 6678.04, 167.6], ["TopMetal2", 6678.04, 246.67],
-    ["TopMetal2", 6678.04, 325.74], ["TopMetal2", 6678.04, 404.81], ["TopMetal2", 6678.04, 483.88],
-    ["TopMetal2", 6678.04, 562.95], ["TopMetal2", 6678.04, 642.02], ["TopMetal2", 6678.04, 721.09],
-    ["TopMetal2", 6678.04, 800.16], ["TopMetal2", 6678.04, 879.23], ["TopMetal2", 6678.04, 958.3],
-    ["TopMetal2", 6678.04, 1037.37], ["TopMetal2", 6678.04, 1116.44], ["TopMetal2", 6678.04, 1195.51],
-    ["TopMetal2", 6678.04, 1274.58], ["TopMetal2", 6678.04, 1353.65], ["TopMetal2", 6678.04, 1432.72],
-    ["TopMetal2", 6678.04, 1511.79], ["TopMetal2", 6678.04, 1590.86],
+    ["TopMetal2", 5, 1511.79], ["TopMetal2", 5, 1590.86], ["TopMetal2", 6679.96, 9.46],
+    ["TopMetal2", 6679.96, 88.53], ["TopMetal2", 6679.96, 167.6], ["TopMetal2", 6679.96, 246.67],
+    ["TopMetal2", 6679.96, 325.74], ["TopMetal2", 6679.96, 404.81], ["TopMetal2", 6679.96, 483.88],
+    ["TopMetal2", 6679.96, 562.95], ["TopMetal2", 6679.96, 642.02], ["TopMetal2", 6679.96, 721.09],
+    ["TopMetal2", 6679.96, 800.16], ["TopMetal2", 6679.96, 879.23], ["TopMetal2", 6679.96, 958.3],
+    ["TopMetal2", 6679.96, 1037.37], ["TopMetal2", 6679.96, 1116.44], ["TopMetal2", 6679.96, 1195.51],
+    ["TopMetal2", 6679.96, 1274.58], ["TopMetal2", 6679.96, 1353.65], ["TopMetal2", 6679.96, 1432.72],
+    ["TopMetal2", 6679.96, 1511.79], ["TopMetal2", 6679.96, 1590.86],
 ]
 sources.VSS = [
     ["TopMetal2", 5, 48.995], ["TopMetal2", 5, 128.065], ["TopMetal2", 5, 207.135],
@@ -145,14 +145,14 @@ sources.VSS = [
     ["TopMetal2", 5, 835.44], ["TopMetal2", 5, 935.44], ["TopMetal2", 5, 997.835],
     ["TopMetal2", 5, 1076.905], ["TopMetal2", 5, 1155.975], ["TopMetal2", 5, 1235.045],
     ["TopMetal2", 5, 1314.115], ["TopMetal2", 5, 1393.185], ["TopMetal2", 5, 1472.255],
-    ["TopMetal2", 5, 1551.325], ["TopMetal2", 6678.04, 48.995], ["TopMetal2", 6678.04, 128.065],
-    ["TopMetal2", 6678.04, 207.135], ["TopMetal2", 6678.04, 286.205], ["TopMetal2", 6678.04, 365.275],
-    ["TopMetal2", 6678.04, 444.345], ["TopMetal2", 6678.04, 523.415], ["TopMetal2", 6678.04, 602.485],
-    ["TopMetal2", 6678.04, 681.555], ["TopMetal2", 6678.04, 760.625], ["TopMetal2", 6678.04, 814],
-    ["TopMetal2", 6678.04, 839.695], ["TopMetal2", 6678.04, 918.765], ["TopMetal2", 6678.04, 997.835],
-    ["TopMetal2", 6678.04, 1076.905], ["TopMetal2", 6678.04, 1155.975], ["TopMetal2", 6678.04, 1235.045],
-    ["TopMetal2", 6678.04, 1314.115], ["TopMetal2", 6678.04, 1393.185], ["TopMetal2", 6678.04, 1472.255],
-    ["TopMetal2", 6678.04, 1551.325],
+    ["TopMetal2", 5, 1551.325], ["TopMetal2", 6679.96, 48.995], ["TopMetal2", 6679.96, 128.065],
+    ["TopMetal2", 6679.96, 207.135], ["TopMetal2", 6679.96, 286.205], ["TopMetal2", 6679.96, 365.275],
+    ["TopMetal2", 6679.96, 444.345], ["TopMetal2", 6679.96, 523.415], ["TopMetal2", 6679.96, 602.485],
+    ["TopMetal2", 6679.96, 681.555], ["TopMetal2", 6679.96, 760.625], ["TopMetal2", 6679.96, 814],
+    ["TopMetal2", 6679.96, 839.695], ["TopMetal2", 6679.96, 918.765], ["TopMetal2", 6679.96, 997.835],
+    ["TopMetal2", 6679.96, 1076.905], ["TopMetal2", 6679.96, 1155.975], ["TopMetal2", 6679.96, 1235.045],
+    ["TopMetal2", 6679.96, 1314.115], ["TopMetal2", 6679.96, 1393.185], ["TopMetal2", 6679.96, 1472.255],
+    ["TopMetal2", 6679.96, 1551.325],
 ]
 sources.VDDA = [
     ["TopMetal2", 5, 659.44], ["TopMetal2", 5, 759.44], ["TopMetal2", 5, 859.44],

@@ -6,7 +6,10 @@
 # period, as shift times them.
 set scan_enable_capture_ns 40.0
 
-# An and-gate input that repair left just inside its slew limit on global routes
-# came out at 2.837 ns against 2.507 ns in the sign-off's slow extraction, which
-# scales the capacitance by 1.12. Repair at this grade keeps 15% under each limit.
+# The inverted test_mode net runs from the spine to the capture logic at the west
+# end. Case analysis holds test_mode at 0, so repair never saw its slew, and the
+# sign-off's slow extraction, at 1.12 times the nominal capacitance, found 2.837 ns
+# against 2.507 ns at an and-gate input. At this grade repair on global routes lifts
+# the case analysis and keeps 15% under each slew limit.
 set route_slew_margin 15
+set route_repair_test_mode 1

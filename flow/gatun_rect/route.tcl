@@ -88,7 +88,13 @@ puts "5_1_grt: [top::overflow $congestion_file] gcells over capacity before repa
 # Repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$route_repair_test_mode} {
+    unset_case_analysis [get_ports test_mode]
+}
 repair_design -slew_margin $route_slew_margin
+if {$route_repair_test_mode} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

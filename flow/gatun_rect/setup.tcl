@@ -234,8 +234,10 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # Routing
-# Slew margin of the repair on global routes, in percent of each pin's limit
+# Repair on global routes: slew margin in percent of each pin's limit, and whether
+# it also repairs the nets of test_mode, whose case analysis leaves their slews out
 set route_slew_margin 0
+set route_repair_test_mode 0
 # The global route holds a share of each layer's tracks back for pin access.
 # The kit's own flow holds 5%. We held 30% of Metal2 and Metal3 from the first
 # top route on. At the strip of RTL freeze the spine ends of the pair channels

@@ -20,19 +20,19 @@ gatun_rect_125,bench_cycles,8250
 gatun_rect_125,bench_cycles_per_pixel,4.4
 gatun_rect_125,bench_workload_from_ns,880648
 gatun_rect_125,bench_workload_to_ns,946648
-gatun_rect_125,cell_area_um2,536827
-gatun_rect_125,core_area_um2,1.06605e+07
-gatun_rect_125,die_area_um2,1.0711e+07
+gatun_rect_125,cell_area_um2,540403
+gatun_rect_125,core_area_um2,1.06636e+07
+gatun_rect_125,die_area_um2,1.07141e+07
 gatun_rect_125,excepted_endpoints,658
 gatun_rect_125,exceptions,11
-gatun_rect_125,hold_slack_ns,0.094372
+gatun_rect_125,hold_slack_ns,0.08064
 gatun_rect_125,max_delays_ns,8
 gatun_rect_125,period_ns,8
-gatun_rect_125,power_mw,95.4543
-gatun_rect_125,setup_slack_ns,0.188902
+gatun_rect_125,power_mw,94.0208
+gatun_rect_125,setup_slack_ns,0.340651
 gatun_rect_125,synth_cells,14658
-gatun_rect_125,timed_endpoints,30653
-gatun_rect_125,wire_length_um,4.15587e+06
+gatun_rect_125,timed_endpoints,30622
+gatun_rect_125,wire_length_um,4.22839e+06
 gatun_rect_s1480,bench_cycles,8250
 gatun_rect_s1480,bench_cycles_per_pixel,4.4
 gatun_rect_s1480,bench_workload_from_ns,880551

@@ -88,13 +88,14 @@ early, and the chain then shifts in one cycle fewer than its 629 flops.
      - 629
    * - 9 (ring domain)
      - ``ring_clk``
-     - 172
+     - 173
    * - 10, 11 (core)
      - ``clk``
      - 2,229
 
-The chain lengths are those of the layouts of L3 and T3, and in T4 the scan
-shift check took every chain through in as many cycles as it has flops.
+The chain lengths are those of release 1.7's layouts at every grade and
+strip (R21), and the scan shift check took every chain through in as many
+cycles as it has flops.
 
 The spare registers of both levels (Spare cells) are outside the chains,
 so scan neither loads nor observes them.
@@ -125,21 +126,21 @@ the mix and the reasons for it.
        registers beside clock gates, ungated registers or SRAMs on ``clk``
      - 200 um of a cluster's center, 1,300 um of a spare register
    * - ``rect_lane``, 125 MHz
-     - 30, 10
-     - 440
+     - 31, 9
+     - 452
      - as at 115 MHz
      - as at 115 MHz
    * - ``gatun_rect``, 115 MHz
-     - 18, 16
-     - 284
+     - 16, 14
+     - 252
      - west column by the capture and row writer, the corridors and SRAM
        columns, the spine by the arbiter, aligner, dealer and reorder buffer
      - 600 um of a cluster and of a spare register, and 1,250 um for the
        cells in the channels between the lanes and along the lanes' outer
        edges
    * - ``gatun_rect``, 125 MHz
-     - 17, 14
-     - 266
+     - 16, 15
+     - 254
      - as at 115 MHz
      - as at 115 MHz
 
@@ -209,18 +210,17 @@ with the same files as the released strip's.
    :widths: 34 33 33
 
    * - Item
-     - Release 1.5
-     - Release 1.6
+     - Released strip, 115 MHz
+     - 1,480 um strip
    * - Strip
-     - 6,666.72 x 1,602.72 um
+     - 6,664.80 x 1,602.72 um
      - 7,041.12 x 1,470.42 um
    * - Lane
-     - 2,021.28 x 760 um
+     - 2,020.32 x 760 um
      - 2,208.48 x 694.8 um
    * - Pins of the top
      - over the spine, north and south
-     - the same pins in the same order over the spine, which stands 187.2
-       um further east
+     - the same pins in the same order over the spine, further east
    * - Core supply
      - TopMetal2 straps fed at both ends, 20 pairs
      - the same, 18 pairs (VDD 37 and VSS 36 feed pins)
@@ -738,10 +738,11 @@ the same shares in ns of the 8.0 ns period.
 The sides in the table are release 1.3's (G-F). With the spare cells of
 release 1.4 the top's side of the scan outputs came out 0.023 ns over its
 76%, with the lane's side 0.824 ns inside, and the same rule gave the top
-81% (run record R18). The layouts built with that share have every side
-inside its share but the top's side of ``cam_stopped``, 0.166 ns over its
-60%, with the lane's side 1.959 ns inside (R18, open in
-``signoff/pending``).
+81% (run record R18). Release 1.4's layouts with that share left the top's
+side of ``cam_stopped`` 0.166 ns over its 60% (R18). Release 1.7's layouts
+keep every side inside its share: the least are the lane's side of the
+camera model inputs (+0.210 ns) and the top's side of the scan inputs
+(+0.766 ns), and ``cam_stopped`` has +1.234 ns on the top's side (R21).
 
 Camera PHY
 ----------
@@ -896,51 +897,54 @@ made it and its source.
 Results
 -------
 
-Release 1.5 (17c087b) keeps release 1.4's layouts but for four rewired nets
-of the lane, and its figures in the table below are release 1.4's: lane and
-top setup, hold, power, IR drop and skew come out the same on the ECO's
-layouts (run record R19), and flat timing with the ECO lane gives the same
-sides.
-
-Release 1.4 adds the spare cells, and its layouts are new at both levels
-and grades. Its runs are ``make signoff`` and ``make GRADE=125 signoff``
-from clean checkouts of 8f19619 (L6, T6 and G-L2, G-T2), with their own
-checks (F3, G-F2 for flat timing), recorded in R18. Their main figures:
+Release 1.7's runs are ``make signoff``, ``make GRADE=125 signoff`` and
+``make STRIP=1480 signoff`` from clean checkouts of fa672bf and 628f7ea (125
+MHz), with their own
+checks, recorded in R21. Their main figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - 115 MHz
      - 125 MHz
+     - 1,480 um strip
    * - Lane setup / hold, sign-off
-     - +0.562 / +0.061 ns
-     - +0.425 / +0.059 ns
+     - +0.425 / +0.091 ns
+     - +0.302 / +0.047 ns
+     - +0.468 / +0.070 ns
    * - Top setup / hold, sign-off
-     - +0.686 / +0.086 ns
-     - +0.189 / +0.094 ns
+     - +0.526 / +0.061 ns
+     - +0.341 / +0.081 ns
+     - +0.911 / +0.076 ns
    * - Flat timing, func setup / hold
-     - +0.650 / +0.086 ns
-     - +0.188 / +0.066 ns
+     - +0.499 / +0.061 ns
+     - +0.340 / +0.087 ns
+     - +0.467 / +0.087 ns
    * - Flat timing, shift setup / hold
-     - +1.411 / +0.086 ns
-     - +1.474 / +0.065 ns
-   * - Worst lane budget sides, func setup
-     - lane +0.354 ns (camera model), top +0.420 ns (scan outputs)
-     - top -0.166 ns (``cam_stopped``), then +0.197 ns (pose inputs)
-   * - Static IR, VDD / VSS, lane + top
-     - 0.032% + 0.211% / 0.027% + 0.229%
-     - 0.027% + 0.286% / 0.030% + 0.262%
+     - +1.381 / +0.061 ns
+     - +1.552 / +0.087 ns
+     - +1.489 / +0.087 ns
+   * - Least lane budget sides, func setup
+     - lane +0.301 ns (camera model), top +0.414 ns (scan outputs)
+     - lane +0.210 ns (camera model), top +0.766 ns (scan inputs)
+     - lane +0.306 ns, top +0.357 ns (camera model)
+   * - Static IR, worst core rail, lane / top
+     - 0.029% / 0.249%
+     - 0.039% / 0.255%
+     - 0.037% / 0.317%
    * - Power, busy span, lane / top with four lanes
-     - 17.63 / 88.25 mW
-     - 19.12 / 95.45 mW
+     - 17.35 / 87.30 mW
+     - 18.84 / 94.02 mW
+     - 17.16 / 86.45 mW
    * - Port register skew, lane / top, slow
-     - 0.093 / 0.059 ns
-     - 0.097 / 0.164 ns
+     - 0.077 / 0.104 ns
+     - 0.108 / 0.065 ns
+     - 0.106 / 0.060 ns
 
-The rest of this section gives release 1.2's and 1.3's runs and figures,
-which the tables below keep for comparison. Every figure below names its
+The rest of this section gives the runs and figures of releases 1.2 and
+1.3, which the tables below keep for comparison. Every figure below names its
 run. They come from the layouts with the clock
 gates of R14, which release 1.2 keeps (the same GDS checksums). L5 and T5 are
 ``make signoff`` from a clean checkout of release 1.2 (0623247): L5 gave

@@ -4,7 +4,7 @@ Gatun-RECT release notes
 Gatun-RECT is released as both of its levels together, the hardened lane
 ``rect_lane`` and the top ``gatun_rect``, built from one commit. A clone
 carries no tags, so each release is named here by its commit. The tags
-``v1.0`` to ``v1.6`` mark the same commits in the repository where they were
+``v1.0`` to ``v1.7`` mark the same commits in the repository where they were
 made. Every figure names the commit and the run record that it comes from,
 and only a SIGNOFF PASS of the sign-off command counts as signed off.
 
@@ -16,6 +16,22 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - Lane
      - Top
      - Open
+   * - 1.7, 115 MHz
+     - @RELEASE@; from a clean checkout of fa672bf (R21), built anew from
+       one RTL
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - throughput on the rough descent (``own:rough_throughput``)
+   * - 1.7, 125 MHz
+     - @RELEASE@; from a clean checkout of 628f7ea (R21)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - as 115 MHz, and the spare reach of one buffer in a lane gap (``own_125:top_floorplan``, ``own_125:top_route``)
+   * - 1.7, the 1,480 um strip
+     - @RELEASE@; from a clean checkout of fa672bf (R21)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - as 115 MHz
    * - 1.0
      - d38aac9, layouts built from 74c42fc, the same from a clean checkout
        of 9affc5b
@@ -77,6 +93,103 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - ECO SIGNOFF OPEN, ``--release`` SIGNOFF FAIL on the frozen check and
        its goals alone
      - as 115 MHz, and flat timing's budget at ``cam_stopped`` (-0.166 ns)
+
+Release 1.7
+-----------
+
+Release 1.7 mends three faults of the register ring's handshake (the
+interface document, Registers and Resets; run record R21). A ring reset
+while the core side applied a camera-model write could write 0 to
+``RATE``, a core reset that cut a core read short could report it complete
+with ``CORE_RDATA`` 0x0000, and a ``RING_STATUS`` read cut after its high
+byte cleared the loss bit. The held command and the read value now load
+only when an access starts and when the core acknowledges, and no reset
+clears them. Bit 1 clears only when a ``RING_STATUS`` read is whole, and
+only for the loss that its value showed. The top's ring domain has one
+register more (scan chain 9, 173 flops). The testbench sweeps both resets
+over a core access and cuts a ``RING_STATUS`` read, and these tests failed
+on release 1.6's RTL.
+
+Every configuration is laid out anew from one RTL, which now holds release
+1.5's result word too: the 115 MHz strip, the 125 MHz grade and the
+1,480 um strip, each by ``make signoff`` (with ``GRADE=125`` or
+``STRIP=1480``) with no ECO stage. The lane's floorplan now caps the lane
+at the specification's outline of 1,543,200 um2, which the 125 MHz grade's
+netlist would have exceeded at 52%, and the 125 MHz top's repair on global
+routes keeps 15% under each slew limit. Release 1.5's ECO (``eco/``, its
+flow scripts, own scripts and sign-off configurations) stays in the tree
+outside the build and CI, and runs at commit 64e2208.
+
+The throughput target is measured on the rough descent too: 5.93 cycles a
+pixel against five, open (``own:rough_throughput``). The sign-off's
+workload run, on the smooth descent, gives 4.40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - 115 MHz
+     - 125 MHz
+     - 1,480 um strip
+   * - Strip
+     - 6,664.80 x 1,602.72 um, 10,681,808 um2
+     - 6,684.96 x 1,602.72 um, 10,714,119 um2
+     - 7,041.12 x 1,470.42 um, 10,353,404 um2
+   * - Lane
+     - 2,020.32 x 760 um, 1,535,443 um2
+     - 2,030.40 x 760 um, 1,543,104 um2
+     - 2,208.48 x 694.8 um, 1,534,452 um2
+   * - Lane setup / hold
+     - +0.425 / +0.091 ns
+     - +0.302 / +0.047 ns
+     - +0.468 / +0.070 ns
+   * - Top setup / hold
+     - +0.526 / +0.061 ns
+     - +0.341 / +0.081 ns
+     - +0.911 / +0.076 ns
+   * - Flat timing, func / shift
+     - +0.499 / +0.061 ns, +1.381 / +0.061 ns
+     - +0.340 / +0.087 ns, +1.552 / +0.087 ns
+     - +0.467 / +0.087 ns, +1.489 / +0.087 ns
+   * - Power, busy span, lane / top
+     - 17.35 / 87.30 mW
+     - 18.84 / 94.02 mW
+     - 17.16 / 86.45 mW
+   * - Static IR, lane / top / VDDA
+     - 0.029% / 0.249% / 0.070%
+     - 0.039% / 0.255% / 0.070%
+     - 0.037% / 0.317% / 0.070%
+   * - Mutants, lane / top
+     - 28 and 19 of 20 / 26 and 16 of 20
+     - as 115 MHz
+     - as 115 MHz
+
+Checks
+~~~~~~
+
+``make ci`` runs the reference model's own tests, regenerates every case
+file from the model and compares them byte for byte (``make cases``),
+regenerates the PHY views and compares them with the committed ones, and
+runs the sign-off command's function checks (lock, design, bench, coverage
+and mutants) at both levels and the lock, design and bench checks of the
+125 MHz grade. It takes the lane through the whole flow to its views and
+checks the placed lane against the floorplan and scan targets, its spare
+cells included, runs that spare check on two bad inputs, proves the placed
+netlist equal to the RTL, synthesizes and places the top and checks its
+floorplan and spare cells, and runs the early sign-off at both levels. It
+then does the same for the 1,480 um strip (``make STRIP=1480 strip-ci``).
+The front-end sign-off checks run beside the flow's checks as a second job.
+
+``make signoff`` builds both levels from a clean checkout to GDS, runs the
+whole sign-off on the lane and then on the top, and then the project's own
+checks, held to ``signoff/pending`` under ``own:``, ``own_125:`` and
+``own_s1480:``. The own checks of release 1.4 stay (Release 1.5, Checks)
+but for the port traces against release 1.1, which the changed function no
+longer meets, and add the restart flag check and its bad input (control
+mutant 104) and the rough descent's throughput. The 1,480 um strip runs its
+layout's checks, the checks that read its netlists and its floorplan rules'
+bad input.
 
 Release 1.6
 -----------

@@ -311,6 +311,43 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - 7,041.12 x 1,470.42 um, 4.79:1
+   * - R21, 115 MHz, lane and top
+     - fa672bf
+     - ``make signoff``, clean checkout; both levels SIGNOFF PASS
+     - +0.425 / +0.526 (sign-off)
+     - 0
+     - +0.091 / +0.061
+     - 0
+     - 0
+     - lane 2,020.32 x 760 um, strip 6,664.80 x 1,602.72 um
+   * - R21, 125 MHz, first top
+     - 0422974
+     - top sign-off: the slew check fails on one pin of the inverted
+       ``test_mode`` net (2.837 ns against 2.507 ns)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - strip 6,684.96 x 1,602.72 um
+   * - R21, 125 MHz, lane and top
+     - 628f7ea
+     - ``make GRADE=125 signoff``, clean checkout; both levels SIGNOFF PASS
+     - +0.302 / +0.341 (sign-off)
+     - 0
+     - +0.047 / +0.081
+     - 0
+     - 0
+     - lane 2,030.40 x 760 um, strip 6,684.96 x 1,602.72 um
+   * - R21, 1,480 um strip, lane and top
+     - fa672bf
+     - ``make STRIP=1480 signoff``, clean checkout; both levels SIGNOFF PASS
+     - +0.468 / +0.911 (sign-off)
+     - 0
+     - +0.070 / +0.076
+     - 0
+     - 0
+     - lane 2,208.48 x 694.8 um, strip 7,041.12 x 1,470.42 um
 
 The records:
 
@@ -376,18 +413,22 @@ The records:
   strap that mended it, both levels' sign-off and flat timing, release 1.5
   against the derivative, the clean runs that rebuild the released bases
   byte for byte, and the kit's extra DRC rules on two top GDS files.
+- R21, release 1.7: the register ring's three handshake faults, their
+  mend and the tests that failed before it, the rough descent's
+  throughput, one RTL for every configuration, the lane outline cap and the
+  125 MHz top's slew repair, and the clean sign-off runs of all three
+  configurations.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
-short excerpts of its reports in ``signoff_rect_lane.txt`` and
-``signoff_gatun_rect.txt``, and for the 125 MHz grade in
-``signoff_rect_lane_125.txt`` and ``signoff_gatun_rect_125.txt``. The
-grade's routed top is pictured in ``gatun_rect_125_layout.png``. The layout
-pictures mark the spare cell clusters in red. ``rect_lane_eco_wires.png``
-draws release 1.5's new wires in the 115 MHz lane red and the removed ones
-blue, over release 1.4's Metal2 to Metal4 (``make rect_lane-eco-final``,
-``scripts/eco_picture.py``).
-
-The derivative's excerpts are ``signoff_rect_lane_s1480.txt`` and
-``signoff_gatun_rect_s1480.txt``, its routed top
-``gatun_rect_s1480_layout.png`` and its global route's congestion map
-``gatun_rect_s1480_congestion.png`` (``make STRIP=1480 gatun_rect-route-check``).
+short excerpts of release 1.7's reports in ``signoff_rect_lane.txt`` and
+``signoff_gatun_rect.txt``, ``signoff_rect_lane_125.txt`` and
+``signoff_gatun_rect_125.txt`` for the 125 MHz grade, and
+``signoff_rect_lane_s1480.txt`` and ``signoff_gatun_rect_s1480.txt`` for the
+1,480 um strip. The routed tops are pictured in ``gatun_rect_layout.png``,
+``gatun_rect_125_layout.png`` and ``gatun_rect_s1480_layout.png``, the lane
+in ``rect_lane_layout.png``, and the global routes' congestion maps in
+``gatun_rect_congestion.png`` and ``gatun_rect_s1480_congestion.png`` (``make
+gatun_rect-route-check``). The layout pictures mark the spare cell clusters
+in red. Release 1.5's ECO runs are kept in ``signoff_*_eco.txt`` and
+``rect_lane_eco_wires.png``, which draws its new wires in the 115 MHz lane
+red and the removed ones blue, over release 1.4's Metal2 to Metal4.

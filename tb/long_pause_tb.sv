@@ -405,7 +405,7 @@ module long_pause_tb;
     for (int k = points_before; k < point_total; k++)
       if (answered[k]) begin
         lane_points[lane_of[k]]++;
-        misses[lane_of[k]] += result_word[k][8] && !result_word[k][9];
+        misses[lane_of[k]] += result_word[k][8];
       end
     foreach (misses[n]) begin
       $display("long pause: lane %0d answered %0d points after the pause, %0d of them missed",

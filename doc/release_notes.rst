@@ -113,7 +113,10 @@ on release 1.6's RTL.
 Every configuration is laid out anew from one RTL, which now holds release
 1.5's result word too: the 115 MHz strip, the 125 MHz grade and the
 1,480 um strip, each by ``make signoff`` (with ``GRADE=125`` or
-``STRIP=1480``) with no ECO stage. The lane's floorplan now caps the lane
+``STRIP=1480``) with no ECO stage. The case files and the long-pause bench
+stay as they were locked, and the sign-off runs, the own checks and CI's
+function checks run in a copy of the project with the test patch
+(``eco/bench.patch``) applied, as release 1.5's did. The lane's floorplan now caps the lane
 at the specification's outline of 1,543,200 um2, which the 125 MHz grade's
 netlist would have exceeded at 52%, and the 125 MHz top's repair on global
 routes keeps 15% under each slew limit. Release 1.5's ECO (``eco/``, its
@@ -169,11 +172,12 @@ Checks
 ~~~~~~
 
 ``make ci`` runs the reference model's own tests, regenerates every case
-file from the model and compares them byte for byte (``make cases``),
+file from the model and compares them byte for byte with the bench tree's
+(``make cases``),
 regenerates the PHY views and compares them with the committed ones, and
 runs the sign-off command's function checks (lock, design, bench, coverage
 and mutants) at both levels and the lock, design and bench checks of the
-125 MHz grade. It takes the lane through the whole flow to its views and
+125 MHz grade, in the bench tree. It takes the lane through the whole flow to its views and
 checks the placed lane against the floorplan and scan targets, its spare
 cells included, runs that spare check on two bad inputs, proves the placed
 netlist equal to the RTL, synthesizes and places the top and checks its
@@ -182,8 +186,9 @@ then does the same for the 1,480 um strip (``make STRIP=1480 strip-ci``).
 The front-end sign-off checks run beside the flow's checks as a second job.
 
 ``make signoff`` builds both levels from a clean checkout to GDS, runs the
-whole sign-off on the lane and then on the top, and then the project's own
-checks, held to ``signoff/pending`` under ``own:``, ``own_125:`` and
+whole sign-off on the lane and then on the top in the bench tree
+(``build/bench_tree``, the project with ``eco/bench.patch`` applied), and
+then the project's own checks there, held to ``signoff/pending`` under ``own:``, ``own_125:`` and
 ``own_s1480:``. The own checks of release 1.4 stay (Release 1.5, Checks)
 but for the port traces against release 1.1, which the changed function no
 longer meets, and add the restart flag check and its bad input (control

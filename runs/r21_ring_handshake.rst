@@ -118,7 +118,14 @@ One RTL
 -------
 
 Commit 16d7eb0 applied the ECO's patches (the result word, its model and
-the case files that the model writes) to the tree. ``make signoff`` now
+the case files that the model writes) to the tree. The case files and the
+long-pause bench are locked as release 1.4 had them, though, and ``signoff
+lock`` then failed on 15 files; the lock cannot be left open. Commit 4f1fbcf
+put them back as locked and runs everything that reads them in a copy of
+the project with ``eco/bench.patch`` applied (``build/bench_tree``): both
+sign-off runs, the own checks and CI's function checks. The copy's files are
+byte for byte those that the clean runs of fa672bf and 628f7ea signed off
+with. ``make signoff`` now
 builds the lane and the top from it to GDS at either grade with no ECO stage,
 and ``make STRIP=1480`` builds the derivative from it without the patched
 copy. Release 1.5's ECO make files, patches, flow scripts, own scripts and

@@ -46,9 +46,14 @@ three multipliers bound it (the design plan, Throughput and the iteration
 mix), and a fourth was not built. The release notes give each release's
 figures, open rows and the checks not run.
 
-Release 1.5's metal-only ECO and its checks (`eco/`, the `eco_*` flow
-scripts and own scripts, `signoff/*_eco.toml`) stay in the tree outside the
-build and CI, and run at commit 64e2208.
+The case files and the long-pause bench stand as they were locked, from
+before a point that did not converge became a miss. Their expected words
+under that rule come from `eco/bench.patch`, and the sign-off runs, the own
+checks and CI's function checks run in a copy of the project with that patch
+applied (`make bench-tree`, `build/bench_tree`). The rest of release 1.5's
+metal-only ECO (its RTL and model patches, make files, `eco_*` flow scripts
+and own scripts, `signoff/*_eco.toml`) stays in the tree outside the build
+and CI, and runs at commit 64e2208.
 
 ## Targets and results
 
@@ -98,7 +103,7 @@ checks and early sign-off (`make STRIP=1480 strip-ci`). The release notes
 
 | Command | What it does |
 |---|---|
-| `make signoff` | builds both levels from a clean checkout to GDS, signs off the lane and then the top, then runs the project's own checks against `signoff/pending` |
+| `make signoff` | builds both levels from a clean checkout to GDS, signs off the lane and then the top in the bench tree, then runs the project's own checks there against `signoff/pending` |
 | `make GRADE=125 signoff`, `make STRIP=1480 signoff` | the same for the 125 MHz grade and for the 1,480 um strip (the design plan, The 1,480 um strip), into build folders named with `_125` and `_s1480` |
 | `make handoff` (and with `GRADE=125` or `STRIP=1480`) | GDS, LEF, Liberty for three corners, netlist, SPEF for each corner and SDC for each mode of both levels, the lane's budgets and the PHY views into `build/handoff`, with a manifest (the integration notes, Hand-off) |
 | `make gatun_rect-rough-throughput` | the top on the rough descent, held to five cycles a pixel |
@@ -115,7 +120,8 @@ IHP SG13G2 kit under `$PDK_ROOT` with the flow's platforms under `$FLOW_HOME`.
 The RTL, testbench, reference model and case files are in `rtl/`, `tb/`,
 `model/` and `tests/cases/`; the constraints by mode, design descriptions,
 flow, own checks and sign-off configurations in `constraints/`, `designs/`,
-`flow/`, `scripts/` and `signoff/`, and release 1.5's ECO patches in `eco/`; the
+`flow/`, `scripts/` and `signoff/`, and the test patch and release 1.5's
+ECO in `eco/`; the
 PHY views in `views/`. `doc/` holds the design plan, the interface document,
 the integration notes, the design review and the release notes, and `runs/`
 the table of runs, the run records and the layout pictures. `tools/` holds

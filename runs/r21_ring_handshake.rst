@@ -243,3 +243,23 @@ The top's mutant check, which the command could not decide at releases 1.2
 to 1.5 (survivor 19), passes on the new RTL's draw at both grades, and the
 global routes of both released tops have no gcell over capacity. The lane of
 the 1,480 um strip is release 1.6's, cell for cell: its RTL is the same.
+
+Clean runs and CI
+-----------------
+
+Each configuration was built from an empty build folder in a clean clone
+and signed off by ``make signoff`` (``GRADE=125``, ``STRIP=1480``). The
+clones of fa672bf (115 MHz and the strip) and 628f7ea (125 MHz) ran the
+sign-off in the tree, whose case files were then those that the bench tree
+now gives; the clones of 4f1fbcf (115 MHz and the strip) ran it in the bench
+tree. Every one gave SIGNOFF PASS at both levels with the record check
+against ``runs/signoff.csv`` (lane 29 checks, top 30)::
+
+    SIGNOFF PASS rect_lane_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS gatun_rect_125: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+and each GDS equals the record runs' (lane / top: 115 MHz ``0a654c43`` /
+``f49d75f8``, 125 MHz ``cf083414`` / ``ade71574``, strip ``cdb90e98`` /
+``b1c95095``; the strip's lane is release 1.6's, cell for cell). ``signoff
+lock`` in the project passes. CI passed from a clean clone of 4f1fbcf with
+an empty HOME in 2,092 s, beside three clean sign-off runs.

@@ -99,7 +99,9 @@ command's function checks of both levels, the lane through the whole flow
 and the top through placement with their floorplan checks, the lane's
 equivalence check, the early sign-off, and the 1,480 um strip's floorplan
 checks and early sign-off (`make STRIP=1480 strip-ci`). The release notes
-(Release 1.7, Checks) list every check. @CI@
+(Release 1.7, Checks) list every check. From a clean clone of 4f1fbcf with
+an empty HOME, CI passed in 2,092 s, beside three clean sign-off runs on
+the same machine, so over its 20-minute aim.
 
 | Command | What it does |
 |---|---|

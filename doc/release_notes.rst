@@ -26,7 +26,9 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - @RELEASE@; from a clean checkout of 628f7ea (R21)
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - as 115 MHz, and the spare reach of one buffer in a lane gap (``own_125:top_floorplan``, ``own_125:top_route``)
+     - as 115 MHz, and two spare reaches: one buffer in a lane gap
+       (``own_125:top_floorplan``, ``own_125:top_route``) and one lane cell
+       from a spare register (``own_125:lane_floorplan``)
    * - 1.7, the 1,480 um strip
      - @RELEASE@; from a clean checkout of fa672bf (R21)
      - SIGNOFF PASS

@@ -32,11 +32,12 @@ signed off.
 Both levels of every configuration pass their whole sign-off (SIGNOFF PASS,
 lane 29 checks, top 30), the released strip's top for the first time since
 release 1.1. The own checks pass but for the rows in `signoff/pending`: the
-rough descent's throughput in every configuration (below), and at the
-125 MHz grade the spare reach of one repair buffer in the gap along lane 1's
-south edge, 1,355 um from a cluster against the 1,250 um that the floorplan
-check allows for cells in channels (`own_125:top_floorplan`,
-`own_125:top_route`). The global routes of both released tops now have no
+rough descent's throughput in every configuration (below), and two spare
+reaches at the 125 MHz grade: one repair buffer in the gap along lane 1's
+south edge stands 1,355 um from a cluster against the 1,250 um that the
+floorplan check allows for cells in channels (`own_125:top_floorplan`,
+`own_125:top_route`), and one cell of the lane stands 1,327 um from a spare
+register against 1,300 um (`own_125:lane_floorplan`). The global routes of both released tops now have no
 gcell over capacity, and the 125 MHz grade keeps the `cam_stopped` share.
 
 The specification's throughput target is open. On the rough descent the

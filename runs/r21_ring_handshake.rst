@@ -178,6 +178,15 @@ What went wrong on the way
   a cell added later in the middle of a 2,030 um gap can stand farther from
   the clusters at its ends. This is listed (``own_125:top_floorplan``,
   ``own_125:top_route``) and was not mended.
+- The 125 MHz lane's floorplan check, in the grade's clean run, failed the
+  spare register reach::
+
+      FAIL spare_distance: every function cell within 185.0 um of a complete cluster (target 200 um) and 1327.2 um of a spare register (target 1300 um)
+           u_pose_table.u_att_table.u_macro_6080 is 1327 um from the nearest spare register, over 1300 um
+
+  The step puts registers only in clusters within 100 um of a sink on
+  ``clk`` (9 of 31 at this grade). Listed as ``own_125:lane_floorplan``,
+  not mended, since a mend rebuilds the grade's lane and top.
 
 Sign-off
 --------

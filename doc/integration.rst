@@ -898,7 +898,7 @@ Results
 -------
 
 Release 1.7's runs are ``make signoff``, ``make GRADE=125 signoff`` and
-``make STRIP=1480 signoff`` from clean checkouts of fa672bf and 628f7ea (125
+``make STRIP=1480 signoff`` from clean checkouts of 4f1fbcf and 628f7ea (125
 MHz), with their own
 checks, recorded in R21. Their main figures:
 

@@ -17,20 +17,20 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - Top
      - Open
    * - 1.7, 115 MHz
-     - @RELEASE@; from a clean checkout of fa672bf (R21), built anew from
-       one RTL
+     - 4f1fbcf, from a clean checkout (R21), built anew from one RTL
      - SIGNOFF PASS
      - SIGNOFF PASS
      - throughput on the rough descent (``own:rough_throughput``)
    * - 1.7, 125 MHz
-     - @RELEASE@; from a clean checkout of 628f7ea (R21)
+     - 4f1fbcf; from a clean checkout of 628f7ea (R21), with the bench
+       tree's case files in the tree
      - SIGNOFF PASS
      - SIGNOFF PASS
      - as 115 MHz, and two spare reaches: one buffer in a lane gap
        (``own_125:top_floorplan``, ``own_125:top_route``) and one lane cell
        from a spare register (``own_125:lane_floorplan``)
    * - 1.7, the 1,480 um strip
-     - @RELEASE@; from a clean checkout of fa672bf (R21)
+     - 4f1fbcf, from a clean checkout (R21)
      - SIGNOFF PASS
      - SIGNOFF PASS
      - as 115 MHz

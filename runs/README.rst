@@ -312,7 +312,7 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 7,041.12 x 1,470.42 um, 4.79:1
    * - R21, 115 MHz, lane and top
-     - fa672bf
+     - fa672bf, 4f1fbcf
      - ``make signoff``, clean checkout; both levels SIGNOFF PASS
      - +0.425 / +0.526 (sign-off)
      - 0
@@ -340,7 +340,7 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - lane 2,030.40 x 760 um, strip 6,684.96 x 1,602.72 um
    * - R21, 1,480 um strip, lane and top
-     - fa672bf
+     - fa672bf, 4f1fbcf
      - ``make STRIP=1480 signoff``, clean checkout; both levels SIGNOFF PASS
      - +0.468 / +0.911 (sign-off)
      - 0

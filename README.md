@@ -20,14 +20,15 @@ The routed top of release 1.7 at 115 MHz (run record R21), 6,664.80 x
 
 Release 1.7 mends the register ring's handshake and builds every
 configuration anew from one RTL: the 115 MHz strip, the 125 MHz grade and
-the 1,480 um strip. Its figures come from clean checkouts of commit fa672bf
+the 1,480 um strip. Its figures come from clean checkouts of commit 4f1fbcf
 (115 MHz and the 1,480 um strip) and commit 628f7ea (125 MHz grade), run
 record R21, where `make signoff`, `make GRADE=125 signoff` and `make
-STRIP=1480 signoff` build both levels to GDS and sign them off. The commits
-between them add a route setting that acts at the 125 MHz grade alone, and
-records.
-Only a SIGNOFF PASS of the installed sign-off command `signoff` counts as
-signed off.
+STRIP=1480 signoff` build both levels to GDS and sign them off. At 628f7ea
+the sign-off ran in the tree, whose case files were then the bench tree's of
+4f1fbcf (below), and clean runs of fa672bf gave the same GDS and figures for
+115 MHz and the strip. The commits since 4f1fbcf change only records and
+documents, and release 1.7 is commit 4f1fbcf (tag v1.7). Only a SIGNOFF
+PASS of the installed sign-off command `signoff` counts as signed off.
 
 Both levels of every configuration pass their whole sign-off (SIGNOFF PASS,
 lane 29 checks, top 30), the released strip's top for the first time since

@@ -272,3 +272,30 @@ and each GDS equals the record runs' (lane / top: 115 MHz ``0a654c43`` /
 ``b1c95095``; the strip's lane is release 1.6's, cell for cell). ``signoff
 lock`` in the project passes. CI passed from a clean clone of 4f1fbcf with
 an empty HOME in 2,092 s, beside three clean sign-off runs.
+
+Own checks
+----------
+
+The own checks were run with each configuration's clean runs, and in the
+clones' record runs before them. What finished before this record was
+written:
+
+- 1,480 um strip: all 15 pass in the record run (``OWN CHECKS PASS``, the
+  stricter antenna deck on the top GDS took 2,621 s); in the bench tree of
+  4f1fbcf the first 13 pass, the two antenna decks were still running.
+- 115 MHz: in the bench tree of 4f1fbcf the first 20 pass, from the
+  floorplan checks to the clock enable monitor and its bad input; in the
+  record run the long-pause bench, the random-start probe and its bad input,
+  the antenna bad input and the lane's stricter antenna deck pass too, and in
+  the clone of fa672bf the restart flag check and its bad input. The rough
+  descent is open (listed). The stricter antenna deck on the top GDS was
+  still running.
+- 125 MHz (628f7ea): every check that finished passes but the three listed
+  rows (``own_125:lane_floorplan``, ``own_125:top_floorplan``,
+  ``own_125:top_route``), from the floorplan checks to the lane's stricter
+  antenna deck; the top's stricter antenna deck, the restart flag check and
+  its bad input and the rough descent were still to run.
+
+``make GRADE=125 handoff`` gathered 30 files and a manifest. The other two
+configurations' hand-off, ``signoff run --release`` and the kit's extra DRC
+rules were not run on the new layouts.

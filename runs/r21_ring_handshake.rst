@@ -287,9 +287,9 @@ written:
   floorplan checks to the clock enable monitor and its bad input; in the
   record run the long-pause bench, the random-start probe and its bad input,
   the antenna bad input and the lane's stricter antenna deck pass too, and in
-  the clone of fa672bf the restart flag check and its bad input. The rough
-  descent is open (listed). The stricter antenna deck on the top GDS was
-  still running.
+  the clone of fa672bf the restart flag check, its bad input and the
+  stricter antenna deck on the top GDS (the same GDS as 4f1fbcf's). The rough
+  descent is open (listed).
 - 125 MHz (628f7ea): every check that finished passes but the three listed
   rows (``own_125:lane_floorplan``, ``own_125:top_floorplan``,
   ``own_125:top_route``), from the floorplan checks to the lane's stricter

@@ -40,9 +40,10 @@ floorplan check allows for cells in channels (`own_125:top_floorplan`,
 `own_125:top_route`), and one cell of the lane stands 1,327 um from a spare
 register against 1,300 um (`own_125:lane_floorplan`). The global routes of both released tops now have no
 gcell over capacity, and the 125 MHz grade keeps the `cam_stopped` share.
-The stricter antenna deck on the new top GDS files (an own check of hours on
-this machine) had finished only for the 1,480 um strip when these figures
-were written; R21 lists which own checks ran where.
+The stricter antenna deck on the new top GDS files (an own check of about an
+hour on this machine) passed for the 115 MHz strip and the 1,480 um strip
+and had not finished for the 125 MHz grade when these figures were written;
+R21 lists which own checks ran where.
 
 The specification's throughput target is open. On the rough descent the
 top takes 5.93 cycles a pixel against five (`own:rough_throughput`); the

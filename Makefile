@@ -572,6 +572,44 @@ fetch-wait-bad-input: rtl/fetch_arbiter.sv tb/gatun_rect_tb.sv tb/fetch_wait_mon
 	@grep -h -m 3 'fetch wait: .*request not taken' $(CHECKS)/fetch_wait_bad/*.log
 	@echo "fetch wait bad input: failed as it must"
 
+# The four-multiplier lane
+# The released lanes have three multipliers, so the top testbench reaches only that
+# Newton engine. tb/newton_four_tb.sv runs the same bench with every lane built at
+# NEWTON_MULTS = 4, the setting that the specification also accepts: each of the
+# sign-off's top bench runs and the rough descent must pass. The bad input changes
+# the sign of the third product in the four-multiplier engine's projection sum, a
+# fault that no three-multiplier run can show, and the check must fail on it.
+NEWTON_FOUR_RTL ?= $(filter-out rtl/cam_phy.sv,$(TOP_DESIGN_FILES))
+NEWTON_FOUR_DIR ?= $(CHECKS)/newton_four
+NEWTON_FOUR_RUNS ?= $(TOP_BENCH_RUNS) $(ROUGH_CASE)
+NEWTON_FOUR_LOGS = $(addprefix $(NEWTON_FOUR_DIR)/,$(addsuffix .log,$(NEWTON_FOUR_RUNS)))
+NEWTON_FOUR_BAD := $(CHECKS)/newton_four_bad
+NEWTON_FOUR_EDIT := s/60'(product\[1\]) + 60'(product\[2\]))/60'(product[1]) - 60'(product[2]))/
+.PHONY: rect_lane-newton-four newton-four-bad-input
+# The bad input's log is read after its run fails, so make keeps it.
+.PRECIOUS: $(NEWTON_FOUR_BAD)/runs/%.log
+
+rect_lane-newton-four: $(NEWTON_FOUR_LOGS)
+	@test -n "$(strip $(NEWTON_FOUR_RUNS))" || { echo "newton four: no bench runs listed"; exit 1; }
+	@grep -h '^newton four: ' $(NEWTON_FOUR_LOGS) | sort | uniq -c
+	@grep -h '^run \|^workload: \|^rough workload: ' $(NEWTON_FOUR_LOGS)
+
+$(NEWTON_FOUR_DIR)/%.log: $(NEWTON_FOUR_RTL) tb/gatun_rect_tb.sv tb/newton_four_tb.sv $(PHY_MODEL) FORCE
+	$(call simulate,newton_four_tb,$(TOP_SIM_MODELS) $(PHY_MODEL) $(NEWTON_FOUR_RTL) tb/gatun_rect_tb.sv tb/newton_four_tb.sv,,+test=$* +period_ns=$(CORE_PERIOD),$@,^BENCH PASS$$)
+
+newton-four-bad-input: rtl/lane_newton.sv tb/gatun_rect_tb.sv tb/newton_four_tb.sv $(PHY_MODEL)
+	@rm -rf $(NEWTON_FOUR_BAD) && mkdir -p $(NEWTON_FOUR_BAD)
+	sed "$(NEWTON_FOUR_EDIT)" rtl/lane_newton.sv > $(NEWTON_FOUR_BAD)/lane_newton.sv
+	@test "$$(diff rtl/lane_newton.sv $(NEWTON_FOUR_BAD)/lane_newton.sv | grep -c '^[<>]')" = 2 \
+	    || { echo "newton four bad input: the edit did not apply to one line"; exit 1; }
+	@if $(MAKE) --no-print-directory rect_lane-newton-four NEWTON_FOUR_RUNS=workload NEWTON_FOUR_DIR=$(NEWTON_FOUR_BAD)/runs \
+	    NEWTON_FOUR_RTL="$(filter-out rtl/lane_newton.sv rtl/cam_phy.sv,$(TOP_DESIGN_FILES)) $(NEWTON_FOUR_BAD)/lane_newton.sv" \
+	    > $(NEWTON_FOUR_BAD)/make.log 2>&1; then \
+	    echo "newton four bad input: the check passed the mutant"; exit 1; fi
+	@grep -h -m 3 '^FAIL .*: got .*, expected ' $(NEWTON_FOUR_BAD)/runs/workload.log \
+	    || { tail -5 $(NEWTON_FOUR_BAD)/make.log; echo "newton four bad input: the run failed, but not on a result word"; exit 1; }
+	@echo "newton four bad input: failed as it must"
+
 # Every run of the top testbench, with a monitor on the register groups that are to
 # be clock gated. It counts the cycles in which each group's enable is high and in
 # which its value changes, and fails when a group marked exact changes without its
@@ -682,6 +720,7 @@ ci-phy:
 	python3 scripts/phy_views.py --check
 
 ci-signoff: $(BENCH_TREE)/.patched
+	cd $(BENCH_TREE) && $(MAKE) --no-print-directory rect_lane-newton-four newton-four-bad-input
 	cd $(BENCH_TREE) && signoff run signoff/rect_lane.toml --only lock,design,bench,coverage,mutants --out $(abspath $(BUILD))/signoff_ci/rect_lane
 	cd $(BENCH_TREE) && signoff run signoff/gatun_rect.toml --only lock,design,bench,coverage,mutants --out $(abspath $(BUILD))/signoff_ci/gatun_rect
 	cd $(BENCH_TREE) && signoff run signoff/rect_lane_125.toml --only lock,design,bench --out $(abspath $(BUILD))/signoff_ci/rect_lane_125

@@ -37,6 +37,8 @@ CHECKS = [
     ("restart_flag", "gatun_rect-restart-flag"),
     ("restart_flag_bad", "restart-flag-bad-input"),
     ("rough_throughput", "gatun_rect-rough-throughput"),
+    ("newton_four", "rect_lane-newton-four"),
+    ("newton_four_bad", "newton-four-bad-input"),
 ]
 
 # The 1,480 um strip: its layout's checks and the checks that read its netlists. The

@@ -391,6 +391,23 @@ gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 	python3 scripts/check_top_floorplan.py --def $< $(addprefix --settings ,$(TOP_SETTINGS)) \
 	    --config $(TOP_CONFIG) --limits signoff/gatun_rect.limits.toml $(addprefix --lef ,$(TOP_LEFS))
 
+# The power grid stage draws the grid's TopMetal2 straps back to the kit's wide
+# spacing (rule TM2.bR) beside the PHY's bands, and then fails on any pair of
+# TopMetal2 boxes that still stand too close. Run from the same floorplan with the
+# mend left out (TOP2_WIDE_MEND=0), in a folder of its own, the stage must fail on
+# that check.
+PDN_WIDE_BAD := $(CHECKS)/pdn_wide_space_bad
+.PHONY: pdn-wide-space-bad-input
+pdn-wide-space-bad-input: $(TOP)/2_floorplan.odb $(TOP_FLOW)
+	@rm -rf $(PDN_WIDE_BAD) && mkdir -p $(PDN_WIDE_BAD)
+	cp $(TOP)/2_floorplan.odb $(PDN_WIDE_BAD)/
+	@if RESULTS_DIR=$(PDN_WIDE_BAD) LANE_VIEWS=$(LANE_VIEWS) TOP2_WIDE_MEND=0 \
+	    $(PNR) $(PNR_FLAGS) flow/gatun_rect/pdn.tcl > $(PDN_WIDE_BAD)/2_pdn.log 2>&1; then \
+	    echo "pdn wide space bad input: the grid stage passed without its mend"; exit 1; fi
+	@grep -h 'TopMetal2 boxes .* apart over\|TopMetal2 box pairs closer than' $(PDN_WIDE_BAD)/2_pdn.log \
+	    || { tail -5 $(PDN_WIDE_BAD)/2_pdn.log; echo "pdn wide space bad input: the stage failed, but not on the spacing"; exit 1; }
+	@echo "pdn wide space bad input: failed as it must"
+
 # The strip derivative's floorplan rules must fail on a pair of SRAMs moved 3 um,
 # whose edges then leave a gcell a sliver, and on a spare cluster moved to the end of
 # the channel between lanes 0 and 1.
@@ -708,7 +725,7 @@ ci: ci-model ci-phy
 	$(MAKE) -j 2 ci-signoff ci-flow
 
 .PHONY: ci-flow
-ci-flow: rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check ci-strip
+ci-flow: rect_lane-ci gatun_rect-synth gatun_rect-early gatun_rect-check pdn-wide-space-bad-input ci-strip
 
 ci-strip:
 	$(MAKE) STRIP=1480 strip-ci

@@ -142,6 +142,135 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Wide TopMetal2 spacing
+# The grid's straps keep only the layer's plain spacing from other TopMetal2
+# shapes. A strap that runs across the die beside one of the PHY's band straps
+# can therefore stand closer to it than the wide spacing over the PHY's whole
+# width. Where two TopMetal2 boxes run side by side over more than
+# top2_wide_run, one of them wider than top2_wide_width, and stand less than
+# top2_wide_space apart, the longer box (the grid's strap; the band covers a
+# PHY pin) has its side toward the shorter drawn back along the shorter's
+# length and the spacing at each end. No via may stand in the part drawn back.
+# Every pair is checked again afterwards, in both directions.
+proc top::top2_boxes {layer} {
+    set boxes {}
+    foreach name {VDD VSS VDDA VSSA} {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                lappend boxes [list $box $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# The facing pair of two boxes: {gap run} across x (horizontal boxes) or
+# across y, or an empty list where they overlap or touch.
+proc top::facing {a b} {
+    lassign $a _ _ ax0 ay0 ax1 ay1
+    lassign $b _ _ bx0 by0 bx1 by1
+    set xgap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set ygap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {$ygap > 0 && $xgap < 0} {
+        return [list $ygap [expr {min($ax1, $bx1) - max($ax0, $bx0)}] y]
+    }
+    if {$xgap > 0 && $ygap < 0} {
+        return [list $xgap [expr {min($ay1, $by1) - max($ay0, $by0)}] x]
+    }
+    return {}
+}
+
+proc top::wide_pairs {layer width run space} {
+    set pairs {}
+    set boxes [top::top2_boxes $layer]
+    set count [llength $boxes]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set a [lindex $boxes $i]
+            set b [lindex $boxes $j]
+            set facing [top::facing $a $b]
+            if {$facing eq {}} {
+                continue
+            }
+            lassign $facing gap length axis
+            lassign $a _ _ ax0 ay0 ax1 ay1
+            lassign $b _ _ bx0 by0 bx1 by1
+            set wide [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0))}]
+            if {$gap < $space && $length > $run && $wide > $width} {
+                lappend pairs [list $a $b $gap $length $axis]
+            }
+        }
+    }
+    return $pairs
+}
+
+set wide_width [expr {round($top2_wide_width * $dbu)}]
+set wide_run [expr {round($top2_wide_run * $dbu)}]
+set wide_space [expr {round($top2_wide_space * $dbu)}]
+set mend_pairs [expr {$top2_wide_mend ? [top::wide_pairs $top2 $wide_width $wide_run $wide_space] : {}}]
+foreach pair $mend_pairs {
+    lassign $pair a b gap length axis
+    if {$axis ne "y"} {
+        error "pdn: two TopMetal2 boxes face each other across x [format %.3f [expr {$gap / double($dbu)}]] um apart; only horizontal straps are drawn back"
+    }
+    if {[lindex $a 4] - [lindex $a 2] < [lindex $b 4] - [lindex $b 2]} {
+        lassign [list $a $b] b a
+    }
+    lassign $a box name x0 y0 x1 y1
+    lassign $b - other bx0 by0 bx1 by1
+    set cut_x0 [expr {max($x0, $bx0 - $wide_space)}]
+    set cut_x1 [expr {min($x1, $bx1 + $wide_space)}]
+    if {$y0 > $by1} {
+        set cut_y0 [expr {$by1 + $wide_space}]
+        set cut_y1 $y1
+    } else {
+        set cut_y0 $y0
+        set cut_y1 [expr {$by0 - $wide_space}]
+    }
+    if {$cut_y1 - $cut_y0 < $wide_width} {
+        error "pdn: drawing back the $name strap at [format %.3f [expr {($y0 + $y1) / 2.0 / $dbu}]] um would leave it [format %.3f [expr {($cut_y1 - $cut_y0) / double($dbu)}]] um wide"
+    }
+    set wire [$box getSWire]
+    foreach via [$wire getWires] {
+        if {![$via isVia]} {
+            continue
+        }
+        if {[$via xMax] > $cut_x0 && [$via xMin] < $cut_x1 && [$via yMax] > $cut_y0 && [$via yMin] < $cut_y1 \
+                && ([$via yMin] < $cut_y0 || [$via yMax] > $cut_y1)} {
+            error "pdn: a via of the $name strap stands in the part drawn back from $other"
+        }
+    }
+    odb::dbSBox_destroy $box
+    if {$cut_x0 > $x0} {
+        odb::dbSBox_create $wire $top2 $x0 $y0 $cut_x0 $y1 STRIPE
+    }
+    odb::dbSBox_create $wire $top2 $cut_x0 $cut_y0 $cut_x1 $cut_y1 STRIPE
+    if {$cut_x1 < $x1} {
+        odb::dbSBox_create $wire $top2 $cut_x1 $y0 $x1 $y1 STRIPE
+    }
+    puts [format "pdn: %s strap at %.3f um drawn back to %.3f - %.3f um from x = %.2f to %.2f um, %.2f um from %s (was %.3f um over %.2f um)" \
+        $name [expr {($y0 + $y1) / 2.0 / $dbu}] [expr {$cut_y0 / double($dbu)}] [expr {$cut_y1 / double($dbu)}] \
+        [expr {$cut_x0 / double($dbu)}] [expr {$cut_x1 / double($dbu)}] $top2_wide_space $other \
+        [expr {$gap / double($dbu)}] [expr {$length / double($dbu)}]]
+}
+set left [top::wide_pairs $top2 $wide_width $wide_run $wide_space]
+foreach pair $left {
+    lassign $pair a b gap length
+    puts [format "pdn: %s and %s TopMetal2 boxes %.3f um apart over %.2f um (%s to %s)" [lindex $a 1] [lindex $b 1] \
+        [expr {$gap / double($dbu)}] [expr {$length / double($dbu)}] [lrange $a 2 end] [lrange $b 2 end]]
+}
+if {[llength $left] > 0} {
+    error "pdn: TopMetal2 box pairs closer than $top2_wide_space um over more than $top2_wide_run um: [llength $left]"
+}
+puts "pdn: every pair of TopMetal2 boxes beside a line wider than $top2_wide_width um, over more than $top2_wide_run um, stands $top2_wide_space um or more apart"
+
 # Supply pins
 # Every TopMetal2 strap that reaches a die edge gets a pin there, so that VDD
 # and VSS are fed at both ends and VDDA and VSSA at the west edge. The pins

@@ -170,6 +170,14 @@ set top1_width 6.0
 set top1_pitch 75.6
 set top2_width 10.0
 set top2_pitch 80.0
+# The kit's recommended rule TM2.bR: beside a TopMetal2 line wider than
+# 5.0 um, over a run of more than 50.0 um, the space is 5.0 um or more.
+set top2_wide_width 5.0
+set top2_wide_run 50.0
+set top2_wide_space 5.0
+# The grid stage draws straps back to that spacing; 0 leaves them as the grid
+# generator drew them, for the check's bad input only.
+set top2_wide_mend [flow::env TOP2_WIDE_MEND 1]
 set rail_via_columns 2
 # Metal5 is the only signal layer over the SRAMs, so their straps on it stand
 # 60 um apart, which still crosses every supply pin of the macro three times.

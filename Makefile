@@ -395,10 +395,12 @@ gatun_rect-check: $(TOP)/3_place.def $(TOP)/2_pdn.def
 # spacing (rule TM2.bR) beside the PHY's bands, and then fails on any pair of
 # TopMetal2 boxes that still stand too close. Run from the same floorplan with the
 # mend left out (TOP2_WIDE_MEND=0), in a folder of its own, the stage must fail on
-# that check.
+# that check. The 1,480 um strip's grid draws no such pair (its channel strap
+# stands 5.5 um from the pattern's), so the bad input is for the other two.
 PDN_WIDE_BAD := $(CHECKS)/pdn_wide_space_bad
 .PHONY: pdn-wide-space-bad-input
 pdn-wide-space-bad-input: $(TOP)/2_floorplan.odb $(TOP_FLOW)
+	@test -z "$(STRIP)" || { echo "pdn-wide-space-bad-input: the 1,480 um strip's grid has no strap to draw back"; exit 1; }
 	@rm -rf $(PDN_WIDE_BAD) && mkdir -p $(PDN_WIDE_BAD)
 	cp $(TOP)/2_floorplan.odb $(PDN_WIDE_BAD)/
 	@if RESULTS_DIR=$(PDN_WIDE_BAD) LANE_VIEWS=$(LANE_VIEWS) TOP2_WIDE_MEND=0 \

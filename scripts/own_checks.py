@@ -48,7 +48,6 @@ STRIP_CHECKS = [
     ("lane_floorplan", "rect_lane-check"),
     ("spares_bad_input", "spares-bad-input"),
     ("top_floorplan", "gatun_rect-check"),
-    ("top_pdn_bad", "pdn-wide-space-bad-input"),
     ("top_floorplan_bad", "strip-floorplan-bad-input"),
     ("top_route", "gatun_rect-route-check"),
     ("vdda", "gatun_rect-ir"),

@@ -841,7 +841,7 @@ help:
 	@echo "rect_lane: synth floorplan pdn place cts route final gds picture views equiv equiv-final check scan early signoff ci clean"
 	@echo "spares-bad-input: the spare cell checks on a moved cluster and an open input"
 	@echo "gatun_rect: synth floorplan pdn place check scan xcheck early clean"
-	@echo "checks: cases rect_lane-result rect_lane-queue-proof gatun_rect-roundtrip gatun_rect-restart-window gatun_rect-restart-flag gatun_rect-fetch-wait gatun_rect-clock-enables gatun_rect-long-pause gatun_rect-random-start, and their bad inputs"
+	@echo "checks: cases rect_lane-result rect_lane-queue-proof gatun_rect-roundtrip gatun_rect-restart-window gatun_rect-restart-flag gatun_rect-fetch-wait gatun_rect-clock-enables gatun_rect-long-pause gatun_rect-random-start rect_lane-newton-four, and their bad inputs (also pdn-wide-space-bad-input)"
 	@echo "ci: model tests and case files, PHY views, front-end sign-off, rect_lane-ci, gatun_rect-synth, gatun_rect-early, gatun_rect-check, ci-strip"
 	@echo "STRIP=1480: strip-floorplan-bad-input strip-ci, and every target above for the 1,480 um strip"
 	@echo "signoff: both levels to GDS, the sign-off command on each, own-checks; handoff: build/handoff with MANIFEST"

@@ -140,7 +140,7 @@ sources.VSS = [
     ["TopMetal2", 5, 48.995], ["TopMetal2", 5, 128.065], ["TopMetal2", 5, 207.135],
     ["TopMetal2", 5, 286.205], ["TopMetal2", 5, 365.275], ["TopMetal2", 5, 444.345],
     ["TopMetal2", 5, 523.415], ["TopMetal2", 5, 635.44], ["TopMetal2", 5, 735.44],
-    ["TopMetal2", 5, 835.44], ["TopMetal2", 5, 935.44], ["TopMetal2", 5, 997.835],
+    ["TopMetal2", 5, 835.44], ["TopMetal2", 5, 935.44], ["TopMetal2", 5, 998.137],
     ["TopMetal2", 5, 1076.905], ["TopMetal2", 5, 1155.975], ["TopMetal2", 5, 1235.045],
     ["TopMetal2", 5, 1314.115], ["TopMetal2", 5, 1393.185], ["TopMetal2", 5, 1472.255],
     ["TopMetal2", 5, 1551.325], ["TopMetal2", 6659.8, 48.995], ["TopMetal2", 6659.8, 128.065],

@@ -163,6 +163,33 @@ cluster's diodes. The LEF, the pins and the outline of both levels stay as
 they are; the netlist, parasitics, timing views and GDS of the changed
 level are delivered again.
 
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 changes the top's power grid at 115 MHz and at the 125 MHz
+grade: the VSS strap over the PHY's north edge stands 5.0 um from the VSSA
+band strap (the kit's rule TM2.bR; Camera PHY below). Against release 1.7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files
+     - Against release 1.7
+   * - ``gatun_rect.gds``, ``gatun_rect.lef``
+     - at 115 MHz and 125 MHz: the VSS strap from x = 0 to 305 um is
+       9.395 um wide (y = 993.44 to 1,002.835 um), and so is its west pin;
+       the 1,480 um strip's are unchanged
+   * - ``gatun_rect.v``
+     - unchanged: the same cells and signal nets
+   * - ``gatun_rect_*.spef``, ``gatun_rect_*.lib``
+     - written from the new database: in the 115 MHz SPEF, 12 values of four
+       nets change in their last digits; the sign-off's
+       figures are release 1.7's (Results). The timing views and
+       ``make handoff`` were not run again for release 1.8.
+   * - ``rect_lane.*``, ``cam_phy/``, SDC and budgets
+     - unchanged
+
 Release 1.7
 ~~~~~~~~~~~
 
@@ -775,7 +802,12 @@ confirm the following before the chip is taped out.
    * - keep-out and routing
      - the top keeps standard cells 15 um away and routes nothing over the
        PHY below TopMetal2; TopMetal2 over it carries only the four supply
-       nets.
+       nets. At 115 MHz and at the 125 MHz grade the core grid's VSS strap
+       crosses the PHY's north edge at y = 993.44 to 1,002.835 um (392.0 um
+       and up in the PHY's own frame), drawn back there to stand 5.0 um
+       from the VSSA band strap below it, as the kit's rule TM2.bR asks
+       beside lines wider than 5 um. Any TopMetal2 of the PHY's own must
+       keep that spacing from the top's straps too.
    * - output timing
      - every data and valid output settles 1.0 to 4.0 ns after the rising
        edge of ``rx_clk`` at every corner, into up to 0.3 pF. ``rx_clk``
@@ -900,7 +932,9 @@ Results
 Release 1.7's runs are ``make signoff``, ``make GRADE=125 signoff`` and
 ``make STRIP=1480 signoff`` from clean checkouts of 4f1fbcf and 628f7ea (125
 MHz), with their own
-checks, recorded in R21. Their main figures:
+checks, recorded in R21. Release 1.8's sign-off runs of both levels at
+115 MHz and at the 125 MHz grade (R22) gave the same figures; the 1,480 um
+strip is release 1.7's. The main figures:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Gatun-RECT release notes
 Gatun-RECT is released as both of its levels together, the hardened lane
 ``rect_lane`` and the top ``gatun_rect``, built from one commit. A clone
 carries no tags, so each release is named here by its commit. The tags
-``v1.0`` to ``v1.7`` mark the same commits in the repository where they were
+``v1.0`` to ``v1.8`` mark the same commits in the repository where they were
 made. Every figure names the commit and the run record that it comes from,
 and only a SIGNOFF PASS of the sign-off command counts as signed off.
 
@@ -16,6 +16,21 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - Lane
      - Top
      - Open
+   * - 1.8, 115 MHz
+     - d34f079 (R22): the top laid out again, the lane of 1.7
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - throughput on the rough descent (``own:rough_throughput``)
+   * - 1.8, 125 MHz
+     - d34f079 (R22): the top laid out again, the lane of 1.7
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - as 1.7, 125 MHz
+   * - 1.8, the 1,480 um strip
+     - d34f079; both levels are release 1.7's, GDS for GDS
+     - SIGNOFF PASS (R21)
+     - SIGNOFF PASS (R21)
+     - as 115 MHz
    * - 1.7, 115 MHz
      - 4f1fbcf, from a clean checkout (R21), built anew from one RTL
      - SIGNOFF PASS
@@ -95,6 +110,68 @@ and only a SIGNOFF PASS of the sign-off command counts as signed off.
      - ECO SIGNOFF OPEN, ``--release`` SIGNOFF FAIL on the frozen check and
        its goals alone
      - as 115 MHz, and flat timing's budget at ``cam_stopped`` (-0.166 ns)
+
+Release 1.8
+-----------
+
+Release 1.8 (commit d34f079, run record R22) keeps the kit's wide
+TopMetal2 spacing in the top's power grid and adds a test of the lanes'
+four-multiplier Newton engine. The RTL is release 1.7's, and so are the
+lanes of every configuration and the 1,480 um strip's top, GDS for GDS.
+
+- The power grid stage draws a grid strap back where it runs beside
+  another TopMetal2 box of the supply nets over more than 50 um, with one
+  of them wider than 5 um, closer than 5 um (the kit's rule TM2.bR), and
+  then stops on any such pair left. At 115 MHz and at the 125 MHz grade the
+  VSS strap over the PHY's north edge ran 4.395 um from the VSSA band strap
+  over 300 um; it is now 9.395 um wide from x = 0 to 305 um and stands
+  5.00 um from it. The cells, the signal nets and the netlist are those of
+  release 1.7; the top's GDS, DEF and LEF change in the VSS strap and its
+  west pin, whose centre moves from y = 997.835 to 998.137 um, and the
+  sign-off settings' feed point with it.
+- ``make rect_lane-newton-four`` runs every bench run of the top's sign-off
+  and the rough descent with ``NEWTON_MULTS = 4`` in every lane; all 13
+  pass, and the rough descent takes 4.61 cycles a pixel there. The
+  released lanes keep three multipliers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - 115 MHz
+     - 125 MHz
+     - 1,480 um strip
+   * - Top GDS
+     - new (sha256 ``7116652f...``)
+     - new (``3fd72326...``)
+     - release 1.7's (``b1c95095...``)
+   * - Lane GDS
+     - release 1.7's (``0a654c43...``)
+     - release 1.7's (``cf083414...``)
+     - release 1.7's (``cdb90e98...``)
+   * - Top setup / hold, sign-off
+     - +0.526 / +0.061 ns
+     - +0.341 / +0.081 ns
+     - +0.911 / +0.076 ns (R21)
+   * - Lane sign-off
+     - SIGNOFF PASS, +0.425 / +0.091 ns
+     - SIGNOFF PASS, +0.302 / +0.047 ns
+     - SIGNOFF PASS (R21)
+
+Checks
+~~~~~~
+
+Release 1.7's checks stay. CI adds ``make rect_lane-newton-four`` and its
+bad input (the sign of the third product in the four-multiplier
+engine's projection sum) in the bench tree, and the grid stage's bad input
+(``make pdn-wide-space-bad-input``, the stage run with the mend left out).
+The own checks add the same three as ``newton_four``, ``newton_four_bad``
+and ``top_pdn_bad``; the 1,480 um strip's grid draws no pair to mend, so
+its own checks leave out the grid's bad input. The sign-off's DRC passed on
+release 1.7's tops with the TM2.bR pair in them; the grid stage's own check
+covers only the supply nets' TopMetal2 boxes, which are the only TopMetal2
+shapes in the top.
 
 Release 1.7
 -----------

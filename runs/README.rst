@@ -348,6 +348,26 @@ router's markers, or the sign-off check's faults where it ran.
      - 0
      - 0
      - lane 2,208.48 x 694.8 um, strip 7,041.12 x 1,470.42 um
+   * - R22, 115 MHz, lane and top
+     - d34f079
+     - ``make signoff``, clean checkout; the top laid out again with the
+       grid's wide TopMetal2 spacing; both levels SIGNOFF PASS
+     - +0.425 / +0.526 (sign-off)
+     - 0
+     - +0.091 / +0.061
+     - 0
+     - 0
+     - lane 2,020.32 x 760 um, strip 6,664.80 x 1,602.72 um
+   * - R22, 125 MHz, lane and top
+     - d34f079
+     - ``make GRADE=125 signoff``, clean checkout; the same; both levels
+       SIGNOFF PASS
+     - +0.302 / +0.341 (sign-off)
+     - 0
+     - +0.047 / +0.081
+     - 0
+     - 0
+     - lane 2,030.40 x 760 um, strip 6,684.96 x 1,602.72 um
 
 The records:
 
@@ -418,13 +438,17 @@ The records:
   throughput, one RTL for every configuration, the lane outline cap and the
   125 MHz top's slew repair, and the clean sign-off runs of all three
   configurations.
+- R22, release 1.8: the wide TopMetal2 spacing (the kit's rule TM2.bR)
+  beside the PHY's bands, the grid stage's mend and check and its bad input,
+  the four-multiplier engine's bench runs and their bad input, and the
+  clean sign-off runs of the 115 MHz strip and the 125 MHz grade.
 
 The sign-off command's figures for each level are in ``signoff.csv``, and
-short excerpts of release 1.7's reports in ``signoff_rect_lane.txt`` and
+short excerpts of release 1.8's reports in ``signoff_rect_lane.txt`` and
 ``signoff_gatun_rect.txt``, ``signoff_rect_lane_125.txt`` and
-``signoff_gatun_rect_125.txt`` for the 125 MHz grade, and
-``signoff_rect_lane_s1480.txt`` and ``signoff_gatun_rect_s1480.txt`` for the
-1,480 um strip. The routed tops are pictured in ``gatun_rect_layout.png``,
+``signoff_gatun_rect_125.txt`` for the 125 MHz grade (R22), and of release
+1.7's in ``signoff_rect_lane_s1480.txt`` and ``signoff_gatun_rect_s1480.txt``
+for the 1,480 um strip (R21), which release 1.8 keeps. The routed tops are pictured in ``gatun_rect_layout.png``,
 ``gatun_rect_125_layout.png`` and ``gatun_rect_s1480_layout.png``, the lane
 in ``rect_lane_layout.png``, and the global routes' congestion maps in
 ``gatun_rect_congestion.png`` and ``gatun_rect_s1480_congestion.png`` (``make

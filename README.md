@@ -13,44 +13,42 @@ views we wrote, at its west edge.
 
 ![Top after routing](runs/gatun_rect_layout.png)
 
-The routed top of release 1.7 at 115 MHz (run record R21), 6,664.80 x
+The routed top of release 1.8 at 115 MHz (run record R22), 6,664.80 x
 1,602.72 um; the release notes (Release 1.4) describe the floorplan.
 
 ## Status
 
-Release 1.7 mends the register ring's handshake and builds every
-configuration anew from one RTL: the 115 MHz strip, the 125 MHz grade and
-the 1,480 um strip. Its figures come from clean checkouts of commit 4f1fbcf
-(115 MHz and the 1,480 um strip) and commit 628f7ea (125 MHz grade), run
-record R21, where `make signoff`, `make GRADE=125 signoff` and `make
-STRIP=1480 signoff` build both levels to GDS and sign them off. At 628f7ea
-the sign-off ran in the tree, whose case files were then the bench tree's of
-4f1fbcf (below), and clean runs of fa672bf gave the same GDS and figures for
-115 MHz and the strip. The commits since 4f1fbcf change only records and
-documents, and release 1.7 is commit 4f1fbcf (tag v1.7). Only a SIGNOFF
-PASS of the installed sign-off command `signoff` counts as signed off.
+Release 1.8 keeps the kit's wide TopMetal2 spacing (its rule TM2.bR) in the
+top's power grid, and tests the lanes' four-multiplier Newton engine in
+simulation. The RTL is release 1.7's, and so are the lanes of every
+configuration and the whole 1,480 um strip, GDS for GDS. Release 1.8 is
+commit d34f079 (tag v1.8), and the commits after it change only records
+and documents. Its figures come from run record R22, where `make signoff`
+and `make GRADE=125 signoff` in clean checkouts of d34f079 built both
+levels of the 115 MHz strip and of the 125 MHz grade to GDS and signed them
+off; only the tops' GDS changed. The 1,480 um strip's figures stand from
+release 1.7 (R21). Only a SIGNOFF PASS of the installed sign-off command
+`signoff` counts as signed off.
 
 Both levels of every configuration pass their whole sign-off (SIGNOFF PASS,
-lane 29 checks, top 30), the released strip's top for the first time since
-release 1.1. The own checks pass but for the rows in `signoff/pending`: the
-rough descent's throughput in every configuration (below), and two spare
-reaches at the 125 MHz grade: one repair buffer in the gap along lane 1's
-south edge stands 1,355 um from a cluster against the 1,250 um that the
-floorplan check allows for cells in channels (`own_125:top_floorplan`,
-`own_125:top_route`), and one cell of the lane stands 1,327 um from a spare
-register against 1,300 um (`own_125:lane_floorplan`). The global routes of both released tops now have no
-gcell over capacity, and the 125 MHz grade keeps the `cam_stopped` share.
-The stricter antenna deck on the new top GDS files (an own check of about an
-hour on this machine) passed for the 115 MHz strip and the 1,480 um strip
-and had not finished for the 125 MHz grade when these figures were written;
-R21 lists which own checks ran where.
+lane 29 checks, top 30). The own checks pass but for the rows in
+`signoff/pending`: the rough descent's throughput in every configuration
+(below), and two spare reaches at the 125 MHz grade: one repair buffer in
+the gap along lane 1's south edge stands 1,355 um from a cluster against the
+1,250 um that the floorplan check allows for cells in channels
+(`own_125:top_floorplan`, `own_125:top_route`), and one cell of the lane
+stands 1,327 um from a spare register against 1,300 um
+(`own_125:lane_floorplan`).
+R22 lists which own checks ran on release 1.8's layouts.
 
 The specification's throughput target is open. On the rough descent the
 top takes 5.93 cycles a pixel against five (`own:rough_throughput`); the
 sign-off's workload run flies the smooth descent and gives 4.40. The lanes'
 three multipliers bound it (the design plan, Throughput and the iteration
-mix), and a fourth was not built. The release notes give each release's
-figures, open rows and the checks not run.
+mix). With four multipliers in every lane the same bench gives 4.61 cycles
+a pixel on the rough descent (`make rect_lane-newton-four`), in simulation
+only: no four-multiplier lane was synthesized or laid out. The release
+notes give each release's figures, open rows and the checks not run.
 
 The case files and the long-pause bench stand as they were locked, from
 before a point that did not converge became a miss. Their expected words
@@ -63,8 +61,11 @@ and CI, and runs at commit 64e2208.
 
 ## Targets and results
 
-Figures of R21 from the sign-off runs (setup at the slow corner with OCV,
-hold at the fast corner, both modes) and the own checks.
+Figures from the sign-off runs (setup at the slow corner with OCV, hold at
+the fast corner, both modes) and the own checks: those of the 115 MHz and
+125 MHz tops from R22, the rest from R21, whose lanes and 1,480 um strip
+release 1.8 keeps GDS for GDS (the lanes signed off again in R22 with the
+same figures).
 
 | Target | Limit or goal | 115 MHz | 125 MHz grade | 1,480 um strip | State |
 |---|---|---|---|---|---|
@@ -81,11 +82,13 @@ hold at the fast corner, both modes) and the own checks.
 | Lane outline and utilization | <= 1,543,200 um2 (goal), 52% at placement | 2,020.32 x 760 um, 1,535,443 um2, 52.2% placed | 2,030.40 x 760 um, 1,543,104 um2 (capped at the goal), 52.3% placed | 2,208.48 x 694.8 um, 1,534,452 um2, 52.3% placed | closed |
 | Channels between partitions | <= 40 um | 40 um | 40 um | 40 um | closed |
 | Top global route | no gcell over capacity | 0 | 0 | 0 | closed |
+| Wide TopMetal2 spacing (the kit's rule TM2.bR) | 5.0 um beside a line wider than 5.0 um over more than 50 um | met: the VSS strap over the PHY's north edge stands 5.00 um from the VSSA band (4.395 um in release 1.7) | met, the same | met, no pair to mend | closed |
 | Static IR, worst core rail | lane 1%, top 2%, sum 3% | lane 0.029%, top 0.249% | lane 0.039%, top 0.255% | lane 0.037%, top 0.317% | closed |
 | Static IR, VDDA | top straps 0.5%, all 2% | 0.070% in the straps | 0.070% | 0.070% | closed |
 | Fetch round trip | <= 8 cycles | 6 at every lane | 6 | 6 | closed |
 | Throughput, smooth descent (sign-off workload) | <= 5 cycles a pixel | 4.40 | 4.40 | 4.40 | closed |
 | Throughput, rough descent | <= 5 cycles a pixel | 5.93 | 5.93 | 5.93 | open (`own:rough_throughput`, `own_125:rough_throughput`) |
+| Four-multiplier engine (`NEWTON_MULTS = 4`), simulated | every bench run passes | 13 of 13 runs pass; rough descent 4.61 cycles a pixel | 13 of 13 | as 115 MHz | closed, in simulation only |
 | Lane power, busy span, typical corner | <= 17.78 mW (goal) | 17.35 mW | 18.84 mW (no goal) | 17.16 mW | closed |
 | Top power with four lanes, busy span | <= 89.2 mW (goal) | 87.30 mW | 94.02 mW (no goal) | 86.45 mW | closed |
 | Cells at synthesis | lane about 17,000, top 15,000 | lane 30,166, top 14,635 | lane 30,482, top 14,658 | lane 30,166, top 14,576 | closed, lane 1.8 times the estimate |
@@ -93,6 +96,17 @@ hold at the fast corner, both modes) and the own checks.
 | Mutants, lane / top | 26 of 30 and 14 of 20 control, each | lane 28 / 19, top 26 / 16 | lane 28 / 19, top 26 / 16 | as 115 MHz | closed |
 | Scan shift, every chain | one shift per flop | own check passes | passes | passes | closed |
 | Control outputs after reset | never unknown | known after all 5 resets | the same RTL | the same RTL | closed |
+
+## Known issues
+
+- The sign-off's DRC check passed on release 1.7's 115 MHz and 125 MHz tops,
+  which broke the kit's rule TM2.bR once each
+  (`gatun_rect:drc:rule/TM2.bR`, 4.395 um against 5.0 um over 300 um at
+  (150.00, 990.64)). Release 1.8 mends it, and the check that stands for
+  that rule is the power grid stage's own, over the supply nets' TopMetal2
+  boxes, the only TopMetal2 in the top (R22).
+- The four-multiplier Newton engine is tested in simulation only; no
+  netlist, equivalence proof or layout of it exists in this release.
 
 ## Building and testing
 
@@ -104,10 +118,12 @@ It runs the model's tests and regenerates every case file, the sign-off
 command's function checks of both levels, the lane through the whole flow
 and the top through placement with their floorplan checks, the lane's
 equivalence check, the early sign-off, and the 1,480 um strip's floorplan
-checks and early sign-off (`make STRIP=1480 strip-ci`). The release notes
-(Release 1.7, Checks) list every check. From a clean clone of 4f1fbcf with
-an empty HOME, CI passed in 2,092 s, beside three clean sign-off runs on
-the same machine, so over its 20-minute aim.
+checks and early sign-off (`make STRIP=1480 strip-ci`), the top bench
+with four multipliers in every lane and its bad input, and the top power
+grid stage's bad input. The release notes (Release 1.7 and Release 1.8,
+Checks) list every check. From a clean clone of d34f079 with an empty HOME,
+CI passed in 1,159 s (R22), beside two clean sign-off runs on the same
+machine.
 
 | Command | What it does |
 |---|---|
@@ -115,6 +131,7 @@ the same machine, so over its 20-minute aim.
 | `make GRADE=125 signoff`, `make STRIP=1480 signoff` | the same for the 125 MHz grade and for the 1,480 um strip (the design plan, The 1,480 um strip), into build folders named with `_125` and `_s1480` |
 | `make handoff` (and with `GRADE=125` or `STRIP=1480`) | GDS, LEF, Liberty for three corners, netlist, SPEF for each corner and SDC for each mode of both levels, the lane's budgets and the PHY views into `build/handoff`, with a manifest (the integration notes, Hand-off) |
 | `make gatun_rect-rough-throughput` | the top on the rough descent, held to five cycles a pixel |
+| `make rect_lane-newton-four` | every top bench run and the rough descent with `NEWTON_MULTS = 4` in every lane |
 | `make help` | lists the other targets, and build products go under `build/` |
 
 The project needs the installed sign-off command `signoff`, the synthesis,

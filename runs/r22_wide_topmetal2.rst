@@ -48,7 +48,7 @@ and stops on any left. Its log at 115 MHz::
     pdn: VSS strap at 997.835 um drawn back to 993.440 - 1002.835 um from x = 0.00 to 305.00 um, 5.00 um from VSSA (was 4.395 um over 300.00 um)
     pdn: every pair of TopMetal2 boxes beside a line wider than 5.0 um, over more than 50.0 um, stands 5.0 um or more apart
 
-The 125 MHz grade's log is the same line for line; the 1,480 um strip's
+The 125 MHz grade's log has the same two lines; the 1,480 um strip's
 grid stage draws nothing back and passes the check.
 
 At 115 MHz the routed DEF of release 1.8 differs from release 1.7's (built
@@ -187,9 +187,10 @@ Own checks
 Not run
 -------
 
-- The 1,480 um strip was not built or signed off again: its grid draws no
-  pair to mend, its lane and top GDS are release 1.7's (``cdb90e98...``,
-  ``b1c95095...``), and its sign-off settings did not change.
+- The 1,480 um strip was not signed off again: built again in the project
+  with the new grid stage, which draws no pair back there, its lane and top
+  GDS are release 1.7's (``cdb90e98...``, ``b1c95095...``), and its
+  sign-off settings did not change. Its own checks were not run again.
 - ``signoff run --release``, ``make handoff`` and the timing views of the new
   tops.
 - The kit's extra DRC rules (``decks.extra_rules = false``, as in every

@@ -182,7 +182,38 @@ check on all 13 runs, its bad input and the grid's bad input.
 Own checks
 ~~~~~~~~~~
 
-``make signoff`` then ran the own checks in each clone (results below).
+``make signoff`` then ran the own checks in each clone, against
+``signoff/pending`` (both ended OWN CHECKS OPEN, exit 0, 09:24 to 10:09
+UTC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 115 MHz
+     - 125 MHz grade
+   * - Checks
+     - 32: 31 pass, 1 open
+     - 32: 28 pass, 4 open
+   * - Open, each listed
+     - ``own:rough_throughput`` (5.93 cycles a pixel)
+     - ``own_125:rough_throughput``, ``own_125:lane_floorplan`` (1,327 um),
+       ``own_125:top_floorplan`` and ``own_125:top_route`` (1,355 um); the
+       top's floorplan check passes its feed points and fails only on that
+       spare reach
+   * - New checks
+     - ``top_pdn_bad``, ``newton_four`` (13 runs), ``newton_four_bad``: pass
+     - the same; the rough descent at four multipliers gives 4.61 cycles a
+       pixel here too
+   * - Flat timing, func / shift, setup / hold
+     - +0.499 / +0.061 ns, +1.381 / +0.061 ns
+     - +0.340 / +0.087 ns, +1.552 / +0.087 ns
+   * - Stricter antenna deck, lane / top
+     - pass (479 s / 1,136 s)
+     - pass (479 s / 1,148 s)
+
+Every other own check of release 1.7 passed in both clones.
 
 Not run
 -------

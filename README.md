@@ -38,8 +38,8 @@ the gap along lane 1's south edge stands 1,355 um from a cluster against the
 1,250 um that the floorplan check allows for cells in channels
 (`own_125:top_floorplan`, `own_125:top_route`), and one cell of the lane
 stands 1,327 um from a spare register against 1,300 um
-(`own_125:lane_floorplan`).
-R22 lists which own checks ran on release 1.8's layouts.
+(`own_125:lane_floorplan`). The own checks ran in full in the clean runs
+of both layouts of release 1.8 (R22), and in R21 for the 1,480 um strip.
 
 The specification's throughput target is open. On the rough descent the
 top takes 5.93 cycles a pixel against five (`own:rough_throughput`); the
